@@ -1,0 +1,203 @@
+.. ============================================================================
+.. design_review.rst    Findings of the plan reviews and their fixes
+.. ============================================================================
+
+#############################
+Elberton-TDC Design Review
+#############################
+
+The plan was reviewed against the requirements before design work began. The
+reviewers worked concrete cases through the plan and reported only faults that
+they could show with a failing case. A second review of the revised plan
+worked the frame-end, stall and BIST cases again. Every finding below held,
+and the specification carries its fix. Runs of the testbench are named by
+their ``+test=NAME`` argument.
+
+================
+1  Plan Review
+================
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Frames of 700 cycles with a burst of six events a cycle into
+       ``u_part0``. Its single trailer buffer was still full at the next
+       start, so the start was absorbed and two frames merged with no event
+       dropped.
+     - high
+     - Every start within the frame limits is accepted. Events carry their
+       frame number, intensity records are written at each frame end, and
+       frame-end records travel in the queues. Frames are 256 to 65,536
+       windows.
+     - ``+test=burst``, ``+test=saturation``
+   * - R2
+     - A ring or core reset alone left the ends of a toggle handshake
+       unequal, so the core loaded defaults in mid-traffic, or a BIST start
+       ran or vanished by parity.
+     - high
+     - Both ends of each handshake are reset by the same reset. A ring reset
+       alone restores the defaults, a core reset alone keeps them, and a BIST
+       start during a core reset is ignored and flagged.
+     - ``+test=resets``, ``+test=tap_mbist``
+   * - R3
+     - With split 0 every phase came from word n+1, so the filter at phase 31
+       needed word n+2, and a bubble there gave two events.
+     - medium
+     - The split is the first late phase, and 0 means none. Phase 0 is never
+       late.
+     - ``+test=deskew``
+   * - R4
+     - The test clock mux switched on ``scan_en`` while ``core_clk`` ran
+       freely, giving a runt pulse and five or six capture edges.
+     - high
+     - The chip's clock controller holds the functional clocks low except for
+       the launch and capture pulses and stops ``tck`` while ``scan_en`` is
+       low, so the mux switches only with both inputs low.
+     - scan shift simulation with a launch and capture pair, capture mode in
+       sign-off timing
+   * - R5
+     - BIST started in mid-traffic with ``A_MEN`` high in the cycle before
+       ``A_BIST_EN`` rose, and the March data left as events.
+     - medium
+     - A run holds the data paths in reset, keeps the macros idle around each
+       ``A_BIST_EN`` change and leaves the queues and FIFO empty.
+     - ``+test=tap_mbist``
+   * - R6
+     - A lone event was read before its partner was written, and the last
+       event of one frame shared a word with the first of the next.
+     - high
+     - The reader takes a word only when both halves are written or it is the
+       last word of a frame, and the write pointer is rounded up at each frame
+       end.
+     - ``+test=frames``, ``+test=sparse``
+   * - R7
+     - Sparse traffic (0.5 events a cycle per partition) left one event per
+       word, so the readout carried one event a cycle and the queues dropped
+       half.
+     - high
+     - As R6, so sparse traffic leaves in full words.
+     - ``+test=sparse``
+   * - R8
+     - Banks 1 and 2 shared one 50 um channel whose 238 tracks had to carry
+       about 246 nets.
+     - high
+     - Each bank faces its own channel of about 60 um, with its nets under 60%
+       of the mouth's tracks.
+     - partition global route with no overflow, congestion map in the run
+       record
+   * - R9
+     - An extra register on ``u_part3``'s route gave window 100 coarse 100 on
+       channel 0 and 99 on channel 24, and put its counts in the next frame.
+     - high
+     - ``frm_start`` and ``pht_count`` pass the same number of registers on
+       all four routes.
+     - ``+test=frames``
+   * - R10
+     - Framing words counted against the readout figure, so 1,400-cycle frames
+       could not exceed 1.986 events a cycle.
+     - medium
+     - The figure leaves out the cycles that carry framing words, and the
+       specification states 22 framing words a frame.
+     - ``+test=workload``
+   * - R11
+     - An empty keep-out left about 17% Activ in its 800 um window and the die
+       below the 35% global minimum.
+     - high
+     - Fill covers the keep-out, and the TSV field's layout replaces it at
+       chip integration.
+     - density rules on the filled top GDS
+   * - R12
+     - An IR window in the full-queue state missed about 75 mW of bank power.
+     - high
+     - The power window is the queue-fill phase of the workload.
+     - sign-off power and IR, with the window printed by ``+test=workload``
+   * - R13
+     - The 165 um north strip put the top at 60 to 66% utilization.
+     - medium
+     - The strip height comes from the top's synthesized area at 52%, about
+       195 um.
+     - floorplan check at the top's first placement
+   * - R14
+     - The SRAM data, mask and address pins need about 1 ns of hold, and some
+       200 pins a macro missed it by about 0.8 ns.
+     - medium
+     - Every macro input is launched from a falling-edge register beside the
+       pins, first on its chain.
+     - hold at the slow and fast corners in sign-off timing
+   * - R15
+     - Partition chains 4k to 4k+3 collided with the top's chains 0 to 3.
+     - medium
+     - ``u_partk`` has chains 4k+4 to 4k+7.
+     - scan shift simulation through all 20 chains
+
+==================
+2  Second Review
+==================
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A long readout stall filled the 16-entry mark FIFO after 4,096 cycles
+       of 256-window frames, and the frame numbers stayed wrong afterwards.
+     - high
+     - Frame ends merge into one pending record with a frames-closed count,
+       events are dropped and counted meanwhile, and the top advances frame
+       numbers and trailers by the count.
+     - ``+test=backpressure``
+   * - S2
+     - The top left BIST after 5,120 cycles and the partitions after 10,240,
+       losing frame starts or credits in between.
+     - high
+     - All five data paths stay in reset and ``frm_start`` is ignored until
+       the top has seen every controller finish or abort. One signal from the
+       top releases them together.
+     - ``+test=tap_mbist``
+   * - S3
+     - At a frame end the queue needed five word writes in one cycle with four
+       banks.
+     - high
+     - The odd event of a frame's last window is written at once, and the
+       record goes with the next window's words. The reader gets no bank in
+       those two cycles.
+     - ``+test=frames``, RTL assertion on the write pointer
+   * - S4
+     - A partly written intensity record was changed when the next frame's
+       counts were added.
+     - medium
+     - A record starts only when the FIFO has room for all of it, and that room
+       is reserved. Later counts go only into a record that has not started.
+     - ``+test=backpressure``
+   * - S5
+     - A dark partition ran about 12 frames ahead, and the top had no place
+       for its frame-end counts.
+     - high
+     - A record FIFO of 16 entries per partition at the top, sized for the
+       largest lead at the shortest frame. When it is full, the merge holds
+       that partition's next record.
+     - ``+test=saturation``
+   * - S6
+     - One read-ahead word per bank delivered 20 words in 28 cycles while the
+       queue filled (1.43 events a cycle).
+     - medium
+     - Two read-ahead words per bank, counting reads in flight. A workload
+       with one saturated partition checks two events a cycle during the
+       fill.
+     - ``+test=burst``

@@ -1,0 +1,569 @@
+.. ============================================================================
+.. interface.rst    Ports, formats, register ring and TAP
+.. ============================================================================
+
+####################################
+Elberton-TDC Interface Specification
+####################################
+
+.. contents:: Contents
+   :depth: 2
+
+============
+1  Top Ports
+============
+
+The ports of ``etdc_top`` are listed below. Budgets are input and output
+delays against the mean clock arrival at the port registers, and the minimum
+input delay is 0.1 ns on every core-clock input.
+
+=================  ===  =====  ==============  ===============  =====================================
+Port               Dir  Width  Clock           Budget           Use
+=================  ===  =====  ==============  ===============  =====================================
+core_clk           in   1                      7.14 ns          core clock, from the chip's DLL
+ring_clk           in   1                      50 ns            register ring clock
+tck                in   1                      40 ns            TAP and scan shift clock
+core_rst_n         in   1      async                            core reset, active low
+ring_rst_n         in   1      async                            ring reset, active low
+trst_n             in   1      async                            TAP reset, active low
+smp_data           in   1024   core_clk        in 2.5 ns        sampler words, phase p of channel c
+                                                                at bit 32c+p
+frm_start          in   1      core_clk        in 3.6 ns        frame start request
+rdo_data           out  64     core_clk        out 3.9 ns       readout word
+rdo_valid          out  1      core_clk        out 3.9 ns       readout word valid
+rdo_ready          in   1      core_clk        in 3.6 ns        readout ready
+ring_din           in   1      ring_clk        in 20 ns         ring serial data in
+ring_shift         in   1      ring_clk        in 20 ns         shift the ring one bit
+ring_update        in   1      ring_clk        in 20 ns         load configuration from the ring
+ring_capture       in   1      ring_clk        in 20 ns         load status into the ring
+ring_dout          out  1      ring_clk        out 20 ns        ring serial data out
+tms                in   1      tck             in 10 ns         TAP mode select, rising edge
+tdi                in   1      tck             in 10 ns         TAP data in, rising edge
+tdo                out  1      tck             out 10 ns        TAP data out, falling edge
+tdo_en             out  1      tck             out 10 ns        TAP data out enable, falling edge
+test_mode          in   1      static                           scan test mode
+scan_en            in   1      tck in shift                     scan shift enable
+scan_in            in   20     tck (shift)     in 10 ns         scan chain inputs
+scan_out           out  20     tck (shift)     out 10 ns        scan chain outputs
+=================  ===  =====  ==============  ===============  =====================================
+
+Partition k receives ``smp_data[256k +: 256]`` straight from the ports, with no
+register at the top. Chains 0 to 3 belong to the top and chains 4k+4 to 4k+7 to
+``u_partk``. In the RTL ``scan_out`` is driven 0, and the flow stitches the
+chains.
+
+==================
+2  Partition Ports
+==================
+
+The ports of ``etdc_part`` are listed below. Every output is driven by a
+register, and every input other than the clocks, resets, test and scan pins is
+captured in a register first. ``smp_data`` lies on the south edge and every
+other pin on the north edge. The partition's port budgets are derived in the
+specification, section 10.10.
+
+=================  ===  =====  ===========  ===========================================
+Port               Dir  Width  Clock        Use
+=================  ===  =====  ===========  ===========================================
+core_clk           in   1                   core clock, ``tck`` in shift
+ring_clk           in   1                   ring clock, ``tck`` in shift
+core_rst_n         in   1      async        core reset, synchronized in the partition
+ring_rst_n         in   1      async        ring reset, synchronized in the partition
+smp_data           in   256    core_clk     sampler bits, local channel i phase p at 32i+p
+frm_start          in   1      core_clk     accepted frame start (section 4.2)
+evt_valid          out  1      core_clk     event port word valid
+evt_data           out  48     core_clk     event port word
+evt_keep           out  2      core_clk     events held: bit 0 half a, bit 1 half b
+evt_frame_end      out  1      core_clk     the word is a frame-end record
+evt_credit         in   1      core_clk     one pulse returns one credit
+pht_count          out  40     core_clk     popcount of local channel i at [5i +: 5]
+pht_start          out  1      core_clk     counts belong to the first window of a frame
+pht_valid          out  1      core_clk     counts belong to a window inside an open frame
+ring_din           in   1      ring_clk     ring serial data in
+ring_shift         in   1      ring_clk     shift
+ring_update        in   1      ring_clk     update
+ring_capture       in   1      ring_clk     capture
+ring_dout          out  1      ring_clk     ring serial data out
+mbist_start        in   1      core_clk     BIST run, level
+mbist_done         out  1      core_clk     BIST run finished
+mbist_fail         out  4      core_clk     bank b failed at bit b, valid with done
+test_mode          in   1      static       scan test mode
+scan_en            in   1      tck          scan shift enable
+scan_in            in   4      tck          scan chain inputs
+scan_out           out  4      tck          scan chain outputs, driven 0 in the RTL
+=================  ===  =====  ===========  ===========================================
+
+The ring control pins of every partition are driven straight from the top's
+ports with no top register. ``ring_din`` of ``u_part0`` comes from the top's
+ring slice, that of ``u_partk`` from ``ring_dout`` of ``u_partk-1``, and
+``ring_dout`` of ``u_part3`` drives the top's port.
+
+===============
+3  Word Formats
+===============
+
+3.1  Partition event
+====================
+
+A partition event is 24 bits. Its fields are listed below.
+
+=======  =======  =============================================================
+Bits     Field    Meaning
+=======  =======  =============================================================
+[23:21]  channel  local channel, 0 to 7
+[20:16]  fine     phase of the leading edge, 0 to 31
+[15:0]   coarse   windows since the first window of the frame
+=======  =======  =============================================================
+
+3.2  Event port word
+====================
+
+An event word on ``evt_data`` is ``{event b [47:24], event a [23:0]}``. The
+values of ``evt_keep`` and ``evt_frame_end`` are listed below. No other
+combination occurs.
+
+=============  ========  ====================================================
+evt_frame_end  evt_keep  Word
+=============  ========  ====================================================
+0              01        one event in half a, half b undefined
+0              11        two events, a before b in queue order
+1              00        frame-end record
+=============  ========  ====================================================
+
+3.3  Frame-end record
+=====================
+
+A frame-end record is one queue word. Its fields are listed below.
+
+=======  ==============  ======================================================
+Bits     Field           Meaning
+=======  ==============  ======================================================
+[15:0]   overflow        candidates beyond six in the frames closed, saturating
+[31:16]  drops           events dropped in the frames closed, saturating
+[36:32]  frame           number of the last frame that the record closes
+[39:37]                  0
+[47:40]  frames closed   1, or more for a merged record, saturating at 255
+=======  ==============  ======================================================
+
+3.4  Readout word
+=================
+
+A readout word is ``rdo_data = {half1, half0}``, each half 32 bits. Bit 31 of a
+half tells an event (0) from a control half (1). An event half is listed below.
+
+=======  =========  ===========================================================
+Bits     Field      Meaning
+=======  =========  ===========================================================
+[31]     control    0
+[30:26]  frame      the partition's frame number at the top
+[25:24]  partition  0 to 3
+[23:21]  channel    local channel, 0 to 7 (channel 8 x partition + local)
+[20:16]  fine       phase of the leading edge
+[15:0]   coarse     windows since the first window of the frame
+=======  =========  ===========================================================
+
+An event word carries event a in half0 and event b in half1. A word from a
+queue word with one event carries an empty control half in half1.
+
+A control half has ``[31]`` = 1, a type in ``[30:28]`` and a payload in
+``[27:0]``. The types are listed below. Payload bits not named are 0.
+
+====  ==================  =====================================================
+Type  Half                Payload
+====  ==================  =====================================================
+0     empty               0
+1     intensity header    [27:23] first frame covered, [22:16] frames covered
+                          (1 to 127, saturating)
+2     intensity count     [27:23] channel (0 to 31), [20:0] photon count
+                          (saturating)
+3     trailer header      [27:23] frame
+4     trailer overflow    [27:26] partition, [25] merged, [15:0] overflow count
+5     trailer drops       [27:26] partition, [25] merged, [15:0] drop count
+====  ==================  =====================================================
+
+Types 6 and 7 are not used.
+
+3.5  Intensity record and trailer
+=================================
+
+An intensity record is 17 words and a trailer 5 words. Word w of either holds
+halves 2w (half0) and 2w+1 (half1) of the sequence listed below.
+
+==========  ===================================================================
+Record      Halves in order
+==========  ===================================================================
+intensity   header, count of channel 0, count of channel 1, ... count of
+            channel 31, empty
+trailer     header, overflow of partition 0, drops of partition 0, ...
+            overflow of partition 3, drops of partition 3, empty
+==========  ===================================================================
+
+Word 0 of an intensity record is therefore ``{count ch0, header}`` and word 16
+is ``{empty, count ch31}``. Word 0 of a trailer is ``{overflow p0, header}``
+and word 4 is ``{empty, drops p3}``. The words of one record or trailer leave
+the FIFO consecutively, with nothing between them.
+
+3.6  Order in the readout
+=========================
+
+The readout order follows these rules:
+
+- Events of one partition leave in queue order, which is by frame, then by
+  coarse, then by slot.
+- The order of events of different partitions is free.
+- Intensity records leave in frame order, and every closed frame is covered by
+  exactly one intensity record.
+- Trailers leave in frame order, and every closed frame has exactly one trailer.
+- The trailer of frame F follows every event of F and the intensity record
+  that covers F.
+- An intensity record may leave before events of the frames that it covers.
+
+A frame that a core reset or a BIST run cuts off has no intensity record and
+no trailer.
+
+=================
+4  Port Protocols
+=================
+
+4.1  Sampler words
+==================
+
+The sampler delivers one 1,024-bit word a cycle, synchronous to
+``core_clk``. Each partition captures its 256 bits in ``smp_q`` at every edge
+and has no way to stall the sampler. Words that arrive during a core reset are
+not used, and the filter counts every sample before the release as 0.
+
+4.2  Frame start
+================
+
+The frame timer drives ``frm_start`` high in the cycle in which it drives
+sampler word n, to ask that window n be the first of a new frame. The rules of
+acceptance are in the specification, section 4.1. An accepted or forced start
+leaves the top on every partition's ``frm_start`` pin as a single-cycle pulse
+three edges after the port register samples it (E3), and the partition's input
+register takes it at E4.
+
+4.3  Event port
+===============
+
+The partition drives ``evt_valid`` high for one cycle per word, with the word
+on ``evt_data``, ``evt_keep`` and ``evt_frame_end``. It may send a word in
+every cycle in which it holds a credit. The top returns a credit as a
+single-cycle pulse on ``evt_credit`` for each word that leaves its receive
+buffer, and pulses may come in consecutive cycles. The partition holds 8
+credits after a core reset and at the end of a BIST run. There is no other flow
+control. A word is never sent without a credit, so the receive buffer never
+overflows, and an assertion at the top checks this.
+
+4.4  Photon counts
+==================
+
+``pht_count``, ``pht_start`` and ``pht_valid`` change every cycle, one window a
+cycle, and are never stalled. ``pht_valid`` is 0 for windows outside a frame,
+and ``pht_start`` is 1 only with the first window of a frame.
+
+4.5  BIST pins
+==============
+
+``mbist_start`` is a level. A rising edge starts a run of the partition's
+controller, and a fall during a run aborts it. While ``mbist_start`` is high the
+partition holds its data path in reset. ``mbist_done`` is high from the end of
+a run until ``mbist_start`` falls, and ``mbist_fail`` is valid while
+``mbist_done`` is high.
+
+4.6  Readout
+============
+
+``rdo_ready`` is sampled at each rising edge of ``core_clk`` straight into the
+registers that drive ``rdo_valid`` and the FIFO's read pointer. When
+``rdo_ready`` is high at edge t and the FIFO holds a word, the word is driven on
+``rdo_data`` with ``rdo_valid`` high from edge t to edge t+1, and it is
+transferred at edge t+1. A word is transferred in every cycle in which
+``rdo_valid`` is high, whatever ``rdo_ready`` is in that cycle. ``rdo_valid``
+is therefore high only in a cycle that follows a cycle in which ``rdo_ready``
+was high, a ready latency of one cycle.
+
+A receiver that drops ``rdo_ready`` in a cycle must still take a word offered
+in that cycle, and no word follows in the next. ``rdo_data`` is undefined
+while ``rdo_valid`` is low.
+
+================
+5  Register Ring
+================
+
+5.1  Chain
+==========
+
+The ring is one shift chain on ``ring_clk`` in this order: ``ring_din``, the
+top slice (32 bits), ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3`` (96
+bits each), ``ring_dout``. The chain is 416 bits long. Each slice shifts toward
+bit 0 (``sr <= {din, sr[N-1:1]}``) and drives its ``dout`` from ``sr[0]``.
+
+The ring acts on its controls at the rising edge of ``ring_clk``. A capture
+has priority over an update, and an update over a shift, so a shift happens
+only when ``ring_shift`` is high and ``ring_capture`` and ``ring_update`` are
+low.
+
+After a capture, ``ring_dout`` shows bit 0 of ``u_part3`` before any shift.
+Each shift brings the next bit, through bit 95 of ``u_part3``, then bits 0 to
+95 of ``u_part2``, ``u_part1`` and ``u_part0`` in turn, and last bits 0 to 31
+of the top slice. Configuration is shifted in in the same order, so that bit 0 of
+``u_part3`` goes in first and bit 31 of the top slice last.
+
+5.2  Top slice
+==============
+
+The top slice has 32 bits and is loaded by a capture only. It has no
+configuration, and an update leaves it unchanged. Its bits are listed below.
+
+=======  ====================  ================================================
+Bits     Field                 Meaning
+=======  ====================  ================================================
+[7:0]    starts ignored        ``frm_start`` requests ignored because the open
+                               frame was shorter than 256 windows, saturating
+[15:8]   frames forced         frames closed at 65,536 windows, saturating
+[23:16]  MBIST starts ignored  runs requested while the core was in reset,
+                               saturating
+[31:24]                        0
+=======  ====================  ================================================
+
+The first two counts are cleared by a core reset only and keep their values
+through a BIST run. Requests that arrive while the core is in reset or during a
+BIST run are not counted as ignored starts.
+The MBIST count is cleared by a TAP reset only, because a core reset is the
+condition that it records.
+
+5.3  Partition slice
+====================
+
+A partition slice has 96 bits. Bits [47:0] are configuration and are loaded
+into the ring registers by an update. A capture loads the whole slice. The bits
+are listed below.
+
+=======  ================  ========  ============================================
+Bits     Field             Default   Meaning
+=======  ================  ========  ============================================
+[39:0]   split             0         split of local channel i at [5i +: 5],
+                                     read back from the core copy
+[47:40]  enable            8'hFF     channel i enabled at bit 40+i, read back
+                                     from the core copy
+[63:48]  total overflow    0         overflow since the core reset, saturating
+[79:64]  total drops       0         drops since the core reset, saturating
+[95:80]  records written   0         frame-end records written into the queue,
+                                     wrapping
+=======  ================  ========  ============================================
+
+The status fields [95:48] are cleared by a core reset only and keep their
+values through a BIST run. A configuration change
+takes effect in the core at one core-clock edge, so one window may be
+processed with the old split of a channel and the next with the new one. A
+change of ``split`` or ``enable`` inside a frame can therefore add or lose
+edges in the window of the change.
+
+5.4  Capture and update
+=======================
+
+A capture is requested by ``ring_capture`` high at a ring edge. The request
+crosses to the core clock, the core takes a snapshot of the status and of the
+configuration copies in one core cycle, and the snapshot returns and is loaded
+into every slice's shift register at a later ring edge, within 4 ring cycles of
+the request. Shifts in those cycles are lost, because the load overwrites them.
+A capture requested while one is in flight is ignored. The host must therefore
+wait 4 ring cycles after ``ring_capture`` before it shifts.
+
+An update is requested by ``ring_update`` high at a ring edge with
+``ring_capture`` low. At that edge the configuration bits of each partition's
+shift register are loaded into its ring registers, and a toggle handshake loads
+the core copies within 1 ring cycle. The ring registers and the core copies
+then hold the new value until the next update or ring reset.
+
+A write shifts 416 bits with ``ring_shift`` high and then gives one cycle of
+``ring_update``. A read gives one cycle of ``ring_capture``, waits 4 cycles and
+then shifts 416 bits. A read-modify-write captures first, shifts the
+captured image out while shifting the new image in, and then updates.
+
+5.5  Reset behaviour
+====================
+
+A ring reset returns every shift register to 0, the configuration ring
+registers and their core copies to their defaults, and both ends of every ring
+handshake to idle. A capture in flight is dropped. A core reset alone keeps the
+shift registers, the ring registers and the core copies, clears the status
+counts, and leaves the ring working, so a capture during a core reset reads the
+configuration and zero counts.
+
+===================
+6  Test Access Port
+===================
+
+6.1  Controller and instructions
+================================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions are listed below.
+
+===========  ========  ============  =========================================
+Instruction  Code      Data reg.     Use
+===========  ========  ============  =========================================
+IDCODE       0001      32 bits       device identification, selected after
+                                     Test-Logic-Reset
+MBIST        1000      24 bits       start memory BIST and read its result
+BYPASS       1111      1 bit         bypass, captures 0
+===========  ========  ============  =========================================
+
+Every other code selects BYPASS. The instruction register captures 0001 (bit 0
+= 1, bit 1 = 0). All registers shift least significant bit first. ``tms`` and
+``tdi`` are sampled at the rising edge of ``tck``, and ``tdo`` and ``tdo_en``
+change at the falling edge. ``tdo_en`` is high in Shift-IR and Shift-DR.
+
+The TAP is reset by ``trst_n`` and by five ``tck`` edges with ``tms`` high. It is
+also held in reset while ``test_mode`` and ``scan_en`` are both high.
+
+6.2  IDCODE
+===========
+
+The IDCODE is ``32'h1E7DC001``. Its fields are listed below.
+
+=======  ============  ========================================================
+Bits     Value         Field
+=======  ============  ========================================================
+[31:28]  1             version
+[27:12]  16'hE7DC      part number
+[11:1]   0             manufacturer, to be assigned at chip integration
+[0]      1             fixed by IEEE 1149.1
+=======  ============  ========================================================
+
+6.3  MBIST data register
+========================
+
+The MBIST data register has 24 bits. Capture-DR loads the status listed below.
+At Update-DR a 1 in bit 0 requests a run, and the other bits are ignored.
+
+=======  ==============  ======================================================
+Bits     Field           Meaning
+=======  ==============  ======================================================
+[0]      busy            a run is in progress, or its data paths are not yet
+                         released
+[1]      done            the last run finished, cleared by the next run or a
+                         core reset
+[2]      start ignored   the last request came while the core was in reset
+[3]      aborted         the last run was aborted by a TAP reset
+[19:4]   fail            bit 4+4k+b: bank b of partition k failed
+[20]     fail            FIFO SRAM 0 failed
+[21]     fail            FIFO SRAM 1 failed
+[23:22]                  0
+=======  ==============  ======================================================
+
+The fail bits are valid while done is 1 and stay until the next run starts or
+a core reset. The status bits cross from the core clock to ``tck`` through
+two-flop synchronizers, so a capture shows the state of about two ``tck``
+cycles before.
+
+6.4  Run protocol
+=================
+
+A run is requested and read in these steps:
+
+1. Shift 1000 into the instruction register and pass Update-IR.
+2. Shift a 24-bit value with bit 0 = 1 into the data register and pass
+   Update-DR. The request crosses to the core clock.
+3. If the core is in reset, the request is ignored, start ignored is set and
+   the top's MBIST-starts-ignored count rises by one. Otherwise the top holds
+   its data path in reset, raises ``mbist_start`` to every partition and starts
+   its own controller, and busy reads 1.
+4. Each controller runs March C- on its macros, 2,568 core cycles. When all
+   five are done, the top drops ``mbist_start``, and all levels release their
+   data paths at one edge a few cycles later.
+5. Poll the data register until busy is 0 and done is 1, then read the fail
+   bits. A run with its crossings takes about 18.5 us, 463 ``tck`` cycles.
+
+After the run every level is empty as after a core reset, with no frame open,
+and the partitions hold 8 credits. A request that arrives while a run is in
+progress, or before the controllers of the previous run have dropped their
+done flags, is ignored without a flag.
+
+A ``trst_n`` reset during a run aborts it. The top drops ``mbist_start``, the
+data paths are released as at the end of a run, and aborted reads 1. Entering
+Test-Logic-Reset through ``tms`` alone does not abort a run.
+
+==============================
+7  Resets as Seen at the Ports
+==============================
+
+No port accepts a transfer while the logic behind it is in reset. What the
+ports show during each reset and in the first cycle after it is listed below.
+
+============  ===================================  ===============================
+Reset         During the reset                     First cycle after release
+============  ===================================  ===============================
+core_rst_n    ``rdo_valid`` = 0, ``frm_start``     a ``frm_start`` request opens
+              ignored, ``evt_credit`` ignored,     frame 0, ``rdo_ready`` is
+              partitions send nothing,             taken, an MBIST request is
+              ``pht_valid`` = 0, ring works,       accepted
+              MBIST requests ignored and counted
+ring_rst_n    ring shift, update and capture       a shift, update or capture is
+              ignored, ``ring_dout`` = 0, core     taken at the first ring edge
+              uses the default configuration       after the synchronized release
+trst_n        TAP in Test-Logic-Reset, ``tdo_en``  the TAP leaves
+              = 0, a run in progress is aborted    Test-Logic-Reset on ``tms`` = 0
+============  ===================================  ===============================
+
+Each level synchronizes the release of its resets in two flops per clock
+domain, so the levels may leave a core reset one cycle apart. No transfer
+depends on that cycle, because nothing reaches a partition's event port before
+an accepted frame start, which passes four registers at the top.
+
+=====================
+8  Requests That Meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A bank is written while the read-ahead wants it.
+     - The write goes ahead. The read waits for a cycle in which the writer
+       does not use that bank.
+   * - A frame-end record and events want queue space.
+     - The record wins. Its space is reserved, and events beyond the free
+       space less the reserve are dropped and counted.
+   * - An intensity record and merged words want the FIFO.
+     - The intensity record goes first once the FIFO has room for its 17
+       words. While it waits, trailers and merged words wait too.
+   * - An intensity record and a trailer want the FIFO.
+     - The one already being written finishes first. Otherwise the intensity
+       record goes first.
+   * - A trailer and merged words want the FIFO.
+     - The trailer goes first once the FIFO has room for its 5 words.
+   * - A ring update and a status capture come in the same ring cycle.
+     - The capture is taken and the update is ignored.
+   * - A ring update comes while a capture is in flight.
+     - The update loads the shift register as it stands at that edge, which
+       may be before or after the snapshot lands. The host must not do this.
+   * - A shift comes with a capture or an update in the same ring cycle.
+     - The capture or update is taken, and the shift is not.
+   * - An MBIST request comes during a core reset.
+     - It is ignored, start ignored is set and the MBIST count rises by one.
+   * - An MBIST request comes during a run.
+     - It is ignored without a flag.
+   * - Two frame starts come closer than 256 windows.
+     - The second is ignored and counted. A ``frm_start`` held high is one
+       request per cycle.
+   * - A request comes in the window after a frame of 65,536 windows.
+     - It is accepted as a normal start and not counted as forced.
+   * - A TAP access comes during a BIST run.
+     - Any instruction may be used, and a capture of the MBIST register shows
+       busy. Only ``trst_n`` affects the run.
+   * - ``rdo_ready`` drops.
+     - A word offered in the same cycle is still transferred. No word follows
+       until ``rdo_ready`` is high again.
+   * - A credit is returned during a core reset or a BIST run.
+     - It is ignored, and the partition holds 8 credits after the release.
+   * - Words of two partitions wait at the merge in one cycle.
+     - One is taken, round-robin. The order of events of different partitions
+       is free, and within a partition it is queue order.

@@ -1,0 +1,1039 @@
+.. ============================================================================
+.. specification.rst    Elberton-TDC design specification
+.. ============================================================================
+
+##########################
+Elberton-TDC Specification
+##########################
+
+.. contents:: Contents
+   :depth: 2
+
+=========
+1  Design
+=========
+
+Elberton-TDC turns the sampled outputs of 32 SPAD macropixel channels into
+timestamped photon events for a lidar receiver. The sampler array outside the
+block samples every channel on 32 phases of the core clock, so each cycle
+brings a 32-bit phase word per channel, 1,024 bits in all. The block finds the
+leading edges in each word, keeps up to six of them per partition and cycle as
+events, counts every photon for the intensity image and frames the result onto
+a 64-bit valid/ready readout port.
+
+The block is built in IHP SG13G2 at 140 MHz (7.14 ns) as a top level
+(``etdc_top``) that holds four copies of one hardened partition (``etdc_part``,
+instances ``u_part0`` to ``u_part3``). Channel c (0 to 31) is served by
+partition c/8 as its local channel c mod 8. Each partition holds four queue
+SRAMs and the top holds two output FIFO SRAMs, 18 SRAMs in all.
+
+1.1  Data flow
+==============
+
+Data flows from south to north. The sampler array abuts the south edge, and
+every partition takes its 256 sampler bits straight from the ports into its
+input register ``smp_q``. A partition then runs its eight channels through a
+deskew stage, a three-sample bubble filter, edge detection with priority
+encoders and a popcount, and a compaction network that packs the candidate
+edges into six slots. The slots are written into the event queue, four SRAM
+banks that hold 2,048 events and absorb bursts. The queue sends words of two
+events north over a credit-based event port.
+
+The top accepts frame starts and hands them to all four partitions at the same
+window. It merges the four event ports into one stream, widens each event to
+32 bits with its partition and frame number, and writes the words into the
+output FIFO. From the partitions' popcounts it keeps 32 photon counters, and at
+each frame end it writes the frame's intensity record into the FIFO. When all
+four partitions have reported the end of a frame, the top writes the frame's
+trailer with their overflow and drop counts. The readout port takes one 64-bit
+word a cycle from the FIFO.
+
+Configuration and status pass through a register ring on its own clock, and an
+IEEE 1149.1 TAP starts memory BIST. Ports, word formats, the ring and the TAP
+are given in the interface specification.
+
+1.2  Parameters
+===============
+
+The one sizing parameter is ``EDGE_SLOTS`` on ``etdc_part``, the number of
+edges that a channel can report per window. It must be even. The top
+instantiates the partition without overriding it. The values are listed
+below.
+
+============  =============  ==========================================
+EDGE_SLOTS    Sub-windows    Use
+============  =============  ==========================================
+2             1              accepted, first and last edge of the window
+4             2              default, first and last edge of each half
+6             3              accepted
+============  =============  ==========================================
+
+======================
+2  Partition Data Path
+======================
+
+A partition processes one window a cycle without stalling. Window n is the
+sampler word that the partition captures into ``smp_q`` at edge E0(n), and
+word n+1 is captured one edge later. The rules below are stated per local
+channel. Bit ``smp_data[32*i + p]`` of a partition is phase p of its local
+channel i.
+
+2.1  Deskew
+===========
+
+Each channel has a 5-bit ``split`` in the register ring, the first phase that
+arrives late. A late phase of window n arrives with word n+1. The deskewed
+sample is
+
+    x(n, p) = w(n)[p]       when split = 0 or p < split,
+
+    x(n, p) = w(n+1)[p]     otherwise,
+
+where w(n) is the channel's 32 bits of sampler word n.
+
+A split of 0 means that no phase is late, and phase 0 is never late. The
+next window's phase 0, which the filter needs at phase 31, is therefore always
+in ``smp_q`` when window n is filtered.
+
+2.2  Bubble filter
+==================
+
+The filtered sample is the majority of three neighbouring deskewed samples:
+
+    f(n, p) = majority(x(n, p-1), x(n, p), x(n, p+1))
+
+The filter continues across window edges, with x(n, -1) = x(n-1, 31) and
+x(n, 32) = x(n+1, 0). After a core reset all earlier samples count as 0.
+Deskew, filter and edge detection run in every cycle, inside or outside a
+frame, so the first window of a frame sees the window before it.
+
+2.3  Leading edges and popcount
+===============================
+
+A leading edge lies at phase p of window n when f(n, p) = 1 and
+f(n, p-1) = 0, with f(n, -1) = f(n-1, 31). The popcount of a channel is the
+number of leading edges in its window (0 to 16, 5 bits).
+
+A channel whose ``enable`` bit is 0 reports no candidate and a popcount of 0.
+The enable bit masks only these results. The deskew, filter and edge state of a
+disabled channel keep running, so enabling a channel never creates an edge by
+itself.
+
+2.4  Candidates
+===============
+
+The window is cut into S = EDGE_SLOTS/2 sub-windows. Sub-window j covers
+phases ceil(32j/S) to ceil(32(j+1)/S) - 1. The first leading edge in
+sub-window j is a candidate of rank j. The last leading edge in sub-window j,
+if it is not the same edge, is a candidate of rank S+j. The fine time of a
+candidate is its phase p (5 bits). The sub-windows are listed below.
+
+============  ==============================
+EDGE_SLOTS    Phases of sub-windows 0, 1, 2
+============  ==============================
+2             0-31
+4             0-15, 16-31
+6             0-10, 11-21, 22-31
+============  ==============================
+
+A partition therefore has up to 8 x EDGE_SLOTS candidates a window (32 at the
+default).
+
+2.5  Compaction
+===============
+
+Candidates are ordered by rank first and then by channel, starting at channel
+``coarse[2:0]`` of the window (channel order start, start+1, ... 7, 0, ...
+start-1). The first six candidates in that order are kept as slots 0 to 5, in
+that order. Every further candidate adds one to the frame's overflow count
+(16 bits, saturating). The starting channel rotates with the window, so no
+channel is starved in overload.
+
+For example, with EDGE_SLOTS = 4, coarse 13 (start channel 5), a first edge in
+sub-window 0 on every channel and one more edge, in sub-window 1, on
+channel 2, the slots hold the rank-0 candidates of channels 5, 6, 7, 0, 1 and 2, and
+channels 3 and 4 and the rank-1 candidate of channel 2 add 3 to the overflow
+count.
+
+2.6  Events
+===========
+
+Each slot becomes a 24-bit event ``{channel[2:0], fine[4:0], coarse[15:0]}``.
+Coarse is the number of windows since the first window of the frame, which has
+coarse 0. Windows outside a frame give no events, add nothing to the overflow
+count and report ``pht_valid`` = 0. A window is outside a frame before the
+first accepted start after a core reset and during a BIST run.
+
+2.7  Frame starts in the partition
+==================================
+
+The accepted start of window n reaches the partition's input register
+``frm_start_q`` at E4(n), when window n is in ``cmp_rank_q``, so the start is
+applied at stage S3. Window n gets coarse 0, and window n-1 is the last window
+of the closed frame. A start closes the open frame, if there is one, and the
+queue then takes the frame-end record (section 3.3).
+
+2.8  Photon counts
+==================
+
+The popcounts of window n leave on ``pht_count`` at E5(n), together with
+``pht_start`` (window n is the first window of a frame) and ``pht_valid``
+(window n lies inside an open frame). The three outputs are registers, and
+their latency is the same in every partition.
+
+2.9  Pipeline and window latency
+================================
+
+The stages are listed below with the register that ends each one and the edge,
+counted from E0(n), at which it holds window n.
+
+=====  ================  =====  ===============================================
+Stage  Register          Edge   Work
+=====  ================  =====  ===============================================
+S0     ``smp_q``         E0     sampler word n, beside the south pins
+S1     ``win_q``         E2     deskew with word n+1, bubble filter
+S2     ``edge_q``        E3     leading edges, priority encoders, popcount
+S3     ``cmp_rank_q``    E4     candidate ranks, frame start applied
+S4     ``cmp_slot_q``    E5     six slots, slot count, overflow, photon counts
+S5     ``que_wr_q``      E6     positions, bank steering, SRAM write registers
+S6     queue bank        E7     macro write (inputs launched at E6.5)
+=====  ================  =====  ===============================================
+
+The window latency runs from E0(n) to the macro edge at which the events of
+window n are stored. It is 7 cycles for every event written in its own cycle
+and 8 cycles for an event held in the staging register (section 3.2). The
+frame-end record of a frame whose last window is n-1 is stored with window n at
+E7(n), 8 cycles after E0(n-1). The bound is 9 cycles, so one stage is in
+reserve for long wires. An RTL assertion checks the bound on every write.
+
+==============
+3  Event Queue
+==============
+
+3.1  Positions and banks
+========================
+
+The queue of each partition has four banks (``etdc_queue_ram``, 256 words of
+48 bits), two events a word, 2,048 event positions in all. Position p is held
+in word p/2, which lies in bank (p/2) mod 4 at address p/8. Even positions use
+half a (bits [23:0]) and odd positions half b (bits [47:24]). Consecutive words
+therefore lie in consecutive banks.
+
+3.2  Writes and staging
+=======================
+
+The events of a window are written at consecutive positions from the write
+pointer, in slot order. The accepted count is the smaller of the window's
+event count and the free positions less the record reserve (section 3.4). The
+other events are dropped and added to the frame's drop count (16 bits,
+saturating). The write pointer advances by the accepted count in one cycle,
+and an RTL assertion checks this.
+
+Writes are whole words where possible. When the accepted events end on an odd
+position, the trailing event is held for one cycle in a staging register. If
+events arrive in the next cycle, the staged event and the first of them are
+written together as one word. If none arrives, the staged event is written
+alone with the half-word bit mask, and the next event fills the other half of
+the same word later, also with the half-word mask. Six events therefore need
+at most three banks, and with a staged event at most four.
+
+3.3  Frame ends
+===============
+
+A frame end puts a frame-end record into the queue after the last event of the
+closed frame and before the first event of the new frame. The record format is
+given in the interface specification.
+
+Three rules keep every word within one frame and the writes within four banks:
+
+- In the last window of a frame, a trailing odd event is written at once,
+  alone with the half-word mask, and never staged.
+- The write pointer is then rounded up to an even position, so the record
+  starts a word and no word holds events of two frames. The skipped half is
+  never written or read.
+- The record is written in the next cycle as the first word of that cycle's
+  writes, followed by the first window of the new frame.
+
+A cycle therefore writes at most four consecutive words, in four different
+banks. This happens in the last window (a staged event and six new events) and
+in the cycle after it (the record and six events). In those two cycles the
+reader gets no bank.
+
+3.4  Record reserve and pending records
+=======================================
+
+Queue space for the record of the open frame is reserved, so events are
+dropped and counted before a record could be lost. Events may take the free
+positions less three, the two of the record and one for the rounding before
+it. In the cycle in which a record is written, its own two positions are
+taken as well, and the events of that cycle may take the free positions less
+five. A position becomes free when its word has been sent on the event port.
+
+A record also needs an entry in the mark FIFO (section 3.5). When the queue or
+the mark FIFO has no room for a record at a frame end, the frame end is held in
+a pending-record register. Further frame ends merge into the pending record.
+Its frames-closed count rises by one, its frame number becomes that of the
+latest frame closed, and their overflow and drop counts are added (saturating).
+While a record is pending, every event is dropped and counted in the pending
+record. The pending record is written as soon as the queue and the mark FIFO
+have room, and the events after that are accepted as usual. Frames closed
+saturates at 255.
+
+3.5  Mark FIFO
+==============
+
+The mark FIFO holds the queue positions of the records in the queue, 16
+entries. The reader uses it to recognize a record word and the last event word
+of a frame. Its depth is derived in section 10.7.
+
+3.6  Reader and read-ahead
+==========================
+
+The reader takes the queue in position order. It takes an event word only when
+both halves are written, or when the word is the last event word of a frame
+and its other half was skipped by the rounding. Sparse traffic therefore still
+leaves the queue in full words, and no half is read before it is written.
+
+A bank is read only in a cycle in which the writer does not use it, so reads
+never block a write. The reader keeps at least two read-ahead words per bank,
+counting reads in flight, and fills the slots of whichever bank is free. With
+one saturated partition the queue delivers one word a cycle while it fills at
+six events a cycle (section 10.8).
+
+3.7  Event port and credits
+===========================
+
+The queue sends one word a cycle at most over the event port (``evt_valid``,
+``evt_data``, ``evt_keep``, ``evt_frame_end``), all driven by registers. A word
+is sent only when the partition holds a credit. After a core reset the
+partition holds 8 credits, the depth of its receive buffer at the top, and
+every pulse on ``evt_credit`` adds one. Pulses are ignored while the
+partition's data path is in reset.
+
+Words leave in queue order. An event word has ``evt_keep`` = 01 (one event in
+half a) or 11 (two events). A record word has ``evt_frame_end`` = 1 and
+``evt_keep`` = 00.
+
+======
+4  Top
+======
+
+4.1  Frame starts
+=================
+
+A frame is a run of consecutive windows that the partitions timestamp from a
+common first window. The top decides every frame start and hands it to all
+partitions at the same window.
+
+``frm_start`` is sampled by the top's port register at E0(n), the edge at which
+the partitions capture word n. A high sample asks that window n be the first
+window of a new frame, and every cycle in which ``frm_start`` is high is a
+request. A request is accepted when no frame is open (after a core reset or
+after a BIST run), or when the open frame already has at least 256 windows
+(n minus the first window is 256 or more). Otherwise it is ignored and counted
+in the top's starts-ignored count. Requests are also ignored during a BIST run
+and while the core is in reset. A frame thus has at least 256 windows.
+
+A frame that reaches 65,536 windows without an accepted request is closed, and
+the next window starts a new frame as if requested. Such a start is counted in
+the frames-forced count. A frame therefore has at most 65,536 windows, and
+coarse never wraps within a frame. Both counts are 8 bits, saturating, and are
+read through the ring.
+
+The first accepted start after a core reset or a BIST run opens frame 0, and
+each accepted or forced start adds one to the frame number (5 bits, modulo 32).
+
+The accepted start reaches every partition's ``frm_start`` pin through the same
+number of registers, which are the top's port register (E0), the acceptance
+register (E1) and two route registers (E2 and E3). The partition's input register
+samples it at E4, as section 2.7 requires.
+
+4.2  Receive buffers and merge
+==============================
+
+Each event port is registered at both ends, with one extra register in each
+direction on every route. The route from ``u_part3`` runs round the keep-out,
+and the other three are padded to the same depth. Each partition has a receive
+buffer of 8 words at the top, and a credit is returned when a word leaves it.
+
+The merge takes one word a cycle, round-robin over the receive buffers that
+hold a word. An event word needs room in the merge's output queue of two
+words. A record word passes only when that queue is empty and the partition's
+record FIFO has room, so every event that the merge took before a record is in
+the output FIFO before the record reaches the trailer logic. The order of
+events of different partitions in the readout is free, while the events of one
+partition keep their queue order.
+
+4.3  Widening and frame numbers
+===============================
+
+An event word is widened to a 64-bit readout word ``{half1, half0}``. Half0
+holds event a, and half1 holds event b or, for a word with one event, an empty
+control half. Each readout event carries the partition number and the
+partition's current frame number at the top. That number starts at 0 after a
+core reset and advances by the frames-closed count of each record of that
+partition that passes the merge.
+
+Record words do not go to the readout. Each goes into the partition's record
+FIFO at the top (16 entries) and feeds the trailer logic. When a partition's
+record FIFO is full, the merge does not take that partition's next record word,
+which waits in the receive buffer.
+
+4.4  Photon counters and intensity records
+==========================================
+
+The top has 32 photon counters of 21 bits, one per channel. Each counter adds
+the popcounts of windows with ``pht_valid`` set, saturating. The partitions'
+``pht_count``, ``pht_start`` and ``pht_valid`` reach the counters through the
+same number of registers for every partition.
+
+When ``pht_start`` arrives with the first window of a new frame, the counters
+as they stand before that window are moved into the record buffer and cleared,
+and the window's counts are then added to the cleared counters. The record
+buffer is written into the FIFO as the closed frame's intensity record of 17
+words (format in the interface specification).
+
+An intensity record starts only when the FIFO has room for all 17 words, and
+that room stays reserved until its last word is written. If the previous
+record has not started when the next frame closes, the new counts are added
+into it (saturating), and its frames-covered count rises by one (saturating at
+127). A record that has started is never changed. A frame that closes while the
+previous record is being written keeps its counts in the counters until the
+record's last word has been written, and then becomes the next record. The
+windows in between are summed apart and start the next frame's counts, so no
+count is lost.
+
+4.5  Trailers
+=============
+
+The trailer of frame F is written once every partition's record that closes F
+has passed the merge and the intensity record that covers F has been written.
+A record counts as passed once every word that the merge took before it has
+been written into the FIFO. The trailer holds the frame number and each
+partition's overflow and drop counts for F.
+
+A merged record closes frames F to F+m. Its counts are reported in the trailer
+of F+m. The trailers of F to F+m-1 report zero counts for that partition. The
+``merged`` bit of that partition is set in all m+1 trailers.
+
+Trailers are written in frame order, and every closed frame gets exactly one
+trailer. No event of a frame and no intensity record covering it follows the
+frame's trailer in the readout.
+
+4.6  Output FIFO
+================
+
+The output FIFO holds 512 words in two ``etdc_fifo_ram`` SRAMs (256 words of
+64 bits), with even words in one and odd words in the other. A word is written
+into its SRAM in the cycle in which it is granted, and a read that meets it on
+the same SRAM waits a cycle. A read-ahead of 6 words, outside the 512, lets the
+FIFO take one write and give one read every cycle.
+
+The FIFO has one write a cycle, and its sources are served in this order:
+
+1. An intensity record or a trailer that has started. It writes one word
+   every cycle to its end, so records and trailers are never split.
+2. A waiting intensity record, once the FIFO has room for its 17 words.
+3. A waiting trailer, once the FIFO has room for its 5 words.
+4. A merged word, when the FIFO has room for it.
+
+A waiting intensity record or trailer holds back every source below it, which
+reserves its room.
+
+4.7  Readout
+============
+
+``rdo_ready`` is sampled only by the registers that drive ``rdo_valid`` and
+take a word from the FIFO, and ``rdo_data`` and ``rdo_valid`` are driven by
+registers. A word is transferred in every cycle in which
+``rdo_valid`` is high, and ``rdo_valid`` is high only in a cycle that follows a
+cycle in which ``rdo_ready`` was high. The readout thus has a ready latency of
+one cycle.
+
+While the queues hold events and ``rdo_ready`` stays high, the readout carries
+two events a cycle, not counting the cycles that carry framing words (section
+10.4).
+
+=====================
+5  Overload Behaviour
+=====================
+
+Events are lost only where a count records the loss, and every frame still
+gets its intensity record and trailer. The losses and delays are listed below
+in the order in which they arise along the data path.
+
+========================================  =====================================
+Condition                                 Behaviour
+========================================  =====================================
+more than six candidates in a window      the rest add to the frame's overflow
+queue full (less the record reserve)      events dropped, added to the drops
+queue or mark FIFO without room           frame end held in the pending record,
+for a record                              later frame ends merge into it,
+                                          every event dropped meanwhile
+receive buffer full                       no credit, the partition holds words
+record FIFO at the top full               merge holds the partition's next
+                                          record word in its receive buffer
+output FIFO full or readout stalled       merge waits
+FIFO without room for 17 words at a       counts of the next frame added into
+frame end                                 the waiting record, frames covered
+                                          rises by one
+========================================  =====================================
+
+Overflow and drop counts per frame saturate at 65,535, frames closed at 255
+and frames covered at 127. A record that closes more than 255 frames leaves
+the top's frame numbers for that partition wrong until the next core reset,
+and an intensity record that covers more than 127 frames makes the trailers
+lag behind the frames. Readout stalls of that length (32,512 windows or more at
+the shortest frame) are outside the block's use.
+
+===========================
+6  Clocks, Modes and Resets
+===========================
+
+6.1  Clocks
+===========
+
+The three clocks are asynchronous to each other. They are listed below.
+
+============  ========  ==========  ==========================================
+Clock         Period    Frequency   Use
+============  ========  ==========  ==========================================
+core_clk      7.14 ns   140 MHz     data path, queues, FIFO and BIST, from
+                                    the chip's DLL
+ring_clk      50 ns     20 MHz      register ring
+tck           40 ns     25 MHz      TAP, and scan shift
+============  ========  ==========  ==========================================
+
+Clock uncertainty is 0.2 ns for setup and 50 ps for hold on every clock.
+Setup and hold are met at the slow corner (1.08 V, 125 C) with 5% OCV, and
+hold also at the fast corner (1.32 V, -40 C).
+
+6.2  Modes
+==========
+
+The four timing modes are listed below.
+
+========  =========  =======  ==================  =================  =========
+Mode      test_mode  scan_en  Core tree           Ring tree          TAP
+========  =========  =======  ==================  =================  =========
+func      0          0        core_clk 7.14 ns    ring_clk 50 ns     tck
+shift     1          1        tck 40 ns           tck 40 ns          in reset
+capture   1          0        core_clk 7.14 ns    ring_clk 50 ns     tck,
+                                                                     stopped
+mbist     0          0        core_clk 7.14 ns,   ring_clk 50 ns     tck
+                              BIST paths active
+========  =========  =======  ==================  =================  =========
+
+6.3  Test clock mux
+===================
+
+The top has one test clock mux (``etdc_clock_mux``) for the core tree and one
+for the ring tree. Each selects ``tck`` when ``test_mode`` and ``scan_en`` are
+both high, and otherwise its functional clock. The partitions see only their
+``core_clk`` and ``ring_clk`` pins, which the top drives from the muxed clocks,
+so they carry ``tck`` in shift. The TAP is held in reset while ``test_mode``
+and ``scan_en`` are both high.
+
+The mux is a plain kit mux cell, so its select may change only while both of
+its inputs are low. In test mode the chip's clock controller holds
+``core_clk`` and ``ring_clk`` low except for the launch and capture pulses, and
+``tck`` is stopped while ``scan_en`` is low. The integration notes give this
+protocol.
+
+6.4  Resets
+===========
+
+The resets ``core_rst_n``, ``ring_rst_n`` and ``trst_n`` are active low and
+asynchronous. Each level synchronizes each reset in every clock domain that
+uses it (``etdc_reset_sync``, two flops), and in test mode the synchronizer
+passes the pin through so that scan controls the resets. What each reset does
+alone is listed below.
+
+============  ==============================================================
+Reset         Effect when asserted alone
+============  ==============================================================
+core_rst_n    Clears the data path of every level, the queues, the per-frame
+              counts, the status counts of the data path, the photon
+              counters, the FIFO, the frame numbers and the credit counts
+              (8 after release). No frame is
+              open afterwards. Keeps the ring registers and their core copies.
+              Ends a BIST run in progress.
+ring_rst_n    Returns the ring shift registers, the ring registers and their
+              core copies to their defaults. The core copies are reset by the
+              ring reset synchronized into the core domain. Traffic goes on
+              with the default configuration.
+trst_n        Returns the TAP to Test-Logic-Reset and aborts a running BIST.
+              The data paths are then released as at the end of a run, with
+              ``aborted`` set.
+============  ==============================================================
+
+No port accepts a transfer while the logic behind it is in reset. During a core
+reset ``rdo_valid`` is 0, ``frm_start`` is ignored and ``evt_credit`` is
+ignored. An MBIST start written while the core is in reset is ignored and
+flagged.
+
+6.5  Clock-domain crossings
+===========================
+
+Every crossing uses a handshake whose two ends are reset by the same reset,
+synchronized into each domain. A reset of one side alone therefore can't make
+a toggle look like a request. The crossings are listed below.
+
+==================  ===================  ==========================  ===========
+Crossing            From, to             Method                      Reset
+==================  ===================  ==========================  ===========
+ring update         ring_clk, core_clk   toggle, loads core copies   ring
+ring capture        ring_clk, core_clk,  toggle request, core        ring
+                    back                 snapshot, toggle back
+MBIST request       tck, core_clk        toggle                      TAP
+MBIST status        core_clk, tck        two-flop synchronizers of   TAP
+                                         stable flags
+==================  ===================  ==========================  ===========
+
+A bus that crosses (configuration, snapshot) is held stable from before its
+load pulse until the next request, so it is taken as a bus without
+synchronizing each bit.
+
+====================
+7  Memories and BIST
+====================
+
+7.1  SRAMs
+==========
+
+The memories are listed below. Both macros are single-port with a bit mask and
+a BIST port.
+
+=====================  ===================================  =====  =================
+Use                    Macro                                Count  Size (um)
+=====================  ===================================  =====  =================
+event queue banks      ``RM_IHPSG13_1P_256x48_c2_bm_bist``  16     596.48 x 118.78
+output FIFO            ``RM_IHPSG13_1P_256x64_c2_bm_bist``  2      784.48 x 118.78
+=====================  ===================================  =====  =================
+
+At the slow corner the read data leaves a macro 5.3 to 5.6 ns after the clock,
+so it is captured at the next rising edge in a register at the macro's pin
+edge with no logic between. A read requested at edge t is launched into the
+macro at t+0.5, taken by the macro at t+1 and captured at t+2. Every input pin,
+functional and BIST, needs 0.9 to 1.1 ns of hold at the slow corner with a
+negative setup. The wrappers (``etdc_queue_ram``, ``etdc_fifo_ram``) therefore
+launch every input from a falling-edge register beside the pins, which gives
+half a cycle of hold margin and about 3 ns of setup slack. ``A_DLY`` is tied
+high, and the BIST clock is the core clock.
+
+A write with ``A_REN`` high also drives the written data out. No read, write or
+write-through is allowed in the cycle before and the cycle after
+``A_BIST_EN`` changes. The fast views of the macros are characterized at
+-55 C, not -40 C.
+
+7.2  Memory BIST
+================
+
+Each partition has a March C- controller (``etdc_mbist``) for its four banks,
+and the top has one for the FIFO pair. The macros of a controller are tested
+in parallel on their ``A_BIST_*`` ports with the elements up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), ten operations per address.
+A run takes 2,560 cycles of operations and 8 cycles of entry and exit, about
+18.3 us. Every macro is idle for at least one cycle on each side of an
+``A_BIST_EN`` change.
+
+A run is requested through the TAP. The request crosses to the core clock,
+and the top then holds its data path in reset, drives ``mbist_start`` high to
+all partitions through the same number of registers and starts its own
+controller. Each partition holds its data path in reset while ``mbist_start``
+is high and shows ``mbist_done`` and ``mbist_fail`` at the end of its run.
+When all five controllers are done, or a TAP reset aborts the run, the top
+drops ``mbist_start`` for all partitions at once and releases its own data path
+in the same cycle as they release theirs. All levels thus leave the run
+together, empty as after a core reset and with no frame open. ``frm_start`` is
+ignored during the run. The run protocol is given in the interface
+specification.
+
+7.3  Scan
+=========
+
+Scan flops replace every other flop, and the flow stitches them into 20 chains
+shifted by ``tck``: chains 0 to 3 at the top and chains 4k+4 to 4k+7 in
+``u_partk``. The falling-edge SRAM input registers come first on their chains,
+so that every flop of a chain holds one bit per shift cycle. Clock gates use
+``sg13g2_slgcp_1`` with the test enable tied to ``scan_en``. The TAP is not on
+a chain.
+
+========
+8  Power
+========
+
+8.1  Grid
+=========
+
+Each partition has Metal1 followpins and vertical TopMetal1 straps, which are
+its supply pins. Metal5 straps over the bank stack reach the banks' Metal4
+supply pins, and they are kept off the rows of the compaction network, whose
+buses use Metal5. The top's TopMetal1 can't pass over a partition, so the top's
+vertical straps are on TopMetal2, stacked over the partitions' TopMetal1 straps
+and joined to them along their length. In the north strip TopMetal1 runs
+horizontally as distribution buses fed from the supply taps, five per rail on
+TopMetal2 along the north edge. The keep-out has no straps. Straps are sized to
+whole routing tracks against the placed current map.
+
+8.2  IR budget
+==============
+
+The static IR drop must stay within 2% of the supply on each rail at 1.25 times
+the power of the peak workload. Static drop scales with current, so at the
+workload's own power the limit is 2% / 1.25 = 1.6%. The drops of the levels add
+along the path from the taps to a partition's cells, and the budget is shared
+as listed below.
+
+==============  ====================  ========================
+Level           Drop at workload      Drop at 1.25 x workload
+==============  ====================  ========================
+top             1.0%                  1.25%
+partition       0.6%                  0.75%
+sum             1.6%                  2.0%
+==============  ====================  ========================
+
+The top's share is larger because its current runs from the north edge down the
+TopMetal2 straps to the farthest partition rows, about 1.4 mm. A partition's
+drop is measured from its own TopMetal1 pins.
+
+8.3  Power window
+=================
+
+The peak workload is sunlight saturation, with four edges in every window on
+every channel, the queues filling and the readout at full rate. Its power window is
+the queue-fill phase, in which every partition writes six events a cycle and
+the readout delivers two. Each queue then fills at 6 - 0.5 = 5.5 events a
+cycle and is full after 2,048 / 5.5 = 372 cycles. Once the queues are full they
+write only what the readout frees, and the queue macros draw about a seventh of
+their fill-phase power, so a window in the full state would understate the
+peak. The workload run prints the times that bound the window, from the first
+queue write of the workload to the first window whose events are dropped.
+
+Decap fills at least 5% of each level's row area, with some in every 100 um
+square of rows. A tied-off spare-cell group (flops, NAND, NOR, inverters, mux)
+lies within 100 um of every standard cell. Both are placed before detailed
+routing.
+
+============
+9  Floorplan
+============
+
+9.1  Partition
+==============
+
+The partition is about 850 x 1,360 um (1.6:1), set from its first synthesis
+at 46% utilization (section 10.1). Utilization is the standard-cell area after
+scan insertion over the core area less macros, their halos and keep-outs.
+Signals route on Metal1 to Metal5, and the supply reaches TopMetal1.
+
+The sampler pins and ``smp_q`` lie along the south edge, one column of about
+100 um for each channel in channel order from west to east. The deskew,
+filter and edge stages follow north in the same columns. The compaction network
+spans the full width above them and uses Metal3 and Metal5 for its horizontal
+buses. The queue write logic lies north of it.
+
+The four banks form a stack against the west edge in the north part, each in
+orientation R0 with its pins facing south. Bank 0 faces the queue write logic.
+Each other bank faces its own channel of about 60 um above the bank below,
+which holds that bank's falling-edge input registers and read capture
+registers. The strip east of the stack, about 200 um wide, carries the write
+and read buses north. The north band above the stack holds the read-ahead
+buffer, the event port registers, the ring slice, the BIST controller and the
+north pins. The banks block Metal1 to Metal4, and only Metal5 crosses them, so
+every north-south route goes round the stack through the east strip. The
+channel and strip track counts are derived in section 10.2.
+
+Pins are placed as listed below.
+
+========  ==========================================================  =========
+Side      Pins                                                        Layer
+========  ==========================================================  =========
+south     ``smp_data[255:0]``, in channel and phase order, west       Metal2
+          to east
+north     ``frm_start``, event port, ``pht_*``, ring, ``mbist_*``,    Metal2
+          test and scan pins
+========  ==========================================================  =========
+
+9.2  Top
+========
+
+The top is a rectangle of about 3,900 x 1,600 um (5:2) in the planned
+estimate, and its height follows the top's synthesized area (section 10.1). The four partitions
+sit in a row along the south edge, with plain channels of 30 um between
+``u_part0``, ``u_part1`` and ``u_part2``. The keep-out for the TSV field that
+carries SPAD bias to the pixel tier lies between ``u_part2`` and ``u_part3``.
+It is about 400 um wide and spans the partition row's height (about 1,400 um
+with the south margin), 0.56 mm2 or about a tenth of the die. It blocks cells,
+signal routing and supply straps. Fill covers it, because the kit's Activ
+density rules apply to the whole die (35%) and to every 800 um window (25%),
+and an empty keep-out of this size fails both. The TSV field's own layout
+replaces that fill at chip integration.
+
+The north strip, about 195 um high in the planned estimate, holds the two FIFO SRAMs, the merge, the
+photon counters, the readout, the TAP, the ring slice and all non-sampler
+ports. Its height is derived in section 10.1. The merge sits above ``u_part1``
+and ``u_part2``, nearest the mean of the four event ports, and ``u_part3``'s
+bus runs west above the keep-out. The sampler ports lie on the south edge under
+each partition's sampler pins, and every other port lies on the north edge.
+Signals route on Metal1 to Metal5, and the top's grid uses TopMetal1 and
+TopMetal2.
+
+===========
+10  Budgets
+===========
+
+The sizes and margins of the design are derived below. Figures that come from
+a later run are planned estimates and are marked so. The figures are replaced
+by measured values when the runs exist.
+
+10.1  Cells, utilization and outlines
+=====================================
+
+Both levels are sized from cell counts estimated before ``EDGE_SLOTS`` was
+set, and scan flops dominate the area. A scan flop of the kit takes about
+64 um2 and an average logic cell about 9 um2. The partition's registers are
+estimated below (planned estimate, EDGE_SLOTS = 4).
+
+=================================================  =========
+Group                                              Flops
+=================================================  =========
+``smp_q``, ``win_q`` and edge carries              530
+``edge_q`` (32 candidates, popcounts)              230
+``cmp_rank_q``, ``cmp_slot_q``                     390
+queue write registers, pointers, staging, counts   320
+mark FIFO (16 positions) and pending record        220
+falling-edge SRAM inputs (4 x 215)                 860
+read capture (4 x 48)                              190
+read-ahead (8 words)                               410
+event port, photon outputs, frame and credit       140
+ring slice, core copies, snapshot                  250
+BIST controller, synchronizers                     100
+total                                              3,640
+=================================================  =========
+
+The 3,640 flops take about 233,000 um2. With about 12,400 logic cells the
+partition is about 16,000 cells and 345,000 um2 (planned estimate). At 46% its
+rows need 750,000 um2. A bank with its halos (10 um east, one row of 3.78 um
+north and south) takes 606.5 x 126.3 um, so the four take 306,000 um2, and the
+core is about 1,056,000 um2. At 1.6:1 and with core margins of 5.28 um and
+7.56 um this gives an outline of about 823 x 1,315 um. The width must also hold
+a bank, its halo and the 200 um east strip (about 817 um with margins), so the
+outline is rounded to 850 x 1,360 um. At exactly 16,000 cells this outline
+gives 42%, and 46% is reached at about 17,500 cells. The outline is set from
+the first synthesis.
+
+The top is planned at about 12,000 cells, about 260,000 um2 at the same mean
+cell area (planned estimate). The north strip carries the top's cells over a
+width of 3,500 um, the die less the part above the keep-out, which carries
+``u_part3``'s bus. At 52% the rows need 500,000 um2, and the two FIFO SRAMs
+take 186,000 um2, so the strip height is
+
+    h = (260,000 / 0.52 + 186,000) / 3,500 = 196 um, about 195 um.
+
+The die height is then 20 um (south margin) + 1,360 um (partitions) + 25 um
+(channel) + 195 um = 1,600 um, and the width 4 x 850 + 2 x 30 + 400 +
+2 x 20 = 3,900 um. Each 1,000 cells above the estimate add about 12 um to the
+strip.
+
+The storage that the top must hold is large against this estimate. The four
+receive buffers hold 1,600 bits, the four record FIFOs 2,560 bits, the photon
+counters, their early sums and the record buffer 1,640 bits, and the output
+FIFO's wrappers and read-ahead about 1,070 flops, about 6,900 flops in all. A
+first synthesis of the top RTL, with the partitions as black boxes and before
+scan insertion, gave about 26,000 cells with 8,700 registers. At the mean cell
+areas above that is about 710,000 um2 after scan, which by the formula needs a
+strip of about 445 um and a die of about 3,900 x 1,850 um (estimate). The strip
+height and die are set from the synthesized area before the top is
+floorplanned.
+
+10.2  Bank channels and the east strip
+======================================
+
+A bank channel's only mouth is on the east, where routes leave on the
+horizontal layers Metal3 and Metal5 (pitch 0.42 um). A channel of 60 um less a
+halo of one row (3.78 um) at each bank edge leaves 52.4 um, which is 124 tracks
+on each layer, 248 in all.
+The nets of one bank that pass the mouth are listed below.
+
+==========================================  =====
+Nets                                        Count
+==========================================  =====
+write data                                  48
+bit mask, one net per half                  2
+address                                     8
+``A_MEN``, ``A_WEN``, ``A_REN``             3
+read data                                   48
+BIST enable, controls and address           12
+BIST data and mask, one net each            2
+scan in and out                             2
+total                                       125
+==========================================  =====
+
+The 125 nets take 50% of the mouth's tracks, within the 60% limit. This holds
+only because the mask and the BIST data and mask are widened to the 48 macro
+pins inside the channel. Full 48-bit buses through the mouth would give about
+260 nets, more than the mouth holds.
+
+The east strip, about 200 um wide, has 416 vertical tracks on each of Metal2
+and Metal4 (pitch 0.48 um), 833 in all. Beside bank 0 it carries the write nets
+of banks 1 to 3 (183), the read data of bank 0 (48), the shared BIST bus and
+scan, about 250 nets or 30% of its tracks.
+
+10.3  Window latency
+====================
+
+The window latency is 7 cycles, 8 for a staged event or a frame-end record,
+against a bound of 9 (section 2.9). The bound lets the chip's frame timer know
+that the events of window n are in the queue 9 cycles after E0(n).
+
+10.4  Readout figure
+====================
+
+The readout figure counts events transferred per cycle over the cycles that
+carry no framing words, while the queues hold events and ``rdo_ready`` is
+high. It is measured by the workload run over at least 4,096 cycles and printed
+as ``FIGURE readout_events_per_cycle``. Each frame carries 22 framing words,
+17 for the intensity record (a header and 32 counts in 34 halves) and 5 for the
+trailer (a header and eight counts in 10 halves).
+
+Two further losses fall on every frame. The merge passes each of the four
+record words only when its output queue is empty, and the cycle that it spends
+on a record gives no readout word. A partition whose frame ends on an odd event
+count also sends one word with one event. These losses come to about 12 events
+a frame, so at frames of L windows the figure is about 2 - 12 / (L - 22). This
+is 1.95 at the shortest frame of 256 windows and 1.994 at 2,000. A workload
+that is to show the 1.99 target must therefore use frames well above 1,222
+windows, and the workload run uses frames of 2,000 windows.
+
+10.5  Credit round trip and receive buffer
+==========================================
+
+A word and its credit pass the registers listed below, counted in edges from
+the one at which the partition sends the word and uses a credit.
+
+=====  ==============================================================
+Edge   Register
+=====  ==============================================================
+0      partition's event port output register, credit count lowered
+1      top route register
+2      top input register
+3      receive buffer, the word can leave from here
+4      merge takes the word, top credit register
+5      credit route register
+6      partition's credit input register
+7      credit count raised
+8      the returned credit can send the next word
+=====  ==============================================================
+
+A credit is therefore away for 8 cycles, and 8 credits keep one word a cycle
+flowing. The receive buffer has 8 words, and the partition holds 8 credits
+after a core reset.
+
+10.6  Record FIFO at the top
+============================
+
+A dark partition's records reach the top at once, while a saturated
+partition's records wait behind its queue. With three saturated partitions
+and one dark, the saturated ones share the readout, which carries L - 22 event
+words a frame. Each drains (256 - 22) / 3 = 78 words a frame at the shortest
+frame, so a full queue of 1,024 words holds 13.1 frames, and the dark
+partition runs about 13 frames ahead. Its record FIFO must hold a record for
+each of those frames and the one in the receive buffer. The record FIFO has 16
+entries, 2 frames more than needed. When it is full, the merge holds that
+partition's next record, which costs no data.
+
+10.7  Mark FIFO
+===============
+
+The mark FIFO must hold every record in a full queue. A saturated partition
+whose share of the readout is W words a frame holds 1,024 / W frames in its
+queue. The 16 entries cover W of 64 words or more. With four saturated
+partitions at frames of L windows, W = (L - 22) / 4, which reaches 64 at 278
+windows. At shorter frames with all four partitions saturated, some frame ends
+are merged into the next record, which the trailers report. A stall of
+the readout for 16 frames (4,096 cycles at the shortest frame) fills the mark
+FIFO, and the pending record then merges every further frame end until the
+readout resumes.
+
+10.8  Read-ahead
+================
+
+With one saturated partition, its queue fills at six events a cycle, three
+words in three banks, so each bank is free for reading once in four cycles. The
+port takes one word a cycle, one word of each bank in four cycles. A read waits
+up to 3 cycles for its bank to be free and takes 3 cycles from request to the
+read-ahead buffer. The word of a bank that is requested is therefore still
+behind the previous word of that bank, which has not yet left, and each bank
+needs two read-ahead words, counting the read in flight. One word per bank
+gives 20 words in 28 cycles (1.43 events a cycle). The frame-end cycles, in
+which the reader gets no bank, are covered by the same two words.
+
+10.9  Output FIFO
+=================
+
+The output FIFO depth is that of its two macros, 512 words or 1,024 events.
+It must exceed the 17 words that an intensity record reserves, and it does so
+by far, so an intensity record waits only while the readout is stalled. A
+readout stall fills the FIFO in 512 cycles at full rate (3.7 us), and the
+queues then absorb the events.
+
+10.10  Port budgets
+===================
+
+The top's ports are budgeted against the mean clock arrival at the port
+registers, as listed in the interface specification. The partition's budgets
+follow from the top's and are listed below.
+
+=================================  ===========  ============  =================
+Partition ports                    Input delay  Output delay  Share
+=================================  ===========  ============  =================
+``smp_data``                       3.0 ns                     top port 2.5 ns,
+                                                              route 0.5 ns
+north core-clock ports             3.5 ns       3.5 ns        half the cycle
+(``frm_start``, event port,
+``pht_*``, ``mbist_*``)
+ring ports                         25 ns        25 ns         half the cycle
+=================================  ===========  ============  =================
+
+The sampler inputs take the top's 2.5 ns and 0.5 ns more for the short route
+from each port to the partition pin above it and for the difference in clock
+arrival between the levels. The path into ``smp_q`` then has
+7.14 - 0.2 - 3.0 = 3.94 ns inside the partition.
+
+A path between a partition's port register and a top route register has
+7.14 - 0.2 = 6.94 ns, shared about evenly. The top takes 3.5 ns for the route
+register's clock-to-output and its wire. The route from ``u_part3`` round the
+keep-out to the merge is about 1.8 mm long, and its route register near the
+middle leaves about 0.9 mm of buffered wire to each side. The partition keeps
+3.44 ns for the path between its pin and its register beside the pin. The ring
+splits its 50 ns in the same way, which is more than the top's 20 ns at its own
+ports. The minimum input delay is 0.1 ns on every port.
+
+At the top, ``rdo_data`` and ``rdo_valid`` have 7.14 - 0.2 - 3.9 = 3.04 ns
+from their registers to the north-edge ports, and ``rdo_ready`` has
+7.14 - 0.2 - 3.6 = 3.34 ns to the registers that sample it.
+
+10.11  Placement timing
+=======================
+
+At placement the worst slack must be within about 5% of 7.14 ns (0.36 ns) at
+the slow corner, with scan, clock gates, OCV and uncertainty in place, so that
+the clock tree and routing can close it.
+
+==========
+11  Status
+==========
+
+This specification fixes the behaviour that the testbench checks and the
+floorplan that the flow builds. The cell counts, outlines, utilizations, track
+usage and power figures above are planned estimates from the kit's views and
+the register inventory, apart from the top's first cell count in section 10.1.
+No placement or power run has yet replaced them.
+
+The testbench checks the rules of sections 2 to 5 against a reference model in
+ten runs. Three rules are held elsewhere. The forced end of a frame at 65,536
+windows is checked by a unit test of the reference model, because a testbench
+run would need some 65,600 cycles. The window latency bound of 9 cycles can't
+be seen at the ports and is held by an RTL assertion. Scan is checked by the
+scan shift simulation, not by the testbench.

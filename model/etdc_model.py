@@ -1,0 +1,407 @@
+# ==============================================================================
+# etdc_model.py    Reference model of the edge extractor
+# ==============================================================================
+
+from dataclasses import dataclass, field
+
+# ------------------------------------------------------------------------------
+# Sizes
+# ------------------------------------------------------------------------------
+
+PHASES         = 32
+CHANNELS       = 32
+PARTITIONS     = 4
+LOCAL_CHANNELS = 8
+EDGE_SLOTS     = 4
+KEEP_SLOTS     = 6
+MIN_FRAME      = 256
+MAX_FRAME      = 65536
+FRAME_BITS     = 5
+OVERFLOW_MAX   = 0xFFFF
+PHOTON_MAX     = (1 << 21) - 1
+STATUS_MAX     = 0xFF
+COVERED_MAX    = 127
+CLOSED_MAX     = 255
+WORD_MASK      = (1 << PHASES) - 1
+
+# Control half types
+CTRL_EMPTY     = 0
+CTRL_INT_HEAD  = 1
+CTRL_INT_COUNT = 2
+CTRL_TRL_HEAD  = 3
+CTRL_TRL_OVF   = 4
+CTRL_TRL_DROP  = 5
+
+INTENSITY_WORDS = 17
+TRAILER_WORDS   = 5
+FRAMING_WORDS   = INTENSITY_WORDS + TRAILER_WORDS
+
+
+def saturate(value, limit):
+    return value if value < limit else limit
+
+
+# ------------------------------------------------------------------------------
+# Channel front end: deskew, bubble filter, leading edges
+# ------------------------------------------------------------------------------
+
+def subwindow_bounds(edge_slots=EDGE_SLOTS):
+    count = edge_slots // 2
+    starts = [-(-PHASES * j // count) for j in range(count + 1)]
+    return [(starts[j], starts[j + 1] - 1) for j in range(count)]
+
+
+def deskew(word, next_word, split):
+    if split == 0:
+        return word & WORD_MASK
+    late = WORD_MASK & ~((1 << split) - 1)
+    return (word & ~late & WORD_MASK) | (next_word & late)
+
+
+def bit(value, index):
+    return (value >> index) & 1
+
+
+def majority(a, b, c):
+    return 1 if a + b + c >= 2 else 0
+
+
+class ChannelFront:
+    """Deskew, filter and edge state of one channel between windows."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.last_sample  = 0
+        self.last_filter  = 0
+
+    def window(self, word, next_word, split):
+        samples = deskew(word, next_word, split)
+        after   = bit(next_word, 0)
+        padded  = [self.last_sample] + [bit(samples, p) for p in range(PHASES)] + [after]
+        filtered = [majority(padded[p], padded[p + 1], padded[p + 2]) for p in range(PHASES)]
+
+        edges = []
+        previous = self.last_filter
+        for phase in range(PHASES):
+            if filtered[phase] and not previous:
+                edges.append(phase)
+            previous = filtered[phase]
+
+        self.last_sample = bit(samples, PHASES - 1)
+        self.last_filter = filtered[PHASES - 1]
+        return samples, filtered, edges
+
+
+def candidates_of(edges, edge_slots=EDGE_SLOTS):
+    """Return (rank, fine) pairs of one channel's candidates."""
+    bounds = subwindow_bounds(edge_slots)
+    count = len(bounds)
+    found = []
+    for index, (low, high) in enumerate(bounds):
+        inside = [p for p in edges if low <= p <= high]
+        if not inside:
+            continue
+        found.append((index, inside[0]))
+        if inside[-1] != inside[0]:
+            found.append((count + index, inside[-1]))
+    return found
+
+
+# ------------------------------------------------------------------------------
+# Compaction
+# ------------------------------------------------------------------------------
+
+def compact(channel_candidates, coarse):
+    """Order candidates by rank, then by channel from coarse[2:0]; keep six.
+
+    channel_candidates[i] lists (rank, fine) of local channel i. Returns the
+    kept (channel, fine) pairs in slot order and the overflow count.
+    """
+    start = coarse & 7
+    ranked = []
+    for channel, found in enumerate(channel_candidates):
+        for rank, fine in found:
+            ranked.append((rank, (channel - start) % LOCAL_CHANNELS, channel, fine))
+    ranked.sort()
+    kept = [(channel, fine) for _, _, channel, fine in ranked[:KEEP_SLOTS]]
+    return kept, len(ranked) - len(kept)
+
+
+@dataclass
+class WindowResult:
+    kept:      list = field(default_factory=list)
+    overflow:  int = 0
+    popcounts: list = field(default_factory=lambda: [0] * LOCAL_CHANNELS)
+
+
+class PartitionFront:
+    """Eight channel front ends and the compaction of one partition."""
+
+    def __init__(self, edge_slots=EDGE_SLOTS):
+        self.edge_slots = edge_slots
+        self.channels = [ChannelFront() for _ in range(LOCAL_CHANNELS)]
+
+    def reset(self):
+        for channel in self.channels:
+            channel.reset()
+
+    def quiet(self):
+        return not any(c.last_sample or c.last_filter for c in self.channels)
+
+    def window(self, words, next_words, splits, enables, coarse, in_frame):
+        if not any(words) and not any(next_words) and self.quiet():
+            return WindowResult()
+        found = []
+        popcounts = []
+        for i, channel in enumerate(self.channels):
+            _, _, edges = channel.window(words[i], next_words[i], splits[i])
+            if enables[i]:
+                found.append(candidates_of(edges, self.edge_slots))
+                popcounts.append(len(edges))
+            else:
+                found.append([])
+                popcounts.append(0)
+        if not in_frame:
+            return WindowResult()
+        kept, overflow = compact(found, coarse)
+        return WindowResult(kept, overflow, popcounts)
+
+
+# ------------------------------------------------------------------------------
+# Frame acceptance
+# ------------------------------------------------------------------------------
+
+class FrameControl:
+    """Top acceptance of frame starts, forced ends and frame numbers."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.open          = False
+        self.first         = 0
+        self.frame_index   = -1
+        self.ignored       = 0
+        self.forced        = 0
+
+    def window(self, window, request):
+        """Return True when this window is the first window of a frame."""
+        if not self.open:
+            if request:
+                return self._begin(window)
+            return False
+        length = window - self.first
+        if request and length >= MIN_FRAME:
+            return self._begin(window)
+        if length >= MAX_FRAME:
+            self.forced = saturate(self.forced + 1, STATUS_MAX)
+            return self._begin(window)
+        if request:
+            self.ignored = saturate(self.ignored + 1, STATUS_MAX)
+        return False
+
+    def _begin(self, window):
+        self.open = True
+        self.first = window
+        self.frame_index += 1
+        return True
+
+    def coarse(self, window):
+        return (window - self.first) & 0xFFFF
+
+
+# ------------------------------------------------------------------------------
+# Port formats
+# ------------------------------------------------------------------------------
+
+def partition_event(channel, fine, coarse):
+    return ((channel & 7) << 21) | ((fine & 31) << 16) | (coarse & 0xFFFF)
+
+
+def readout_event(frame, partition, channel, fine, coarse):
+    return ((frame & 31) << 26) | ((partition & 3) << 24) | partition_event(channel, fine, coarse)
+
+
+def control_half(kind, payload=0):
+    return (1 << 31) | ((kind & 7) << 28) | (payload & 0x0FFFFFFF)
+
+
+EMPTY_HALF = control_half(CTRL_EMPTY)
+
+
+def word_of(half0, half1):
+    return (half1 << 32) | half0
+
+
+def event_word(event_a, event_b=None):
+    return word_of(event_a, EMPTY_HALF if event_b is None else event_b)
+
+
+def record_word(overflow, drops, frame, closed):
+    return ((saturate(closed, CLOSED_MAX) << 40) | ((frame & 31) << 32)
+            | ((drops & 0xFFFF) << 16) | (overflow & 0xFFFF))
+
+
+def intensity_halves(first_frame, covered, counts):
+    halves = [control_half(CTRL_INT_HEAD, ((first_frame & 31) << 23)
+                           | (saturate(covered, COVERED_MAX) << 16))]
+    for channel, count in enumerate(counts):
+        halves.append(control_half(CTRL_INT_COUNT, (channel << 23) | saturate(count, PHOTON_MAX)))
+    halves.append(EMPTY_HALF)
+    return halves
+
+
+def trailer_halves(frame, overflows, drops, merged):
+    halves = [control_half(CTRL_TRL_HEAD, (frame & 31) << 23)]
+    for partition in range(PARTITIONS):
+        tag = (partition << 26) | (int(merged[partition]) << 25)
+        halves.append(control_half(CTRL_TRL_OVF, tag | (overflows[partition] & 0xFFFF)))
+        halves.append(control_half(CTRL_TRL_DROP, tag | (drops[partition] & 0xFFFF)))
+    halves.append(EMPTY_HALF)
+    return halves
+
+
+def pack_halves(halves):
+    return [word_of(halves[i], halves[i + 1]) for i in range(0, len(halves), 2)]
+
+
+def intensity_words(first_frame, covered, counts):
+    return pack_halves(intensity_halves(first_frame, covered, counts))
+
+
+def trailer_words(frame, overflows, drops, merged):
+    return pack_halves(trailer_halves(frame, overflows, drops, merged))
+
+
+def queue_place(position):
+    """Queue position -> (word, bank, address, half)."""
+    word = position // 2
+    return word, word % 4, position // 8, position % 2
+
+
+# ------------------------------------------------------------------------------
+# Whole block
+# ------------------------------------------------------------------------------
+
+@dataclass
+class Frame:
+    index:     int
+    first:     int
+    closed_at: int = -1
+    kept:      list = field(default_factory=lambda: [[] for _ in range(PARTITIONS)])
+    overflow:  list = field(default_factory=lambda: [0] * PARTITIONS)
+    photons:   list = field(default_factory=lambda: [0] * CHANNELS)
+
+    @property
+    def number(self):
+        return self.index & 31
+
+
+@dataclass
+class Config:
+    splits:  list = field(default_factory=lambda: [0] * CHANNELS)
+    enables: list = field(default_factory=lambda: [1] * CHANNELS)
+
+    def copy(self):
+        return Config(list(self.splits), list(self.enables))
+
+
+@dataclass
+class Step:
+    words:   list            # 32 raw channel words of this window
+    request: int = 0
+    in_reset: int = 0
+
+
+@dataclass
+class StepResult:
+    first_of_frame: bool = False
+    in_frame:       bool = False
+    frame:          int = -1
+    coarse:         int = 0
+    results:        list = field(default_factory=lambda: [WindowResult() for _ in range(PARTITIONS)])
+
+
+class Segment:
+    """One stretch of core operation between resets of the data path."""
+
+    def __init__(self, edge_slots=EDGE_SLOTS):
+        self.fronts = [PartitionFront(edge_slots) for _ in range(PARTITIONS)]
+        self.control = FrameControl()
+        self.frames = []
+
+
+class BlockModel:
+    """Runs steps through the data path and frames, one window a step.
+
+    A step in reset resets the data path. breaks lists step indices where a
+    new segment starts without a reset step (a memory test run).
+    """
+
+    def __init__(self, edge_slots=EDGE_SLOTS):
+        self.edge_slots = edge_slots
+
+    def run(self, steps, configs, breaks=()):
+        results = []
+        segments = [Segment(self.edge_slots)]
+        breaks = set(breaks)
+        window = 0
+        for index, step in enumerate(steps):
+            if step.in_reset or index in breaks:
+                if segments[-1].frames or window:
+                    segments.append(Segment(self.edge_slots))
+                window = 0
+            if step.in_reset:
+                results.append(StepResult())
+                continue
+            segment = segments[-1]
+            config = configs[index]
+            next_words = steps[index + 1].words if index + 1 < len(steps) else [0] * CHANNELS
+            starts = segment.control.window(window, step.request)
+            if starts:
+                if segment.frames:
+                    segment.frames[-1].closed_at = index
+                segment.frames.append(Frame(segment.control.frame_index, window))
+            in_frame = segment.control.open
+            coarse = segment.control.coarse(window)
+            result = StepResult(starts, in_frame, segment.control.frame_index if in_frame else -1, coarse)
+            for k, front in enumerate(segment.fronts):
+                low = LOCAL_CHANNELS * k
+                high = low + LOCAL_CHANNELS
+                outcome = front.window(step.words[low:high], next_words[low:high],
+                                       config.splits[low:high], config.enables[low:high],
+                                       coarse, in_frame)
+                result.results[k] = outcome
+                if in_frame:
+                    frame = segment.frames[-1]
+                    for channel, fine in outcome.kept:
+                        frame.kept[k].append(partition_event(channel, fine, coarse))
+                    frame.overflow[k] = saturate(frame.overflow[k] + outcome.overflow, OVERFLOW_MAX)
+                    for i, count in enumerate(outcome.popcounts):
+                        channel = low + i
+                        frame.photons[channel] = saturate(frame.photons[channel] + count, PHOTON_MAX)
+            results.append(result)
+            window += 1
+        return results, segments
+
+
+def ideal_readout(segment):
+    """Readout words of a segment when nothing is dropped or merged.
+
+    Order between partitions and framing words is free at the port; this list
+    keeps each partition's words in queue order, frame by frame.
+    """
+    words = []
+    for frame in segment.frames:
+        if frame.closed_at < 0:
+            break
+        for k in range(PARTITIONS):
+            events = [readout_event(frame.index, k, e >> 21, (e >> 16) & 31, e & 0xFFFF)
+                      for e in frame.kept[k]]
+            for i in range(0, len(events), 2):
+                words.append(event_word(events[i], events[i + 1] if i + 1 < len(events) else None))
+        words.extend(intensity_words(frame.index, 1, frame.photons))
+        words.extend(trailer_words(frame.index, frame.overflow, [0] * PARTITIONS, [0] * PARTITIONS))
+    return words

@@ -1,0 +1,196 @@
+// =============================================================================
+// etdc_mbist_ctrl.sv    Memory BIST sequencing across the five controllers
+// =============================================================================
+
+module etdc_mbist_ctrl (
+  // TAP side
+  input  logic            tck,
+  input  logic            tck_rst_n,
+  input  logic            request,
+  output logic [21:0]     status,
+
+  // Core side
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            tap_rst_n,
+  output logic            path_active,
+  output logic [7:0]      ignored_count,
+
+  // Partition controllers
+  output logic [3:0]      part_start,
+  input  logic [3:0]      part_done,
+  input  logic [3:0][3:0] part_fail,
+
+  // Output FIFO controller
+  output logic            fifo_start,
+  input  logic            fifo_busy,
+  input  logic            fifo_done,
+  input  logic [1:0]      fifo_fail
+);
+
+  localparam int PARTITIONS = 4;
+
+  // ---------------------------------------------------------------------------
+  // Request crossing
+  // ---------------------------------------------------------------------------
+
+  // Both ends are reset by the TAP reset, so a TAP reset alone can't
+  // leave a toggle that reads as a request
+  logic request_core;
+
+  etdc_pulse_sync u_request (
+    .src_clk   (tck),
+    .src_rst_n (tck_rst_n),
+    .src_pulse (request),
+    .dst_clk   (clk),
+    .dst_rst_n (tap_rst_n),
+    .dst_pulse (request_core)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Starts during a core reset
+  // ---------------------------------------------------------------------------
+
+  // These flags sit on the TAP reset because the core reset is exactly the
+  // condition they record
+  logic ignored_q;
+
+  always_ff @(posedge clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      ignored_q     <= 1'b0;
+      ignored_count <= 8'd0;
+    end else if (request_core) begin
+      ignored_q <= !rst_n;
+      if (!rst_n && ignored_count != 8'hFF) begin
+        ignored_count <= ignored_count + 8'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partition routes
+  // ---------------------------------------------------------------------------
+
+  logic                        run_q;
+  logic [PARTITIONS-1:0]       start_out_q;
+  logic [PARTITIONS-1:0]       start_route_q;
+  logic [PARTITIONS-1:0]       done_route_q;
+  logic [PARTITIONS-1:0]       done_in_q;
+  logic [PARTITIONS-1:0][3:0]  fail_route_q;
+  logic [PARTITIONS-1:0][3:0]  fail_in_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_out_q   <= '0;
+      start_route_q <= '0;
+      done_route_q  <= '0;
+      done_in_q     <= '0;
+      fail_route_q  <= '0;
+      fail_in_q     <= '0;
+    end else begin
+      start_out_q   <= {PARTITIONS{run_q}};
+      start_route_q <= start_out_q;
+      done_route_q  <= part_done;
+      done_in_q     <= done_route_q;
+      fail_route_q  <= part_fail;
+      fail_in_q     <= fail_route_q;
+    end
+  end
+
+  assign part_start = start_route_q;
+
+  // ---------------------------------------------------------------------------
+  // Output FIFO controller
+  // ---------------------------------------------------------------------------
+
+  // The FIFO controller starts through as many registers as a partition's
+  // controller, and the data path is held exactly as a partition holds its
+  // own, so all five leave the run on the same edge, after an abort as well
+  logic [2:0] fifo_start_q;
+  logic       path_active_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_start_q  <= 3'b000;
+      path_active_q <= 1'b1;
+    end else begin
+      fifo_start_q  <= {fifo_start_q[1:0], run_q};
+      path_active_q <= !(fifo_start_q[2] || fifo_busy);
+    end
+  end
+
+  assign fifo_start  = fifo_start_q[2];
+  assign path_active = path_active_q;
+
+  // ---------------------------------------------------------------------------
+  // Run sequencing
+  // ---------------------------------------------------------------------------
+
+  logic        done_q;
+  logic        aborted_q;
+  logic [17:0] fail_q;
+  logic        finished_q;
+  logic        settled;
+  logic        start_run;
+  logic        finished;
+  logic        abort;
+
+  // A new run waits until every controller has dropped its done flag
+  assign settled   = !run_q && path_active_q && !fifo_done && done_in_q == '0;
+  assign start_run = request_core && settled;
+  assign finished  = run_q && fifo_done && done_in_q == '1;
+  assign abort     = run_q && !tap_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_q      <= 1'b0;
+      aborted_q  <= 1'b0;
+      fail_q     <= '0;
+      finished_q <= 1'b0;
+    end else begin
+      finished_q <= finished && !abort;
+
+      if (start_run) begin
+        run_q     <= 1'b1;
+        aborted_q <= 1'b0;
+        fail_q    <= '0;
+      end else if (abort) begin
+        run_q     <= 1'b0;
+        aborted_q <= 1'b1;
+      end else if (finished) begin
+        run_q  <= 1'b0;
+        fail_q <= {fifo_fail, fail_in_q[3], fail_in_q[2], fail_in_q[1], fail_in_q[0]};
+      end
+    end
+  end
+
+  // Done rises an edge after the fail bits, so the TAP never sees done with
+  // stale fail bits through the separate synchronizers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else if (start_run) begin
+      done_q <= 1'b0;
+    end else if (finished_q) begin
+      done_q <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status crossing
+  // ---------------------------------------------------------------------------
+
+  logic [21:0] status_core;
+
+  assign status_core = {fail_q, aborted_q, ignored_q, done_q, run_q || !path_active_q};
+
+  for (genvar b = 0; b < 22; b++) begin : g_status
+    etdc_bit_sync u_sync (
+      .clk   (tck),
+      .rst_n (tck_rst_n),
+      .d     (status_core[b]),
+      .q     (status[b])
+    );
+  end
+
+endmodule

@@ -31,7 +31,8 @@ package etdc_pkg;
   localparam int QUEUE_BANKS     = 4;
   localparam int QUEUE_ADDR_BITS = 8;
   localparam int QUEUE_POSITIONS = 2 * QUEUE_BANKS * (1 << QUEUE_ADDR_BITS);
-  localparam int MARK_DEPTH      = 16;
+  localparam int MARK_DEPTH      = 32;
+  localparam int MARK_BITS       = $clog2(MARK_DEPTH);
   localparam int RX_DEPTH        = 8;
 
   // ---------------------------------------------------------------------------

@@ -63,8 +63,8 @@ module etdc_queue
   logic [15:0] frame_overflow_q;
   logic [15:0] frame_drops_q;
 
-  logic [4:0]  mark_count_q;
-  logic [4:0]  mark_count_next;
+  logic [MARK_BITS:0] mark_count_q;
+  logic [MARK_BITS:0] mark_count_next;
   logic        deliver;
   logic        mark_pop;
 
@@ -303,7 +303,7 @@ module etdc_queue
         accept_mask_q[i]        <= space_next >= 12'(4 + i);
         record_accept_mask_q[i] <= space_next >= 12'(6 + i);
       end
-      record_fits_q <= (space_next >= 12'd2) && (mark_count_next != 5'(MARK_DEPTH));
+      record_fits_q <= (space_next >= 12'd2) && (mark_count_next != (MARK_BITS+1)'(MARK_DEPTH));
 
       // The last word of a frame becomes readable together with its record
       if (!record_blocked) begin
@@ -407,16 +407,16 @@ module etdc_queue
 
   logic [MARK_DEPTH-1:0][10:0] mark_word_q;
   logic [MARK_DEPTH-1:0]       mark_odd_q;
-  logic [3:0]                  mark_head_q;
-  logic [3:0]                  mark_tail_q;
+  logic [MARK_BITS-1:0]        mark_head_q;
+  logic [MARK_BITS-1:0]        mark_tail_q;
   logic                        mark_valid;
   logic [10:0]                 mark_head_word;
   logic                        mark_head_odd;
 
-  assign mark_valid      = mark_count_q != 5'd0;
+  assign mark_valid      = mark_count_q != '0;
   assign mark_head_word  = mark_word_q[mark_head_q];
   assign mark_head_odd   = mark_odd_q[mark_head_q];
-  assign mark_count_next = mark_count_q + 5'(record_write) - 5'(mark_pop);
+  assign mark_count_next = mark_count_q + (MARK_BITS+1)'(record_write) - (MARK_BITS+1)'(mark_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -426,10 +426,10 @@ module etdc_queue
     end else begin
       mark_count_q <= mark_count_next;
       if (record_write) begin
-        mark_tail_q <= mark_tail_q + 4'd1;
+        mark_tail_q <= mark_tail_q + 1'b1;
       end
       if (mark_pop) begin
-        mark_head_q <= mark_head_q + 4'd1;
+        mark_head_q <= mark_head_q + 1'b1;
       end
     end
   end

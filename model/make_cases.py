@@ -344,7 +344,12 @@ class Run:
         configs = self.config_steps()
         raw = self.raw_words(configs)
         self.check_deskew(raw, configs)
-        steps = [m.Step(raw[s], self.request[s], self.reset[s]) for s in range(self.length)]
+        # Logic acts from the third edge after release, so words captured before then count as zero.
+        captured = [list(words) for words in raw]
+        for step in range(self.length):
+            if self.reset[step] or any(self.reset[step - d] for d in range(1, FIRST_ACCESS + 1) if step >= d):
+                captured[step] = [0] * m.CHANNELS
+        steps = [m.Step(captured[s], self.request[s], self.reset[s]) for s in range(self.length)]
         results, segments = m.BlockModel().run(steps, configs, self.breaks)
         self.segments = segments
         self.resolve_captures(results, configs)
@@ -707,13 +712,24 @@ def reset_config(variant):
     return config
 
 
-def core_reset(run, step, length):
+def core_reset(run, step, length, history=None):
+    """history is the config in use; then words captured before the first accepted edge carry junk."""
     run.hold_reset(step, length)
     for s in range(step, step + length):
         run.request[s] = 0
     release = step + length
-    run.start(release + FIRST_ACCESS)
-    return release + FIRST_ACCESS
+    first = release + FIRST_ACCESS
+    run.start(first)
+    if history is not None:
+        for s in range(step - 2, first - 1):
+            for channel in range(m.CHANNELS):
+                run.put(s, channel, m.WORD_MASK)
+        for channel in range(m.CHANNELS):
+            split = history.splits[channel]
+            early = m.WORD_MASK if split == 0 else (1 << split) - 1
+            run.put(first - 1, channel, early)
+            run.put(first, channel, pulses((0, 3)))
+    return first
 
 
 def run_resets():
@@ -740,7 +756,7 @@ def run_resets():
     burst(3600, 3690, 0)
 
     # core reset after one update
-    begin = core_reset(run, 3700, 20)
+    begin = core_reset(run, 3700, 20, history=config_a)
     run.frames_until(begin + frame, frame, 4690)
     traffic(begin + 5, 4380)
     run.ring_update(4400, config_a)
@@ -748,7 +764,7 @@ def run_resets():
     burst(4600, 4690, 2)
 
     # core reset after two updates
-    begin = core_reset(run, 4700, 20)
+    begin = core_reset(run, 4700, 20, history=config_a)
     traffic(begin + 5, 5290)
     burst(5200, 5260, 1)
 

@@ -18,7 +18,6 @@ module etdc_tb;
   localparam int MAX_FRAMES   = 512;
   localparam int RING_BITS    = 416;
   localparam int INDEX_BITS   = 13;
-  localparam int MAX_ERRORS   = 10;
   localparam int QUIET_CYCLES = 16;
   localparam int WRITE_EDGE   = 7;
 
@@ -156,6 +155,7 @@ module etdc_tb;
   bit          draining;
   longint      drain_limit;
   int          errors = 0;
+  int          max_errors;
   bit          running = 1'b1;
   bit          ready_d1;
   bit          in_reset;
@@ -346,20 +346,27 @@ module etdc_tb;
       first_drop_step = int'(entry.step);
   endfunction
 
+  // A word that matches nothing leaves the queue as it was, so later words are still checked.
   function automatic int match_event(int k, logic [31:0] word);
     expected_t entry;
-    while (expected_events[k].size() > 0) begin
+    int        found;
+    found = -1;
+    for (int i = 0; i < expected_events[k].size() && found < 0; i++)
+      if (expected_events[k][i].word == word)
+        found = i;
+    if (found < 0) begin
+      error($sformatf("event %08h of partition %0d is not among the kept events that remain", word, k));
+      return -1;
+    end
+    for (int i = 0; i < found; i++) begin
       entry = expected_events[k].pop_front();
-      if (entry.word == word) begin
-        if (trailer_done[entry.frame])
-          error($sformatf("event %08h of frame %0d after its trailer", word, entry.frame));
-        recv_count[k][entry.frame]++;
-        return int'(entry.frame);
-      end
       note_drop(entry);
     end
-    error($sformatf("event %08h of partition %0d is not among the kept events that remain", word, k));
-    return -1;
+    entry = expected_events[k].pop_front();
+    if (trailer_done[entry.frame])
+      error($sformatf("event %08h of frame %0d after its trailer", word, entry.frame));
+    recv_count[k][entry.frame]++;
+    return int'(entry.frame);
   endfunction
 
   function automatic void check_event_word(logic [31:0] half0, logic [31:0] half1);
@@ -599,11 +606,13 @@ module etdc_tb;
         if (measure_events[id] != 2 * useful)
           error($sformatf("one saturated partition delivered %0d events in %0d cycles", measure_events[id], useful));
       end
-      default: begin
+      MEASURE_SPARSE: begin
         $display("FIGURE sparse_events_per_cycle %0.4f", figure);
         if (figure < 1.95)
           error($sformatf("sparse traffic left at %0.4f events a cycle", figure));
       end
+      default:
+        error($sformatf("unknown measurement %0d", id));
     endcase
   endfunction
 
@@ -1164,6 +1173,8 @@ module etdc_tb;
     mbist_finished      = 1'b0;
     mbist_aborting      = 1'b0;
     verbose             = $test$plusargs("verbose");
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 10;
     paused              = 1'b0;
     quiet_from          = 0;
     busy_seen_cycle     = -1;
@@ -1236,7 +1247,7 @@ module etdc_tb;
       end
       ready_d1 = rdo_ready;
 
-      if (errors >= MAX_ERRORS)
+      if (errors >= max_errors)
         running = 1'b0;
       if (cycle > cycle_limit) begin
         error("watchdog: the run did not finish");

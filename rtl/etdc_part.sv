@@ -88,17 +88,19 @@ module etdc_part
   );
 
   // The data path stays in reset while a BIST run is requested or still
-  // leaving the banks, and leaves it one edge after mbist_start falls.
+  // leaving the banks, and leaves it one edge after mbist_start falls. The
+  // hold register idles high so that a core reset alone releases the data path
+  // on the same edge as the top's, which accepts a frame start at that edge.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      path_rst_q <= 1'b0;
+      path_rst_q <= 1'b1;
     end else begin
       path_rst_q <= ~(mbist_start_q | mbist_busy);
     end
   end
 
   // Scan takes the data-path reset from the pin, as the synchronizers do
-  assign path_rst_n = test_mode ? core_rst_n : path_rst_q;
+  assign path_rst_n = test_mode ? core_rst_n : (core_rst_sync_n & path_rst_q);
 
   // ===========================================================================
   // Input registers

@@ -1,0 +1,105 @@
+# ==============================================================================
+# setup.tcl    Partition settings by stage of the flow
+# ==============================================================================
+
+set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist}
+set block_views  {}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set target_utilization  0.46
+set aspect_ratio        1.6
+set core_margin_x       5.28
+set core_margin_y       7.56
+
+set bank_master         RM_IHPSG13_1P_256x48_c2_bm_bist
+set bank_halo_east      10.0
+set bank_halo_north     3.78
+set bank_channel        60.0
+set east_strip_min      200.0
+set partition_gap       29.76
+
+# Read-ahead buffer, event port, ring slice and BIST controller
+set north_band_cells    {*u_read* *u_event* *u_ring* *u_mbist* *credit*}
+set north_band_min      56.7
+
+set channels            8
+set pin_layer           Metal2
+set north_pin_groups {
+  {mbist_start mbist_done mbist_fail*}
+  {test_mode scan_en scan_in* scan_out*}
+  {ring_clk ring_rst_n ring_din ring_shift ring_update ring_capture ring_dout}
+  {core_clk core_rst_n frm_start}
+  {evt_credit evt_valid evt_frame_end evt_keep* evt_data*}
+  {pht_start pht_valid pht_count*}
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains         4
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_exclude        {}
+set sync_first_stage    {stage_q\\?\[0\\?\]}
+set scan_band           30.0
+set lockup_latch        sg13g2_dllrq_1
+set tie_high            sg13g2_tiehi
+set tie_low             sg13g2_tielo
+set scan_out_buffer     sg13g2_buf_2
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width          0.44
+set top_strap_layer     TopMetal1
+set top_strap_tracks    3
+set top_strap_pitch     41.0
+set top_strap_gap       4.56
+set top_strap_edge      10.0
+set bank_strap_layer    Metal5
+set bank_strap_tracks   4
+set bank_strap_pitch    29.4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set signal_layers       Metal1-Metal5
+set clock_layers        Metal2-Metal5
+set placement_density   0.60
+set placement_seed      1
+set dont_use_cells      {sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp}
+set slew_margin         20
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set clock_cluster_size     8
+set clock_cluster_diameter 60.0
+set clock_buffer_distance  100.0
+set hold_margin            0.1
+
+# ------------------------------------------------------------------------------
+# Routing estimate
+# ------------------------------------------------------------------------------
+
+set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+set mouth_layers        {Metal3 Metal5}
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+set setup_uncertainty   0.2
+set hold_uncertainty    0.05
+set derate_late         1.05
+set derate_early        0.95

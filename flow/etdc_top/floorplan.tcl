@@ -1,0 +1,259 @@
+# ==============================================================================
+# floorplan.tcl    Top outline, partition row, keep-out, FIFOs and pins
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. lib common.tcl]
+
+read_views
+read_verilog $::env(PNR_NETLIST)
+link_design $block
+read_constraints
+check_constraints $reports_dir/1_floorplan_constraints.rpt
+
+set site        [find_site CoreSite]
+set site_width  [microns [$site getWidth]]
+set row_height  [microns [$site getHeight]]
+set block_db    [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Areas from the netlist
+# ------------------------------------------------------------------------------
+
+set cell_area 0.0
+set scan_growth 0.0
+set partitions {}
+set fifos {}
+foreach inst [block_instances *] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $partition_master} {
+    lappend partitions $inst
+    continue
+  }
+  if {[$master getName] eq $fifo_master} {
+    lappend fifos $inst
+    continue
+  }
+  set area [master_area $master]
+  set cell_area [expr {$cell_area + $area}]
+  set twin [scan_twin [$master getName]]
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
+  if {$twin ne "" && !$excluded} {
+    set growth [expr {[master_area [[ord::get_db] findMaster $twin]] - $area}]
+    set scan_growth [expr {$scan_growth + $growth}]
+  }
+}
+set std_area [expr {$cell_area + $scan_growth}]
+if {[llength $partitions] != 4 || [llength $fifos] != 2} {
+  stop_flow "expected 4 partitions and 2 FIFO SRAMs, found [llength $partitions] and [llength $fifos]"
+}
+
+set partition_db     [[lindex $partitions 0] getMaster]
+set partition_width  [microns [$partition_db getWidth]]
+set partition_height [microns [$partition_db getHeight]]
+set fifo_db          [[lindex $fifos 0] getMaster]
+set fifo_width       [microns [$fifo_db getWidth]]
+set fifo_height      [microns [$fifo_db getHeight]]
+set fifo_area        [expr {2 * ($fifo_width + 2 * $fifo_halo) * ($fifo_height + $fifo_halo)}]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The partitions repeat at a whole number of their own strap pitches, so that
+# one set of top straps lies on the pins of all four. The keep-out spans the
+# partition row and takes its share of the die, and the north strip holds
+# the top's cells at the target utilization, so both depend on the die and
+# are solved together.
+lassign [block_straps $partition_db TopMetal1 $rail_ground] strap_offset strap_pitch
+set period [expr {ceil($partition_width / $strap_pitch - 1e-6) * $strap_pitch}]
+set gap [expr {$period - $partition_width}]
+if {$gap > $partition_gap + 0.01 || $gap < $site_width} {
+  stop_flow "partition gap [format %.2f $gap] um at a strap pitch of $strap_pitch um"
+}
+set keepout_gap_snapped [snap_down $keepout_gap $site_width]
+set keepout_width 400.0
+for {set round 0} {$round < 30} {incr round} {
+  set span        [expr {3 * $period + 2 * $keepout_gap_snapped + $keepout_width}]
+  set span        [expr {round($span / $strap_pitch) * $strap_pitch}]
+  set core_width  [expr {$span + $partition_width}]
+  set strip       [expr {($std_area / $target_utilization + $fifo_area) / $core_width}]
+  set die_width   [expr {$core_width + 2 * $core_margin_x}]
+  set die_height  [expr {$partition_height + $link_band + $strip + 2 * $core_margin_y}]
+  set keepout_width [expr {$keepout_share * $die_width * $die_height / $partition_height}]
+}
+set keepout_width [expr {$span - 3 * $period - 2 * $keepout_gap_snapped}]
+set strip       [snap_up [expr {($std_area / $target_utilization + $fifo_area) / $core_width}] $row_height]
+set core_height [expr {$partition_height + $link_band + $strip}]
+
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $core_margin_x}]
+set die_y1  [expr {$core_y1 + $core_margin_y}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site      CoreSite
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch 0.48 -x_offset 0.24 -y_pitch 0.42 -y_offset 0.21
+}
+make_tracks TopMetal1 -x_pitch 2.28 -x_offset 1.14 -y_pitch 2.28 -y_offset 1.14
+make_tracks TopMetal2 -x_pitch 4.00 -x_offset 2.00 -y_pitch 4.00 -y_offset 2.00
+
+# ------------------------------------------------------------------------------
+# Partition row and keep-out
+# ------------------------------------------------------------------------------
+
+set partition_x {}
+for {set k 0} {$k < 4} {incr k} {
+  if {$k < 3} {
+    set x [expr {$core_x0 + $k * $period}]
+  } else {
+    set x [expr {$core_x0 + $span}]
+  }
+  lappend partition_x $x
+  set part [lindex $partitions $k]
+  place_macro -macro_name [$part getName] -location [list $x $core_y0] -orientation R0 -exact
+  $part setPlacementStatus FIRM
+}
+set keepout_x0 [expr {[lindex $partition_x 2] + $partition_width + $keepout_gap_snapped}]
+set keepout_x1 [expr {[lindex $partition_x 3] - $keepout_gap_snapped}]
+set keepout_width [expr {$keepout_x1 - $keepout_x0}]
+set keepout_y0 $core_y0
+set keepout_y1 [expr {$core_y0 + $partition_height}]
+
+# The TSV field takes cells, signal routing and straps alike.
+create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block_db $layer [dbu $keepout_x0] [dbu $keepout_y0] \
+      [dbu $keepout_x1] [dbu $keepout_y1]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# FIFO SRAMs
+# ------------------------------------------------------------------------------
+
+# Both FIFOs sit against the north edge over the gap between u_part1 and
+# u_part2, where the merge lies, with their pins facing south.
+set merge_x [expr {([lindex $partition_x 1] + $partition_width + [lindex $partition_x 2]) / 2.0}]
+set fifo_y  [expr {$core_y0 + [snap_down [expr {$core_height - $fifo_height}] $row_height]}]
+set fifo_x  [list [snap_down [expr {$merge_x - $fifo_gap / 2 - $fifo_width}] $site_width] \
+                  [snap_up [expr {$merge_x + $fifo_gap / 2}] $site_width]]
+for {set f 0} {$f < 2} {incr f} {
+  set fifo [lindex $fifos $f]
+  place_macro -macro_name [$fifo getName] -location [list [lindex $fifo_x $f] $fifo_y] \
+    -orientation R0 -exact
+  $fifo setPlacementStatus FIRM
+}
+check_macros $reports_dir/1_floorplan_macros.rpt
+
+cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo
+
+# The partition row keeps its gaps free for routing, and a band just above it
+# free for the supply buses that join the partition straps.
+set row_limit [dbu [expr {$core_y0 + $partition_height + $link_band}]]
+foreach row [$block_db getRows] {
+  if {[[$row getBBox] yMin] < $row_limit} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+suppress_message PPL 70
+
+# Each sampler port lies straight under the partition pin that it feeds.
+for {set k 0} {$k < 4} {incr k} {
+  set part [lindex $partitions $k]
+  for {set j 0} {$j < 256} {incr j} {
+    set mterm [$partition_db findMTerm "smp_data\[$j\]"]
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    set x [expr {[lindex $partition_x $k] + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    place_pin -pin_name "smp_data\[[expr {256 * $k + $j}]\]" -layer $pin_layer \
+      -location [list $x 0] -force_to_die_boundary
+  }
+}
+
+proc place_north_pins {groups x0 x1 y} {
+  global pin_layer
+  set lists {}
+  set count 0
+  foreach group $groups {
+    set ports {}
+    foreach pattern $group {
+      set names {}
+      foreach port [get_ports $pattern] {
+        lappend names [get_name $port]
+      }
+      lappend ports {*}[lsort -dictionary $names]
+    }
+    lappend lists $ports
+    incr count [llength $ports]
+  }
+  set gap_slots 6
+  incr count [expr {$gap_slots * ([llength $lists] - 1)}]
+  set slot [expr {($x1 - $x0) / $count}]
+  set index 0
+  foreach ports $lists {
+    foreach port $ports {
+      set x [expr {$x0 + ($index + 0.5) * $slot}]
+      set x [expr {0.24 + [snap_down [expr {$x - 0.24}] 0.48]}]
+      place_pin -pin_name $port -layer $pin_layer -location [list $x $y] -force_to_die_boundary
+      incr index
+    }
+    incr index $gap_slots
+  }
+}
+
+# The FIFOs close the north edge to the lower layers, so the ports go either
+# side of them: TAP, ring, clocks and test to the west, the readout to the
+# east. The test group, which feeds all four partitions, lies nearest the
+# middle.
+set fifo_west [lindex $fifo_x 0]
+set fifo_east [expr {[lindex $fifo_x 1] + $fifo_width}]
+place_north_pins $west_pin_groups [expr {$core_x0 + 20.0}] [expr {$fifo_west - 40.0}] $die_y1
+place_north_pins $east_pin_groups [expr {$fifo_east + 40.0}] [expr {$fifo_east + 440.0}] $die_y1
+
+foreach bterm [$block_db getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    stop_flow "port [$bterm getName] has no pin"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Outline record
+# ------------------------------------------------------------------------------
+
+set free_area [expr {$core_width * $strip - $fifo_area}]
+set channel [open $reports_dir/1_floorplan_outline.rpt w]
+puts $channel [format "%-28s %12.1f um2" "cell area as synthesized" $cell_area]
+puts $channel [format "%-28s %12.1f um2" "growth by scan flops" $scan_growth]
+puts $channel [format "%-28s %12.1f um2" "cell area after scan" $std_area]
+puts $channel [format "%-28s %12.1f um2" "FIFOs with halos" $fifo_area]
+puts $channel [format "%-28s %12.2f x %.2f um" "partition" $partition_width $partition_height]
+puts $channel [format "%-28s %12.2f um" "north strip" $strip]
+puts $channel [format "%-28s %12.2f x %.2f um" "keep-out" $keepout_width $partition_height]
+puts $channel [format "%-28s %12.1f %%" "keep-out share of die" \
+  [expr {100.0 * $keepout_width * $partition_height / ($die_x1 * $die_y1)}]]
+puts $channel [format "%-28s %12.2f um" "partition gap" $gap]
+puts $channel [format "%-28s %12.2f um" "partition strap pitch" $strap_pitch]
+puts $channel [format "%-28s %12.2f x %.2f um" "core" $core_width $core_height]
+puts $channel [format "%-28s %12.2f x %.2f um" "die" $die_x1 $die_y1]
+puts $channel [format "%-28s %12.2f" "aspect (width/height)" [expr {$die_x1 / $die_y1}]]
+puts $channel [format "%-28s %12.1f %%" "utilization" [expr {100.0 * $std_area / $free_area}]]
+close $channel
+
+connect_supplies
+save_stage 1_floorplan

@@ -1,0 +1,161 @@
+# ==============================================================================
+# pdn.tcl    Top supply grid, partition joins and north taps
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. lib common.tcl]
+
+load_stage 2_scan_swap
+connect_supplies
+
+set_voltage_domain -name CORE -power $rail_power -ground $rail_ground
+
+set block_db [ord::get_db_block]
+set tech     [ord::get_db_tech]
+set core     [$block_db getCoreArea]
+set die      [$block_db getDieArea]
+
+set partitions {}
+set fifos {}
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions $inst
+  } else {
+    lappend fifos $inst
+  }
+}
+set partition_db [[lindex $partitions 0] getMaster]
+
+# ------------------------------------------------------------------------------
+# Partition straps
+# ------------------------------------------------------------------------------
+
+# The partitions repeat at a whole number of their strap pitches, so one set
+# of TopMetal2 straps, placed from the partition's own view, lies on the
+# TopMetal1 pins of all four and on the north strip beyond them.
+lassign [block_straps $partition_db TopMetal1 $rail_ground] strap_offset strap_pitch strap_width
+set power_offset [lindex [block_straps $partition_db TopMetal1 $rail_power] 0]
+set strap_gap [expr {$power_offset - $strap_offset - $strap_width}]
+set partition_x [[[lindex $partitions 0] getBBox] xMin]
+set strap_offset [expr {$strap_offset + [microns [expr {$partition_x - [$core xMin]}]]}]
+puts "top straps: width $strap_width, pitch $strap_pitch, gap $strap_gap, first at $strap_offset"
+
+# ------------------------------------------------------------------------------
+# Layer directions
+# ------------------------------------------------------------------------------
+
+# The grid generator draws straps in a layer's preferred direction. The top
+# wants TopMetal1 across (buses in the north strip) and TopMetal2 upright
+# (stacked on the partitions' pins), so both are turned while the grid is
+# built and turned back before anything routes.
+set bus_db   [$tech findLayer $bus_layer]
+set strap_db [$tech findLayer $strap_layer]
+set bus_direction   [$bus_db getDirection]
+set strap_direction [$strap_db getDirection]
+$bus_db   setDirection HORIZONTAL
+$strap_db setDirection VERTICAL
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# The two buses share the band without rows just north of the partition row,
+# where every strap crosses them.
+set partition_box [[lindex $partitions 0] getBBox]
+set row_top [$partition_box yMax]
+set band_top [$core yMax]
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {$y >= $row_top && $y < $band_top && [$box xMax] > [$partition_box xMin] &&
+      [$box xMin] < [$partition_box xMax]} {
+    set band_top $y
+  }
+}
+set band [microns [expr {$band_top - $row_top}]]
+set bus_spacing [microns [$bus_db getSpacing]]
+set bus_width [snap_down [expr {($band - 4 * $bus_spacing) / 2}] 0.01]
+set bus_offset [expr {[microns [expr {$row_top - [$core yMin]}]] + $bus_spacing + $bus_width / 2}]
+puts "link band [format %.2f $band] um, buses [format %.2f $bus_width] um wide"
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $bus_layer -width $bus_width -spacing $bus_spacing \
+  -pitch [expr {4 * $band}] -offset $bus_offset -number_of_straps 1
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
+  -spacing $strap_gap -offset $strap_offset -extend_to_boundary
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+add_pdn_connect -grid core -layers [list $bus_layer $strap_layer]
+
+# ------------------------------------------------------------------------------
+# Partition grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name partitions -macro -cells $partition_master -grid_over_boundary
+add_pdn_connect -grid partitions -layers [list TopMetal1 $strap_layer]
+
+# ------------------------------------------------------------------------------
+# FIFO grid
+# ------------------------------------------------------------------------------
+
+set fifo_width [strap_width $fifo_strap_layer $fifo_strap_tracks]
+
+define_pdn_grid -name fifos -macro -cells $fifo_master -grid_over_boundary
+add_pdn_stripe -grid fifos -layer $fifo_strap_layer -width $fifo_width -pitch $fifo_strap_pitch \
+  -offset [snap_down [expr {$fifo_strap_pitch / 8}] [track_pitch $fifo_strap_layer]]
+add_pdn_connect -grid fifos -layers [list Metal4 $fifo_strap_layer]
+add_pdn_connect -grid fifos -layers [list $fifo_strap_layer $strap_layer]
+
+pdngen
+
+$bus_db   setDirection $bus_direction
+$strap_db setDirection $strap_direction
+
+# ------------------------------------------------------------------------------
+# North taps
+# ------------------------------------------------------------------------------
+
+# Five taps a rail, each a pin on the end of a TopMetal2 strap at the north
+# edge, spread evenly over the width of the die.
+foreach net_name [list $rail_power $rail_ground] {
+  set net [$block_db findNet $net_name]
+  set ends {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $strap_layer &&
+          [$sbox yMax] >= [$die yMax] - [dbu 1.0]} {
+        lappend ends [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  set ends [lsort -integer -index 0 $ends]
+  if {[llength $ends] < $supply_taps} {
+    stop_flow "only [llength $ends] $net_name straps reach the north edge"
+  }
+  # Straps that reach the boundary come out as pins at both ends, and only
+  # the chosen taps stay.
+  set bterm [$block_db findBTerm $net_name]
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  } else {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+  }
+  for {set t 0} {$t < $supply_taps} {incr t} {
+    set index [expr {round(($t + 0.5) * [llength $ends] / double($supply_taps) - 0.5)}]
+    lassign [lindex $ends $index] x0 x1
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $strap_db $x0 [expr {[$die yMax] - [dbu $tap_length]}] $x1 [$die yMax]
+    $pin setPlacementStatus FIRM
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_supplies $reports_dir/3_pdn_supplies.rpt
+
+save_stage 3_pdn

@@ -860,8 +860,19 @@ def run_tap_mbist():
     traffic(resume + 9, resume + 2 * frame)
     run.start(resume + 4 + 2 * frame)
 
+    # complete run after the abort
+    request = resume + 2 * frame + 150
+    run.op(request, OP_MBIST_RUN, pause_quarter)
+    saturate(request - 10, request + 600)
+    resume = request + 600
+    run.op(resume, OP_RESUME)
+    run.breaks.append(resume)
+    run.start(resume + 4)
+    traffic(resume + 9, resume + frame)
+    run.start(resume + 4 + frame)
+
     run.clear_captures()
-    run.op(resume + 2 * frame + 50, OP_END, 6000)
+    run.op(resume + frame + 50, OP_END, 6000)
     return run
 
 

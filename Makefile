@@ -1,0 +1,180 @@
+# ==============================================================================
+# Makefile    Build, checks and sign-off of Elberton-TDC
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD       := build
+THREADS     ?= 4
+SEED        ?= 1
+
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
+        signoff-function function-part function-top eqcheck-part early-part early-top \
+        signoff signoff-part signoff-top FORCE
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# json_field FILE KEY [KEY]: a list of a design file, as words
+json_field = $(shell python3 -c 'import functools, json, sys; \
+    value = functools.reduce(lambda value, key: value[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
+    print(value if isinstance(value, str) else " ".join(value))' $(1) $(2))
+
+TOP_RTL     := $(call json_field,design.json,files)
+PART_RTL    := $(call json_field,designs/etdc_part.json,files)
+BENCH_TOP   := $(call json_field,design.json,bench top)
+BENCH_FILES := $(call json_field,design.json,bench files)
+PLUSARGS    ?= +test=workload
+
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS   := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+               $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# ------------------------------------------------------------------------------
+# Build folder and content stamps
+# ------------------------------------------------------------------------------
+
+# A fresh checkout has no build folder, so a plain one is made.
+$(BUILD):
+	mkdir -p $@
+
+FORCE:
+
+# A stage is redone when the content of its inputs changes: the stamp is
+# rewritten only when the hash of the inputs and settings differs.
+# update_stamp FILES, SETTINGS
+update_stamp = mkdir -p $(@D); \
+               { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+               if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR      := $(BUILD)/synth
+PART_SYNTH     := $(SYNTH_DIR)/etdc_part
+TOP_SYNTH      := $(SYNTH_DIR)/etdc_top
+PART_SYNTH_SDC := constraints/etdc_part.sdc
+TOP_SYNTH_SDC  := constraints/etdc_top.sdc
+
+# The top takes the placed partition's timing view once it exists, and a
+# black box with estimated pin times before.
+PART_LIB       ?= $(wildcard $(BUILD)/pnr/etdc_part/etdc_part_slow.lib)
+
+synth: synth-part synth-top
+synth-part: $(PART_SYNTH)/etdc_part.v
+synth-top: $(TOP_SYNTH)/etdc_top.v
+
+$(PART_SYNTH)/inputs.sha: FORCE | $(BUILD)
+	@$(call update_stamp,$(PART_RTL) $(PART_SYNTH_SDC) $(SYNTH_TOOL_INPUTS),etdc_part)
+
+$(TOP_SYNTH)/inputs.sha: FORCE | $(BUILD)
+	@$(call update_stamp,$(TOP_RTL) $(TOP_SYNTH_SDC) $(PART_LIB) $(SYNTH_TOOL_INPUTS),etdc_top $(PART_LIB))
+
+EDGE_SLOTS_VALUES := 2 4 6
+
+edge-slots: $(foreach slots,$(EDGE_SLOTS_VALUES),$(SYNTH_DIR)/edge_slots_$(slots)/etdc_part.v)
+
+# ------------------------------------------------------------------------------
+# Tool commands and the physical flow
+# ------------------------------------------------------------------------------
+
+# The router's stages, the partition's views and the floorplan check come
+# from this include: pnr-part-gpl, pnr-part, pnr-part-views, pnr-top and
+# check-floorplan.
+-include tools/pnr.mk
+
+layout: pnr-part pnr-part-views pnr-top
+
+# The partition after global placement, with scan flops swapped and the
+# chains stitched, as DEF and netlist.
+PNR_DIR          ?= $(BUILD)/pnr
+PNR_PART_GPL_DEF ?= $(PNR_DIR)/etdc_part/5_scan_stitch.def
+PNR_PART_GPL_V   ?= $(PNR_DIR)/etdc_part/5_scan_stitch.v
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Test cases
+# ------------------------------------------------------------------------------
+
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# ------------------------------------------------------------------------------
+# Lint
+# ------------------------------------------------------------------------------
+
+# The kit's models are read for their ports only, and their own warnings are
+# waived by a configuration file written at run time.
+LINT_DIR := $(BUILD)/lint
+
+lint: | $(BUILD)
+	mkdir -p $(LINT_DIR)
+	printf '`verilator_config\nlint_off -file "%s/*"\n' $(KIT_REF) > $(LINT_DIR)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module etdc_top \
+	    $(LINT_DIR)/kit.vlt $(SRAM_MODELS) $(CELL_MODELS) $(TOP_RTL)
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+
+signoff-function: function-part function-top
+
+# Mutants run from the first landing whose bench passes.
+function-part: | $(BUILD)
+	signoff run signoff/etdc_part.toml --only lock,design,bench,mutants
+
+function-top: | $(BUILD)
+	signoff run signoff/etdc_top.toml --only lock,design,bench,mutants
+
+early-part: $(PNR_PART_GPL_DEF)
+	signoff run signoff/etdc_part.toml --early $(PNR_PART_GPL_DEF)
+
+early-top: $(TOP_SYNTH)/etdc_top.v
+	signoff run signoff/etdc_top.toml --early $(TOP_SYNTH)/etdc_top.v
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+TEST_STEPS := model-test function-part function-top pnr-part-gpl eqcheck-part early-part early-top check-floorplan
+
+# Every step runs, also after a failure, and the closing line counts them.
+test: | $(BUILD)
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff: signoff-part signoff-top
+
+signoff-part: pnr-part
+	signoff run signoff/etdc_part.toml
+
+signoff-top: signoff-part pnr-top
+	signoff run signoff/etdc_top.toml

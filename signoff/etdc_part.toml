@@ -1,0 +1,157 @@
+# ==============================================================================
+# etdc_part.toml    Sign-off configuration of the partition
+# ==============================================================================
+
+include = "signoff/etdc_part.limits.toml"
+design  = "designs/etdc_part.json"
+
+[files]
+synth = "build/synth/etdc_part/etdc_part.v"
+def   = "build/pnr/etdc_part/final.def"
+gds   = "build/pnr/etdc_part/final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/etdc_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/etdc_part.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/etdc_part.capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/etdc_part.mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Shares of the top's register-to-register paths through each pin, and the
+# top's own port budgets plus its wiring where a pin is fed straight from a
+# top port.
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name     = ["smp_data"]
+modes    = ["func", "capture", "mbist"]
+input_ns = [0.1, 3.0]
+
+[[timing.port]]
+name     = ["frm_start", "evt_credit", "mbist_start"]
+modes    = ["func", "capture", "mbist"]
+input_ns = [0.1, 3.5]
+
+[[timing.port]]
+name      = ["evt_valid", "evt_data", "evt_keep", "evt_frame_end", "pht_count", "pht_start", "pht_valid", "mbist_done", "mbist_fail", "scan_out"]
+modes     = ["func", "capture", "mbist"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func", "capture", "mbist"]
+input_ns = [0.1, 1.0]
+
+[[timing.port]]
+name     = ["ring_din", "ring_shift", "ring_update", "ring_capture"]
+modes    = ["func", "capture", "mbist"]
+input_ns = [0.1, 25.0]
+
+[[timing.port]]
+name      = ["ring_dout"]
+modes     = ["func", "capture", "mbist"]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name     = ["smp_data", "scan_in", "ring_shift", "ring_update", "ring_capture"]
+modes    = ["shift"]
+input_ns = [0.1, 15.0]
+
+[[timing.port]]
+name     = ["frm_start", "evt_credit", "mbist_start", "ring_din"]
+modes    = ["shift"]
+input_ns = [0.1, 20.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name      = ["evt_valid", "evt_data", "evt_keep", "evt_frame_end", "pht_count", "pht_start", "pht_valid", "mbist_done", "mbist_fail", "ring_dout"]
+modes     = ["shift"]
+output_ns = [0.0, 20.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "pins fed from the top's reset ports, released through two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode the synchronizers are bypassed and the tester moves the resets with the clocks stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.g_config.u_update.toggle_q", "u_ring.u_capture_request.toggle_q", "u_ring.u_capture_ack.toggle_q"]
+reason = "toggles of the ring update and capture handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.g_config.config_ring_q"]
+to     = ["u_ring.config_core"]
+reason = "ring copies of the configuration, held while the synchronized update pulse loads the core copies"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.snapshot_q"]
+to     = ["u_ring.shift_q"]
+reason = "status snapshot held in the core domain until the synchronized capture acknowledge loads it"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The window is the queue-fill phase of the workload, which the testbench
+# marks with two figures.
+[power]
+workload = "test=workload"
+from_ns  = "fill_start_ns"
+to_ns    = "fill_end_ns"

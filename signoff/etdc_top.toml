@@ -1,0 +1,128 @@
+# ==============================================================================
+# etdc_top.toml    Sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/etdc_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/etdc_top/etdc_top.v"
+def   = "build/pnr/etdc_top/final.def"
+gds   = "build/pnr/etdc_top/final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "etdc_part"
+lef  = "build/pnr/etdc_part/etdc_part.lef"
+gds  = "build/pnr/etdc_part/final.gds"
+lib  = { slow = "build/pnr/etdc_part/etdc_part_slow.lib", typical = "build/pnr/etdc_part/etdc_part_typ.lib", fast = "build/pnr/etdc_part/etdc_part_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/etdc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/etdc_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/etdc_top.capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/etdc_top.mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["frm_start"]
+modes    = ["func", "capture", "mbist"]
+input_ns = [0.1, 3.6]
+
+[[timing.port]]
+name     = ["tms", "tdi", "scan_in"]
+input_ns = [0.1, 10.0]
+
+[[timing.port]]
+name      = ["tdo", "tdo_en", "scan_out"]
+output_ns = [0.0, 10.0]
+
+# In shift mode every functional port is timed against tck.
+[[timing.port]]
+name     = ["smp_data", "frm_start", "rdo_ready", "ring_din", "ring_shift", "ring_update", "ring_capture"]
+modes    = ["shift"]
+input_ns = [0.1, 10.0]
+
+[[timing.port]]
+name      = ["rdo_data", "rdo_valid", "ring_dout"]
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n", "trst_n"]
+modes  = ["func", "mbist"]
+reason = "outside pins, released through two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n", "trst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode the synchronizers are bypassed and the tester moves the resets with the clocks stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.u_request.toggle_q", "u_ring.u_capture_request.toggle_q", "u_ring.u_capture_ack.toggle_q"]
+reason = "toggles of the MBIST request and of the ring capture handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.busy_q", "u_mbist_ctrl.done_q", "u_mbist_ctrl.aborted_q", "u_mbist_ctrl.ignored_q", "u_mbist_ctrl.fail_q"]
+reason = "MBIST status levels, each synchronized into tck; done rises a core cycle after the fail bits settle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.snapshot_q"]
+to     = ["u_ring.shift_q"]
+reason = "status snapshot held in the core domain until the synchronized capture acknowledge loads it"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The window is the queue-fill phase of the workload, which the testbench
+# marks with two figures.
+[power]
+workload = "test=workload"
+from_ns  = "fill_start_ns"
+to_ns    = "fill_end_ns"

@@ -181,8 +181,19 @@ module etdc_mbist_ctrl (
   // ---------------------------------------------------------------------------
 
   logic [21:0] status_core;
+  logic        busy_q;
 
-  assign status_core = {fail_q, aborted_q, ignored_q, done_q, run_q || !path_active_q};
+  // Each synchronizer must be fed by one core register, so busy is
+  // registered before it crosses.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= run_q || !path_active_q;
+    end
+  end
+
+  assign status_core = {fail_q, aborted_q, ignored_q, done_q, busy_q};
 
   for (genvar b = 0; b < 22; b++) begin : g_status
     etdc_bit_sync u_sync (

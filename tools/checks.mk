@@ -1,0 +1,61 @@
+# ==============================================================================
+# checks.mk    Scan shift and four-state reset simulations
+# ==============================================================================
+
+CHECKS_DIR          := $(BUILD)/checks
+CHECK_TIMEOUT       ?= 600
+
+SCAN_STAGE          ?= 6_detail_place
+SCAN_PART_NETLIST   ?= $(PNR_DIR)/etdc_part/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST    ?= $(PNR_DIR)/etdc_top/$(SCAN_STAGE).v
+SCAN_PART_CHAINS    ?= $(PNR_DIR)/etdc_part/reports/scan_chains.txt
+SCAN_TOP_CHAINS     ?= $(PNR_DIR)/etdc_top/reports/scan_chains.txt
+
+XPROP_PART_NETLIST  ?= $(SCAN_PART_NETLIST)
+XPROP_TOP_NETLIST   ?= $(SCAN_TOP_NETLIST)
+
+.PHONY: scan-part scan-top xprop-rtl xprop-netlist
+
+# simulate FOLDER, BENCH TOP, FILES AND OPTIONS, PASS LINE
+# Passes only on a zero exit whose last line is the pass line.
+simulate = mkdir -p $(1); \
+           timeout $(CHECK_TIMEOUT) poppy sim -DFUNCTIONAL $(3) --top $(2) > $(1)/sim.log 2>&1; status=$$?; \
+           tail -n 25 $(1)/sim.log; \
+           test $$status -eq 0 && tail -n 1 $(1)/sim.log | grep -q '^$(4)'
+
+# require FILES: stops on the first one missing
+require = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+
+# ------------------------------------------------------------------------------
+# Scan chains on the stitched netlists
+# ------------------------------------------------------------------------------
+
+scan-part: | $(BUILD)
+	@$(call require,$(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS))
+	@mkdir -p $(CHECKS_DIR)/scan/part
+	python3 tb/scan/chain_plusargs.py --part $(SCAN_PART_CHAINS) -o $(CHECKS_DIR)/scan/part/chains.args
+	@$(call simulate,$(CHECKS_DIR)/scan/part,etdc_scan_part_tb,-nospecify $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(SCAN_PART_NETLIST) tb/scan/etdc_scan_shift.sv tb/scan/etdc_scan_part_tb.sv \
+	    -f $(CHECKS_DIR)/scan/part/chains.args,SCAN PASS)
+
+scan-top: | $(BUILD)
+	@$(call require,$(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_PART_CHAINS) $(SCAN_TOP_CHAINS))
+	@mkdir -p $(CHECKS_DIR)/scan/top
+	python3 tb/scan/chain_plusargs.py --top $(SCAN_TOP_CHAINS) --part $(SCAN_PART_CHAINS) \
+	    -o $(CHECKS_DIR)/scan/top/chains.args
+	@$(call simulate,$(CHECKS_DIR)/scan/top,etdc_scan_top_tb,-nospecify $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/etdc_scan_shift.sv tb/scan/etdc_scan_top_tb.sv \
+	    -f $(CHECKS_DIR)/scan/top/chains.args,SCAN PASS)
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset, four states
+# ------------------------------------------------------------------------------
+
+xprop-rtl: | $(BUILD)
+	@$(call simulate,$(CHECKS_DIR)/xprop/rtl,etdc_xprop_tb,$(SRAM_MODELS) $(CELL_MODELS) $(TOP_RTL) \
+	    tb/xprop/etdc_xprop_tb.sv,XPROP PASS)
+
+xprop-netlist: | $(BUILD)
+	@$(call require,$(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST))
+	@$(call simulate,$(CHECKS_DIR)/xprop/netlist,etdc_xprop_tb,-nospecify $(SRAM_MODELS) $(CELL_MODELS) \
+	    $(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST) tb/xprop/etdc_xprop_tb.sv,XPROP PASS)

@@ -11,7 +11,7 @@ SEED        ?= 1
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
         signoff-function function-part function-top eqcheck-part early-part early-top \
-        signoff signoff-part signoff-top FORCE
+        signoff signoff-part signoff-top scan-part-placed flat-timing ir-total FORCE
 
 all: synth
 
@@ -104,6 +104,15 @@ PNR_PART_GPL_V   ?= $(PNR_DIR)/etdc_part/5_scan_stitch.v
 
 include tools/tools.mk
 
+# Scan shift and four-state reset simulations: scan-part, scan-top,
+# xprop-rtl and xprop-netlist.
+include tools/checks.mk
+
+# The scan shift run that CI can reach: the partition as stitched after
+# global placement.
+scan-part-placed:
+	$(MAKE) --no-print-directory scan-part SCAN_STAGE=5_scan_stitch
+
 # ------------------------------------------------------------------------------
 # Test cases
 # ------------------------------------------------------------------------------
@@ -148,10 +157,26 @@ early-top: $(TOP_SYNTH)/etdc_top.v
 	signoff run signoff/etdc_top.toml --early $(TOP_SYNTH)/etdc_top.v
 
 # ------------------------------------------------------------------------------
+# Own checks beyond sign-off
+# ------------------------------------------------------------------------------
+
+# Flat timing across the hierarchy, placed (estimated parasitics) or final
+# (extracted), one session for each mode and corner.
+FLAT_STAGE ?= placed
+
+flat-timing: | $(BUILD)
+	FLAT_STAGE=$(FLAT_STAGE) FLAT_JOBS=$(THREADS) sta -no_splash -exit scripts/flat_timing.tcl
+
+# Static drop of both levels together at 1.25 times the workload's power
+ir-total:
+	python3 scripts/ir_total.py
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := model-test function-part function-top pnr-part-gpl eqcheck-part early-part early-top check-floorplan
+TEST_STEPS := model-test function-part function-top xprop-rtl pnr-part-gpl eqcheck-part early-part early-top \
+              check-floorplan scan-part-placed
 
 # Every step runs, also after a failure, and the closing line counts them.
 test: | $(BUILD)

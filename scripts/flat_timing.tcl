@@ -1,0 +1,248 @@
+# ==============================================================================
+# flat_timing.tcl    Flat timing of top and partitions together
+# ==============================================================================
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set stage       [setting FLAT_STAGE placed]
+set out_dir     [setting FLAT_DIR build/checks/flat_timing]
+set modes       [setting FLAT_MODES {func shift capture mbist}]
+set corners     [setting FLAT_CORNERS {slow fast}]
+set jobs        [setting FLAT_JOBS 4]
+set time_limit  [setting FLAT_TIMEOUT 1800]
+set step        [setting FLAT_STEP driver]
+set sdc_dir     [setting FLAT_SDC_DIR constraints]
+set partitions  {u_part0 u_part1 u_part2 u_part3}
+
+set kit_ref     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set srams       {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+# ------------------------------------------------------------------------------
+# Inputs by stage
+# ------------------------------------------------------------------------------
+
+# Placed netlists have no extracted parasitics, so the driver estimates them
+# from each level's placement with the platform's layer RC, the same for both
+# corners.
+switch $stage {
+  placed {
+    foreach level {etdc_part etdc_top} {
+      set netlist($level) [setting FLAT_[string toupper $level]_NETLIST build/pnr/$level/6_detail_place.v]
+      set def($level)     [setting FLAT_[string toupper $level]_DEF build/pnr/$level/6_detail_place.def]
+      foreach corner $corners {
+        set spef($level,$corner) $out_dir/$level.estimated.spef
+      }
+    }
+    set parasitics "estimated from placement, not extracted; ideal clocks"
+  }
+  final {
+    foreach level {etdc_part etdc_top} {
+      set netlist($level) [setting FLAT_[string toupper $level]_NETLIST build/pnr/$level/final.v]
+      foreach corner $corners {
+        set spef($level,$corner) [setting FLAT_[string toupper $level]_SPEF_[string toupper $corner] \
+                                    build/pnr/$level/final_$corner.spef]
+      }
+    }
+    set parasitics "extracted; propagated clocks"
+  }
+  default {
+    puts "FLAT TIMING FAIL: unknown stage $stage (placed or final)"
+    exit 1
+  }
+}
+
+proc require {files} {
+  foreach file $files {
+    if {![file isfile $file]} {
+      puts "FLAT TIMING FAIL: missing $file"
+      exit 1
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitic estimate of one level (openroad)
+# ------------------------------------------------------------------------------
+
+if {$step eq "estimate"} {
+  set level    $::env(FLAT_LEVEL)
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach sram $srams {
+    read_lef $platform/lef/$sram.lef
+  }
+  if {$level eq "etdc_top"} {
+    read_lef build/pnr/etdc_part/etdc_part.lef
+    read_liberty build/pnr/etdc_part/etdc_part_slow.lib
+  }
+  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner(slow).lib
+  foreach sram $srams {
+    read_liberty $kit_ref/sg13g2_sram/lib/${sram}_$sram_corner(slow).lib
+  }
+  read_def $def($level)
+
+  source $platform/setRC.tcl
+  estimate_parasitics -placement -spef_file $spef($level,slow)
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# One mode at one corner (sta)
+# ------------------------------------------------------------------------------
+
+if {$step eq "time"} {
+  set mode   $::env(FLAT_MODE)
+  set corner $::env(FLAT_CORNER)
+
+  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach sram $srams {
+    read_liberty $kit_ref/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+  }
+  read_verilog $netlist(etdc_part)
+  read_verilog $netlist(etdc_top)
+  link_design etdc_top
+
+  foreach partition $partitions {
+    read_spef -path $partition $spef(etdc_part,$corner)
+  }
+  read_spef $spef(etdc_top,$corner)
+
+  read_sdc $sdc_dir/etdc_top.$mode.sdc
+  if {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # The inner part of a net that crosses a partition's edge is in the
+  # partition's SPEF, and the timer may leave it unannotated.
+  set report $out_dir/$mode.$corner.rpt
+  report_parasitic_annotation > $report
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
+  report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
+
+  set row [list $mode $corner]
+  foreach path_delay {max min} {
+    set worst [worst_slack -$path_delay]
+    set total [total_negative_slack -$path_delay]
+    if {![string is double -strict $worst] || ![string is double -strict $total]} {
+      puts "FLAT TIMING FAIL: no $path_delay slack for $mode at $corner"
+      exit 1
+    }
+    lappend row $worst $total
+  }
+  set stream [open $out_dir/$mode.$corner.row w]
+  puts $stream $row
+  close $stream
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Driver
+# ------------------------------------------------------------------------------
+
+# The script runs from the project root in sta. Each estimate, and each mode
+# at each corner, is a session of its own that runs this script again, since a
+# session holds one corner and one mode's constraints.
+file mkdir $out_dir
+set failed 0
+
+# run_sessions {{LOG EXECUTABLE {NAME VALUE ...}} ...}
+proc run_sessions {sessions} {
+  global jobs time_limit failed
+  set script [file normalize [info script]]
+  while {[llength $sessions]} {
+    set running {}
+    foreach session [lrange $sessions 0 [expr {$jobs - 1}]] {
+      lassign $session log executable settings
+      foreach {name value} $settings {
+        set ::env($name) $value
+      }
+      lappend running $log [open |[list timeout $time_limit $executable -no_splash -exit $script >& $log] w]
+    }
+    set sessions [lrange $sessions $jobs end]
+    foreach {log pipe} $running {
+      if {[catch {close $pipe} message]} {
+        puts "session failed, see $log: [lindex [split $message \n] 0]"
+        incr failed
+      }
+    }
+  }
+}
+
+set sta_executable [info nameofexecutable]
+
+# Parasitics
+if {$stage eq "placed"} {
+  require [list $def(etdc_part) $def(etdc_top) $netlist(etdc_part) $netlist(etdc_top)]
+  foreach level {etdc_part etdc_top} {
+    file delete $spef($level,slow)
+  }
+  run_sessions [list \
+    [list $out_dir/etdc_part.estimate.log openroad {FLAT_STEP estimate FLAT_LEVEL etdc_part}] \
+    [list $out_dir/etdc_top.estimate.log  openroad {FLAT_STEP estimate FLAT_LEVEL etdc_top}]]
+}
+set inputs [list $netlist(etdc_part) $netlist(etdc_top)]
+foreach corner $corners {
+  lappend inputs $spef(etdc_part,$corner) $spef(etdc_top,$corner)
+}
+require $inputs
+
+# Modes and corners
+set sessions {}
+foreach mode $modes {
+  require [list $sdc_dir/etdc_top.$mode.sdc]
+  foreach corner $corners {
+    file delete $out_dir/$mode.$corner.row
+    lappend sessions [list $out_dir/$mode.$corner.log $sta_executable \
+                        [list FLAT_STEP time FLAT_MODE $mode FLAT_CORNER $corner]]
+  }
+}
+run_sessions $sessions
+
+# Table
+puts "Flat timing of etdc_top with u_part0..u_part3, $stage netlists, parasitics $parasitics"
+puts [format "%-9s %-6s %10s %10s %10s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+set negative 0
+foreach mode $modes {
+  foreach corner $corners {
+    set row_file $out_dir/$mode.$corner.row
+    if {![file isfile $row_file]} {
+      puts [format "%-9s %-6s %s" $mode $corner "no result"]
+      incr failed
+      continue
+    }
+    set stream [open $row_file]
+    lassign [read -nonewline $stream] row_mode row_corner setup_worst setup_total hold_worst hold_total
+    close $stream
+    set marks ""
+    if {$setup_worst < 0 || $hold_worst < 0} {
+      set marks "  negative"
+      incr negative
+    }
+    puts [format "%-9s %-6s %10.3f %10.3f %10.3f %10.3f%s" $mode $corner \
+            $setup_worst $setup_total $hold_worst $hold_total $marks]
+  }
+}
+
+# Annotation of the first session
+set first $out_dir/[lindex $modes 0].[lindex $corners 0].rpt
+if {[file isfile $first]} {
+  set stream [open $first]
+  puts "Parasitics: [join [lrange [split [read $stream] \n] 0 1] { }]"
+  close $stream
+}
+
+if {$failed || $negative} {
+  puts "FLAT TIMING FAIL: $failed failed sessions or missing results, $negative with negative slack"
+  exit 1
+}
+puts "FLAT TIMING PASS"
+exit 0

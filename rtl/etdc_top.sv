@@ -97,12 +97,14 @@ module etdc_top (
     .rst_sync_n (core_tap_rst_n)
   );
 
-  // Ring and TAP domains; the TAP stays in reset during scan shift
+  // Ring and TAP domains
   logic ring_rst_sync_n;
-  logic tap_rst_in_n;
   logic tck_rst_n;
+  logic tap_rst_n;
 
-  assign tap_rst_in_n = trst_n & ~shift_mode;
+  // Only the TAP, which is on no scan chain, is held in reset during shift.
+  // The other tck flops are on chain 3 and must shift.
+  assign tap_rst_n = tck_rst_n & ~shift_mode;
 
   etdc_reset_sync u_ring_reset (
     .clk        (ring_tree),
@@ -113,7 +115,7 @@ module etdc_top (
 
   etdc_reset_sync u_tck_reset (
     .clk        (tck),
-    .rst_n      (tap_rst_in_n),
+    .rst_n      (trst_n),
     .test_mode  (test_mode),
     .rst_sync_n (tck_rst_n)
   );
@@ -447,7 +449,7 @@ module etdc_top (
 
   etdc_tap u_tap (
     .tck           (tck),
-    .rst_n         (tck_rst_n),
+    .rst_n         (tap_rst_n),
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),

@@ -18,6 +18,7 @@ module etdc_deskew_filter (
   logic [33:0] extended;
   logic [31:0] filtered;
   logic        sample_last_q;
+  logic        win_top_q;
 
   // ---------------------------------------------------------------------------
   // Deskew
@@ -51,15 +52,19 @@ module etdc_deskew_filter (
   // ---------------------------------------------------------------------------
 
   // A disabled channel is cleared here rather than at the edges, which keeps
-  // the enable wire off the popcount path.
+  // the enable wire off the popcount path. The last filtered phase is kept
+  // unmasked, so a channel that is enabled again while its input is high
+  // shows no edge at phase 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_q         <= '0;
+      win_top_q     <= 1'b0;
       win_last_q    <= 1'b0;
       sample_last_q <= 1'b0;
     end else begin
       win_q         <= filtered & {32{enable}};
-      win_last_q    <= win_q[31];
+      win_top_q     <= filtered[31];
+      win_last_q    <= win_top_q;
       sample_last_q <= sample[31];
     end
   end

@@ -34,6 +34,7 @@ OP_NO_DROPS     = 0x03
 OP_MEASURE_ON   = 0x04
 OP_MEASURE_OFF  = 0x05
 OP_FILL_START   = 0x06
+OP_HOLD_HIGH    = 0x07
 OP_RING_PASS    = 0x10
 OP_RING_UPDATE  = 0x11
 OP_TAP_CHECK    = 0x20
@@ -223,6 +224,17 @@ class Run:
     def keep_dark(self, first, last):
         self.quiet.append((first, last))
 
+    def hold_high(self, channels, first, last):
+        """Steady 1 on every phase of windows first..last, dark for four windows around."""
+        mask = 0
+        for channel in channels:
+            mask |= 1 << channel
+            for step in range(first - 4, last + 5):
+                self.extend(step + 1)
+                self.x[step][channel] = m.WORD_MASK if first <= step <= last else 0
+        self.op(first + 1, OP_HOLD_HIGH, mask)
+        self.op(last + 1, OP_HOLD_HIGH, 0)
+
     def op(self, step, code, arg=0):
         self.extend(step + 1)
         self.ops.append((step, code, arg))
@@ -337,9 +349,12 @@ class Run:
                     raise SystemExit(f"{self.name}: deskew inverse fails at step {step} channel {channel}")
 
     def finish(self, out_dir):
+        # A channel held high across a dark gap has no edge there, whenever the copies load.
         for first, last in self.quiet:
+            around = range(max(first - 1, 0), min(last + 2, self.length))
+            steady = {c for c in range(m.CHANNELS) if all(self.x[s][c] == m.WORD_MASK for s in around)}
             for step in range(max(first, 0), min(last + 1, self.length)):
-                if any(self.x[step]):
+                if any(word for c, word in enumerate(self.x[step]) if c not in steady):
                     raise SystemExit(f"{self.name}: traffic at step {step} inside a dark gap")
         configs = self.config_steps()
         raw = self.raw_words(configs)
@@ -486,12 +501,16 @@ def run_sparse():
 
 
 DESKEW_SPLITS = (1, 16, 31)
+DESKEW_HELD   = (2, 12, 22, 29)
 
 
 def deskew_config(round_index):
     config = m.Config()
     if round_index:
         config.splits = [DESKEW_SPLITS[(c + round_index) % 3] for c in range(m.CHANNELS)]
+    if round_index == 1:
+        for channel in DESKEW_HELD:
+            config.enables[channel] = 0
     return config
 
 
@@ -551,6 +570,14 @@ def run_deskew():
     for begin, end, config in segments:
         deskew_traffic(run, begin, end, config, 0.02)
     run.clear_captures()
+
+    # The first update disables the held channels and the second enables them again while their
+    # input stays high, so their first enabled window must show no edge at phase 0.
+    rise = updates[0][0] - 200
+    enabled = updates[1][0] + 24
+    fall = min(s for s in range(enabled, run.length) if run.request[s]) + 40
+    run.hold_high(DESKEW_HELD, rise, fall)
+
     run.op(20, OP_NO_DROPS)
     run.op(closing + 40, OP_END, 4000)
     return run

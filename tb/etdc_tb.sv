@@ -34,6 +34,7 @@ module etdc_tb;
   localparam int OP_MEASURE_ON   = 8'h04;
   localparam int OP_MEASURE_OFF  = 8'h05;
   localparam int OP_FILL_START   = 8'h06;
+  localparam int OP_HOLD_HIGH    = 8'h07;
   localparam int OP_RING_PASS    = 8'h10;
   localparam int OP_RING_UPDATE  = 8'h11;
   localparam int OP_TAP_CHECK    = 8'h20;
@@ -136,6 +137,7 @@ module etdc_tb;
   logic [127:0]           step_lines    [MAX_LINES];
   logic [63:0]            op_lines      [MAX_OPS];
   real                    step_time     [MAX_STEPS];
+  logic [31:0]            step_held     [MAX_STEPS];
 
   string test_name;
   real   period_ns;
@@ -170,6 +172,8 @@ module etdc_tb;
   int          recv_count [4][MAX_FRAMES];
   int          ovf_model  [4][MAX_FRAMES];
   int          photons    [MAX_FRAMES][32];
+  logic [31:0] frame_held [MAX_FRAMES];
+  logic [31:0] held_mask;
   expected_t   expected_events [4][$];
   bit          single_open [4];
   int          single_frame [4];
@@ -181,6 +185,7 @@ module etdc_tb;
   int          int_word;
   int          int_covered;
   int          int_expect [32];
+  logic [31:0] int_held;
   bit          trl_active;
   int          trl_word;
   int          trl_frame;
@@ -304,6 +309,7 @@ module etdc_tb;
     frame_first[f]  = step;
     frame_closed[f] = 1'b0;
     trailer_done[f] = 1'b0;
+    frame_held[f]   = held_mask;
     for (int k = 0; k < 4; k++) begin
       kept_count[k][f] = 0;
       recv_count[k][f] = 0;
@@ -322,6 +328,7 @@ module etdc_tb;
     expected_t entry;
     f = frame_count - 1;
     coarse = (step - frame_first[f]) & 16'hFFFF;
+    frame_held[f] &= held_mask;
     for (int k = 0; k < 4; k++) begin
       result = result_table[fields[68 + INDEX_BITS * k +: INDEX_BITS]];
       for (int slot = 0; slot < int'(result[3:0]); slot++) begin
@@ -369,6 +376,23 @@ module etdc_tb;
     return int'(entry.frame);
   endfunction
 
+  // Directed check: a channel held high on every phase has no leading edge, whatever its enable did.
+  function automatic void check_held(int k, logic [31:0] half);
+    int channel;
+    int f;
+    int at;
+    channel = 8 * k + int'(half[23:21]);
+    f = frame_count - 1;
+    while (f >= 0 && f >= frame_count - 32 && f[4:0] != half[30:26])
+      f--;
+    if (f < 0 || f < frame_count - 32)
+      return;
+    at = frame_first[f] + int'(half[15:0]);
+    if (at < MAX_STEPS && step_held[at][channel])
+      error($sformatf("channel %0d is held high but reports an edge at phase %0d of step %0d (event %08h)",
+                      channel, half[20:16], at, half));
+  endfunction
+
   function automatic void check_event_word(logic [31:0] half0, logic [31:0] half1);
     int  k;
     int  f0;
@@ -382,6 +406,9 @@ module etdc_tb;
       error($sformatf("event word mixes partitions: %08h %08h", half0, half1));
     if (!single && half1[30:26] != half0[30:26])
       error($sformatf("event word mixes frames: %08h %08h", half0, half1));
+    check_held(k, half0);
+    if (!single)
+      check_held(k, half1);
     f0 = match_event(k, half0);
     if (!single)
       f1 = match_event(k, half1);
@@ -400,6 +427,9 @@ module etdc_tb;
     if (half != expected)
       error($sformatf("intensity count of channel %0d is %08h, expected %08h (frames %0d..%0d)",
                       channel, half, expected, next_intensity, next_intensity + int_covered - 1));
+    if (int_held[channel] && half[20:0] != 0)
+      error($sformatf("channel %0d is held high in frames %0d..%0d but counts %0d photons",
+                      channel, next_intensity, next_intensity + int_covered - 1, half[20:0]));
   endfunction
 
   function automatic void intensity_header(logic [31:0] half0, logic [31:0] half1);
@@ -424,12 +454,16 @@ module etdc_tb;
                next_intensity + int_covered - 1);
     for (int c = 0; c < 32; c++)
       int_expect[c] = 0;
+    int_held = '1;
     for (int f = next_intensity; f < next_intensity + int_covered; f++) begin
-      if (f >= frame_count || !frame_closed[f])
+      if (f >= frame_count || !frame_closed[f]) begin
         error($sformatf("intensity record covers frame %0d, which is not closed", f));
-      else
+        int_held = '0;
+      end else begin
         for (int c = 0; c < 32; c++)
           int_expect[c] = sat(int_expect[c] + photons[f][c], 21'h1F_FFFF);
+        int_held &= frame_held[f];
+      end
     end
     check_count_half(half1, 0);
     int_active = 1'b1;
@@ -969,6 +1003,7 @@ module etdc_tb;
       end
       OP_REQUIRE:     require_mask |= int'(arg);
       OP_NO_DROPS:    no_drops = 1'b1;
+      OP_HOLD_HIGH:   held_mask = arg;
       OP_MEASURE_ON: begin
         measure_on[arg]       = 1'b1;
         measure_cycles[arg]   = 0;
@@ -1070,6 +1105,8 @@ module etdc_tb;
     if (step < MAX_STEPS)
       step_time[step] = $realtime + period_ns / 2.0;
     run_ops();
+    if (step < MAX_STEPS)
+      step_held[step] = held_mask;
     if (draining)
       return;
     reset_now  = line[13];
@@ -1146,8 +1183,10 @@ module etdc_tb;
       step_lines[i] = '0;
     for (int i = 0; i < MAX_OPS; i++)
       op_lines[i] = '0;
-    for (int i = 0; i < MAX_STEPS; i++)
+    for (int i = 0; i < MAX_STEPS; i++) begin
       step_time[i] = 0.0;
+      step_held[i] = '0;
+    end
 
     cycle               = 0;
     step                = 0;
@@ -1162,6 +1201,7 @@ module etdc_tb;
     require_mask        = 0;
     seen_mask           = 0;
     no_drops            = 1'b0;
+    held_mask           = '0;
     fill_armed          = 1'b0;
     fill_start_ns       = 0.0;
     first_drop_step     = -1;

@@ -59,3 +59,19 @@ xprop-netlist: | $(BUILD)
 	@$(call require,$(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST))
 	@$(call simulate,$(CHECKS_DIR)/xprop/netlist,etdc_xprop_tb,-nospecify $(SRAM_MODELS) $(CELL_MODELS) \
 	    $(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST) tb/xprop/etdc_xprop_tb.sv,XPROP PASS)
+
+# ------------------------------------------------------------------------------
+# Memory test and TAP on the netlists
+# ------------------------------------------------------------------------------
+
+# The top's bench run that drives the TAP and a memory test in mid-traffic,
+# on the top netlist with the partition netlist in all four places.
+BENCH_NETLIST_TEST ?= tap_mbist
+
+.PHONY: bench-netlist
+
+bench-netlist: | $(BUILD)
+	@$(call require,$(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST))
+	@$(call simulate,$(CHECKS_DIR)/bench_netlist/$(BENCH_NETLIST_TEST),etdc_tb,-nospecify $(SRAM_MODELS) \
+	    $(CELL_MODELS) $(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST) tb/etdc_tb.sv \
+	    +test=$(BENCH_NETLIST_TEST),BENCH PASS)

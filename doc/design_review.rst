@@ -91,7 +91,8 @@ The findings of the first review are listed below.
        about 246 nets.
      - high
      - Each bank faces its own channel of about 60 um, with its nets under 60%
-       of the mouth's tracks.
+       of the mouth's tracks. The write mask and the BIST data and mask cross
+       the mouth as single nets and are widened inside the channel.
      - partition global route with no overflow, congestion map in the run
        record
    * - R9
@@ -123,8 +124,8 @@ The findings of the first review are listed below.
    * - R13
      - The 165 um north strip put the top at 60 to 66% utilization.
      - medium
-     - The strip height comes from the top's synthesized area at 52%, about
-       195 um.
+     - The strip height comes from the top's synthesized area at 52%. It was
+       planned at 195 um and is 370 um for the first synthesis of the top.
      - floorplan check at the top's first placement
    * - R14
      - The SRAM data, mask and address pins need about 1 ns of hold, and some
@@ -160,7 +161,8 @@ The cases of the second review are listed below.
      - high
      - Frame ends merge into one pending record with a frames-closed count,
        events are dropped and counted meanwhile, and the top advances frame
-       numbers and trailers by the count.
+       numbers and trailers by the count. The mark FIFO has 32 entries, so
+       records merge only in a stall.
      - ``+test=backpressure``
    * - S2
      - The top left BIST after 5,120 cycles and the partitions after 10,240,

@@ -68,10 +68,23 @@ Chains      Level         Ports at the partition
 ==========  ============  ===============================================
 
 Top chain 4k+4+i enters ``u_partk`` at ``scan_in[i]`` and leaves it at
-``scan_out[i]``. The falling-edge SRAM input registers come first on their
-chains, so a chain shifts one bit per ``tck`` cycle. The flow stitches the
-chains by location after placement and reports their lengths with the
-hand-off views. The TAP is not on a chain.
+``scan_out[i]``. The flow stitches the chains by location after global
+placement, by clock domain and with the falling-edge SRAM input registers
+first, so a chain shifts one bit per ``tck`` cycle. A lockup latch joins the
+parts of a chain that lie in different clock domains. A chain never ends on
+the first flop of a synchronizer. The TAP is not on a chain.
+
+The chain lengths of the first layout are listed below. The flow reports the
+lengths of every build with the hand-off views.
+
+==========  ================  ==================  ==============
+Chains      Flops a chain     Lockup latches      Shift at 25 MHz
+==========  ================  ==================  ==============
+top         2,165 to 2,166    2                   86.6 us
+partition   960 to 961        1 per partition     38.4 us
+==========  ================  ==================  ==============
+
+A full load of all 20 chains therefore takes 2,166 ``tck`` cycles.
 
 =======
 2  Pins
@@ -82,9 +95,9 @@ hand-off views. The TAP is not on a chain.
 
 The sampler ports lie on the south edge, each directly under the partition pin
 that it feeds, and the partitions have no top register in between. Within
-partition k, which lies at the k-th place from the west, the pins are in
-ascending order of local channel and then phase from west to east, one column
-of about 100 um per channel. Port ``smp_data[256k + 32i + p]`` is therefore
+partition k, the k-th from the west, the pins are on Metal2 in ascending order
+of local channel and then phase from west to east, one column of about
+108.5 um per channel. Port ``smp_data[256k + 32i + p]`` is therefore
 phase p of channel 8k+i. The keep-out between ``u_part2`` and ``u_part3``
 separates the third and fourth groups. The flow writes the exact coordinates
 of every sampler pin into the pin-order file delivered with the hand-off, and
@@ -93,11 +106,11 @@ the sampler array must be placed against that file.
 2.2  Readout and serializer
 ===========================
 
-``rdo_data[63:0]``, ``rdo_valid`` and ``rdo_ready`` lie on the north edge above
-the readout registers, ``rdo_data`` in ascending bit order from west to east,
-followed by ``rdo_valid`` and ``rdo_ready``. The other north-edge ports
-(``frm_start``, the ring, the TAP, the test and scan ports and the resets and
-clocks) lie beside them. The flow writes the exact order and coordinates into
+``rdo_data[63:0]``, ``rdo_valid`` and ``rdo_ready`` lie on the north edge east
+of the FIFO SRAMs, above the readout registers. The TAP, test, scan, ring,
+clock and reset ports and ``frm_start`` lie on the north edge west of the FIFO
+SRAMs. The FIFO SRAMs themselves close the middle of the north edge to Metal1
+to Metal4. The flow writes the exact order and coordinates into
 the pin-order file for the serializer. The serializer is across the die, and
 the block's budgets assume 3.9 ns of output delay on ``rdo_data`` and
 ``rdo_valid`` and 3.6 ns of input delay on ``rdo_ready``.
@@ -105,21 +118,22 @@ the block's budgets assume 3.9 ns of output delay on ``rdo_data`` and
 2.3  Supply
 ===========
 
-Each rail (``VDD``, ``VSS``) has five taps on TopMetal2 along the north edge.
-The chip's grid must connect all ten. The IR budget of the block (1.0% at the
-top and 0.6% in a partition at the workload's power) is measured from these
-taps, so any drop in the chip's grid up to them comes on top.
+Each rail (``VDD``, ``VSS``) has five taps on TopMetal2 along the north edge,
+at the north ends of the block's vertical TopMetal2 straps and spread over the
+width. The chip's grid must connect all ten. The IR budget of the block (1.0%
+at the top and 0.6% in a partition at the workload's power) is measured from
+these taps, so any drop in the chip's grid up to them comes on top.
 
 2.4  Keep-out for the TSV field
 ===============================
 
-The keep-out lies between ``u_part2`` and ``u_part3``, about 400 um wide and
-spanning the partition row, about a tenth of the die. It holds no cells, no
-signal routing and no supply straps. Fill covers it in the delivered GDS,
-because the kit's Activ density rules apply to the whole die and to every
-800 um window, and an empty area of this size fails both. The TSV field's own
-layout replaces that fill at chip integration, and it must then meet the same
-density rules on its own.
+The keep-out lies between ``u_part2`` and ``u_part3``. It is 589 um wide, spans
+the partition row (1,391 um) and takes about a tenth of the die. It holds no
+cells, no signal routing on any layer and no supply straps. Fill covers it in
+the delivered GDS, because the kit's Activ density rules apply to the whole die
+and to every 800 um window, and an empty area of this size fails both. The TSV
+field's own layout replaces that fill at chip integration, and it must then
+meet the same density rules on its own.
 
 ==========================
 3  Readout and Frame Timer
@@ -169,12 +183,17 @@ run for at least three cycles around a release. The recommended sequence is:
 3. Release ``trst_n``.
 4. Release ``core_rst_n``. The first accepted ``frm_start`` opens frame 0.
 
+Every level releases its data path at the third ``core_clk`` edge after
+``core_rst_n`` rises, and a frame start sampled at that edge is accepted. Each
+level has its own synchronizer, so ``core_rst_n`` should rise away from a
+rising edge of ``core_clk`` (for example from a register on ``core_clk``), or
+the first frame start should follow a few cycles later. Otherwise one
+partition may leave reset a cycle late and lose the first window of frame 0.
+
 A core reset alone keeps the configuration, so a running system can be emptied
 without reprogramming the ring. A ring reset alone returns the channels to
 split 0 and all enabled while traffic goes on. A TAP reset alone aborts a BIST
-run. An MBIST request while the core is in reset is ignored and flagged. The
-levels may leave a core reset one cycle apart, and no transfer depends on that
-cycle.
+run. An MBIST request while the core is in reset is ignored and flagged.
 
 =================
 5  Hand-off Views

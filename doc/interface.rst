@@ -57,10 +57,12 @@ chains.
 ==================
 
 The ports of ``etdc_part`` are listed below. Every output is driven by a
-register, and every input other than the clocks, resets, test and scan pins is
-captured in a register first. ``smp_data`` lies on the south edge and every
-other pin on the north edge. The partition's port budgets are derived in the
-specification, section 10.10.
+register, and every input other than the clocks, resets, test, scan and ring
+pins is captured in a register first. The ring pins go straight to the ring
+slice, because an input register in each partition would delay each slice's
+data by one edge against controls that reach all slices at once. ``smp_data``
+lies on the south edge and every other pin on the north edge. The partition's
+port budgets are derived in the specification, section 10.10.
 
 =================  ===  =====  ===========  ===========================================
 Port               Dir  Width  Clock        Use
@@ -307,8 +309,8 @@ low.
 After a capture, ``ring_dout`` shows bit 0 of ``u_part3`` before any shift.
 Each shift brings the next bit, through bit 95 of ``u_part3``, then bits 0 to
 95 of ``u_part2``, ``u_part1`` and ``u_part0`` in turn, and last bits 0 to 31
-of the top slice. Configuration is shifted in in the same order, so that bit 0 of
-``u_part3`` goes in first and bit 31 of the top slice last.
+of the top slice. Configuration is shifted in in the same order, so that bit 0
+of ``u_part3`` goes in first and bit 31 of the top slice last.
 
 5.2  Top slice
 ==============
@@ -329,9 +331,8 @@ Bits     Field                 Meaning
 
 The first two counts are cleared by a core reset only and keep their values
 through a BIST run. Requests that arrive while the core is in reset or during a
-BIST run are not counted as ignored starts.
-The MBIST count is cleared by a TAP reset only, because a core reset is the
-condition that it records.
+BIST run are not counted as ignored starts. The MBIST count is cleared by a TAP
+reset only, because a core reset is the condition that it records.
 
 5.3  Partition slice
 ====================
@@ -347,18 +348,20 @@ Bits     Field             Default   Meaning
                                      read back from the core copy
 [47:40]  enable            8'hFF     channel i enabled at bit 40+i, read back
                                      from the core copy
-[63:48]  total overflow    0         overflow since the core reset, saturating
-[79:64]  total drops       0         drops since the core reset, saturating
+[63:48]  total overflow    0         overflow since the core reset or BIST
+                                     run, saturating
+[79:64]  total drops       0         drops since the core reset or BIST run,
+                                     saturating
 [95:80]  records written   0         frame-end records written into the queue,
                                      wrapping
 =======  ================  ========  ============================================
 
-The status fields [95:48] are cleared by a core reset only and keep their
-values through a BIST run. A configuration change
-takes effect in the core at one core-clock edge, so one window may be
-processed with the old split of a channel and the next with the new one. A
-change of ``split`` or ``enable`` inside a frame can therefore add or lose
-edges in the window of the change.
+The status fields [95:48] are cleared by a core reset and by a BIST run, which
+resets the partition's data path. A configuration change takes effect in the
+core at one core-clock edge, so one window may be processed with the old split
+of a channel and the next with the new one. A change of ``split`` or
+``enable`` inside a frame can therefore add or lose edges in the window of the
+change.
 
 5.4  Capture and update
 =======================
@@ -416,8 +419,8 @@ Every other code selects BYPASS. The instruction register captures 0001 (bit 0
 ``tdi`` are sampled at the rising edge of ``tck``, and ``tdo`` and ``tdo_en``
 change at the falling edge. ``tdo_en`` is high in Shift-IR and Shift-DR.
 
-The TAP is reset by ``trst_n`` and by five ``tck`` edges with ``tms`` high. It is
-also held in reset while ``test_mode`` and ``scan_en`` are both high.
+The TAP is reset by ``trst_n`` and by five ``tck`` edges with ``tms`` high. It
+is also held in reset while ``test_mode`` and ``scan_en`` are both high.
 
 6.2  IDCODE
 ===========
@@ -508,10 +511,15 @@ trst_n        TAP in Test-Logic-Reset, ``tdo_en``  the TAP leaves
               = 0, a run in progress is aborted    Test-Logic-Reset on ``tms`` = 0
 ============  ===================================  ===============================
 
-Each level synchronizes the release of its resets in two flops per clock
-domain, so the levels may leave a core reset one cycle apart. No transfer
-depends on that cycle, because nothing reaches a partition's event port before
-an accepted frame start, which passes four registers at the top.
+The release of each reset passes two synchronizer flops, so the first access
+that takes effect is at the third edge of the port's clock after the reset
+input rises. After a core reset the top and every partition release their data
+paths at that same edge, and a frame start sampled there makes the word
+captured at that edge the first window of frame 0. Each level has its own
+synchronizer, so a release of ``core_rst_n`` close to a ``core_clk`` edge can
+leave one level a cycle later than the others. The chip should therefore
+release ``core_rst_n`` away from the rising edge of ``core_clk``, or send the
+first frame start a few cycles after the release.
 
 =====================
 8  Requests That Meet

@@ -150,8 +150,8 @@ that order. Every further candidate adds one to the frame's overflow count
 channel is starved in overload.
 
 For example, with EDGE_SLOTS = 4, coarse 13 (start channel 5), a first edge in
-sub-window 0 on every channel and one more edge, in sub-window 1, on
-channel 2, the slots hold the rank-0 candidates of channels 5, 6, 7, 0, 1 and 2, and
+sub-window 0 on every channel and one more edge, in sub-window 1, on channel 2,
+the slots hold the rank-0 candidates of channels 5, 6, 7, 0, 1 and 2, and
 channels 3 and 4 and the rank-1 candidate of channel 2 add 3 to the overflow
 count.
 
@@ -225,9 +225,9 @@ therefore lie in consecutive banks.
 The events of a window are written at consecutive positions from the write
 pointer, in slot order. The accepted count is the smaller of the window's
 event count and the free positions less the record reserve (section 3.4). The
-other events are dropped and added to the frame's drop count (16 bits,
-saturating). The write pointer advances by the accepted count in one cycle,
-and an RTL assertion checks this.
+accepted events are the first slots of the window, and the others are dropped
+and added to the frame's drop count (16 bits, saturating). The write pointer
+advances by the accepted count in one cycle, and an RTL assertion checks this.
 
 Writes are whole words where possible. When the accepted events end on an odd
 position, the trailing event is held for one cycle in a staging register. If
@@ -274,15 +274,16 @@ the mark FIFO has no room for a record at a frame end, the frame end is held in
 a pending-record register. Further frame ends merge into the pending record.
 Its frames-closed count rises by one, its frame number becomes that of the
 latest frame closed, and their overflow and drop counts are added (saturating).
-While a record is pending, every event is dropped and counted in the pending
-record. The pending record is written as soon as the queue and the mark FIFO
-have room, and the events after that are accepted as usual. Frames closed
-saturates at 255.
+While a record is pending, every event is dropped. The drops are counted in the
+drop count of the open frame, so they reach the record that closes that frame,
+whether it is merged or not. The pending record is written as soon as the queue
+and the mark FIFO have room, and the events after that are accepted as usual.
+Frames closed saturates at 255.
 
 3.5  Mark FIFO
 ==============
 
-The mark FIFO holds the queue positions of the records in the queue, 16
+The mark FIFO holds the queue positions of the records in the queue, 32
 entries. The reader uses it to recognize a record word and the last event word
 of a frame. Its depth is derived in section 10.7.
 
@@ -291,8 +292,10 @@ of a frame. Its depth is derived in section 10.7.
 
 The reader takes the queue in position order. It takes an event word only when
 both halves are written, or when the word is the last event word of a frame
-and its other half was skipped by the rounding. Sparse traffic therefore still
-leaves the queue in full words, and no half is read before it is written.
+and its other half was skipped by the rounding. The last event word of a frame
+becomes readable when the frame's record is written, so its mark entry exists
+before the word can leave. Sparse traffic therefore still leaves the queue in
+full words, and no half is read before it is written.
 
 A bank is read only in a cycle in which the writer does not use it, so reads
 never block a write. The reader keeps at least two read-ahead words per bank,
@@ -345,8 +348,8 @@ each accepted or forced start adds one to the frame number (5 bits, modulo 32).
 
 The accepted start reaches every partition's ``frm_start`` pin through the same
 number of registers, which are the top's port register (E0), the acceptance
-register (E1) and two route registers (E2 and E3). The partition's input register
-samples it at E4, as section 2.7 requires.
+register (E1) and two route registers (E2 and E3). The partition's input
+register samples it at E4, as section 2.7 requires.
 
 4.2  Receive buffers and merge
 ==============================
@@ -383,7 +386,9 @@ which waits in the receive buffer.
 ==========================================
 
 The top has 32 photon counters of 21 bits, one per channel. Each counter adds
-the popcounts of windows with ``pht_valid`` set, saturating. The partitions'
+the popcounts of windows with ``pht_valid`` set. A frame of 65,536 windows with
+16 edges in every window needs 20 bits, so a counter can't overflow within a
+frame. The partitions'
 ``pht_count``, ``pht_start`` and ``pht_valid`` reach the counters through the
 same number of registers for every partition.
 
@@ -445,10 +450,9 @@ reserves its room.
 
 ``rdo_ready`` is sampled only by the registers that drive ``rdo_valid`` and
 take a word from the FIFO, and ``rdo_data`` and ``rdo_valid`` are driven by
-registers. A word is transferred in every cycle in which
-``rdo_valid`` is high, and ``rdo_valid`` is high only in a cycle that follows a
-cycle in which ``rdo_ready`` was high. The readout thus has a ready latency of
-one cycle.
+registers. A word is transferred in every cycle in which ``rdo_valid`` is high,
+and ``rdo_valid`` is high only in a cycle that follows a cycle in which
+``rdo_ready`` was high. The readout thus has a ready latency of one cycle.
 
 While the queues hold events and ``rdo_ready`` stays high, the readout carries
 two events a cycle, not counting the cycles that carry framing words (section
@@ -594,6 +598,26 @@ A bus that crosses (configuration, snapshot) is held stable from before its
 load pulse until the next request, so it is taken as a bus without
 synchronizing each bit.
 
+6.6  Clock trees
+================
+
+Each level builds its own trees. A partition's core and ring trees start at its
+north clock pins, and the top's start at the outputs of the test clock muxes
+and reach the top's registers and the partitions' clock pins. The kit has
+rising-edge flops only, so the falling-edge SRAM input registers take the core
+clock through inverters. The ring tree is built after the core tree, so that
+the paths between them need few hold cells. The port budgets of a partition
+count from the mean arrival of its clock at its port registers, so its own
+insertion delay does not move them.
+
+The one clock gate (``etdc_clock_gate``) is on the record buffer of the top's
+photon counters, which loads at most once a frame. Its test enable is
+``scan_en``.
+
+In the first partition layout (not signed off) the core tree has 8 to 9 stages,
+1.49 to 1.59 ns of insertion and 104 ps of skew, and the ring tree 1.04 to
+1.07 ns of insertion.
+
 ====================
 7  Memories and BIST
 ====================
@@ -637,17 +661,18 @@ A run takes 2,560 cycles of operations and 8 cycles of entry and exit, about
 18.3 us. Every macro is idle for at least one cycle on each side of an
 ``A_BIST_EN`` change.
 
-A run is requested through the TAP. The request crosses to the core clock,
-and the top then holds its data path in reset, drives ``mbist_start`` high to
-all partitions through the same number of registers and starts its own
-controller. Each partition holds its data path in reset while ``mbist_start``
-is high and shows ``mbist_done`` and ``mbist_fail`` at the end of its run.
-When all five controllers are done, or a TAP reset aborts the run, the top
-drops ``mbist_start`` for all partitions at once and releases its own data path
-in the same cycle as they release theirs. All levels thus leave the run
-together, empty as after a core reset and with no frame open. ``frm_start`` is
-ignored during the run. The run protocol is given in the interface
-specification.
+A run is requested through the TAP. The request crosses to the core clock, and
+the top then holds its data path in reset, drives ``mbist_start`` high to all
+partitions through the same number of registers and starts its own controller.
+Each partition holds its data path in reset while ``mbist_start`` is high and
+shows ``mbist_done`` and ``mbist_fail`` at the end of its run. When all five
+controllers are done, or a TAP reset aborts the run, the top drops
+``mbist_start`` for all partitions at once and releases its own data path in
+the same cycle as they release theirs. All levels thus leave the run together,
+empty as after a core reset and with no frame open. ``frm_start`` is ignored
+during the run. A run clears the partitions' status totals with their data
+paths, while the top's status counts keep their values. The run protocol is
+given in the interface specification.
 
 7.3  Scan
 =========
@@ -655,9 +680,10 @@ specification.
 Scan flops replace every other flop, and the flow stitches them into 20 chains
 shifted by ``tck``: chains 0 to 3 at the top and chains 4k+4 to 4k+7 in
 ``u_partk``. The falling-edge SRAM input registers come first on their chains,
-so that every flop of a chain holds one bit per shift cycle. Clock gates use
+so that every flop of a chain holds one bit per shift cycle. A lockup latch
+joins the parts of a chain that lie in different clock domains. Clock gates use
 ``sg13g2_slgcp_1`` with the test enable tied to ``scan_en``. The TAP is not on
-a chain.
+a chain. The chain lengths are given in the integration notes.
 
 ========
 8  Power
@@ -667,13 +693,20 @@ a chain.
 =========
 
 Each partition has Metal1 followpins and vertical TopMetal1 straps, which are
-its supply pins. Metal5 straps over the bank stack reach the banks' Metal4
-supply pins, and they are kept off the rows of the compaction network, whose
-buses use Metal5. The top's TopMetal1 can't pass over a partition, so the top's
-vertical straps are on TopMetal2, stacked over the partitions' TopMetal1 straps
-and joined to them along their length. In the north strip TopMetal1 runs
-horizontally as distribution buses fed from the supply taps, five per rail on
-TopMetal2 along the north edge. The keep-out has no straps. Straps are sized to
+its supply pins. The straps come in VSS and VDD pairs 4.56 um apart, 22 pairs
+at a pitch of 41.28 um, each strap 4.2 um wide (three tracks). The core grid has
+no Metal5, so no strap lies on the rows of the compaction network, whose buses
+use Metal5. Over the bank stack, Metal5 straps of 1.42 um at a pitch of
+29.4 um reach the banks' Metal4 supply pins and rise to TopMetal1.
+
+The top's TopMetal1 can't pass over a partition, so the top's vertical straps
+are on TopMetal2, at the partition pitch, stacked over the partitions'
+TopMetal1 straps and joined to them along their length. The partition width
+and its gap are a whole number of pitches, so one set of straps lies on the
+pins of all four partitions. The straps continue north through the strip, and
+two horizontal TopMetal1 buses (VSS and VDD) in the link band above the
+partition row cross every strap. The supply enters at five taps per rail on
+TopMetal2 at the north edge. The keep-out has no straps. Straps are sized to
 whole routing tracks against the placed current map.
 
 8.2  IR budget
@@ -694,21 +727,26 @@ sum             1.6%                  2.0%
 ==============  ====================  ========================
 
 The top's share is larger because its current runs from the north edge down the
-TopMetal2 straps to the farthest partition rows, about 1.4 mm. A partition's
-drop is measured from its own TopMetal1 pins.
+TopMetal2 straps to the farthest partition rows, about 1.8 mm. A partition's
+drop is measured from its own TopMetal1 pins. The strap pitch of the partition
+was chosen from an early IR map with a flat activity of 0.2 (80 mW a partition,
+slow corner), which gave 0.29% on VDD and 0.26% on VSS with 22 pairs against
+the 0.6% share (estimate, not the workload's power). Sign-off IR at the
+workload's power is still to be run.
 
 8.3  Power window
 =================
 
 The peak workload is sunlight saturation, with four edges in every window on
-every channel, the queues filling and the readout at full rate. Its power window is
-the queue-fill phase, in which every partition writes six events a cycle and
-the readout delivers two. Each queue then fills at 6 - 0.5 = 5.5 events a
-cycle and is full after 2,048 / 5.5 = 372 cycles. Once the queues are full they
-write only what the readout frees, and the queue macros draw about a seventh of
-their fill-phase power, so a window in the full state would understate the
-peak. The workload run prints the times that bound the window, from the first
-queue write of the workload to the first window whose events are dropped.
+every channel, the queues filling and the readout at full rate. Its power
+window is the queue-fill phase, in which every partition writes six events a
+cycle and the readout delivers two. Each queue then fills at 6 - 0.5 = 5.5
+events a cycle and is full after 2,048 / 5.5 = 372 cycles. Once the queues are
+full they write only what the readout frees, and the queue macros draw about a
+seventh of their fill-phase power, so a window in the full state would
+understate the peak. The workload run prints the times that bound the window,
+from the first queue write of the workload to the first window whose events are
+dropped.
 
 Decap fills at least 5% of each level's row area, with some in every 100 um
 square of rows. A tied-off spare-cell group (flops, NAND, NOR, inverters, mux)
@@ -722,13 +760,12 @@ routing.
 9.1  Partition
 ==============
 
-The partition is about 850 x 1,360 um (1.6:1), set from its first synthesis
-at 46% utilization (section 10.1). Utilization is the standard-cell area after
-scan insertion over the core area less macros, their halos and keep-outs.
-Signals route on Metal1 to Metal5, and the supply reaches TopMetal1.
+The partition is about 878 x 1,391 um (1.58:1), set from its first synthesis
+at 46% utilization (section 10.1). Signals route on Metal1 to Metal5, and the
+supply reaches TopMetal1.
 
 The sampler pins and ``smp_q`` lie along the south edge, one column of about
-100 um for each channel in channel order from west to east. The deskew,
+108.5 um for each channel in channel order from west to east. The deskew,
 filter and edge stages follow north in the same columns. The compaction network
 spans the full width above them and uses Metal3 and Metal5 for its horizontal
 buses. The queue write logic lies north of it.
@@ -736,13 +773,13 @@ buses. The queue write logic lies north of it.
 The four banks form a stack against the west edge in the north part, each in
 orientation R0 with its pins facing south. Bank 0 faces the queue write logic.
 Each other bank faces its own channel of about 60 um above the bank below,
-which holds that bank's falling-edge input registers and read capture
-registers. The strip east of the stack, about 200 um wide, carries the write
-and read buses north. The north band above the stack holds the read-ahead
-buffer, the event port registers, the ring slice, the BIST controller and the
-north pins. The banks block Metal1 to Metal4, and only Metal5 crosses them, so
-every north-south route goes round the stack through the east strip. The
-channel and strip track counts are derived in section 10.2.
+which holds that bank's falling-edge input registers and read capture registers
+in a fenced region of 52.4 um of rows. The strip east of the stack, about 260
+um wide, carries the write and read buses north. The north band above the stack
+holds the read-ahead buffer, the event port registers, the ring slice, the BIST
+controller and the north pins. The banks block Metal1 to Metal4, and only
+Metal5 crosses them, so every north-south route goes round the stack through
+the east strip. The channel and strip track counts are derived in section 10.2.
 
 Pins are placed as listed below.
 
@@ -751,31 +788,38 @@ Side      Pins                                                        Layer
 ========  ==========================================================  =========
 south     ``smp_data[255:0]``, in channel and phase order, west       Metal2
           to east
-north     ``frm_start``, event port, ``pht_*``, ring, ``mbist_*``,    Metal2
-          test and scan pins
+north     in groups from west to east: ``mbist_*``, test and scan,    Metal2
+          ring, clocks, resets and ``frm_start``, event port,
+          ``pht_*``
 ========  ==========================================================  =========
 
 9.2  Top
 ========
 
-The top is a rectangle of about 3,900 x 1,600 um (5:2) in the planned
-estimate, and its height follows the top's synthesized area (section 10.1). The four partitions
-sit in a row along the south edge, with plain channels of 30 um between
-``u_part0``, ``u_part1`` and ``u_part2``. The keep-out for the TSV field that
+The top is a rectangle of about 4,240 x 1,800 um (2.36:1), derived from the
+top's first synthesis (section 10.1). The four partitions sit in a row along
+the south edge in orientation R0, with plain channels of 29.76 um between
+``u_part0``, ``u_part1`` and ``u_part2``. The partition row has no rows of the
+top's cells. The keep-out for the TSV field that
 carries SPAD bias to the pixel tier lies between ``u_part2`` and ``u_part3``.
-It is about 400 um wide and spans the partition row's height (about 1,400 um
-with the south margin), 0.56 mm2 or about a tenth of the die. It blocks cells,
-signal routing and supply straps. Fill covers it, because the kit's Activ
+It is 589 um wide, spans the partition row's height (1,391 um) with 29.76 um
+clear to each neighbour, and takes 10.7% of the die. It is a placement blockage
+and an obstruction on every routing layer, so it holds no cells, signal routes
+or supply straps. Fill covers it, because the kit's Activ
 density rules apply to the whole die (35%) and to every 800 um window (25%),
 and an empty keep-out of this size fails both. The TSV field's own layout
 replaces that fill at chip integration.
 
-The north strip, about 195 um high in the planned estimate, holds the two FIFO SRAMs, the merge, the
-photon counters, the readout, the TAP, the ring slice and all non-sampler
-ports. Its height is derived in section 10.1. The merge sits above ``u_part1``
-and ``u_part2``, nearest the mean of the four event ports, and ``u_part3``'s
-bus runs west above the keep-out. The sampler ports lie on the south edge under
-each partition's sampler pins, and every other port lies on the north edge.
+A link band of 15 um above the partition row holds the top's horizontal
+supply buses. The north strip above it, about 370 um high, holds the two FIFO
+SRAMs, the merge, the photon counters, the readout, the TAP, the ring slice and
+all non-sampler ports. Its height is derived in section 10.1. The FIFO SRAMs sit
+in R0 against the north edge with their pins facing south, centred over the gap
+between ``u_part1`` and ``u_part2``. The merge lies below them, nearest the
+mean of the four event ports, and ``u_part3``'s bus runs west above the
+keep-out. The sampler ports lie on the south edge under each partition's
+sampler pins. On the north edge the TAP, test, scan, ring, clock and reset
+ports lie west of the FIFO SRAMs, and the readout ports east of them.
 Signals route on Metal1 to Metal5, and the top's grid uses TopMetal1 and
 TopMetal2.
 
@@ -790,10 +834,11 @@ by measured values when the runs exist.
 10.1  Cells, utilization and outlines
 =====================================
 
-Both levels are sized from cell counts estimated before ``EDGE_SLOTS`` was
-set, and scan flops dominate the area. A scan flop of the kit takes about
-64 um2 and an average logic cell about 9 um2. The partition's registers are
-estimated below (planned estimate, EDGE_SLOTS = 4).
+Both levels were planned from cell counts estimated before ``EDGE_SLOTS`` was
+set, about 16,000 cells for the partition and 12,000 for the top. Scan flops
+dominate the area. A scan flop of the kit takes about 64 um2 and an average
+logic cell about 9 um2. The partition's registers are estimated below (planned
+estimate, EDGE_SLOTS = 4).
 
 =================================================  =========
 Group                                              Flops
@@ -802,50 +847,78 @@ Group                                              Flops
 ``edge_q`` (32 candidates, popcounts)              230
 ``cmp_rank_q``, ``cmp_slot_q``                     390
 queue write registers, pointers, staging, counts   320
-mark FIFO (16 positions) and pending record        220
+mark FIFO (32 positions) and pending record        430
 falling-edge SRAM inputs (4 x 215)                 860
 read capture (4 x 48)                              190
 read-ahead (8 words)                               410
 event port, photon outputs, frame and credit       140
 ring slice, core copies, snapshot                  250
 BIST controller, synchronizers                     100
-total                                              3,640
+total                                              3,850
 =================================================  =========
 
-The 3,640 flops take about 233,000 um2. With about 12,400 logic cells the
-partition is about 16,000 cells and 345,000 um2 (planned estimate). At 46% its
-rows need 750,000 um2. A bank with its halos (10 um east, one row of 3.78 um
-north and south) takes 606.5 x 126.3 um, so the four take 306,000 um2, and the
-core is about 1,056,000 um2. At 1.6:1 and with core margins of 5.28 um and
-7.56 um this gives an outline of about 823 x 1,315 um. The width must also hold
-a bank, its halo and the 200 um east strip (about 817 um with margins), so the
-outline is rounded to 850 x 1,360 um. At exactly 16,000 cells this outline
-gives 42%, and 46% is reached at about 17,500 cells. The outline is set from
-the first synthesis.
+The outlines are derived from the synthesized cell area by the same rule at
+both levels. Each flop is counted at the size of its scan twin, the rows are
+sized for the target utilization, and the macros with their halos and the
+fixed channels are added. Utilization is the standard-cell area after scan
+insertion over the row area, which is the core less the macros, their halos,
+the bank channels and the keep-out.
 
-The top is planned at about 12,000 cells, about 260,000 um2 at the same mean
-cell area (planned estimate). The north strip carries the top's cells over a
-width of 3,500 um, the die less the part above the keep-out, which carries
-``u_part3``'s bus. At 52% the rows need 500,000 um2, and the two FIFO SRAMs
-take 186,000 um2, so the strip height is
+The first synthesis of the partition (EDGE_SLOTS = 4, before scan) gave 16,152
+cells with 3,841 registers and 304,805 um2 of cells, close to the planned
+figures. The partition outline derived from it is listed below (first
+floorplan, not yet signed off).
 
-    h = (260,000 / 0.52 + 186,000) / 3,500 = 196 um, about 195 um.
+=========================  ===================  ===================================
+Item                       Value                Derivation
+=========================  ===================  ===================================
+cell area after scan       360,558 um2          304,805 um2 + 55,753 um2 of scan
+                                                twins
+banks with halos           297,321 um2          4 x (596.48 + 10) x (118.78 + 3.78)
+bank channels              109,166 um2          3 x 60 x 606.48
+core needed                1,190,308 um2        360,558 / 0.46 + banks + channels
+core                       867.84 x 1,375.92    1.6:1, width rounded up so that the
+                           um                   partition and its 29.76 um gap are
+                                                22 strap pitches of 41.28 um
+die                        878.40 x 1,391.04    margins 5.28 um (x) and 7.56 um (y),
+                           um                   1.58:1
+east strip                 261.4 um             core width less a bank and its halo
+north band                 56.7 um              15 rows, from the north units' area
+utilization                45.8%                at floorplan, 47.5% after repair
+=========================  ===================  ===================================
 
-The die height is then 20 um (south margin) + 1,360 um (partitions) + 25 um
-(channel) + 195 um = 1,600 um, and the width 4 x 850 + 2 x 30 + 400 +
-2 x 20 = 3,900 um. Each 1,000 cells above the estimate add about 12 um to the
-strip.
+The planned top of 12,000 cells would have needed a north strip of about
+195 um and a die of about 3,900 x 1,600 um. The first synthesis of the top
+(partitions as black boxes, before scan) gave 24,966 cells with 8,709 registers
+and 576,404 um2, about twice the plan. The storage that the top must hold
+explains most of it. The four receive buffers hold 1,600 bits, the four record
+FIFOs 2,560 bits, the photon counters, their early sums and the record buffer
+1,640 bits, and the output FIFO's wrappers and read-ahead about 1,070 flops. The
+top outline derived from that synthesis is listed below (first floorplan, not
+yet signed off).
 
-The storage that the top must hold is large against this estimate. The four
-receive buffers hold 1,600 bits, the four record FIFOs 2,560 bits, the photon
-counters, their early sums and the record buffer 1,640 bits, and the output
-FIFO's wrappers and read-ahead about 1,070 flops, about 6,900 flops in all. A
-first synthesis of the top RTL, with the partitions as black boxes and before
-scan insertion, gave about 26,000 cells with 8,700 registers. At the mean cell
-areas above that is about 710,000 um2 after scan, which by the formula needs a
-strip of about 445 um and a die of about 3,900 x 1,850 um (estimate). The strip
-height and die are set from the synthesized area before the top is
-floorplanned.
+=========================  ===================  ===================================
+Item                       Value                Derivation
+=========================  ===================  ===================================
+cell area after scan       702,149 um2          TAP flops are not scanned
+FIFO SRAMs with halos      207,202 um2          2 x (784.48 + 20) x (118.78 + 10)
+partition                  878.40 x 1,391.04    partition abstract
+                           um
+partition gap              29.76 um             to a whole number of strap pitches
+keep-out                   589.44 x 1,391.04    10% of the die over the partition
+                           um                   row height, rounded to whole strap
+                                                pitches, 10.7% of the die
+link band                  15.12 um             no rows, holds the TopMetal1 buses
+north strip                370.44 um            (702,149 / 0.52 + 207,202) / core
+                                                width
+die                        4,242.24 x 1,799.28  2.36:1
+                           um
+utilization                51.7%                at floorplan, 54.6% after repair
+=========================  ===================  ===================================
+
+Each 1,000 cells more at the top add about 13 um to the strip. The die's aspect
+ratio of 2.36 is below the 5:2 that the requirements ask for, because the
+north strip grew with the top's area.
 
 10.2  Bank channels and the east strip
 ======================================
@@ -875,10 +948,15 @@ only because the mask and the BIST data and mask are widened to the 48 macro
 pins inside the channel. Full 48-bit buses through the mouth would give about
 260 nets, more than the mouth holds.
 
-The east strip, about 200 um wide, has 416 vertical tracks on each of Metal2
-and Metal4 (pitch 0.48 um), 833 in all. Beside bank 0 it carries the write nets
-of banks 1 to 3 (183), the read data of bank 0 (48), the shared BIST bus and
-scan, about 250 nets or 30% of its tracks.
+The first placement counted 162, 153 and 183 nets through the mouths of
+channels 1 to 3, 62% to 74% of the tracks. Repair buffers split the long data
+nets, and their segments, the clock, the reset and scan add to the planned 125.
+This is above the 60% target and is open.
+
+The east strip, about 260 um wide, has 544 vertical tracks on each of Metal2
+and Metal4 (pitch 0.48 um), 1,088 in all. Beside bank 0 it carries the write
+nets of banks 1 to 3 (183), the read data of bank 0 (48), the shared BIST bus
+and scan, about 250 nets or 23% of its tracks.
 
 10.3  Window latency
 ====================
@@ -904,7 +982,7 @@ count also sends one word with one event. These losses come to about 12 events
 a frame, so at frames of L windows the figure is about 2 - 12 / (L - 22). This
 is 1.95 at the shortest frame of 256 windows and 1.994 at 2,000. A workload
 that is to show the 1.99 target must therefore use frames well above 1,222
-windows, and the workload run uses frames of 2,000 windows.
+windows, and the workload run uses frames of 2,000 and 2,600 windows.
 
 10.5  Credit round trip and receive buffer
 ==========================================
@@ -946,15 +1024,18 @@ partition's next record, which costs no data.
 10.7  Mark FIFO
 ===============
 
-The mark FIFO must hold every record in a full queue. A saturated partition
-whose share of the readout is W words a frame holds 1,024 / W frames in its
-queue. The 16 entries cover W of 64 words or more. With four saturated
-partitions at frames of L windows, W = (L - 22) / 4, which reaches 64 at 278
-windows. At shorter frames with all four partitions saturated, some frame ends
-are merged into the next record, which the trailers report. A stall of
-the readout for 16 frames (4,096 cycles at the shortest frame) fills the mark
-FIFO, and the pending record then merges every further frame end until the
-readout resumes.
+The mark FIFO must hold every record in a full queue, or records are merged
+even when nothing is stalled. A saturated partition whose share of the readout
+is W words a frame holds 1,024 / W frames in its queue. With four saturated
+partitions at frames of L windows, W = (L - 22) / 4, which is 58.5 words at the
+shortest frame, so a full queue then holds about 17.5 frames and their records.
+The mark FIFO has 32 entries, which cover W down to 32 words and so every frame
+length. With 16 entries, records would be merged in steady saturation.
+
+While the readout is stalled, the queue and the mark FIFO fill, and the pending
+record then merges every further frame end until the readout resumes. The mark
+FIFO fills before the queue only when a partition's frames carry fewer than
+about 62 events each (1,984 positions over 32 frames).
 
 10.8  Read-ahead
 ================
@@ -1004,11 +1085,13 @@ arrival between the levels. The path into ``smp_q`` then has
 A path between a partition's port register and a top route register has
 7.14 - 0.2 = 6.94 ns, shared about evenly. The top takes 3.5 ns for the route
 register's clock-to-output and its wire. The route from ``u_part3`` round the
-keep-out to the merge is about 1.8 mm long, and its route register near the
-middle leaves about 0.9 mm of buffered wire to each side. The partition keeps
+keep-out to the merge is about 2 mm long, and its route register near the
+middle leaves about 1 mm of buffered wire to each side. The partition keeps
 3.44 ns for the path between its pin and its register beside the pin. The ring
 splits its 50 ns in the same way, which is more than the top's 20 ns at its own
-ports. The minimum input delay is 0.1 ns on every port.
+ports. The minimum input delay is 0.1 ns on every port. In shift mode both
+clock pins carry the 40 ns test clock, and every partition port has a budget
+of 15 to 20 ns against it.
 
 At the top, ``rdo_data`` and ``rdo_valid`` have 7.14 - 0.2 - 3.9 = 3.04 ns
 from their registers to the north-edge ports, and ``rdo_ready`` has
@@ -1026,14 +1109,19 @@ the clock tree and routing can close it.
 ==========
 
 This specification fixes the behaviour that the testbench checks and the
-floorplan that the flow builds. The cell counts, outlines, utilizations, track
-usage and power figures above are planned estimates from the kit's views and
-the register inventory, apart from the top's first cell count in section 10.1.
-No placement or power run has yet replaced them.
+floorplan that the flow builds. The register inventory, the planned cell counts
+and the planned net counts are estimates. The figures marked as coming from the
+first synthesis, floorplan or layout come from early runs that are not signed
+off, and the IR figure rests on a flat activity. No sign-off run has yet
+replaced them.
 
-The testbench checks the rules of sections 2 to 5 against a reference model in
-ten runs. Three rules are held elsewhere. The forced end of a frame at 65,536
-windows is checked by a unit test of the reference model, because a testbench
-run would need some 65,600 cycles. The window latency bound of 9 cycles can't
-be seen at the ports and is held by an RTL assertion. Scan is checked by the
-scan shift simulation, not by the testbench.
+The testbench checks the rules of sections 2 to 5 and of the interface
+specification against a reference model in twelve runs. Some rules are held
+elsewhere or not yet checked. The window latency bound of 9 cycles can't be
+seen at the ports and is held by an RTL assertion. Scan and the test clock
+muxes are checked by the scan shift simulation through all 20 chains, and a
+four-state simulation checks that no control output is unknown after reset.
+Neither is part of the testbench. The ring's priority among controls that are
+high together is checked by a unit test of the ring slice. The saturation of
+frames covered (127) and frames closed (255) and the wrap of records written
+are not checked by any run.

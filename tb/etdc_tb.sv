@@ -78,9 +78,9 @@ module etdc_tb;
   logic          core_clk     = 1'b0;
   logic          ring_clk     = 1'b0;
   logic          tck          = 1'b0;
-  logic          core_rst_n   = 1'b0;
-  logic          ring_rst_n   = 1'b0;
-  logic          trst_n       = 1'b0;
+  logic          core_rst_n   = 1'b1;
+  logic          ring_rst_n   = 1'b1;
+  logic          trst_n       = 1'b1;
   logic [1023:0] smp_data     = '0;
   logic          frm_start    = 1'b0;
   wire  [63:0]   rdo_data;
@@ -268,8 +268,14 @@ module etdc_tb;
     forever #20.0 tck = ~tck;
   end
 
+  // The resets start high and fall at 0.5 ns, ahead of every clock edge, so the asynchronous
+  // resets act at once whatever state the flops power up in.
   initial begin
-    #20.0;
+    #0.5;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n     = 1'b0;
+    #19.5;
     ring_rst_n = 1'b1;
     trst_n     = 1'b1;
   end

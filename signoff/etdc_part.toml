@@ -5,10 +5,14 @@
 include = "signoff/etdc_part.limits.toml"
 design  = "designs/etdc_part.json"
 
+[vars]
+synth_dir = "build/synth"
+pnr_dir   = "build/pnr"
+
 [files]
-synth = "build/synth/etdc_part/etdc_part.v"
-def   = "build/pnr/etdc_part/final.def"
-gds   = "build/pnr/etdc_part/final.gds"
+synth = "$synth_dir/etdc_part/etdc_part.v"
+def   = "$pnr_dir/etdc_part/final.def"
+gds   = "$pnr_dir/etdc_part/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -155,3 +159,12 @@ reason = "status snapshot held in the core domain until the synchronized capture
 workload = "test=workload"
 from_ns  = "fill_start_ns"
 to_ns    = "fill_end_ns"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next; transparent only while the launching clock is low"

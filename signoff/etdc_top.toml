@@ -5,10 +5,14 @@
 include = "signoff/etdc_top.limits.toml"
 design  = "design.json"
 
+[vars]
+synth_dir = "build/synth"
+pnr_dir   = "build/pnr"
+
 [files]
-synth = "build/synth/etdc_top/etdc_top.v"
-def   = "build/pnr/etdc_top/final.def"
-gds   = "build/pnr/etdc_top/final.gds"
+synth = "$synth_dir/etdc_top/etdc_top.v"
+def   = "$pnr_dir/etdc_top/final.def"
+gds   = "$pnr_dir/etdc_top/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -22,9 +26,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "etdc_part"
-lef  = "build/pnr/etdc_part/etdc_part.lef"
-gds  = "build/pnr/etdc_part/final.gds"
-lib  = { slow = "build/pnr/etdc_part/etdc_part_slow.lib", typical = "build/pnr/etdc_part/etdc_part_typ.lib", fast = "build/pnr/etdc_part/etdc_part_fast.lib" }
+lef  = "$pnr_dir/etdc_part/etdc_part.lef"
+gds  = "$pnr_dir/etdc_part/final.gds"
+lib  = { slow = "$pnr_dir/etdc_part/etdc_part_slow.lib", typical = "$pnr_dir/etdc_part/etdc_part_typ.lib", fast = "$pnr_dir/etdc_part/etdc_part_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -126,3 +130,12 @@ reason = "status snapshot held in the core domain until the synchronized capture
 workload = "test=workload"
 from_ns  = "fill_start_ns"
 to_ns    = "fill_end_ns"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next; transparent only while the launching clock is low"

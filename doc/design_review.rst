@@ -6,9 +6,9 @@
 Elberton-TDC Design Review
 #############################
 
-The plan was reviewed against the requirements before design work began. The
-reviewers worked concrete cases through the plan and reported only faults that
-they could show with a failing case. A second review of the revised plan
+The plan was reviewed against the requirements before design work began.
+Concrete cases were worked through the plan, and only faults that could be
+shown with a failing case were reported. A second review of the revised plan
 worked the frame-end, stall and BIST cases again. Every finding below held,
 and the specification carries its fix. Runs of the testbench are named by
 their ``+test=NAME`` argument.
@@ -179,7 +179,8 @@ The cases of the second review are listed below.
      - The odd event of a frame's last window is written at once, and the
        record goes with the next window's words. The reader gets no bank in
        those two cycles.
-     - ``+test=frames``, RTL assertion on the write pointer
+     - ``+test=frames``, RTL assertions on the bank writes and the write
+       pointer
    * - S4
      - A partly written intensity record was changed when the next frame's
        counts were added.

@@ -74,14 +74,14 @@ first, so a chain shifts one bit per ``tck`` cycle. A lockup latch joins the
 parts of a chain that lie in different clock domains. A chain never ends on
 the first flop of a synchronizer. The TAP is not on a chain.
 
-The chain lengths of the first layout are listed below. The flow reports the
+The chain lengths of the first layouts (runs P2 and T1) are listed below. The flow reports the
 lengths of every build with the hand-off views.
 
 ==========  ================  ==================  ==============
 Chains      Flops a chain     Lockup latches      Shift at 25 MHz
 ==========  ================  ==================  ==============
 top         2,165 to 2,166    2                   86.6 us
-partition   960 to 961        1 per partition     38.4 us
+partition   960 to 963        1 per partition     38.5 us
 ==========  ================  ==================  ==============
 
 A full load of all 20 chains therefore takes 2,166 ``tck`` cycles.
@@ -120,9 +120,23 @@ the block's budgets assume 3.9 ns of output delay on ``rdo_data`` and
 
 Each rail (``VDD``, ``VSS``) has five taps on TopMetal2 along the north edge,
 at the north ends of the block's vertical TopMetal2 straps and spread over the
-width. The chip's grid must connect all ten. The IR budget of the block (1.0%
-at the top and 0.6% in a partition at the workload's power) is measured from
-these taps, so any drop in the chip's grid up to them comes on top.
+width. The chip's grid must connect all ten. The taps of the first top layout
+are listed below, at y = 1,794.28 um on the north edge. The hand-off LEF gives
+the exact shapes of every build.
+
+====  ===================  ===================
+Tap   VDD x (um)           VSS x (um)
+====  ===================  ===================
+1     441.64               432.88
+2     1,267.24             1,258.48
+3     2,134.12             2,125.36
+4     2,959.72             2,992.24
+5     3,785.32             3,817.84
+====  ===================  ===================
+
+The IR budget of the block (1.0% at the top and 0.6% in a partition at the
+workload's power) is measured from these taps, so any drop in the chip's grid
+up to them comes on top.
 
 2.4  Keep-out for the TSV field
 ===============================

@@ -614,9 +614,9 @@ The one clock gate (``etdc_clock_gate``) is on the record buffer of the top's
 photon counters, which loads at most once a frame. Its test enable is
 ``scan_en``.
 
-In the first partition layout (not signed off) the core tree has 8 to 9 stages,
-1.49 to 1.59 ns of insertion and 104 ps of skew, and the ring tree 1.04 to
-1.07 ns of insertion.
+In the first partition clock tree (not signed off) the core tree has 8 to 9
+stages, 1.49 to 1.59 ns of insertion and 104 ps of skew, and the ring tree 1.04
+to 1.07 ns of insertion.
 
 ====================
 7  Memories and BIST
@@ -729,9 +729,9 @@ sum             1.6%                  2.0%
 The top's share is larger because its current runs from the north edge down the
 TopMetal2 straps to the farthest partition rows, about 1.8 mm. A partition's
 drop is measured from its own TopMetal1 pins. The strap pitch of the partition
-was chosen from an early IR map with a flat activity of 0.2 (80 mW a partition,
-slow corner), which gave 0.29% on VDD and 0.26% on VSS with 22 pairs against
-the 0.6% share (estimate, not the workload's power). Sign-off IR at the
+was chosen from an early IR map with a flat activity of 0.2 (81 mW a partition,
+slow corner, run P1), which gave 0.38% on VDD with 22 pairs against the 0.6%
+share (estimate, not the workload's power). Sign-off IR at the
 workload's power is still to be run.
 
 8.3  Power window
@@ -864,10 +864,10 @@ fixed channels are added. Utilization is the standard-cell area after scan
 insertion over the row area, which is the core less the macros, their halos,
 the bank channels and the keep-out.
 
-The first synthesis of the partition (EDGE_SLOTS = 4, before scan) gave 16,152
-cells with 3,841 registers and 304,805 um2 of cells, close to the planned
-figures. The partition outline derived from it is listed below (first
-floorplan, not yet signed off).
+The first synthesis of the partition (run S1, EDGE_SLOTS = 4, before scan) gave
+16,255 cells with 3,841 registers, close to the planned figures. The partition
+outline derived from the synthesized netlist is listed below (first floorplan,
+run P1, not yet signed off).
 
 =========================  ===================  ===================================
 Item                       Value                Derivation
@@ -887,15 +887,15 @@ north band                 56.7 um              15 rows, from the north units' a
 utilization                45.8%                at floorplan, 47.5% after repair
 =========================  ===================  ===================================
 
-The planned top of 12,000 cells would have needed a north strip of about
-195 um and a die of about 3,900 x 1,600 um. The first synthesis of the top
-(partitions as black boxes, before scan) gave 24,966 cells with 8,709 registers
-and 576,404 um2, about twice the plan. The storage that the top must hold
-explains most of it. The four receive buffers hold 1,600 bits, the four record
-FIFOs 2,560 bits, the photon counters, their early sums and the record buffer
-1,640 bits, and the output FIFO's wrappers and read-ahead about 1,070 flops. The
-top outline derived from that synthesis is listed below (first floorplan, not
-yet signed off).
+The planned top of 12,000 cells would have needed a north strip of about 195 um
+and a die of about 3,900 x 1,600 um. The first synthesis of the top (run S1,
+partitions as black boxes, before scan) gave 24,928 cells with 8,709 registers
+and about 576,000 um2 of cells, about twice the plan. The storage that the top
+must hold explains most of it. The four receive buffers hold 1,600 bits, the
+four record FIFOs 2,560 bits, the photon counters, their early sums and the
+record buffer 1,640 bits, and the output FIFO's wrappers and read-ahead about
+1,070 flops. The top outline derived from that synthesis is listed below (first
+floorplan, run T1, not yet signed off).
 
 =========================  ===================  ===================================
 Item                       Value                Derivation
@@ -948,8 +948,9 @@ only because the mask and the BIST data and mask are widened to the 48 macro
 pins inside the channel. Full 48-bit buses through the mouth would give about
 260 nets, more than the mouth holds.
 
-The first placement counted 162, 153 and 183 nets through the mouths of
-channels 1 to 3, 62% to 74% of the tracks. Repair buffers split the long data
+The first placement (run P2) counted 162 to 199 nets through the mouths of
+channels 1 to 3, 65% to 80% of the tracks, with no global-route overflow
+there. Repair buffers split the long data
 nets, and their segments, the clock, the reset and scan add to the planned 125.
 This is above the 60% target and is open.
 

@@ -14,7 +14,7 @@ PNR_TOP_SDC      ?= constraints/etdc_top.sdc
 PART_DIR   := $(PNR_DIR)/etdc_part
 TOP_DIR    := $(PNR_DIR)/etdc_top
 VIEWS_DIR  := $(PART_DIR)
-FLOW_LIB   := $(wildcard flow/lib/*.tcl)
+FLOW_LIB   := flow/lib/common.tcl
 
 # The placed partition with its chains stitched, for equivalence, the early
 # sign-off and the floorplan check in CI
@@ -42,6 +42,50 @@ define pnr_picture
 	$(PNR_VIEWER) -threads $(PNR_THREADS) -no_splash -exit \
 	  -log $(PNR_DIR)/$(1)/logs/picture_$(2).log flow/lib/picture.tcl
 endef
+
+# $(call pnr_stream,BLOCK,LEF FILES,GDS FILES[,FILL OPTIONS[,RULES LEFT TO THE TOP]]):
+# GDS of the final DEF with the cells' layouts, density fill and the kit's
+# density check, which must pass but for the rules named
+define pnr_stream
+	@mkdir -p $(PNR_DIR)/$(1)/reports/density
+	$(PNR_LAYOUT) -zz -r scripts/stream_gds.py -rd def_file=$(PNR_DIR)/$(1)/final.def \
+	  -rd out=$(PNR_DIR)/$(1)/final_unfilled.gds -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
+	  -rd map=$(KIT_PLATFORM)/sg13g2.map -rd lefs="$(KIT_LEFS) $(2)" -rd layouts="$(KIT_GDS) $(3)" \
+	  > $(PNR_DIR)/$(1)/logs/stream.log 2>&1 || { tail -5 $(PNR_DIR)/$(1)/logs/stream.log; exit 1; }
+	$(PNR_LAYOUT) -zz -r scripts/metal_fill.py -rd input=$(PNR_DIR)/$(1)/final_unfilled.gds \
+	  -rd output=$(PNR_DIR)/$(1)/final_filled.gds $(4) \
+	  > $(PNR_DIR)/$(1)/logs/fill.log 2>&1 || { tail -5 $(PNR_DIR)/$(1)/logs/fill.log; exit 1; }
+	python3 $(KIT_DRC)/run_drc.py --path=$(PNR_DIR)/$(1)/final_filled.gds --topcell=$(1) --density_only \
+	  --density_thr=$(PNR_THREADS) --run_dir=$(PNR_DIR)/$(1)/reports/density \
+	  > $(PNR_DIR)/$(1)/logs/density.log 2>&1; \
+	grep -q "Completed running Density checks" $(PNR_DIR)/$(1)/logs/density.log || \
+	  { echo "FAIL density: no result, see $(PNR_DIR)/$(1)/logs/density.log"; exit 1; }; \
+	grep "Density %" $(PNR_DIR)/$(1)/logs/density.log | sed 's/.*: //'; \
+	missed=$$(sed -n "s/.*Violated rules are : {\(.*\)}.*/\1/p" $(PNR_DIR)/$(1)/logs/density.log | tr -d "' " | \
+	  tr ',' '\n' | grep -v -x -e '' $(foreach rule,$(5),-e '$(rule)') | tr '\n' ' '); \
+	if [ -n "$$missed" ]; then echo "FAIL density: $$missed"; exit 1; fi
+	mv $(PNR_DIR)/$(1)/final_filled.gds $(PNR_DIR)/$(1)/final.gds
+endef
+
+# $(call pnr_cells,BLOCK,LEF FILES): decap share and spare reach of the final
+# DEF; the reports stay also when a check fails, and only a pass marks it done
+define pnr_cells
+	cd scripts && python3 decap_share.py --def $(abspath $(PNR_DIR)/$(1)/final.def) \
+	  $(foreach lef,$(KIT_LEFS) $(2),--lef $(abspath $(lef))) --report $(abspath $(PNR_DIR)/$(1)/reports/final_decap.rpt)
+	cd scripts && python3 spare_reach.py --def $(abspath $(PNR_DIR)/$(1)/final.def) \
+	  $(foreach lef,$(KIT_LEFS) $(2),--lef $(abspath $(lef))) --report $(abspath $(PNR_DIR)/$(1)/reports/final_spares.rpt)
+	touch $@
+endef
+
+PNR_LAYOUT   ?= klayout
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DRC      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_LEFS     := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+KIT_GDS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+PART_SRAMS   := RM_IHPSG13_1P_256x48_c2_bm_bist
+TOP_SRAMS    := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+sram_lefs     = $(foreach sram,$(1),$(KIT_PLATFORM)/lef/$(sram).lef)
+sram_gds      = $(foreach sram,$(1),$(KIT_PLATFORM)/gds/$(sram).gds)
 
 # ------------------------------------------------------------------------------
 # Partition
@@ -79,7 +123,7 @@ $(PART_DIR)/reports/6_congestion.rpt: flow/lib/route_estimate.tcl $(PART_DIR)/6_
 $(PART_DIR)/images/6_detail_place.png: flow/lib/picture.tcl $(PART_DIR)/6_detail_place.odb
 	$(call pnr_picture,etdc_part,6_detail_place)
 
-$(PART_DIR)/7_clock.odb: flow/etdc_part/clock.tcl $(PART_DIR)/6_detail_place.odb
+$(PART_DIR)/7_clock.odb: flow/lib/clock.tcl flow/etdc_part/clock.tcl flow/lib/fanout_tree.tcl $(PART_DIR)/6_detail_place.odb
 	$(call part_stage,7_clock,$<)
 
 $(PART_DIR)/reports/7_clock_tree.rpt: flow/lib/report_clock_tree.tcl $(PART_DIR)/7_clock.odb
@@ -100,24 +144,24 @@ $(PART_DIR)/final.odb: flow/lib/finish.tcl $(PART_DIR)/10_detail_route.odb
 $(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb ;
 
 $(PART_DIR)/reports/final_clock_tree.rpt: flow/lib/report_clock_tree.tcl $(PART_DIR)/final.odb
-	$(call part_stage,final_clock_tree,$<,PNR_STAGE=final PNR_SPEF=$(PART_DIR)/final_CORNER.spef)
+	$(call part_stage,final_clock_tree,$<,PNR_STAGE=final PNR_SPEF=$(PART_DIR)/final.spef)
 
+# The top owns TopMetal2 over the partitions (its straps), so the partition
+# leaves that layer unfilled.
 $(PART_DIR)/final.gds: scripts/stream_gds.py scripts/metal_fill.py $(PART_DIR)/final.def
-	$(call pnr_stream,etdc_part,$(PART_SRAM_GDS))
+	$(call pnr_stream,etdc_part,$(call sram_lefs,$(PART_SRAMS)),$(call sram_gds,$(PART_SRAMS)),-rd skip=TopMetal2,TM2.c)
 
 $(PART_DIR)/images/final.png: flow/lib/picture.tcl $(PART_DIR)/final.def
 	$(call pnr_picture,etdc_part,final)
 
-$(PART_DIR)/reports/final_spares.rpt: scripts/spare_reach.py scripts/layout_def.py $(PART_DIR)/final.def
-	$(call pnr_spares,etdc_part)
-
-$(PART_DIR)/reports/final_decap.rpt: scripts/decap_share.py scripts/layout_def.py $(PART_DIR)/final.def
-	$(call pnr_decap,etdc_part)
+$(PART_DIR)/reports/final_cells.done: scripts/spare_reach.py scripts/decap_share.py scripts/layout_def.py \
+                                      $(PART_DIR)/final.def
+	$(call pnr_cells,etdc_part,$(call sram_lefs,$(PART_SRAMS)))
 
 $(VIEWS_DIR)/etdc_part.lef: flow/lib/views.tcl $(PART_DIR)/final.odb
-	$(call part_stage,views_slow,$<,PNR_STAGE=final PNR_CORNER=slow PNR_ABSTRACT=1)
-	$(call part_stage,views_typ,$<,PNR_STAGE=final PNR_CORNER=typ)
-	$(call part_stage,views_fast,$<,PNR_STAGE=final PNR_CORNER=fast)
+	$(call part_stage,views_slow,$<,PNR_STAGE=final PNR_CORNER=slow PNR_ABSTRACT=1 PNR_SPEF=$(PART_DIR)/final.spef)
+	$(call part_stage,views_typ,$<,PNR_STAGE=final PNR_CORNER=typ PNR_SPEF=$(PART_DIR)/final.spef)
+	$(call part_stage,views_fast,$<,PNR_STAGE=final PNR_CORNER=fast PNR_SPEF=$(PART_DIR)/final.spef)
 
 .PHONY: pnr-part-gpl pnr-part-place pnr-part pnr-part-congestion pnr-part-views pnr-part-clock
 
@@ -128,7 +172,7 @@ pnr-part-place: $(PART_DIR)/reports/6_timing.rpt $(PART_DIR)/images/6_detail_pla
 pnr-part-clock: $(PART_DIR)/reports/7_clock_tree.rpt
 
 pnr-part: $(PART_DIR)/final.gds $(PART_DIR)/images/final.png $(PART_DIR)/reports/final_clock_tree.rpt \
-          $(PART_DIR)/reports/final_spares.rpt $(PART_DIR)/reports/final_decap.rpt
+          $(PART_DIR)/reports/final_cells.done
 
 pnr-part-congestion: $(PART_DIR)/reports/6_congestion.rpt
 
@@ -165,11 +209,50 @@ $(TOP_DIR)/reports/6_timing.rpt: flow/lib/report_timing.tcl $(TOP_DIR)/6_detail_
 $(TOP_DIR)/images/6_detail_place.png: flow/lib/picture.tcl $(TOP_DIR)/6_detail_place.odb
 	$(call pnr_picture,etdc_top,6_detail_place)
 
-.PHONY: pnr-top pnr-top-gpl check-floorplan
+$(TOP_DIR)/7_clock.odb: flow/lib/clock.tcl flow/etdc_top/clock.tcl flow/lib/fanout_tree.tcl $(TOP_DIR)/6_detail_place.odb
+	$(call top_stage,7_clock,$<)
+
+$(TOP_DIR)/reports/7_clock_tree.rpt: flow/lib/report_clock_tree.tcl $(TOP_DIR)/7_clock.odb
+	$(call top_stage,7_clock_tree,$<,PNR_STAGE=7_clock)
+
+$(TOP_DIR)/8_spare_decap.odb: flow/lib/spare_decap.tcl $(TOP_DIR)/7_clock.odb
+	$(call top_stage,8_spare_decap,$<)
+
+$(TOP_DIR)/9_global_route.odb: flow/lib/global_route.tcl $(TOP_DIR)/8_spare_decap.odb
+	$(call top_stage,9_global_route,$<)
+
+$(TOP_DIR)/10_detail_route.odb: flow/lib/detail_route.tcl $(TOP_DIR)/9_global_route.odb
+	$(call top_stage,10_detail_route,$<)
+
+$(TOP_DIR)/final.odb: flow/lib/finish.tcl $(TOP_DIR)/10_detail_route.odb
+	$(call top_stage,11_finish,$<)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+
+$(TOP_DIR)/reports/final_clock_tree.rpt: flow/lib/report_clock_tree.tcl $(TOP_DIR)/final.odb
+	$(call top_stage,final_clock_tree,$<,PNR_STAGE=final PNR_SPEF=$(TOP_DIR)/final.spef)
+
+$(TOP_DIR)/final.gds: scripts/stream_gds.py scripts/metal_fill.py $(TOP_DIR)/final.def $(PART_DIR)/final.gds
+	$(call pnr_stream,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,\
+	  $(PART_DIR)/final.gds $(call sram_gds,$(TOP_SRAMS)))
+
+$(TOP_DIR)/images/final.png: flow/lib/picture.tcl $(TOP_DIR)/final.def
+	$(call pnr_picture,etdc_top,final)
+
+$(TOP_DIR)/reports/final_cells.done: scripts/spare_reach.py scripts/decap_share.py scripts/layout_def.py \
+                                     $(TOP_DIR)/final.def
+	$(call pnr_cells,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef)
+
+.PHONY: pnr-top pnr-top-gpl pnr-top-place pnr-top-clock
 
 pnr-top-gpl: $(TOP_DIR)/4_global_place.odb
 
-pnr-top: $(TOP_DIR)/reports/6_timing.rpt $(TOP_DIR)/images/6_detail_place.png
+pnr-top-place: $(TOP_DIR)/reports/6_timing.rpt $(TOP_DIR)/images/6_detail_place.png
+
+pnr-top-clock: $(TOP_DIR)/reports/7_clock_tree.rpt
+
+pnr-top: $(TOP_DIR)/final.gds $(TOP_DIR)/images/final.png $(TOP_DIR)/reports/final_clock_tree.rpt \
+         $(TOP_DIR)/reports/final_cells.done
 
 # ------------------------------------------------------------------------------
 # Floorplan check

@@ -1,40 +1,30 @@
 # ==============================================================================
-# clock.tcl    Top clock trees, first version
+# clock.tcl    Top clock trees
 # ==============================================================================
 
-source [file join [file dirname [info script]] .. lib common.tcl]
+# ------------------------------------------------------------------------------
+# Tree settings
+# ------------------------------------------------------------------------------
 
-load_stage 6_detail_place
-read_constraints
-apply_margins
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+set clock_buffers          {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set clock_cluster_size     8
+set clock_cluster_diameter 100.0
+set clock_buffer_distance  1000.0
+set clock_max_skew         0.15
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# The kit's Liberty limits fanout to 8, which binds the leaves of the tree too.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -balance_levels
-set_propagated_clock [all_clocks]
-
-# ------------------------------------------------------------------------------
-# Repair behind the trees
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-
-detailed_placement
-check_placement -verbose
-check_macros $reports_dir/7_clock_macros.rpt
-connect_supplies
-check_supplies $reports_dir/7_clock_supplies.rpt 1
-
-report_stage_timing $reports_dir/7_clock_timing.rpt
-save_stage 7_clock
+# The kit's fanout limit of 8 binds the leaves. A buffer distance of 100 um
+# was raised by the tool to 40 rows and strung a trunk of 21 buf_16 from the
+# north pin (3.0 ns of insertion), so the distance is set past the die's
+# span and the trunk is buffered by load alone (1.5 ns).
+clock_tree_synthesis \
+  -buf_list                     $clock_buffers \
+  -root_buf                     $clock_root_buffer \
+  -sink_clustering_size         $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers     $clock_buffer_distance \
+  -max_skew                     $clock_max_skew

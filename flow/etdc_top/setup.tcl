@@ -78,19 +78,47 @@ set slew_margin         20
 # Clock trees
 # ------------------------------------------------------------------------------
 
-set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer      sg13g2_buf_16
-set clock_cluster_size     8
-set clock_cluster_diameter 60.0
-set clock_buffer_distance  100.0
+set reset_pins             {RESET_B SET_B}
+set tree_least_loads       32
+set tree_leaf_buffer       sg13g2_buf_8
+set tree_branch_buffer     sg13g2_buf_16
+set repair_corners         {slow fast}
 set hold_margin            0.1
+# A setup margin of 0.1 ns in the repairs before routing left the partition
+# at -0.33 ns on extracted wires, against -0.04 ns without.
+set repair_setup_margin    0.0
 
 # ------------------------------------------------------------------------------
-# Routing estimate
+# Spare cells and decap
 # ------------------------------------------------------------------------------
 
-set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+# A group spreads over about 40 um of its row, so the grid is 80 um for
+# every cell to lie within 100 um of all members (at 90 um one lay at 100.2).
+set spare_pitch         80.0
+set spare_cells         {sg13g2_dfrbpq_1 sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1
+                         sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1}
+set spare_tie           sg13g2_tielo
+set spare_tie_pin       L_LO
+set spare_tie_fanout    8
+set decap_cells         {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share         0.07
+set decap_square        100.0
+set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Metal2 is crowded by pin access and Metal3 by the channel mouths, so both
+# keep more of their tracks free in the global route than the upper layers.
+# At 0.65 and 0.5 the partition's route ran over the reserve on 1,870 gcell
+# edges, at 0.3 on 549.
+set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set mouth_layers        {Metal3 Metal5}
+set diode_cell          sg13g2_antennanp
+set diode_cell_pin      A
+set edge_diodes         blocks
+set antenna_margin      30
 
 # ------------------------------------------------------------------------------
 # Timing

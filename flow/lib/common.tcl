@@ -49,7 +49,9 @@ proc stop_flow {message} {
   exit 1
 }
 
-proc read_views {} {
+# One corner alone, or several at once from the clock tree on, where setup
+# and hold are repaired together at the slow and fast corners.
+proc read_views {{corners ""}} {
   global tech_lef cell_lef platform_dir corner cell_corner macro_corner
   global sram_masters block_views
   read_lef $tech_lef
@@ -60,12 +62,24 @@ proc read_views {} {
   foreach {lef lib} $block_views {
     read_lef $lef
   }
-  read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
-  foreach master $sram_masters {
-    read_liberty $platform_dir/lib/${master}_$macro_corner($corner).lib
+  if {$corners eq ""} {
+    set corners [list $corner]
   }
-  foreach {lef lib} $block_views {
-    read_liberty [string map [list CORNER $corner] $lib]
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach view $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $view]
+    }
+    read_liberty {*}$options $platform_dir/lib/sg13g2_stdcell_$cell_corner($view).lib
+    foreach master $sram_masters {
+      read_liberty {*}$options $platform_dir/lib/${master}_$macro_corner($view).lib
+    }
+    foreach {lef lib} $block_views {
+      read_liberty {*}$options [string map [list CORNER $view] $lib]
+    }
   }
 }
 
@@ -74,8 +88,8 @@ proc stage_file {stage extension} {
   return $results_dir/$stage.$extension
 }
 
-proc load_stage {stage} {
-  read_views
+proc load_stage {stage {corners ""}} {
+  read_views $corners
   read_db [stage_file $stage odb]
 }
 
@@ -399,22 +413,26 @@ proc adopt_into_fences {} {
 # Timing
 # ------------------------------------------------------------------------------
 
-proc report_stage_timing {report} {
-  estimate_parasitics -placement
+proc report_stage_timing {report {parasitics placement}} {
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set channel [open $report w]
   foreach clock [all_clocks] {
     lassign [clock_slack [get_name $clock]] worst total count
-    puts $channel [format "%-12s worst slack %8.3f ns  tns %10.3f ns  failing endpoints %d" \
-      [get_name $clock] $worst $total $count]
+    lassign [clock_slack [get_name $clock] min] hold_worst hold_total hold_count
+    puts $channel [format "%-12s setup worst %8.3f ns  tns %10.3f ns  failing %5d    hold worst %8.3f ns  tns %10.3f ns  failing %5d" \
+      [get_name $clock] $worst $total $count $hold_worst $hold_total $hold_count]
   }
   close $channel
   report_wns
   report_tns
+  report_worst_slack -min
 }
 
-proc clock_slack {name} {
+proc clock_slack {name {path_delay max}} {
   set worst ""
-  foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1 \
                   -to [get_clocks $name]] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
@@ -426,7 +444,7 @@ proc clock_slack {name} {
   }
   set total 0.0
   set count 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 \
                   -slack_max 0.0 -to [get_clocks $name]] {
     set total [expr {$total + [get_property $path slack]}]
     incr count

@@ -23,9 +23,18 @@ foreach line [split $constraints "\n"] {
 }
 close $target
 
+# A view of the routed block counts its own tree and extracted wires.
+if {[info exists ::env(PNR_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_constraints $view_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+if {[info exists ::env(PNR_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PNR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${block}_$cell_corner($corner) -cell_name $block \
   $views_dir/${block}_$corner.lib

@@ -1,0 +1,202 @@
+# ==============================================================================
+# spare_decap.tcl    Spare-cell groups and decoupling cells
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 7_clock $repair_corners
+set ::clock_tree_built 1
+read_constraints
+apply_margins
+set_propagated_clock [all_clocks]
+
+set block_db [ord::get_db_block]
+set core     [$block_db getCoreArea]
+
+proc row_boxes {} {
+  set boxes {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+
+# One group stands at each point of a square grid, moved onto the nearest row
+# where the point falls on a macro, so that every cell has a whole group
+# within reach for a metal-only change. A point with no row within a pitch
+# (over a hardened block) gets none.
+set rows [row_boxes]
+set pitch [dbu $spare_pitch]
+set group 0
+set spares {}
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    set best ""
+    foreach box $rows {
+      lassign $box x0 y0 x1 y1
+      set px [expr {min(max($x, $x0), $x1 - [dbu 40.0])}]
+      set distance [expr {abs($px - $x) + abs($y0 - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $y0]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $pitch} {
+      continue
+    }
+    lassign $best distance px py
+
+    set inputs {}
+    set offset 0
+    set index 0
+    foreach master_name $spare_cells {
+      set master [[ord::get_db] findMaster $master_name]
+      set inst [odb::dbInst_create $block_db $master spare_${group}_$index]
+      $inst setLocation [expr {$px + $offset}] $py
+      $inst setPlacementStatus PLACED
+      incr offset [$master getWidth]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      lappend spares $inst
+      incr index
+    }
+
+    # Inputs are tied low, a tie cell for at most the fanout limit of pins.
+    set tie_master [[ord::get_db] findMaster $spare_tie]
+    set tie_pin    [[$tie_master findMTerm $spare_tie_pin] getName]
+    for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
+      set tie [odb::dbInst_create $block_db $tie_master spare_${group}_tie$first]
+      $tie setLocation [expr {$px + $offset}] $py
+      $tie setPlacementStatus PLACED
+      incr offset [$tie_master getWidth]
+      set net [odb::dbNet_create $block_db spare_${group}_low$first]
+      [$tie findITerm $tie_pin] connect $net
+      foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
+        $iterm connect $net
+      }
+      lappend spares $tie
+    }
+    incr group
+  }
+}
+puts "spares: $group groups, [llength $spares] cells"
+
+set_dont_touch [get_cells spare_*]
+connect_supplies
+adopt_into_fences
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Decoupling cells
+# ------------------------------------------------------------------------------
+
+# The rows are filled with decap, and then thinned square by square to the
+# target share of the rows' area, which spreads them evenly while keeping
+# every cell on a legal site. Gaps narrower than the smallest decap take a
+# plain filler for the moment, which goes again at once.
+# The placer prefers the widest master, so the fillers for those gaps are
+# the narrow ones alone.
+filler_placement -prefix DECAP_ [concat $decap_cells [lrange $filler_cells end-1 end]]
+foreach inst [$block_db getInsts] {
+  if {[string match DECAP_* [$inst getName]] && [[$inst getMaster] getName] ni $decap_cells} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+set square [dbu $decap_square]
+set row_area [dict create]
+foreach box $rows {
+  lassign $box x0 y0 x1 y1
+  for {set sx [expr {($x0 - [$core xMin]) / $square}]} {[$core xMin] + $sx * $square < $x1} {incr sx} {
+    set left  [expr {max($x0, [$core xMin] + $sx * $square)}]
+    set right [expr {min($x1, [$core xMin] + ($sx + 1) * $square)}]
+    set sy [expr {(($y0 + $y1) / 2 - [$core yMin]) / $square}]
+    dict incr row_area "$sx $sy" [expr {($right - $left) * ($y1 - $y0)}]
+  }
+}
+
+set decaps [dict create]
+foreach inst [$block_db getInsts] {
+  if {[string match DECAP_* [$inst getName]]} {
+    set box [$inst getBBox]
+    set sx [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $square}]
+    set sy [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $square}]
+    dict lappend decaps "$sx $sy" [list [$box yMin] [$box xMin] [$box getDX] [$box getDY] $inst]
+  }
+}
+
+set kept_area 0
+set removed 0
+dict for {key cells} $decaps {
+  set cells [lsort -integer -index 1 [lsort -integer -index 0 $cells]]
+  set total 0
+  foreach cell $cells {
+    incr total [expr {[lindex $cell 2] * [lindex $cell 3]}]
+  }
+  set target [expr {$decap_share * [dict get $row_area $key]}]
+  set count [llength $cells]
+  set keep [expr {max(1, min($count, int(ceil($count * $target / double($total)))))}]
+  set chosen [dict create]
+  for {set j 0} {$j < $keep} {incr j} {
+    dict set chosen [expr {int($j * $count / double($keep))}] 1
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [lindex $cells $i]
+    if {[dict exists $chosen $i]} {
+      incr kept_area [expr {[lindex $cell 2] * [lindex $cell 3]}]
+    } else {
+      odb::dbInst_destroy [lindex $cell 4]
+      incr removed
+    }
+  }
+}
+set total_rows 0
+foreach area [dict values $row_area] {
+  incr total_rows $area
+}
+puts [format "decap: %.0f um2 kept in %d squares, %.2f %% of %.0f um2 of rows, %d removed" \
+  [expr {$kept_area / pow([$block_db getDbUnitsPerMicron], 2)}] [dict size $decaps] \
+  [expr {100.0 * $kept_area / $total_rows}] [expr {$total_rows / pow([$block_db getDbUnitsPerMicron], 2)}] $removed]
+
+# Decap inside a fence joins its group, and one across a fence edge goes.
+foreach region [$block_db getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach inst [$block_db getInsts] {
+      if {![string match DECAP_* [$inst getName]]} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] <= [$box xMin] || [$bbox xMin] >= [$box xMax] ||
+          [$bbox yMax] <= [$box yMin] || [$bbox yMin] >= [$box yMax]} {
+        continue
+      }
+      if {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] &&
+          [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]} {
+        $group addInst $inst
+      } else {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+}
+connect_supplies
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_placement -verbose
+check_all_placed
+check_macros $reports_dir/8_spare_decap_macros.rpt
+check_supplies $reports_dir/8_spare_decap_supplies.rpt 1
+
+report_stage_timing $reports_dir/8_spare_decap_timing.rpt
+save_stage 8_spare_decap

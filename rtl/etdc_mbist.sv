@@ -216,6 +216,24 @@ module etdc_mbist #(
     end
   end
 
+  // The compare of each macro is registered before it reaches the fail flags,
+  // because the read capture registers sit in the bank channels, far from
+  // this controller. The last result still lands with done.
+  logic [MACROS-1:0] mismatch_q;
+  logic              check_late_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_q   <= '0;
+      check_late_q <= 1'b0;
+    end else begin
+      check_late_q <= check_q[2];
+      for (int m = 0; m < MACROS; m++) begin
+        mismatch_q[m] <= bist_dout[m] != {DATA_BITS{expect_q[2]}};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
@@ -223,7 +241,7 @@ module etdc_mbist #(
       for (int m = 0; m < MACROS; m++) begin
         if (state_q == IDLE && start_rise) begin
           fail[m] <= 1'b0;
-        end else if (check_q[2] && bist_dout[m] != {DATA_BITS{expect_q[2]}}) begin
+        end else if (check_late_q && mismatch_q[m]) begin
           fail[m] <= 1'b1;
         end
       end

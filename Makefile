@@ -11,7 +11,7 @@ SEED        ?= 1
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
         signoff-function function-part function-top eqcheck-part early-part early-top \
-        signoff signoff-part signoff-top scan-part-placed flat-timing ir-total FORCE
+        signoff signoff-part signoff-top scan-part-placed flat-timing ir-total flat-timing-final own-checks FORCE
 
 all: synth
 
@@ -143,12 +143,13 @@ lint: | $(BUILD)
 
 signoff-function: function-part function-top
 
-# Mutants run from the first landing whose bench passes.
+# Mutants run from the first landing whose bench passes, and coverage from
+# the RTL freeze on.
 function-part: | $(BUILD)
-	signoff run signoff/etdc_part.toml --only lock,design,bench,mutants
+	signoff run signoff/etdc_part.toml --only lock,design,bench,mutants,coverage
 
 function-top: | $(BUILD)
-	signoff run signoff/etdc_top.toml --only lock,design,bench,mutants
+	signoff run signoff/etdc_top.toml --only lock,design,bench,mutants,coverage
 
 early-part: $(PNR_PART_GPL_DEF)
 	signoff run signoff/etdc_part.toml --early $(PNR_PART_GPL_DEF)
@@ -196,7 +197,37 @@ test: | $(BUILD)
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff: signoff-part signoff-top
+# Both levels and the own checks run even when one of them fails.
+signoff: pnr-part pnr-part-views pnr-top
+	@status=0; \
+	signoff run signoff/etdc_part.toml || status=1; \
+	signoff run signoff/etdc_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layouts. The flow extracts one
+# nominal set of parasitics, which the flat timing reads at both corners.
+FINAL_CHECKS := scan-part scan-top xprop-netlist bench-netlist flat-timing-final ir-total \
+                check-floorplan check-floorplan-top
+
+flat-timing-final: | $(BUILD)
+	FLAT_STAGE=final FLAT_JOBS=$(THREADS) \
+	FLAT_ETDC_PART_SPEF_SLOW=$(PNR_DIR)/etdc_part/final.spef FLAT_ETDC_PART_SPEF_FAST=$(PNR_DIR)/etdc_part/final.spef \
+	FLAT_ETDC_TOP_SPEF_SLOW=$(PNR_DIR)/etdc_top/final.spef FLAT_ETDC_TOP_SPEF_FAST=$(PNR_DIR)/etdc_top/final.spef \
+	sta -no_splash -exit scripts/flat_timing.tcl
+
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(FINAL_CHECKS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step SCAN_STAGE=final; then \
+	        echo "PASS $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff-part: pnr-part
 	signoff run signoff/etdc_part.toml

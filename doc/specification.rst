@@ -1126,3 +1126,12 @@ Neither is part of the testbench. The ring's priority among controls that are
 high together is checked by a unit test of the ring slice. The saturation of
 frames covered (127) and frames closed (255) and the wrap of records written
 are not checked by any run.
+
+The RTL is frozen at commit ``c9eeed8``. The last changes before it came from
+failing tests and reports: the partition's data path leaves a core reset with
+the top's (the first window after a reset was lost), a disabled channel keeps
+its last filtered phase (a re-enabled channel showed a false edge), only the
+TAP is held in reset during scan shift (top chain 3 shifted zeros), and the
+BIST compare is registered before the fail flags (setup missed by 0.566 ns in
+the routed partition, run PS2). Any later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in the run records.

@@ -121,6 +121,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ------------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "capture", "mbist"]
+reason = "the last flop of each chain reaches scan_out, which the tester strobes only in shift mode, where one test clock drives both clock pins"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func", "mbist"]

@@ -93,6 +93,26 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ------------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+to     = ["u_part*.core_rst_n", "u_part*.ring_rst_n"]
+reason = "each partition releases its own resets through its own two-flop synchronizers, checked in the partition's own run"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func", "capture", "mbist"]
+reason = "scan data of the partitions' chains moves only in shift mode, where tck clocks every tree"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "capture", "mbist"]
+reason = "the last flop of each chain reaches scan_out, which the tester strobes only in shift mode, where tck clocks every tree"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n", "trst_n"]
 modes  = ["func", "mbist"]
@@ -130,6 +150,11 @@ reason = "status snapshot held in the core domain until the synchronized capture
 workload = "test=workload"
 from_ns  = "fill_start_ns"
 to_ns    = "fill_end_ns"
+
+# The five taps a rail on TopMetal2 along the north edge, where the chip's
+# supply feeds the block.
+sources.VDD = [["TopMetal2", 441.64, 1794.28], ["TopMetal2", 1267.24, 1794.28], ["TopMetal2", 2134.12, 1794.28], ["TopMetal2", 2959.72, 1794.28], ["TopMetal2", 3785.32, 1794.28]]
+sources.VSS = [["TopMetal2", 432.88, 1794.28], ["TopMetal2", 1258.48, 1794.28], ["TopMetal2", 2125.36, 1794.28], ["TopMetal2", 2992.24, 1794.28], ["TopMetal2", 3817.84, 1794.28]]
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -76,6 +76,7 @@ set placement_density   0.60
 set placement_seed      1
 set dont_use_cells      {sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp}
 set slew_margin         20
+set port_buffer_cell    sg13g2_buf_2
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -122,6 +123,8 @@ set diode_cell          sg13g2_antennanp
 set diode_cell_pin      A
 set edge_diodes         ports
 set antenna_margin      30
+set route_slew_margin   20
+set route_cap_margin    20
 
 # ------------------------------------------------------------------------------
 # Timing

@@ -20,6 +20,42 @@ set_dont_use $dont_use_cells
 source [file join [file dirname [info script]] .. $::env(PNR_BLOCK) clock.tcl]
 
 # ------------------------------------------------------------------------------
+# Clock buffers in the bank channels
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves its buffers out of the fence groups, so the
+# legalizer threw the leaves of the falling-edge bank registers out of their
+# channels, up to 400 um away (550 ps of slew at the registers). Every
+# buffer whose loads all lie in one fence joins it, at the loads' centre.
+set fenced 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set groups {}
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    lappend groups [$load getGroup]
+    set box [$load getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] != 1 || $groups eq "NULL"} {
+    continue
+  }
+  $groups addInst $inst
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr fenced
+}
+puts "clock buffers moved into their loads' channel: $fenced"
+
+# ------------------------------------------------------------------------------
 # Port budgets behind the tree
 # ------------------------------------------------------------------------------
 
@@ -89,7 +125,8 @@ foreach macro [macro_instances] {
     set net [$iterm getNet]
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
       set inst [$driver getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]] ||
+          [llength [[[$inst findITerm A] getNet] getBTerms]] > 0} {
         break
       }
       dict set chain_buffers [$inst getName] 1

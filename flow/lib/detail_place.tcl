@@ -12,6 +12,41 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# buffer_ports leaves out inputs held by case analysis (test_mode), so each
+# input still without a buffer gets one by insert_buffer.
+if {[info exists port_buffer_cell]} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL" ||
+        [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {!$buffered} {
+      set stem input_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $stem -net_name ${stem}_net
+      puts "port buffer on [$bterm getName]"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

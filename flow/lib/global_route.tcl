@@ -114,6 +114,19 @@ adopt_into_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/9_global_route_hold.rpt
 
+# Setup and hold repair size cells down after the slew repair above, and
+# extraction reads long nets slower than the route estimate: a fenced
+# buffer 390 um from its driver reached 3.6 ns against 2.5 after routing.
+# The limits are therefore repaired last, with margins.
+if {[info exists route_slew_margin]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  adopt_into_fences
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports_dir/9_global_route_limits.rpt
+}
+
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------

@@ -9,9 +9,11 @@ Elberton-TDC Design Review
 The plan was reviewed against the requirements before design work began.
 Concrete cases were worked through the plan, and only faults that could be
 shown with a failing case were reported. A second review of the revised plan
-worked the frame-end, stall and BIST cases again. Every finding below held,
-and the specification carries its fix. Runs of the testbench are named by
-their ``+test=NAME`` argument.
+worked the frame-end, stall and BIST cases again. A third review worked the
+changes that the specification made to the reviewed plan, and read the RTL
+only to confirm a case. Every finding below held. The specification and the
+interface specification carry the fix of each, except the one row marked
+open. Runs of the testbench are named by their ``+test=NAME`` argument.
 
 ================
 1  Plan Review
@@ -162,7 +164,9 @@ The cases of the second review are listed below.
      - Frame ends merge into one pending record with a frames-closed count,
        events are dropped and counted meanwhile, and the top advances frame
        numbers and trailers by the count. The mark FIFO has 32 entries, so
-       records merge only in a stall.
+       at full readout rate records merge only in a stall. At a readout below
+       full rate the queue holds more frames, and frame ends also merge
+       without a stall (see C5). No event is lost uncounted.
      - ``+test=backpressure``
    * - S2
      - The top left BIST after 5,120 cycles and the partitions after 10,240,
@@ -204,3 +208,98 @@ The cases of the second review are listed below.
        with one saturated partition checks two events a cycle during the
        fill.
      - ``+test=burst``
+
+==========================================
+3  Review of the Specification's Changes
+==========================================
+
+The findings of the review of the specification's changes to the plan are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The readout has a ready latency of one cycle, while section 1 of the
+       specification called it a valid/ready port without the latency. A
+       receiver built to
+       plain valid/ready that dropped ``rdo_ready`` in the cycle of a word did
+       not take it, and the block counted the word as sent. One word was lost
+       at each drop of ready.
+     - medium
+     - The documents were corrected. Section 1 and section 4.7 of the
+       specification and section 4.6 of the interface specification state
+       that the readout is a valid/ready port with a ready latency of one
+       cycle. A receiver must accept any word presented with ``rdo_valid``
+       high in the cycle after a cycle in which it held ``rdo_ready`` high.
+     - readout check of the testbench, in every run
+   * - C2
+     - A core reset about 1,000 cycles into a BIST run ended the run with
+       busy, done and aborted all 0. A host that polled for busy 0 and done 1
+       waited forever, and no flag told why.
+     - medium
+     - Open. The RTL is frozen, and a status flag for this case waits for the
+       next RTL change window. Section 6.4 of the interface specification
+       states the behaviour as it is, so a host that polls also watches for
+       busy, done and aborted all at 0.
+     - not covered, open
+   * - C3
+     - Section 4.2 of the specification said that a record word passes the
+       merge only when its output queue is empty. The RTL passes a record
+       whatever that queue holds, in the same cycle as an event word, and only
+       the trailer waits. The loss of about 12 events a frame in section 10.4
+       rested on the old rule.
+     - low
+     - Section 4.2 states the rule of the RTL. A record word passes the merge
+       with the merged event word, and only the trailer waits until every
+       word that the merge took before the record, or with it, is in the
+       FIFO. Section 10.4 gives a loss of at
+       most 4 events a frame, 1.983 events a cycle at 256 windows. The
+       workload run measured 2.000 events a cycle over 4,200 cycles.
+     - order check of events against their trailers in every run,
+       ``+test=workload``
+   * - C4
+     - Under three saturated partitions and one dark partition at 256-window
+       frames, a BIST request discarded about 13 closed frames whose
+       intensity records had left but whose trailers had not, and up to
+       3 x 1,024 queued words, with no count.
+     - low
+     - Section 5 of the specification and section 3.6 of the interface
+       specification state that a core reset or a BIST run discards every
+       frame whose trailer has not left. The host sees intensity records
+       without trailers, and the frame numbers restart at 0.
+     - not covered by a run, behaviour stated
+   * - C5
+     - Four saturated partitions, 256-window frames and ``rdo_ready`` high
+       in every other cycle gave each partition 26.5 words a frame. A full
+       queue then held 38.6 frames, more than the 32 marks, and at least 17%
+       of frame ends merged without a stall.
+     - low
+     - Section 10.7 of the specification and row S1 state that 32 entries are
+       enough only at full readout rate. At a readout below full rate the
+       queue holds more frames and frame ends merge. No event is lost
+       uncounted.
+     - ``+test=backpressure`` for merged records, a readout below full rate
+       is not run
+   * - C6
+     - A partition that left a core reset one cycle after the top counted the
+       first window of frame 0 as zeros. A pulse from phase 20 of that window
+       to phase 5 of the next was reported at coarse 1, fine 0, in place of
+       coarse 0, fine 20.
+     - low
+     - Section 7 of the interface specification and section 4 of the
+       integration notes state that such a partition loses the edges of the
+       first window and can also move an event into the second window.
+     - not covered by a run, behaviour stated
+   * - C7
+     - Section 4.4 of the specification said that 65,536 windows of 16 edges
+       need 20 bits. The product is 2^20, which needs 21 bits.
+     - low
+     - Section 4.4 says 21 bits. The counter already has 21 bits.
+     - none needed

@@ -156,11 +156,15 @@ meet the same density rules on its own.
 3.1  Readout
 ============
 
-The readout has a ready latency of one cycle. A word may be offered in any
-cycle that follows a cycle with ``rdo_ready`` high, and every word offered is
-transferred. The serializer must therefore take the word offered in the cycle
-in which it drops ``rdo_ready``, so it needs one word of room beyond the point
-at which it drops ready. The readout gives two events a cycle while the queues
+The readout is a valid/ready port with a ready latency of one cycle. A word may
+be offered in any cycle that follows a cycle with ``rdo_ready`` high, and every
+word offered is transferred. Unlike a plain valid/ready port, the readout does
+not hold a word while ``rdo_ready`` is low. The serializer must therefore
+accept any word presented with ``rdo_valid`` high in the cycle after a cycle in
+which it held ``rdo_ready`` high, also the word offered in the cycle in which
+it drops ``rdo_ready``. It needs one word of room beyond the point at which it
+drops ready. A serializer built to plain valid/ready would lose one word at
+each drop of ready. The readout gives two events a cycle while the queues
 hold events, apart from the framing words (22 a frame). A stall of the
 readout is absorbed by the output FIFO (512 words) and the queues (2,048
 events a partition), and beyond that events are dropped and counted.
@@ -202,12 +206,27 @@ Every level releases its data path at the third ``core_clk`` edge after
 level has its own synchronizer, so ``core_rst_n`` should rise away from a
 rising edge of ``core_clk`` (for example from a register on ``core_clk``), or
 the first frame start should follow a few cycles later. Otherwise one
-partition may leave reset a cycle late and lose the first window of frame 0.
+partition may leave reset a cycle late and count the first window of frame 0
+as all zeros. It then loses the edges of that window and can also move an
+event. A pulse that rises in the first window and is still high at the start
+of the second is reported at coarse 1, fine 0, in place of its true time in
+the first window (interface specification, section 7).
+
+A core reset or a BIST run discards every frame whose trailer has not left the
+readout, also frames that closed before it. The host may then have read
+intensity records whose trailers never come, and the frame numbers restart at
+0. The events of those frames still held in the block are lost without a
+count. A system that needs every trailer stops the frame starts and waits for
+the trailer of the last closed frame before it resets the core or starts a
+BIST run (interface specification, section 3.6).
 
 A core reset alone keeps the configuration, so a running system can be emptied
 without reprogramming the ring. A ring reset alone returns the channels to
 split 0 and all enabled while traffic goes on. A TAP reset alone aborts a BIST
-run. An MBIST request while the core is in reset is ignored and flagged.
+run. A core reset during a BIST run also ends it, but it sets no status flag,
+so a host that polls the MBIST register must watch for busy, done and aborted
+all at 0 (interface specification, section 6.4). An MBIST request while the
+core is in reset is ignored and flagged.
 
 =================
 5  Hand-off Views

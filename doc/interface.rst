@@ -214,14 +214,24 @@ The readout order follows these rules:
   coarse, then by slot.
 - The order of events of different partitions is free.
 - Intensity records leave in frame order, and every closed frame is covered by
-  exactly one intensity record.
-- Trailers leave in frame order, and every closed frame has exactly one trailer.
+  exactly one intensity record, except a frame that a core reset or a BIST run
+  discards.
+- Trailers leave in frame order, and every closed frame has exactly one trailer,
+  except a frame that a core reset or a BIST run discards.
 - The trailer of frame F follows every event of F and the intensity record
   that covers F.
 - An intensity record may leave before events of the frames that it covers.
 
-A frame that a core reset or a BIST run cuts off has no intensity record and
-no trailer.
+A core reset or a BIST run discards every frame whose trailer has not left the
+readout, together with the events of those frames that are still held in the
+block. The open frame that it cuts off has no intensity record and no trailer.
+A closed frame whose intensity record has already left gets no trailer, so the
+host sees intensity records without trailers. The events that are discarded
+are not counted. After the reset or the run the frame numbers restart at 0, so
+the numbers of the discarded frames are used again. A host that needs every
+trailer stops the frame starts and waits for the trailer of the last closed
+frame before it resets the core or requests a run. The specification, section
+5, gives the size of the loss.
 
 =================
 4  Port Protocols
@@ -283,11 +293,17 @@ registers that drive ``rdo_valid`` and the FIFO's read pointer. When
 transferred at edge t+1. A word is transferred in every cycle in which
 ``rdo_valid`` is high, whatever ``rdo_ready`` is in that cycle. ``rdo_valid``
 is therefore high only in a cycle that follows a cycle in which ``rdo_ready``
-was high, a ready latency of one cycle.
+was high. The readout is a valid/ready port with a ready latency of one cycle.
 
-A receiver that drops ``rdo_ready`` in a cycle must still take a word offered
-in that cycle, and no word follows in the next. ``rdo_data`` is undefined
-while ``rdo_valid`` is low.
+Unlike a plain valid/ready port, the readout does not hold a word while
+``rdo_ready`` is low. A receiver must accept any word presented with
+``rdo_valid`` high in the cycle after a cycle in which it held ``rdo_ready``
+high. A receiver that drops ``rdo_ready`` in a cycle must therefore still take
+a word offered in that cycle, and no word follows in the next. It needs room
+for one word beyond the point at which it drops ``rdo_ready``. A word that a
+receiver fails to take is lost, and if it belongs to an intensity record or a
+trailer, the frame structure of the readout is broken. ``rdo_data`` is
+undefined while ``rdo_valid`` is low.
 
 ================
 5  Register Ring
@@ -450,7 +466,8 @@ Bits     Field           Meaning
 [1]      done            the last run finished, cleared by the next run or a
                          core reset
 [2]      start ignored   the last request came while the core was in reset
-[3]      aborted         the last run was aborted by a TAP reset
+[3]      aborted         the last run was aborted by a TAP reset, cleared by
+                         the next run or a core reset
 [19:4]   fail            bit 4+4k+b: bank b of partition k failed
 [20]     fail            FIFO SRAM 0 failed
 [21]     fail            FIFO SRAM 1 failed
@@ -478,7 +495,9 @@ A run is requested and read in these steps:
    five are done, the top drops ``mbist_start``, and all levels release their
    data paths at one edge a few cycles later.
 5. Poll the data register until busy is 0 and done is 1, then read the fail
-   bits. A run with its crossings takes about 18.5 us, 463 ``tck`` cycles.
+   bits. A run with its crossings takes about 18.5 us, 463 ``tck`` cycles. The
+   poll must also end when busy, done and aborted all read 0 after busy has
+   read 1, because a core reset has then ended the run (see below).
 
 After the run every level is empty as after a core reset, with no frame open,
 and the partitions hold 8 credits. A request that arrives while a run is in
@@ -488,6 +507,13 @@ done flags, is ignored without a flag.
 A ``trst_n`` reset during a run aborts it. The top drops ``mbist_start``, the
 data paths are released as at the end of a run, and aborted reads 1. Entering
 Test-Logic-Reset through ``tms`` alone does not abort a run.
+
+A core reset during a run also ends it, but no status flag records this. After
+the core reset busy, done and aborted all read 0, and start ignored reads 0
+because the request came before the reset. The fail bits are cleared and the
+run gives no result. A host that polls must therefore also watch for busy,
+done and aborted all at 0 after busy has read 1, or stop the poll after a
+timeout longer than a run, and then treat the run as ended without a result.
 
 ==============================
 7  Resets as Seen at the Ports
@@ -517,9 +543,17 @@ input rises. After a core reset the top and every partition release their data
 paths at that same edge, and a frame start sampled there makes the word
 captured at that edge the first window of frame 0. Each level has its own
 synchronizer, so a release of ``core_rst_n`` close to a ``core_clk`` edge can
-leave one level a cycle later than the others. The chip should therefore
-release ``core_rst_n`` away from the rising edge of ``core_clk``, or send the
-first frame start a few cycles after the release.
+leave one level a cycle later than the others. A partition that leaves a cycle
+late counts the first window of frame 0 as all zeros. It loses the edges of
+that window, and it can also move an event. A pulse that rises in the first
+window and is still high at the start of the second is reported by that
+partition at coarse 1, fine 0, in place of coarse 0 and its phase in the first
+window. The chip should therefore release ``core_rst_n`` away from the rising
+edge of ``core_clk``, or send the first frame start a few cycles after the
+release.
+
+A core reset also discards every frame whose trailer has not left the readout,
+and the frame numbers restart at 0 (section 3.6).
 
 =====================
 8  Requests That Meet

@@ -19,7 +19,13 @@ block samples every channel on 32 phases of the core clock, so each cycle
 brings a 32-bit phase word per channel, 1,024 bits in all. The block finds the
 leading edges in each word, keeps up to six of them per partition and cycle as
 events, counts every photon for the intensity image and frames the result onto
-a 64-bit valid/ready readout port.
+a 64-bit readout port.
+
+The readout is a valid/ready port with a ready latency of one cycle. A word is
+transferred in every cycle in which ``rdo_valid`` is high, and it is not held
+when ``rdo_ready`` is low in that cycle. A receiver must therefore accept any
+word presented with ``rdo_valid`` high in the cycle after a cycle in which it
+held ``rdo_ready`` high (section 4.7).
 
 The block is built in IHP SG13G2 at 140 MHz (7.14 ns) as a top level
 (``etdc_top``) that holds four copies of one hardened partition (``etdc_part``,
@@ -359,13 +365,16 @@ direction on every route. The route from ``u_part3`` runs round the keep-out,
 and the other three are padded to the same depth. Each partition has a receive
 buffer of 8 words at the top, and a credit is returned when a word leaves it.
 
-The merge takes one word a cycle, round-robin over the receive buffers that
-hold a word. An event word needs room in the merge's output queue of two
-words. A record word passes only when that queue is empty and the partition's
-record FIFO has room, so every event that the merge took before a record is in
-the output FIFO before the record reaches the trailer logic. The order of
-events of different partitions in the readout is free, while the events of one
-partition keep their queue order.
+The merge takes at most one event word a cycle, round-robin over the receive
+buffers whose first word is an event word. An event word needs room in the
+merge's output queue of two words. A record word does not enter that queue. It
+passes whenever the partition's record FIFO has room, whatever the output
+queue holds, and the records of all four partitions can pass in the same cycle
+as an event word. Only the trailer waits. It is written only after every word
+that the merge took before the record, or in the same cycle, is in the output
+FIFO (section 4.5), so no event of a frame follows the frame's trailer. The
+order of events of different partitions in the readout is free, while the
+events of one partition keep their queue order.
 
 4.3  Widening and frame numbers
 ===============================
@@ -387,8 +396,8 @@ which waits in the receive buffer.
 
 The top has 32 photon counters of 21 bits, one per channel. Each counter adds
 the popcounts of windows with ``pht_valid`` set. A frame of 65,536 windows with
-16 edges in every window needs 20 bits, so a counter can't overflow within a
-frame. The partitions'
+16 edges in every window gives 1,048,576 edges, which is 2^20 and needs 21
+bits, so a counter can't overflow within a frame. The partitions'
 ``pht_count``, ``pht_start`` and ``pht_valid`` reach the counters through the
 same number of registers for every partition.
 
@@ -413,16 +422,17 @@ count is lost.
 
 The trailer of frame F is written once every partition's record that closes F
 has passed the merge and the intensity record that covers F has been written.
-A record counts as passed once every word that the merge took before it has
-been written into the FIFO. The trailer holds the frame number and each
-partition's overflow and drop counts for F.
+A record counts as passed once every word that the merge took before it, or in
+the same cycle, has been written into the FIFO. The trailer holds the frame
+number and each partition's overflow and drop counts for F.
 
 A merged record closes frames F to F+m. Its counts are reported in the trailer
 of F+m. The trailers of F to F+m-1 report zero counts for that partition. The
 ``merged`` bit of that partition is set in all m+1 trailers.
 
 Trailers are written in frame order, and every closed frame gets exactly one
-trailer. No event of a frame and no intensity record covering it follows the
+trailer, except a frame that a core reset or a BIST run discards (section 5).
+No event of a frame and no intensity record covering it follows the
 frame's trailer in the readout.
 
 4.6  Output FIFO
@@ -452,7 +462,15 @@ reserves its room.
 take a word from the FIFO, and ``rdo_data`` and ``rdo_valid`` are driven by
 registers. A word is transferred in every cycle in which ``rdo_valid`` is high,
 and ``rdo_valid`` is high only in a cycle that follows a cycle in which
-``rdo_ready`` was high. The readout thus has a ready latency of one cycle.
+``rdo_ready`` was high. The readout is thus a valid/ready port with a ready
+latency of one cycle.
+
+Unlike a plain valid/ready port, the readout does not hold a word while
+``rdo_ready`` is low. A receiver must accept any word presented with
+``rdo_valid`` high in the cycle after a cycle in which it held ``rdo_ready``
+high, also when it drops ``rdo_ready`` in that cycle. A receiver that drops
+``rdo_ready`` because its buffer is full therefore needs room for one more
+word. The interface specification, section 4.6, gives the timing.
 
 While the queues hold events and ``rdo_ready`` stays high, the readout carries
 two events a cycle, not counting the cycles that carry framing words (section
@@ -463,7 +481,9 @@ two events a cycle, not counting the cycles that carry framing words (section
 =====================
 
 Events are lost only where a count records the loss, and every frame still
-gets its intensity record and trailer. The losses and delays are listed below
+gets its intensity record and trailer. A core reset and a BIST run are the
+exception, and their losses are given at the end of this section. The losses
+and delays are listed below
 in the order in which they arise along the data path.
 
 ========================================  =====================================
@@ -489,6 +509,19 @@ the top's frame numbers for that partition wrong until the next core reset,
 and an intensity record that covers more than 127 frames makes the trailers
 lag behind the frames. Readout stalls of that length (32,512 windows or more at
 the shortest frame) are outside the block's use.
+
+A core reset or a BIST run empties the queues, the receive buffers, the record
+FIFOs and the output FIFO. It therefore discards every frame whose trailer has
+not left the readout, not only the open frame that it cuts off. The intensity
+record of such a closed frame may already have left, so the host then sees
+intensity records without trailers. The events of those frames that are still
+held in the block are lost without a count. With three saturated partitions
+and one dark partition at frames of 256 windows, about 13 closed frames lose
+their trailers in this way, and up to 3 x 1,024 queued words (about 6,100
+events) are lost. The frame numbers restart at 0 after the reset or the run,
+so the numbers of the discarded frames are used again. A host that needs every
+trailer stops the frame starts and waits for the trailer of the last closed
+frame before it resets the core or requests a run.
 
 ===========================
 6  Clocks, Modes and Resets
@@ -560,8 +593,9 @@ core_rst_n    Clears the data path of every level, the queues, the per-frame
               counts, the status counts of the data path, the photon
               counters, the FIFO, the frame numbers and the credit counts
               (8 after release). No frame is
-              open afterwards. Keeps the ring registers and their core copies.
-              Ends a BIST run in progress.
+              open afterwards. Every frame whose trailer has not left is
+              discarded (section 5). Keeps the ring registers and their core
+              copies. Ends a BIST run in progress, with no status flag set.
 ring_rst_n    Returns the ring shift registers, the ring registers and their
               core copies to their defaults. The core copies are reset by the
               ring reset synchronized into the core domain. Traffic goes on
@@ -669,7 +703,8 @@ shows ``mbist_done`` and ``mbist_fail`` at the end of its run. When all five
 controllers are done, or a TAP reset aborts the run, the top drops
 ``mbist_start`` for all partitions at once and releases its own data path in
 the same cycle as they release theirs. All levels thus leave the run together,
-empty as after a core reset and with no frame open. ``frm_start`` is ignored
+empty as after a core reset and with no frame open. As after a core reset,
+every frame whose trailer had not left is discarded (section 5). ``frm_start`` is ignored
 during the run. A run clears the partitions' status totals with their data
 paths, while the top's status counts keep their values. The run protocol is
 given in the interface specification.
@@ -976,14 +1011,18 @@ as ``FIGURE readout_events_per_cycle``. Each frame carries 22 framing words,
 17 for the intensity record (a header and 32 counts in 34 halves) and 5 for the
 trailer (a header and eight counts in 10 halves).
 
-Two further losses fall on every frame. The merge passes each of the four
-record words only when its output queue is empty, and the cycle that it spends
-on a record gives no readout word. A partition whose frame ends on an odd event
-count also sends one word with one event. These losses come to about 12 events
-a frame, so at frames of L windows the figure is about 2 - 12 / (L - 22). This
-is 1.95 at the shortest frame of 256 windows and 1.994 at 2,000. A workload
-that is to show the 1.99 target must therefore use frames well above 1,222
-windows, and the workload run uses frames of 2,000 and 2,600 windows.
+The records cost no readout word. A record word passes the merge in the same
+cycle as an event word of another partition and does not enter the output FIFO
+(section 4.2). One loss falls on every frame. A partition whose frame ends on
+an odd event count sends one word with one event, which carries one event less
+than a full word. This loss comes to at most 4 events a frame, so at frames of
+L windows the figure is at least 2 - 4 / (L - 22). This is 1.983 at the
+shortest frame of 256 windows, 1.990 at 422 windows and 1.998 at 2,000, so
+frames of 422 windows or more meet the 1.99 target in every case, and shorter
+frames meet it unless many partitions end their frames on odd counts. The
+workload run uses frames of 2,000 and 2,600 windows. It
+measured 2.000 events a cycle over a window of 4,200 cycles, of which 34
+carried framing words.
 
 10.5  Credit round trip and receive buffer
 ==========================================
@@ -1030,8 +1069,21 @@ even when nothing is stalled. A saturated partition whose share of the readout
 is W words a frame holds 1,024 / W frames in its queue. With four saturated
 partitions at frames of L windows, W = (L - 22) / 4, which is 58.5 words at the
 shortest frame, so a full queue then holds about 17.5 frames and their records.
-The mark FIFO has 32 entries, which cover W down to 32 words and so every frame
-length. With 16 entries, records would be merged in steady saturation.
+The mark FIFO has 32 entries, which cover W down to 32 words. At full readout
+rate they therefore cover every frame length. With 16 entries, records would
+be merged in steady saturation.
+
+The 32 entries are enough only at full readout rate. A readout below full rate
+gives each partition a smaller share, and its queue then holds more frames.
+For example, with ``rdo_ready`` high in every other cycle, four saturated
+partitions and frames of 256 windows, the readout carries 128 words a frame,
+22 of them framing words, so W = 106 / 4 = 26.5 words. A full queue would then
+hold 1,024 / 26.5 = 38.6 frames, more than the 32 marks. Marks leave at
+26.5 / 32 = 0.83 a frame while frame ends come at one a frame, so at least 17%
+of the frame ends go to the pending record without a stall. Those frames get
+merged records and trailers with zero counts and the ``merged`` bit, and
+events are dropped and counted while the queue still has free words. No event
+is lost uncounted.
 
 While the readout is stalled, the queue and the mark FIFO fill, and the pending
 record then merges every further frame end until the readout resumes. The mark

@@ -119,7 +119,17 @@ for name in order:
         for y in range(box.bottom, box.top, um(height + space)):
             cuts.insert(pya.Box(box.left, y, box.right, y + um(space)))
         candidates = (candidates - cuts).sized(-um(0.5)).sized(um(0.5))
-        candidates = candidates.with_area(um(1.0) * um(1.0), None, False)
+
+        # Only rectangles stay. A piece that bends round a wire is a union of
+        # squares at least 1 um wide, yet its steps measure narrower than the
+        # kit's fill width rule (MxFil.a1).
+        candidates = candidates.rectangles()
+        candidates = candidates.with_bbox_min(um(1.0), None, False)
+
+        # Where a narrow neck of room was cut away, its two sides stay as
+        # pieces closer than the kit's fill space, so both are dropped.
+        close = candidates.space_check(um(0.42)).polygons(um(0.01))
+        candidates = candidates.not_interacting(close)
 
         # Where the layer would pass the target density, only a spread share
         # of the pieces stays (the kit's limit is 60 %).

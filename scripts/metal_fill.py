@@ -120,10 +120,14 @@ for name in order:
             cuts.insert(pya.Box(box.left, y, box.right, y + um(space)))
         candidates = (candidates - cuts).sized(-um(0.5)).sized(um(0.5))
 
-        # Only rectangles stay. A piece that bends round a wire is a union of
-        # squares at least 1 um wide, yet its steps measure narrower than the
-        # kit's fill width rule (MxFil.a1).
-        candidates = candidates.rectangles()
+        # A piece that bends round a wire is a union of squares at least 1 um
+        # wide, yet its steps measure narrower than the kit's fill width rule
+        # (MxFil.a1). Such pieces are cut into rectangles, each pulled in by
+        # half the fill space so that neighbours keep 0.42 um apart.
+        bent = candidates.non_rectangles().decompose_trapezoids_to_region()
+        bent.merged_semantics = False
+        bent = bent.sized(-um(0.21))
+        candidates = candidates.rectangles() + bent
         candidates = candidates.with_bbox_min(um(1.0), None, False)
 
         # Where a narrow neck of room was cut away, its two sides stay as

@@ -2,9 +2,9 @@
 .. edge_slots.rst    Cell counts for each EDGE_SLOTS value
 .. ============================================================================
 
-###########################
+#############################
 Run S1  EDGE_SLOTS at 2, 4, 6
-###########################
+#############################
 
 The partition was synthesized at the slow corner (1.08 V, 125 C) with each
 value of ``EDGE_SLOTS`` that the specification allows, from the RTL of commit

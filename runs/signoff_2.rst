@@ -2,9 +2,9 @@
 .. signoff_2.rst    Second partition run and first top run
 .. ============================================================================
 
-##################################################
+#########################################################
 Runs PS2 and TS1  Partition again, top for the first time
-##################################################
+#########################################################
 
 Both levels were taken to routed, filled GDS by the layout flow of commit
 ``e46e1b3`` (clock trees buffered by load, reset and scan-enable trees,

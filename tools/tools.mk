@@ -52,7 +52,7 @@ sim: | $(BUILD)
 EQ_DIR  = $(abspath $(shell readlink -f $(BUILD)))/eqcheck/etdc_part
 EQ_LIBS = $(CELL_LIB) $(SRAM_LIBS)
 
-eqcheck-part: $(PART_SYNTH)/etdc_part.v $(PNR_PART_GPL_V)
+equiv-part: $(PART_SYNTH)/etdc_part.v $(PNR_PART_GPL_V)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top etdc_part $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \

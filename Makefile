@@ -10,7 +10,7 @@ SEED        ?= 1
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
-        signoff-function function-part function-top eqcheck-part early-part early-top \
+        signoff-function function-part function-top equiv-part early-part early-top \
         signoff signoff-part signoff-top scan-part-placed flat-timing ir-total flat-timing-final own-checks FORCE
 
 all: synth
@@ -176,7 +176,7 @@ ir-total:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := model-test function-part function-top xprop-rtl pnr-part-gpl eqcheck-part early-part early-top \
+TEST_STEPS := model-test function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
               check-floorplan scan-part-placed
 
 # Every step runs, also after a failure, and the closing line counts them.

@@ -45,6 +45,12 @@ partition this leaves no fill width or space marker, and the kit's density
 deck passes every layer but TopMetal2, which is the top's (Metal2 35.3%,
 Metal3 37.9% against 35%).
 
+Run SO1-D took the partition's routed layout of SO1 with the fixed fill
+(``-D pnr_dir=build/fillfix``, the GDS refilled by ``scripts/metal_fill.py`` of
+commit ``dbfc1cf``) through the sign-off command's DRC alone: it passed with
+no marker (784 s). A whole run of the partition on the fixed fill has not been
+made, so the partition's verdict stands as SO1 gave it.
+
 Top
 ===
 

@@ -23,8 +23,9 @@ The design is not signed off. The RTL is frozen at commit `c9eeed8`. Both
 levels are routed, filled and merged to GDS from a clean checkout by
 `make signoff` (run SO1, commit `4d2da84`, 62 minutes). The partition passes
 every check of the sign-off command except DRC, whose markers all came from
-the flow's own metal fill and whose fill has since been fixed (commits
-`71023bf` and `dbfc1cf`), and the record of figures. The top misses its IR
+the flow's own metal fill, and the record of figures. The fill has since been
+fixed (commits `71023bf` and `dbfc1cf`), and DRC alone passes on the
+partition refilled with it (run SO1-D). The top misses its IR
 budget by far (3.66% against 1.0%) and buffers no ports; its run was stopped by
 the machine's memory limit before DRC and LVS. Flat timing across the
 hierarchy misses hold by 2.4 ns, although each level passes alone. Every
@@ -46,7 +47,7 @@ fast corner (1.32 V, -40 C) for hold, with 5% OCV and extracted parasitics.
 | Setup and hold, flat across levels | met | -0.294 ns setup, -2.447 ns hold | SO1 | open |
 | Static IR drop | 2% at 1.25 times peak power (0.6% partition, 1.0% top) | 0.094% partition, 3.66% top | SO1 | open |
 | Antennas | none | none at either level | SO1 | met |
-| DRC, partition | clean, no waiver | 1,254 fill markers; fill fixed, rerun in SO1-D | SO1 | open |
+| DRC, partition | clean, no waiver | 1,254 fill markers in SO1; none with the fixed fill | SO1, SO1-D | met by DRC alone; whole run not repeated |
 | DRC and LVS, top | clean, no waiver | not reached | SO1 | open |
 | LVS, partition | clean | clean | SO1 | met |
 | Density after fill | every window within rule | top passes with SO1's fill; the fixed fill passes at the partition (TopMetal2 is the top's) and is not yet run at the top | SO1, SO1-D | open |

@@ -26,6 +26,8 @@ PS2  partition sign-off       whole run     -0.566    -1.5      +0.09    -      
 TS1  top sign-off             stopped       -0.022    -0.022    met      -        -     -           signoff_2.rst
 SO1  make signoff, partition  whole run     +0.275    0         +0.099   -        1,254 -           signoff_3.rst
 SO1  make signoff, top        stopped at IR +0.537    0         met      -        -     -           signoff_3.rst
+SO1-D partition DRC, new fill DRC only      -         -         -        -        0     -           signoff_3.rst
+SO1-T top DRC and LVS         LVS (1 short) -         -         -        -        -     -           signoff_3.rst
 ==== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of S1 is the partition at four edge slots with its SRAMs; that of P1

@@ -72,6 +72,14 @@ ir           static drop 3.53 % on VDD and 3.66 % on VSS against 1.0 %, worst
              north strip.
 ============ =================================================================
 
+Run SO1-T then ran the top's DRC, LVS, levels and goals alone on the GDS of
+SO1, which still holds the old fill. LVS found one short that joins VDD with
+the signal nets ``_04849_`` and ``net3370`` (reported at ``ANTENNA_1``,
+278.16, 1,623.51 um), and it takes the partition inside as unproven until the
+partition's own decks pass in a whole run. The short is the first thing to
+trace in the next run. Its DRC was still running after 37 minutes when the
+results were committed, so no DRC result of the top is recorded.
+
 Setup (+0.537 ns), hold, clocks, crossings, routing, antennas, grid,
 equivalence, the comparison with the RTL, gate simulation, power, mutants and
 coverage passed at the top.

@@ -26,8 +26,9 @@ every check of the sign-off command except DRC, whose markers all came from
 the flow's own metal fill, and the record of figures. The fill has since been
 fixed (commits `71023bf` and `dbfc1cf`), and DRC alone passes on the
 partition refilled with it (run SO1-D). The top misses its IR
-budget by far (3.66% against 1.0%) and buffers no ports; its run was stopped by
-the machine's memory limit before DRC and LVS. Flat timing across the
+budget by far (3.66% against 1.0%) and buffers no ports; its whole run was
+stopped by the machine's memory limit before DRC and LVS, and LVS run alone
+then found one short of VDD with two signal nets (run SO1-T). Flat timing across the
 hierarchy misses hold by 2.4 ns, although each level passes alone. Every
 miss stands in `signoff/pending` with its figure and cause, and the run
 records in `runs/` say what was run and what was not.
@@ -48,7 +49,7 @@ fast corner (1.32 V, -40 C) for hold, with 5% OCV and extracted parasitics.
 | Static IR drop | 2% at 1.25 times peak power (0.6% partition, 1.0% top) | 0.094% partition, 3.66% top | SO1 | open |
 | Antennas | none | none at either level | SO1 | met |
 | DRC, partition | clean, no waiver | 1,254 fill markers in SO1; none with the fixed fill | SO1, SO1-D | met by DRC alone; whole run not repeated |
-| DRC and LVS, top | clean, no waiver | not reached | SO1 | open |
+| DRC and LVS, top | clean, no waiver | LVS: one short of VDD with two signal nets; DRC not finished | SO1-T | open |
 | LVS, partition | clean | clean | SO1 | met |
 | Density after fill | every window within rule | top passes with SO1's fill; the fixed fill passes at the partition (TopMetal2 is the top's) and is not yet run at the top | SO1, SO1-D | open |
 | Decap | 5% of row area, some in every 100 um square | 6.91% partition, 7.08% top, every square | SO1 | met |

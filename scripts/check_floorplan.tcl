@@ -409,8 +409,8 @@ if {$block eq "etdc_top"} {
   set row_y [[[lindex $partitions 0] getBBox] yMin]
   for {set k 0} {$k < [llength $partitions]} {incr k} {
     set box [[lindex $partitions $k] getBBox]
-    if {[$box yMin] != $core_y0} {
-      lappend faults "partition $k off the south edge"
+    if {[$box yMin] != $core_y0 + round($sampler_band * $units)} {
+      lappend faults "partition $k not on the sampler band"
     }
     if {$k > 0 && $k < 3} {
       set left [[lindex $partitions [expr {$k - 1}]] getBBox]
@@ -468,7 +468,7 @@ if {$block eq "etdc_top"} {
     set box [$fifo getBBox]
     set fifo_area [expr {$fifo_area + ([um [$box getDX]] + 2 * $fifo_halo) * ([um [$box getDY]] + $fifo_halo)}]
   }
-  set utilization [expr {[cell_area] / ($strip_area - $fifo_area - [um [expr {$core_x1 - $core_x0}]] * $link_band)}]
+  set utilization [expr {[cell_area] / ($strip_area - $fifo_area - [um [expr {$core_x1 - $core_x0}]] * ($link_band + $north_band))}]
   verdict utilization [expr {$utilization >= $target_utilization - 0.05 && $utilization <= $target_utilization + 0.12}] \
     [format "%.1f %% of the north strip less FIFOs and halos (target %.0f %%)" \
       [expr {100 * $utilization}] [expr {100 * $target_utilization}]]

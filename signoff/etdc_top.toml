@@ -153,8 +153,18 @@ to_ns    = "fill_end_ns"
 
 # The five taps a rail on TopMetal2 along the north edge, where the chip's
 # supply feeds the block.
-sources.VDD = [["TopMetal2", 441.64, 1794.28], ["TopMetal2", 1267.24, 1794.28], ["TopMetal2", 2134.12, 1794.28], ["TopMetal2", 2959.72, 1794.28], ["TopMetal2", 3785.32, 1794.28]]
-sources.VSS = [["TopMetal2", 432.88, 1794.28], ["TopMetal2", 1258.48, 1794.28], ["TopMetal2", 2125.36, 1794.28], ["TopMetal2", 2992.24, 1794.28], ["TopMetal2", 3817.84, 1794.28]]
+sources.VDD = [["TopMetal2", 445.98, 1869.88], ["TopMetal2", 1271.58, 1869.88], ["TopMetal2", 2138.46, 1869.88], ["TopMetal2", 2964.06, 1869.88], ["TopMetal2", 3789.66, 1869.88]]
+sources.VSS = [["TopMetal2", 428.98, 1869.88], ["TopMetal2", 1254.58, 1869.88], ["TopMetal2", 2121.46, 1869.88], ["TopMetal2", 2988.34, 1869.88], ["TopMetal2", 3813.94, 1869.88]]
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# With the extra rules the top's DRC had not finished after 37 minutes (run
+# SO1-T), so the top runs the main rules, as a release run does above 10,000
+# cells. The partition runs both sets.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -83,12 +83,12 @@ for {set round 0} {$round < 30} {incr round} {
   set core_width  [expr {$span + $partition_width}]
   set strip       [expr {($std_area / $target_utilization + $fifo_area) / $core_width}]
   set die_width   [expr {$core_width + 2 * $core_margin_x}]
-  set die_height  [expr {$partition_height + $link_band + $strip + 2 * $core_margin_y}]
+  set die_height  [expr {$sampler_band + $partition_height + $link_band + $strip + $north_band + 2 * $core_margin_y}]
   set keepout_width [expr {$keepout_share * $die_width * $die_height / $partition_height}]
 }
 set keepout_width [expr {$span - 3 * $period - 2 * $keepout_gap_snapped}]
 set strip       [snap_up [expr {($std_area / $target_utilization + $fifo_area) / $core_width}] $row_height]
-set core_height [expr {$partition_height + $link_band + $strip}]
+set core_height [expr {$sampler_band + $partition_height + $link_band + $strip + $north_band}]
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
@@ -112,6 +112,8 @@ make_tracks TopMetal2 -x_pitch 4.00 -x_offset 2.00 -y_pitch 4.00 -y_offset 2.00
 # Partition row and keep-out
 # ------------------------------------------------------------------------------
 
+# The partitions stand on a band of rows for the sampler port buffers.
+set partition_y [expr {$core_y0 + $sampler_band}]
 set partition_x {}
 for {set k 0} {$k < 4} {incr k} {
   if {$k < 3} {
@@ -121,14 +123,14 @@ for {set k 0} {$k < 4} {incr k} {
   }
   lappend partition_x $x
   set part [lindex $partitions $k]
-  place_macro -macro_name [$part getName] -location [list $x $core_y0] -orientation R0 -exact
+  place_macro -macro_name [$part getName] -location [list $x $partition_y] -orientation R0 -exact
   $part setPlacementStatus FIRM
 }
 set keepout_x0 [expr {[lindex $partition_x 2] + $partition_width + $keepout_gap_snapped}]
 set keepout_x1 [expr {[lindex $partition_x 3] - $keepout_gap_snapped}]
 set keepout_width [expr {$keepout_x1 - $keepout_x0}]
-set keepout_y0 $core_y0
-set keepout_y1 [expr {$core_y0 + $partition_height}]
+set keepout_y0 $partition_y
+set keepout_y1 [expr {$partition_y + $partition_height}]
 
 # The TSV field takes cells, signal routing and straps alike.
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
@@ -143,10 +145,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # FIFO SRAMs
 # ------------------------------------------------------------------------------
 
-# Both FIFOs sit against the north edge over the gap between u_part1 and
+# Both FIFOs sit against the north band over the gap between u_part1 and
 # u_part2, where the merge lies, with their pins facing south.
 set merge_x [expr {([lindex $partition_x 1] + $partition_width + [lindex $partition_x 2]) / 2.0}]
-set fifo_y  [expr {$core_y0 + [snap_down [expr {$core_height - $fifo_height}] $row_height]}]
+set fifo_y  [expr {$core_y0 + [snap_down [expr {$core_height - $north_band - $fifo_height}] $row_height]}]
 set fifo_x  [list [snap_down [expr {$merge_x - $fifo_gap / 2 - $fifo_width}] $site_width] \
                   [snap_up [expr {$merge_x + $fifo_gap / 2}] $site_width]]
 for {set f 0} {$f < 2} {incr f} {
@@ -160,11 +162,28 @@ check_macros $reports_dir/1_floorplan_macros.rpt
 cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo
 
 # The partition row keeps its gaps free for routing, and a band just above it
-# free for the supply buses that join the partition straps.
-set row_limit [dbu [expr {$core_y0 + $partition_height + $link_band}]]
+# free for the supply buses that join the partition straps. The north band
+# is kept free for the buses that the supply taps feed. Under each partition
+# the sampler band keeps rows of the partition's width only, and none against
+# the partition's edge, where the grid can't join the rails to the straps.
+set row_limit [dbu [expr {$partition_y + $partition_height + $link_band}]]
+set band_rows {}
 foreach row [$block_db getRows] {
-  if {[[$row getBBox] yMin] < $row_limit} {
+  set y [[$row getBBox] yMin]
+  if {$y + [dbu $row_height] < [dbu $partition_y]} {
+    lappend band_rows [list $y [$row getOrient]]
+  }
+  if {$y < $row_limit || $y >= [dbu [expr {$core_y1 - $north_band}]]} {
     odb::dbRow_destroy $row
+  }
+}
+set band_sites [expr {int(round($partition_width / $site_width))}]
+for {set k 0} {$k < 4} {incr k} {
+  set x [dbu [lindex $partition_x $k]]
+  foreach band_row $band_rows {
+    lassign $band_row y orient
+    odb::dbRow_create $block_db sampler_row_${k}_[llength [$block_db getRows]] $site $x $y $orient \
+      HORIZONTAL $band_sites [$site getWidth]
   }
 }
 
@@ -217,8 +236,8 @@ proc place_north_pins {groups x0 x1 y} {
   }
 }
 
-# The FIFOs close the north edge to the lower layers, so the ports go either
-# side of them: TAP, ring, clocks and test to the west, the readout to the
+# The FIFOs close the lower layers to routes from the north edge, so the
+# ports go either side of them: TAP, ring, clocks and test to the west, the readout to the
 # east. The test group, which feeds all four partitions, lies nearest the
 # middle.
 set fifo_west [lindex $fifo_x 0]

@@ -37,6 +37,17 @@ set power_offset [lindex [block_straps $partition_db TopMetal1 $rail_power] 0]
 set strap_gap [expr {$power_offset - $strap_offset - $strap_width}]
 set partition_x [[[lindex $partitions 0] getBBox] xMin]
 set strap_offset [expr {$strap_offset + [microns [expr {$partition_x - [$core xMin]}]]}]
+
+# The top straps are wider than the pins below them, for the drop along the
+# partition row. A pair keeps the pins' pitch; the ground strap ends where its
+# pin ends and the power strap begins inside its pin, with the wide-metal
+# space between them.
+if {$top_strap_gap >= $strap_gap + $strap_width} {
+  stop_flow "a power strap $top_strap_gap um from its ground strap misses its pin"
+}
+set strap_offset [expr {$strap_offset + ($strap_width - $top_strap_width) / 2}]
+set strap_width $top_strap_width
+set strap_gap $top_strap_gap
 puts "top straps: width $strap_width, pitch $strap_pitch, gap $strap_gap, first at $strap_offset"
 
 # ------------------------------------------------------------------------------
@@ -77,13 +88,24 @@ set bus_width [snap_down [expr {($band - 4 * $bus_spacing) / 2}] 0.01]
 set bus_offset [expr {[microns [expr {$row_top - [$core yMin]}]] + $bus_spacing + $bus_width / 2}]
 puts "link band [format %.2f $band] um, buses [format %.2f $bus_width] um wide"
 
+# The taps join a second pair of buses, in the band without rows along the
+# north edge, which spreads each tap's current over every strap. Rows can't
+# lie under a bus, since a rail of the other net then has no way up to the
+# straps.
+set north_margin 3.0
+set north_width [snap_down [expr {($north_band - 2 * $north_margin - $top_strap_gap) / 2}] 0.01]
+set north_offset [expr {[microns [$core dy]] - $north_band + $north_margin + $north_width / 2}]
+puts "north band [format %.2f $north_band] um, buses [format %.2f $north_width] um wide"
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $bus_layer -width $bus_width -spacing $bus_spacing \
   -pitch [expr {4 * $band}] -offset $bus_offset -number_of_straps 1
+add_pdn_stripe -grid core -layer $bus_layer -width $north_width -spacing $top_strap_gap \
+  -pitch [expr {2 * $north_band}] -offset $north_offset -number_of_straps 1 -allow_out_of_core
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -spacing $strap_gap -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns $stack_columns
 add_pdn_connect -grid core -layers [list $bus_layer $strap_layer]
 
 # ------------------------------------------------------------------------------
@@ -156,6 +178,26 @@ foreach net_name [list $rail_power $rail_ground] {
 # Checks
 # ------------------------------------------------------------------------------
 
+# Each north bus lies inside the north band.
+set band_y0 [expr {[$core yMax] - [dbu $north_band]}]
+set north_buses 0
+foreach net_name [list $rail_power $rail_ground] {
+  foreach swire [[$block_db findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $bus_layer && [$sbox getDY] > [dbu 10.0]} {
+        if {[$sbox yMin] < $band_y0 || [$sbox yMax] > [$core yMax]} {
+          stop_flow "$net_name bus at [microns [$sbox yMin]] to [microns [$sbox yMax]] um is outside the north band"
+        }
+        incr north_buses
+      }
+    }
+  }
+}
+if {$north_buses < 2} {
+  stop_flow "$north_buses north buses"
+}
+
 check_supplies $reports_dir/3_pdn_supplies.rpt
+check_supply_shorts [list Metal2 Metal3 Metal4 Metal5 $bus_layer $strap_layer] $reports_dir/3_pdn_shorts.rpt
 
 save_stage 3_pdn

@@ -17,6 +17,7 @@ set partition_gap       30.0
 set keepout_share       0.10
 set keepout_gap         30.0
 set link_band           15.12
+set sampler_band        15.12
 
 set fifo_master         RM_IHPSG13_1P_256x64_c2_bm_bist
 set fifo_halo           10.0
@@ -62,6 +63,10 @@ set fifo_strap_tracks   4
 set fifo_strap_pitch    29.4
 set supply_taps         5
 set tap_length          10.0
+set north_band          60.48
+set top_strap_width     12.0
+set top_strap_gap       5.0
+set stack_columns       8
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -73,6 +78,7 @@ set placement_density   0.62
 set placement_seed      1
 set dont_use_cells      {sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp}
 set slew_margin         20
+set port_buffer_cell    sg13g2_buf_2
 
 # ------------------------------------------------------------------------------
 # Clock trees

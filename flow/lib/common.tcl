@@ -328,6 +328,77 @@ proc check_supplies {report {placed 0}} {
   }
 }
 
+# No shape of the power net on the given layers overlaps or touches one of the
+# ground net. The grid generator stacks vias through layers that carry straps
+# of the other net, so each stack is checked against them.
+proc check_supply_shorts {layer_names report} {
+  global rail_power rail_ground
+  set bucket [dbu 20.0]
+  set shapes [dict create]
+  foreach net_name [list $rail_power $rail_ground] {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set boxes [$sbox getViaBoxes]
+        } else {
+          set boxes [list $sbox]
+        }
+        foreach box $boxes {
+          set layer [[$box getTechLayer] getName]
+          if {$layer in $layer_names} {
+            dict lappend shapes $layer [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
+  set faults {}
+  dict for {layer boxes} $shapes {
+    set grid [dict create]
+    foreach box $boxes {
+      lassign $box net_name x0 y0 x1 y1
+      for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+          dict lappend grid "$i,$j" $box
+        }
+      }
+    }
+    set found [dict create]
+    dict for {cell members} $grid {
+      set power {}
+      set ground {}
+      foreach box $members {
+        if {[lindex $box 0] eq $rail_power} {
+          lappend power $box
+        } else {
+          lappend ground $box
+        }
+      }
+      foreach a $power {
+        lassign $a - ax0 ay0 ax1 ay1
+        foreach b $ground {
+          lassign $b - bx0 by0 bx1 by1
+          if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+            set x [microns [expr {max($ax0, $bx0)}]]
+            set y [microns [expr {max($ay0, $by0)}]]
+            dict set found "$layer [format {%.2f %.2f} $x $y]" 1
+          }
+        }
+      }
+    }
+    lappend faults {*}[dict keys $found]
+  }
+  set channel [open $report w]
+  puts $channel "supply shorts [llength $faults] on [join $layer_names {, }]"
+  foreach fault $faults {
+    puts $channel $fault
+  }
+  close $channel
+  if {[llength $faults] > 0} {
+    stop_flow "[llength $faults] places where $rail_power touches $rail_ground, first [lindex $faults 0]"
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

@@ -12,8 +12,8 @@ shown with a failing case were reported. A second review of the revised plan
 worked the frame-end, stall and BIST cases again. A third review worked the
 changes that the specification made to the reviewed plan, and read the RTL
 only to confirm a case. Every finding below held. The specification and the
-interface specification carry the fix of each, except the one row marked
-open. Runs of the testbench are named by their ``+test=NAME`` argument.
+interface specification carry the fix of each. Runs of the testbench are named
+by their ``+test=NAME`` argument.
 
 ================
 1  Plan Review
@@ -244,11 +244,16 @@ listed below.
        busy, done and aborted all 0. A host that polled for busy 0 and done 1
        waited forever, and no flag told why.
      - medium
-     - Open. The RTL is frozen, and a status flag for this case waits for the
-       next RTL change window. Section 6.4 of the interface specification
-       states the behaviour as it is, so a host that polls also watches for
-       busy, done and aborted all at 0.
-     - not covered, open
+     - Fixed. Bit 22 of the MBIST data register, reset ended, is set when a
+       core reset arrives between the start of a run and the setting of done.
+       It is held on the TAP reset and cleared by the next run or a TAP
+       reset. Sections 6.3 and 6.4 of the interface specification give the
+       bit and a poll that ends when busy is 0 and done, aborted or reset
+       ended is 1.
+     - ``+test=tap_mbist``, with two runs ended by a core reset about 1,000
+       cycles in, a TAP reset and a complete run that clear the bit, and
+       core resets after a complete and after an aborted run that leave it
+       at 0
    * - C3
      - Section 4.2 of the specification said that a record word passes the
        merge only when its output queue is empty. The RTL passes a record

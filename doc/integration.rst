@@ -223,9 +223,9 @@ BIST run (interface specification, section 3.6).
 A core reset alone keeps the configuration, so a running system can be emptied
 without reprogramming the ring. A ring reset alone returns the channels to
 split 0 and all enabled while traffic goes on. A TAP reset alone aborts a BIST
-run. A core reset during a BIST run also ends it, but it sets no status flag,
-so a host that polls the MBIST register must watch for busy, done and aborted
-all at 0 (interface specification, section 6.4). An MBIST request while the
+run. A core reset during a BIST run also ends it and sets reset ended in the
+MBIST register, so a host that polls the register stops on done, aborted or
+reset ended (interface specification, section 6.4). An MBIST request while the
 core is in reset is ignored and flagged.
 
 =================

@@ -471,13 +471,16 @@ Bits     Field           Meaning
 [19:4]   fail            bit 4+4k+b: bank b of partition k failed
 [20]     fail            FIFO SRAM 0 failed
 [21]     fail            FIFO SRAM 1 failed
-[23:22]                  0
+[22]     reset ended     the last run was ended by a core reset, cleared by
+                         the next run or a TAP reset
+[23]                     0
 =======  ==============  ======================================================
 
 The fail bits are valid while done is 1 and stay until the next run starts or
-a core reset. The status bits cross from the core clock to ``tck`` through
-two-flop synchronizers, so a capture shows the state of about two ``tck``
-cycles before.
+a core reset. Reset ended is held on the TAP reset, so it outlives the core
+reset that it records. The status bits cross from the core clock to ``tck``
+through two-flop synchronizers, so a capture shows the state of about two
+``tck`` cycles before.
 
 6.4  Run protocol
 =================
@@ -494,10 +497,9 @@ A run is requested and read in these steps:
 4. Each controller runs March C- on its macros, 2,568 core cycles. When all
    five are done, the top drops ``mbist_start``, and all levels release their
    data paths at one edge a few cycles later.
-5. Poll the data register until busy is 0 and done is 1, then read the fail
-   bits. A run with its crossings takes about 18.5 us, 463 ``tck`` cycles. The
-   poll must also end when busy, done and aborted all read 0 after busy has
-   read 1, because a core reset has then ended the run (see below).
+5. Poll the data register until busy is 0 and one of done, aborted or reset
+   ended is 1. If done is 1, read the fail bits. A run with its crossings
+   takes about 18.5 us, 463 ``tck`` cycles.
 
 After the run every level is empty as after a core reset, with no frame open,
 and the partitions hold 8 credits. A request that arrives while a run is in
@@ -508,12 +510,13 @@ A ``trst_n`` reset during a run aborts it. The top drops ``mbist_start``, the
 data paths are released as at the end of a run, and aborted reads 1. Entering
 Test-Logic-Reset through ``tms`` alone does not abort a run.
 
-A core reset during a run also ends it, but no status flag records this. After
-the core reset busy, done and aborted all read 0, and start ignored reads 0
-because the request came before the reset. The fail bits are cleared and the
-run gives no result. A host that polls must therefore also watch for busy,
-done and aborted all at 0 after busy has read 1, or stop the poll after a
-timeout longer than a run, and then treat the run as ended without a result.
+A core reset during a run also ends it, and reset ended reads 1. For this bit
+a run lasts from its start until done is set, which includes the few core
+cycles after the controllers finish. Busy, done, aborted and the fail bits are
+cleared with the core, and start ignored reads 0 because the request came
+before the reset. The run gives no result and must be requested again once the
+core has left reset. A core reset after done is set, after an abort or with no
+run requested leaves reset ended as it was.
 
 ==============================
 7  Resets as Seen at the Ports
@@ -529,7 +532,9 @@ core_rst_n    ``rdo_valid`` = 0, ``frm_start``     a ``frm_start`` request opens
               ignored, ``evt_credit`` ignored,     frame 0, ``rdo_ready`` is
               partitions send nothing,             taken, an MBIST request is
               ``pht_valid`` = 0, ring works,       accepted
-              MBIST requests ignored and counted
+              MBIST requests ignored and counted,
+              a run in progress ends with reset
+              ended set
 ring_rst_n    ring shift, update and capture       a shift, update or capture is
               ignored, ``ring_dout`` = 0, core     taken at the first ring edge
               uses the default configuration       after the synchronized release

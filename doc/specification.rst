@@ -595,7 +595,8 @@ core_rst_n    Clears the data path of every level, the queues, the per-frame
               (8 after release). No frame is
               open afterwards. Every frame whose trailer has not left is
               discarded (section 5). Keeps the ring registers and their core
-              copies. Ends a BIST run in progress, with no status flag set.
+              copies. Ends a BIST run in progress and sets reset ended in
+              the MBIST data register.
 ring_rst_n    Returns the ring shift registers, the ring registers and their
               core copies to their defaults. The core copies are reset by the
               ring reset synchronized into the core domain. Traffic goes on

@@ -43,6 +43,7 @@ OP_MBIST_RUN    = 0x22
 OP_MBIST_ABORT  = 0x23
 OP_MBIST_IGNORE = 0x24
 OP_RESUME       = 0x25
+OP_MBIST_RESET  = 0x26
 
 # Ring pass flags
 PASS_CAPTURE    = 0x01
@@ -839,6 +840,14 @@ def run_tap_mbist():
 
     pause_quarter = QUARTERS.add(sum(w << (32 * i) for i, w in enumerate(SAT_QUARTERS[5])))
 
+    # The pause ends into a core reset, so the model starts a new segment at the resume step.
+    def reset_ended_run(request):
+        run.op(request, OP_MBIST_RESET, pause_quarter)
+        saturate(request - 10, request + 600)
+        resume = request + 600
+        run.op(resume, OP_RESUME)
+        return core_reset(run, resume, 40)
+
     # access checks and a first ring pass that reads the defaults
     run.op(30, OP_TAP_CHECK, 1)
     done = run.ring_pass(30, config_a, capture=True)
@@ -873,13 +882,19 @@ def run_tap_mbist():
     # core reset with an ignored start after one run
     begin = core_reset(run, 5600, 420)
     run.op(5610, OP_MBIST_IGNORE)
-    traffic(begin + 5, 6630)
+    traffic(begin + 5, begin + 280)
 
-    # TAP reset in mid-traffic, then an aborted run
-    run.op(6300, OP_TAP_RESET, 0)
-    run.op(6650, OP_MBIST_ABORT, pause_quarter)
-    saturate(6640, 7100)
-    resume = 7100
+    # run ended by a core reset, then a TAP reset in mid-traffic
+    begin = reset_ended_run(begin + 300)
+    run.start(begin + frame)
+    traffic(begin + 5, begin + 900)
+    run.op(begin + 300, OP_TAP_RESET, 0)
+
+    # aborted run
+    request = begin + 930
+    run.op(request, OP_MBIST_ABORT, pause_quarter)
+    saturate(request - 10, request + 450)
+    resume = request + 450
     run.op(resume, OP_RESUME)
     run.breaks.append(resume)
     run.start(resume + 4)
@@ -887,8 +902,17 @@ def run_tap_mbist():
     traffic(resume + 9, resume + 2 * frame)
     run.start(resume + 4 + 2 * frame)
 
-    # complete run after the abort
-    request = resume + 2 * frame + 150
+    # core reset with an ignored start after the abort
+    reset_step = resume + 2 * frame + 150
+    begin = core_reset(run, reset_step, 300)
+    run.op(reset_step + 10, OP_MBIST_IGNORE)
+    traffic(begin + 5, begin + 280)
+
+    # a second run ended by a core reset, then a complete run
+    begin = reset_ended_run(begin + 300)
+    run.start(begin + frame)
+    traffic(begin + 5, begin + 2 * frame)
+    request = begin + 2 * frame + 20
     run.op(request, OP_MBIST_RUN, pause_quarter)
     saturate(request - 10, request + 600)
     resume = request + 600

@@ -7,7 +7,7 @@ module etdc_mbist_ctrl (
   input  logic            tck,
   input  logic            tck_rst_n,
   input  logic            request,
-  output logic [21:0]     status,
+  output logic [22:0]     status,
 
   // Core side
   input  logic            clk,
@@ -177,10 +177,38 @@ module etdc_mbist_ctrl (
   end
 
   // ---------------------------------------------------------------------------
+  // Runs ended by a core reset
+  // ---------------------------------------------------------------------------
+
+  // A core reset clears the run and every flag above, so a flag on the TAP
+  // reset marks a run from its start until done is set. It outlives the core
+  // reset and marks the run as ended without a result. The next run that
+  // starts and a TAP reset clear the mark.
+  logic run_open_q;
+  logic reset_ended_q;
+
+  always_ff @(posedge clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      run_open_q    <= 1'b0;
+      reset_ended_q <= 1'b0;
+    end else if (!rst_n) begin
+      run_open_q <= 1'b0;
+      if (run_open_q) begin
+        reset_ended_q <= 1'b1;
+      end
+    end else if (start_run) begin
+      run_open_q    <= 1'b1;
+      reset_ended_q <= 1'b0;
+    end else if (done_q) begin
+      run_open_q <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Status crossing
   // ---------------------------------------------------------------------------
 
-  logic [21:0] status_core;
+  logic [22:0] status_core;
   logic        busy_q;
 
   // Each synchronizer must be fed by one core register, so busy is
@@ -193,9 +221,9 @@ module etdc_mbist_ctrl (
     end
   end
 
-  assign status_core = {fail_q, aborted_q, ignored_q, done_q, busy_q};
+  assign status_core = {reset_ended_q, fail_q, aborted_q, ignored_q, done_q, busy_q};
 
-  for (genvar b = 0; b < 22; b++) begin : g_status
+  for (genvar b = 0; b < 23; b++) begin : g_status
     etdc_bit_sync u_sync (
       .clk   (tck),
       .rst_n (tck_rst_n),

@@ -443,7 +443,7 @@ module etdc_top (
   // TAP and memory BIST
   // ===========================================================================
 
-  logic [21:0] mbist_status;
+  logic [22:0] mbist_status;
   logic        mbist_request;
   logic [7:0]  mbist_ignored;
 
@@ -454,7 +454,7 @@ module etdc_top (
     .tdi           (tdi),
     .tdo           (tdo),
     .tdo_en        (tdo_en),
-    .mbist_status  ({2'b00, mbist_status}),
+    .mbist_status  ({1'b0, mbist_status}),
     .mbist_request (mbist_request)
   );
 

@@ -131,7 +131,7 @@ reason = "toggles of the MBIST request and of the ring capture handshake, each i
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist_ctrl.busy_q", "u_mbist_ctrl.done_q", "u_mbist_ctrl.aborted_q", "u_mbist_ctrl.ignored_q", "u_mbist_ctrl.fail_q"]
+from   = ["u_mbist_ctrl.busy_q", "u_mbist_ctrl.done_q", "u_mbist_ctrl.aborted_q", "u_mbist_ctrl.ignored_q", "u_mbist_ctrl.fail_q", "u_mbist_ctrl.reset_ended_q"]
 reason = "MBIST status levels, each synchronized into tck; done rises a core cycle after the fail bits settle"
 
 [[crossing]]

@@ -43,6 +43,7 @@ module etdc_tb;
   localparam int OP_MBIST_ABORT  = 8'h23;
   localparam int OP_MBIST_IGNORE = 8'h24;
   localparam int OP_RESUME       = 8'h25;
+  localparam int OP_MBIST_RESET  = 8'h26;
 
   localparam int PASS_CAPTURE    = 8'h01;
   localparam int PASS_FILL_DROPS = 8'h04;
@@ -58,6 +59,12 @@ module etdc_tb;
   localparam int MEASURE_WORKLOAD = 0;
   localparam int MEASURE_SINGLE   = 1;
   localparam int MEASURE_SPARSE   = 2;
+
+  // How a memory test run is ended
+  localparam int END_DONE       = 0;
+  localparam int END_TAP_RESET  = 1;
+  localparam int END_CORE_RESET = 2;
+  localparam int RESET_ENDED    = 22;
 
   // TAP controller states
   typedef enum int {
@@ -222,6 +229,7 @@ module etdc_tb;
   bit          mbist_busy_seen;
   bit          mbist_finished;
   bit          mbist_aborting;
+  bit          mbist_reset_ended;
   bit          verbose;
   bit          paused;
   longint      quiet_from;
@@ -866,13 +874,17 @@ module etdc_tb;
     logic [31:0] captured;
     tap_scan_dr(24, 32'h0, captured);
     status = captured[23:0];
-    if (status[23:22] != 0)
-      error($sformatf("memory test register bits 23:22 are %02b", status[23:22]));
+    if (status[23])
+      error($sformatf("memory test register reads %06h with bit 23 set", status));
+    if (status[RESET_ENDED] && !mbist_reset_ended)
+      error($sformatf("memory test register reads %06h with reset ended set, though no core reset ended a run",
+                      status));
   endtask
 
   task automatic tap_reset_pulse();
-    trst_n    = 1'b0;
-    tap_state = TLR;
+    trst_n            = 1'b0;
+    tap_state         = TLR;
+    mbist_reset_ended = 1'b0;
     repeat (2) @(negedge tck);
     trst_n = 1'b1;
     @(negedge tck);
@@ -905,10 +917,14 @@ module etdc_tb;
     tap_busy = 1'b0;
   endtask
 
+  // Reset ended must read 0 after a TAP reset.
   task automatic tap_reset_access();
+    logic [23:0] status;
     tap_busy = 1'b1;
     tap_reset_pulse();
     tap_check_idcode();
+    tap_check_ir(IR_MBIST);
+    tap_read_status(status);
     tap_busy = 1'b0;
   endtask
 
@@ -918,7 +934,7 @@ module etdc_tb;
     tap_scan_dr(24, 32'h1, captured);
   endtask
 
-  task automatic mbist_run(input bit abort);
+  task automatic mbist_run(input int ending);
     logic [23:0] status;
     bit          ended;
     int          idle_polls;
@@ -932,8 +948,11 @@ module etdc_tb;
     for (int poll = 0; poll < 80 && !ended; poll++) begin
       tap_read_status(status);
       if (status[0]) begin
-        mbist_busy_seen = 1'b1;
-        if (abort) begin
+        if (status[RESET_ENDED] && mbist_reset_ended)
+          error($sformatf("memory test status %06h, reset ended still set while the run is busy", status));
+        mbist_busy_seen   = 1'b1;
+        mbist_reset_ended = 1'b0;
+        if (ending == END_TAP_RESET) begin
           tap_wait(40);
           mbist_aborting = 1'b1;
           tap_reset_pulse();
@@ -942,9 +961,12 @@ module etdc_tb;
           if (status[0] || !status[3])
             error($sformatf("memory test status %06h after a TAP reset, expected aborted and idle", status));
           ended = 1'b1;
+        end else if (ending == END_CORE_RESET) begin
+          mbist_reset_run();
+          ended = 1'b1;
         end
       end else if (mbist_busy_seen) begin
-        if (!status[1] || status[3] || status[21:4] != 0)
+        if (!status[1] || status[22:2] != 0)
           error($sformatf("memory test ended with status %06h, expected done and no failure", status));
         ended = 1'b1;
       end else begin
@@ -961,16 +983,39 @@ module etdc_tb;
     tap_busy = 1'b0;
   endtask
 
+  // The run is left busy for 160 tck, about 900 core cycles. Ending the pause then hands the core
+  // back to the step stream, which resumes in a core reset.
+  task automatic mbist_reset_run();
+    logic [23:0] status;
+    tap_wait(160);
+    tap_read_status(status);
+    if (!status[0] || status[1] || status[3])
+      error($sformatf("memory test status %06h just before its core reset, expected busy", status));
+    mbist_finished = 1'b1;
+    wait (in_reset);
+    wait (!in_reset);
+    tap_wait(4);
+    mbist_reset_ended = 1'b1;
+    tap_read_status(status);
+    if (status != (24'h1 << RESET_ENDED))
+      error($sformatf("memory test status %06h after a core reset ended the run, expected %06h",
+                      status, 24'h1 << RESET_ENDED));
+  endtask
+
+  // The core reset clears every bit but start ignored and reset ended. Reset ended stays as the last
+  // run left it, so it must read 0 after a complete or aborted run.
   task automatic mbist_ignored();
     logic [23:0] status;
+    logic [23:0] expected;
     tap_busy = 1'b1;
     if (!in_reset)
       error("ignored memory test start issued outside a core reset");
     mbist_request();
     tap_wait(8);
     tap_read_status(status);
-    if (!status[2] || status[0])
-      error($sformatf("memory test status %06h after a start in core reset, expected flagged and idle", status));
+    expected = 24'h4 | (24'(mbist_reset_ended) << RESET_ENDED);
+    if (status != expected)
+      error($sformatf("memory test status %06h after a start in core reset, expected %06h", status, expected));
     mbist_ignored_tally++;
     tap_busy = 1'b0;
   endtask
@@ -1032,7 +1077,7 @@ module etdc_tb;
           fork ring_update_pulse(); join_none
         #0;
       end
-      OP_TAP_CHECK, OP_TAP_RESET, OP_MBIST_RUN, OP_MBIST_ABORT, OP_MBIST_IGNORE: begin
+      OP_TAP_CHECK, OP_TAP_RESET, OP_MBIST_RUN, OP_MBIST_ABORT, OP_MBIST_RESET, OP_MBIST_IGNORE: begin
         if (tap_busy) begin
           error("TAP access while the previous one is still running");
         end else begin
@@ -1049,10 +1094,11 @@ module etdc_tb;
               mbist_finished  = 1'b0;
               mbist_aborting  = 1'b0;
               busy_seen_cycle = -1;
-              if (code == OP_MBIST_RUN)
-                fork mbist_run(1'b0); join_none
-              else
-                fork mbist_run(1'b1); join_none
+              case (code)
+                OP_MBIST_RUN:   fork mbist_run(END_DONE); join_none
+                OP_MBIST_ABORT: fork mbist_run(END_TAP_RESET); join_none
+                default:        fork mbist_run(END_CORE_RESET); join_none
+              endcase
             end
           endcase
         end
@@ -1218,6 +1264,7 @@ module etdc_tb;
     mbist_busy_seen     = 1'b0;
     mbist_finished      = 1'b0;
     mbist_aborting      = 1'b0;
+    mbist_reset_ended   = 1'b0;
     verbose             = $test$plusargs("verbose");
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 10;

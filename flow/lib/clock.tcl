@@ -140,6 +140,52 @@ if {[dict size $chain_buffers] > 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Crossing delays
+# ------------------------------------------------------------------------------
+
+# In shift mode the top drives every tree of a block from tck, and its trees
+# reach the block's clock pins some 0.25 ns apart. A register that launches
+# into a synchronizer of the other clock can then break hold at the first
+# stage, which the block's own timing, with both pins at one time, can't see
+# (23 ps in the flat timing of run SO2). A delay cell ahead of each such
+# first stage covers the skew.
+proc clock_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
+if {[info exists crossing_delay_cell]} {
+  set delayed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set data [$inst findITerm D]
+    set clock [$inst findITerm CLK]
+    if {![regexp $sync_first_stage [$inst getName]] || $data eq "NULL" || $clock eq "NULL" ||
+        [$data getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver eq "NULL" || [set source_clock [[$driver getInst] findITerm CLK]] eq "NULL"} {
+      continue
+    }
+    if {[clock_root [$source_clock getNet]] eq [clock_root [$clock getNet]]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/D]
+    insert_buffer -buffer_cell $crossing_delay_cell -load_pins $pin \
+      -buffer_name crossing_delay_$delayed -net_name crossing_delay_net_$delayed
+    incr delayed
+  }
+  puts "crossing delays: $delayed"
+}
+
+# ------------------------------------------------------------------------------
 # Repair at the slow and fast corners
 # ------------------------------------------------------------------------------
 

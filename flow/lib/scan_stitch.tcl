@@ -121,19 +121,29 @@ proc is_sync_first_stage {inst} {
   return [regexp $sync_first_stage [$inst getName]]
 }
 
-# A chain that ends on a synchronizer's first stage would make the scan output
-# look like a crossing, so that flop moves one place up its chain.
+# A synchronizer's first stage must feed only its second stage, so no chain
+# ends on one, and none is the last flop before a lockup latch. Such a flop
+# swaps places with the nearest earlier flop of its domain that is not a
+# first stage.
 set adjusted {}
 foreach chain $chains {
-  set end [expr {[llength $chain] - 1}]
-  set position $end
-  while {$position > 0 && [is_sync_first_stage [lindex [lindex $chain $position] 0]]} {
-    incr position -1
-  }
-  if {$position != $end} {
-    set moved [lindex $chain $position]
-    set chain [lreplace $chain $position $position]
-    lappend chain $moved
+  set length [llength $chain]
+  for {set i 0} {$i < $length} {incr i} {
+    lassign [lindex $chain $i] inst domain
+    set last [expr {$i == $length - 1 || [lindex [lindex $chain [expr {$i + 1}]] 1] ne $domain}]
+    if {!$last || ![is_sync_first_stage $inst]} {
+      continue
+    }
+    set j [expr {$i - 1}]
+    while {$j >= 0 && [lindex [lindex $chain $j] 1] eq $domain && [is_sync_first_stage [lindex [lindex $chain $j] 0]]} {
+      incr j -1
+    }
+    if {$j < 0 || [lindex [lindex $chain $j] 1] ne $domain} {
+      stop_flow "no flop to swap with [$inst getName] at the end of its domain on a chain"
+    }
+    set other [lindex $chain $j]
+    set chain [lreplace $chain $j $j [lindex $chain $i]]
+    set chain [lreplace $chain $i $i $other]
   }
   lappend adjusted $chain
 }

@@ -94,7 +94,8 @@ A full load of all 20 chains therefore takes 2,166 ``tck`` cycles.
 ==================
 
 The sampler ports lie on the south edge, each directly under the partition pin
-that it feeds, and the partitions have no top register in between. Within
+that it feeds, with one buffer between them in a band of rows under the
+partition and no top register. Within
 partition k, the k-th from the west, the pins are on Metal2 in ascending order
 of local channel and then phase from west to east, one column of about
 108.5 um per channel. Port ``smp_data[256k + 32i + p]`` is therefore
@@ -120,18 +121,18 @@ the block's budgets assume 3.9 ns of output delay on ``rdo_data`` and
 
 Each rail (``VDD``, ``VSS``) has five taps on TopMetal2 along the north edge,
 at the north ends of the block's vertical TopMetal2 straps and spread over the
-width. The chip's grid must connect all ten. The taps of the first top layout
-are listed below, at y = 1,794.28 um on the north edge. The hand-off LEF gives
-the exact shapes of every build.
+width. The chip's grid must connect all ten. The taps of the current top
+layout (run SO2) are listed below, at y = 1,869.88 um on the north edge, each
+12 um wide. The hand-off LEF gives the exact shapes of every build.
 
 ====  ===================  ===================
 Tap   VDD x (um)           VSS x (um)
 ====  ===================  ===================
-1     441.64               432.88
-2     1,267.24             1,258.48
-3     2,134.12             2,125.36
-4     2,959.72             2,992.24
-5     3,785.32             3,817.84
+1     445.98               428.98
+2     1,271.58             1,254.58
+3     2,138.46             2,121.46
+4     2,964.06             2,988.34
+5     3,789.66             3,813.94
 ====  ===================  ===================
 
 The IR budget of the block (1.0% at the top and 0.6% in a partition at the

@@ -739,11 +739,18 @@ The top's TopMetal1 can't pass over a partition, so the top's vertical straps
 are on TopMetal2, at the partition pitch, stacked over the partitions'
 TopMetal1 straps and joined to them along their length. The partition width
 and its gap are a whole number of pitches, so one set of straps lies on the
-pins of all four partitions. The straps continue north through the strip, and
-two horizontal TopMetal1 buses (VSS and VDD) in the link band above the
-partition row cross every strap. The supply enters at five taps per rail on
-TopMetal2 at the north edge. The keep-out has no straps. Straps are sized to
-whole routing tracks against the placed current map.
+pins of all four partitions. The top's straps are 12 um wide over the 4.2 um
+pins, to keep the drop along the 1.4 mm partition row low. The ground strap of
+a pair ends where its pin ends, and the power strap begins inside its pin, so
+that the two stand 5 um apart, the kit's space for wide TopMetal2 lines.
+
+The supply enters at five taps per rail on TopMetal2 at the north edge. Along
+that edge a band of 60.48 um without rows holds two horizontal TopMetal1 buses
+(VSS and VDD) of 24.74 um, which every strap crosses, so each tap's current
+spreads over all straps before it runs south. A second pair of buses, 4.28 um
+wide, lies in the link band above the partition row. TopMetal1 can't run over
+rows, since a rail of the other net under it then has no via stack up to the
+straps. The keep-out has no straps.
 
 8.2  IR budget
 ==============
@@ -767,8 +774,10 @@ TopMetal2 straps to the farthest partition rows, about 1.8 mm. A partition's
 drop is measured from its own TopMetal1 pins. The strap pitch of the partition
 was chosen from an early IR map with a flat activity of 0.2 (81 mW a partition,
 slow corner, run P1), which gave 0.38% on VDD with 22 pairs against the 0.6%
-share (estimate, not the workload's power). Sign-off IR at the
-workload's power is still to be run.
+share (estimate, not the workload's power). The sign-off figures at the
+workload's power are listed in the README with their runs. The first top grid,
+in which each tap fed one 4.2 um strap and only the link band's buses joined
+the straps, dropped 3.53% on VDD (run SO1).
 
 8.3  Power window
 =================
@@ -839,19 +848,23 @@ the south edge in orientation R0, with plain channels of 29.76 um between
 top's cells. The keep-out for the TSV field that
 carries SPAD bias to the pixel tier lies between ``u_part2`` and ``u_part3``.
 It is 589 um wide, spans the partition row's height (1,391 um) with 29.76 um
-clear to each neighbour, and takes 10.7% of the die. It is a placement blockage
+clear to each neighbour, and takes 10.3% of the die. It is a placement blockage
 and an obstruction on every routing layer, so it holds no cells, signal routes
 or supply straps. Fill covers it, because the kit's Activ
 density rules apply to the whole die (35%) and to every 800 um window (25%),
 and an empty keep-out of this size fails both. The TSV field's own layout
 replaces that fill at chip integration.
 
+The partitions stand on a sampler band of 15.12 um, whose three rows under
+each partition hold the buffers of the sampler ports. The row against the
+partition's edge is left empty, because the grid can't join its rails there.
 A link band of 15 um above the partition row holds the top's horizontal
 supply buses. The north strip above it, about 370 um high, holds the two FIFO
 SRAMs, the merge, the photon counters, the readout, the TAP, the ring slice and
-all non-sampler ports. Its height is derived in section 10.1. The FIFO SRAMs sit
-in R0 against the north edge with their pins facing south, centred over the gap
-between ``u_part1`` and ``u_part2``. The merge lies below them, nearest the
+all non-sampler ports. Its height is derived in section 10.1. The north band of
+60.48 um above the strip has no rows and holds the supply buses that the taps
+feed. The FIFO SRAMs sit in R0 against the north band with their pins facing
+south, centred over the gap between ``u_part1`` and ``u_part2``. The merge lies below them, nearest the
 mean of the four event ports, and ``u_part3``'s bus runs west above the
 keep-out. The sampler ports lie on the south edge under each partition's
 sampler pins. On the north edge the TAP, test, scan, ring, clock and reset
@@ -943,18 +956,23 @@ partition                  878.40 x 1,391.04    partition abstract
 partition gap              29.76 um             to a whole number of strap pitches
 keep-out                   589.44 x 1,391.04    10% of the die over the partition
                            um                   row height, rounded to whole strap
-                                                pitches, 10.7% of the die
+                                                pitches, 10.3% of the die
+sampler band               15.12 um             three rows of port buffers under
+                                                each partition
 link band                  15.12 um             no rows, holds the TopMetal1 buses
 north strip                370.44 um            (702,149 / 0.52 + 207,202) / core
                                                 width
-die                        4,242.24 x 1,799.28  2.36:1
+north band                 60.48 um             no rows, holds the tap buses
+die                        4,242.24 x 1,874.88  2.26:1
                            um
 utilization                51.7%                at floorplan, 54.6% after repair
 =========================  ===================  ===================================
 
 Each 1,000 cells more at the top add about 13 um to the strip. The die's aspect
-ratio of 2.36 is below the 5:2 that the requirements ask for, because the
-north strip grew with the top's area.
+ratio of 2.26 is below the 5:2 that the requirements ask for, because the
+north strip grew with the top's area and the sampler and north bands were
+added for the port buffers and the supply (run SO2). The keep-out then takes
+10.3% of the die.
 
 10.2  Bank channels and the east strip
 ======================================

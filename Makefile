@@ -205,15 +205,23 @@ signoff: pnr-part pnr-part-views pnr-top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The project's own checks on the final layouts. The flow extracts one
-# nominal set of parasitics, which the flat timing reads at both corners.
+# The project's own checks on the final layouts. The flat timing reads each
+# level's netlist and its parasitics at each corner as the sign-off runs
+# exported them (maximum RC at slow, minimum at fast).
 FINAL_CHECKS := scan-part scan-top xprop-netlist bench-netlist flat-timing-final ir-total \
                 check-floorplan check-floorplan-top
 
+SIGNOFF_DIR := $(BUILD)/signoff
+flat_spef    = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+
 flat-timing-final: | $(BUILD)
 	FLAT_STAGE=final FLAT_JOBS=$(THREADS) \
-	FLAT_ETDC_PART_SPEF_SLOW=$(PNR_DIR)/etdc_part/final.spef FLAT_ETDC_PART_SPEF_FAST=$(PNR_DIR)/etdc_part/final.spef \
-	FLAT_ETDC_TOP_SPEF_SLOW=$(PNR_DIR)/etdc_top/final.spef FLAT_ETDC_TOP_SPEF_FAST=$(PNR_DIR)/etdc_top/final.spef \
+	FLAT_ETDC_PART_NETLIST=$(SIGNOFF_DIR)/etdc_part/layout/final.v \
+	FLAT_ETDC_TOP_NETLIST=$(SIGNOFF_DIR)/etdc_top/layout/final.v \
+	FLAT_ETDC_PART_SPEF_SLOW=$(call flat_spef,etdc_part,slow_1p08V_125C) \
+	FLAT_ETDC_PART_SPEF_FAST=$(call flat_spef,etdc_part,fast_1p32V_m40C) \
+	FLAT_ETDC_TOP_SPEF_SLOW=$(call flat_spef,etdc_top,slow_1p08V_125C) \
+	FLAT_ETDC_TOP_SPEF_FAST=$(call flat_spef,etdc_top,fast_1p32V_m40C) \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
 own-checks:

@@ -15,6 +15,7 @@ set modes       [setting FLAT_MODES {func shift capture mbist}]
 set corners     [setting FLAT_CORNERS {slow fast}]
 set jobs        [setting FLAT_JOBS 4]
 set time_limit  [setting FLAT_TIMEOUT 1800]
+set path_limit  [setting FLAT_PATHS 3000]
 set step        [setting FLAT_STEP driver]
 set sdc_dir     [setting FLAT_SDC_DIR constraints]
 set partitions  {u_part0 u_part1 u_part2 u_part3}
@@ -116,6 +117,14 @@ if {$step eq "time"} {
   }
   read_spef $spef(etdc_top,$corner)
 
+  # Port delays count from the mean clock arrival at the registers, which the
+  # constraints measure only on propagated clocks. Before the clocks are
+  # propagated they count from the ideal edge, which put hold at the sampler
+  # registers 2.4 ns short, by the latency of both trees.
+  if {$stage eq "final"} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+  }
   read_sdc $sdc_dir/etdc_top.$mode.sdc
   if {$stage eq "final"} {
     set_propagated_clock [all_clocks]
@@ -137,6 +146,37 @@ if {$step eq "time"} {
       exit 1
     }
     lappend row $worst $total
+  }
+
+  # Paths that start or end at a port are kept apart. Their delays count from
+  # the mean clock arrival at the registers, which the sign-off run of each
+  # level takes over its own registers. Here the mean is over both levels, a
+  # reference that neither level's budgets use.
+  foreach path_delay {max min} {
+    set ends [find_timing_paths -path_delay $path_delay -group_path_count $path_limit \
+                -endpoint_path_count 1 -sort_by_slack]
+    set inner ""
+    set outer ""
+    foreach end $ends {
+      set slack [get_property $end slack]
+      set from [get_full_name [get_property $end startpoint]]
+      set to [get_full_name [get_property $end endpoint]]
+      if {[llength [get_ports -quiet $from]] || [llength [get_ports -quiet $to]]} {
+        if {$outer eq "" || $slack < $outer} {
+          set outer $slack
+        }
+      } elseif {$inner eq "" || $slack < $inner} {
+        set inner $slack
+      }
+    }
+    if {$inner eq ""} {
+      puts "FLAT TIMING FAIL: no path between registers among the worst $path_limit of each group, $path_delay, $mode at $corner"
+      exit 1
+    }
+    if {$outer eq ""} {
+      set outer -
+    }
+    lappend row $inner $outer
   }
   set stream [open $out_dir/$mode.$corner.row w]
   puts $stream $row
@@ -207,9 +247,19 @@ foreach mode $modes {
 }
 run_sessions $sessions
 
+proc fixed {value} {
+  if {[string is double -strict $value]} {
+    return [format %.3f $value]
+  }
+  return $value
+}
+
 # Table
 puts "Flat timing of etdc_top with u_part0..u_part3, $stage netlists, parasitics $parasitics"
-puts [format "%-9s %-6s %10s %10s %10s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+puts "Judged: the worst setup and hold between registers and macros; paths at ports are listed, and the"
+puts "sign-off run of each level judges them against its own budgets."
+puts [format "%-9s %-6s %10s %10s %10s %10s | %10s %10s %10s %10s" mode corner \
+        "setup WNS" "setup TNS" "hold WNS" "hold TNS" "reg setup" "reg hold" "port setup" "port hold"]
 set negative 0
 foreach mode $modes {
   foreach corner $corners {
@@ -220,15 +270,17 @@ foreach mode $modes {
       continue
     }
     set stream [open $row_file]
-    lassign [read -nonewline $stream] row_mode row_corner setup_worst setup_total hold_worst hold_total
+    lassign [read -nonewline $stream] row_mode row_corner setup_worst setup_total hold_worst hold_total \
+      setup_inner setup_outer hold_inner hold_outer
     close $stream
     set marks ""
-    if {$setup_worst < 0 || $hold_worst < 0} {
+    if {$setup_inner < 0 || $hold_inner < 0} {
       set marks "  negative"
       incr negative
     }
-    puts [format "%-9s %-6s %10.3f %10.3f %10.3f %10.3f%s" $mode $corner \
-            $setup_worst $setup_total $hold_worst $hold_total $marks]
+    puts [format "%-9s %-6s %10.3f %10.3f %10.3f %10.3f | %10.3f %10.3f %10s %10s%s" $mode $corner \
+            $setup_worst $setup_total $hold_worst $hold_total $setup_inner $hold_inner \
+            [fixed $setup_outer] [fixed $hold_outer] $marks]
   }
 }
 

@@ -12,23 +12,27 @@ uncertainty; before the clock tree, clocks are ideal and parasitics are
 estimated from placement. A dash means the figure does not apply or was not
 measured.
 
-===== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
-Run   What                     Stage reached WNS (ns)  TNS (ns)  Hold     Overflow DRC   Area (um2)  Record
-===== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
-S1    EDGE_SLOTS 2, 4, 6       synthesis     -         -         -        -        -     588,025     edge_slots.rst
-B1    first window after reset bench         -         -         -        -        -     -           bench_first_window.rst
-M1    first mutant draw        bench         -         -         -        -        -     -           mutants_first.rst
-P1    partition                detail place  +0.315    0         not run  11 edges -     380,081     part_place.rst
-P2    partition at 086a5f7     detail place  +0.113    0         not run  -        -     381,160     part_place.rst
-T1    top                      detail place  +0.948    0         not run  -        -     -           top_place.rst
-PS1   partition sign-off       whole run     -0.129    -0.313    +0.086   -        0     446,228     part_signoff_1.rst
-PS2   partition sign-off       whole run     -0.566    -1.5      +0.09    -        0     -           signoff_2.rst
-TS1   top sign-off             stopped       -0.022    -0.022    met      -        -     -           signoff_2.rst
-SO1   make signoff, partition  whole run     +0.275    0         +0.099   -        1,254 -           signoff_3.rst
-SO1   make signoff, top        stopped at IR +0.537    0         met      -        -     -           signoff_3.rst
-SO1-D partition DRC, refill    DRC only      -         -         -        -        0     -           signoff_3.rst
-SO1-T top DRC and LVS          LVS (1 short) -         -         -        -        -     -           signoff_3.rst
-===== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
+====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
+Run    What                     Stage reached WNS (ns)  TNS (ns)  Hold     Overflow DRC   Area (um2)  Record
+====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
+S1     EDGE_SLOTS 2, 4, 6       synthesis     -         -         -        -        -     588,025     edge_slots.rst
+B1     first window after reset bench         -         -         -        -        -     -           bench_first_window.rst
+M1     first mutant draw        bench         -         -         -        -        -     -           mutants_first.rst
+P1     partition                detail place  +0.315    0         not run  11 edges -     380,081     part_place.rst
+P2     partition at 086a5f7     detail place  +0.113    0         not run  -        -     381,160     part_place.rst
+T1     top                      detail place  +0.948    0         not run  -        -     -           top_place.rst
+PS1    partition sign-off       whole run     -0.129    -0.313    +0.086   -        0     446,228     part_signoff_1.rst
+PS2    partition sign-off       whole run     -0.566    -1.5      +0.09    -        0     -           signoff_2.rst
+TS1    top sign-off             stopped       -0.022    -0.022    met      -        -     -           signoff_2.rst
+SO1    make signoff, partition  whole run     +0.275    0         +0.099   -        1,254 -           signoff_3.rst
+SO1    make signoff, top        stopped at IR +0.537    0         met      -        -     -           signoff_3.rst
+SO1-D  partition DRC, refill    DRC only      -         -         -        -        0     -           signoff_3.rst
+SO1-T  top DRC and LVS          LVS (1 short) -         -         -        -        -     -           signoff_3.rst
+SO2-A  top, new grid            whole run     +0.387    0         +0.104   -        0     -           signoff_4.rst
+SO2-P2 partition, delays        whole run     +0.129    0         +0.105   -        0     -           signoff_4.rst
+SO3-P  partition                whole run     +0.129    0         +0.105   -        0     -           signoff_5.rst
+SO3-T  top                      whole run     +0.440    0         +0.080   -        0     -           signoff_5.rst
+====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of S1 is the partition at four edge slots with its SRAMs; that of P1
 is the placed standard cells without the SRAMs. The overflow of P1 is the

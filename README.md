@@ -12,54 +12,68 @@ specification, interface and integration notes are in `doc/`.
 
 ![Top level, routed and filled](doc/images/top_routed.png)
 
-The picture shows the routed top of run SO1: the four partitions along the
-south edge, the keep-out for the TSV field between `u_part2` and `u_part3`,
-and the north strip with the two FIFO SRAMs. The routed partition is in
-`doc/images/part_routed.png`.
+The picture shows the routed top of run SO3: the four partitions along the
+south edge on their band of port buffers, the keep-out for the TSV field
+between `u_part2` and `u_part3`, the north strip with the two FIFO SRAMs, and
+the supply band along the north edge. The TopMetal2 straps cover most of the
+view. The routed partition is in `doc/images/part_routed.png`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `c9eeed8`. Both
-levels are routed, filled and merged to GDS from a clean checkout by
-`make signoff` (run SO1, commit `4d2da84`, 62 minutes). The partition passes
-every check of the sign-off command except DRC, whose markers all came from
-the flow's own metal fill, and the record of figures. The fill has since been
-fixed (commits `71023bf` and `dbfc1cf`), and DRC alone passes on the
-partition refilled with it (run SO1-D). The top misses its IR
-budget by far (3.66% against 1.0%) and buffers no ports; its whole run was
-stopped by the machine's memory limit before DRC and LVS, and LVS run alone
-then found one short of VDD with two signal nets (run SO1-T). Flat timing across the
-hierarchy misses hold by 2.4 ns, although each level passes alone. Every
-miss stands in `signoff/pending` with its figure and cause, and the run
-records in `runs/` say what was run and what was not.
+Both levels are signed off by the sign-off command: `etdc_part` in run SO3-P
+and `etdc_top` in run SO3-T both end in SIGNOFF PASS, with every check run,
+DRC and LVS clean on the filled GDS (the top with the kit's main rules, as a
+release run of its size does, and the partition with the extra rules too),
+and the top's levels check reading the partition's passing run. The figures
+of both runs are recorded in `runs/signoff.csv`. The project's own checks
+pass on the same layouts: flat timing across the hierarchy in every mode at
+slow and fast, the total drop at 1.25 times the workload's power, scan shift
+through all 20 chains, the four-state reset bench and the TAP and memory test
+bench on the netlists, decap, spare cells and the floorplan checks.
 
-Results below come from run SO1 (commit `4d2da84`) unless the row names
-another run. Timing is at the slow corner (1.08 V, 125 C) for setup and the
-fast corner (1.32 V, -40 C) for hold, with 5% OCV and extracted parasitics.
+The RTL was frozen at commit `c9eeed8`. One change followed, for design
+review case C2 (commit `1b66630`): a run ended by a core reset now sets the
+reset ended flag of the MBIST register. The layouts of SO3 were built in a
+build folder that held earlier results, each stage redone where its inputs
+had changed; `make signoff` has not been run from a clean checkout since run
+SO1 (commit `4d2da84`). Items still open are listed in `signoff/pending`: the
+bank channel mouths carry more tracks than the plan's 60% target, and two
+counters saturate after 127 and 255 frames, which no run reaches. Nine
+mutants survive at the two levels with the mutation check passing; they are
+listed in the record of run SO2 and have no better test yet. The run records
+in `runs/` say what was run and what was not.
+
+Results below come from runs SO3-P (partition, commit `faf9c31`) and SO3-T
+(top, commit `bb82387`) unless the row names another run. Timing is at the
+slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for
+hold, with 5% OCV and extracted parasitics.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Readout throughput, workload | at least 1.99 events a cycle | 2.000 | SO1 bench `workload` | met |
-| Throughput, one saturated partition | two events a cycle | 2.000 | SO1 bench `burst` | met |
-| Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | SO1 bench | met |
-| Testbench, mutants, coverage | all runs; 26 of 30 and 14 of 20 mutants; 90% | 12 of 12; pass at both levels; pass | SO1 | met |
-| Setup and hold, partition | met at slow with OCV, hold at fast | +0.275 ns, +0.099 ns | SO1 | met |
-| Setup and hold, top alone | met | +0.537 ns setup; hold met | SO1 | met |
-| Setup and hold, flat across levels | met | -0.294 ns setup, -2.447 ns hold | SO1 | open |
-| Static IR drop | 2% at 1.25 times peak power (0.6% partition, 1.0% top) | 0.094% partition, 3.66% top | SO1 | open |
-| Antennas | none | none at either level | SO1 | met |
-| DRC, partition | clean, no waiver | 1,254 fill markers in SO1; none with the fixed fill | SO1, SO1-D | met by DRC alone; whole run not repeated |
-| DRC and LVS, top | clean, no waiver | LVS: one short of VDD with two signal nets; DRC not finished | SO1-T | open |
-| LVS, partition | clean | clean | SO1 | met |
-| Density after fill | every window within rule | top passes with SO1's fill; the fixed fill passes at the partition (TopMetal2 is the top's) and is not yet run at the top | SO1, SO1-D | open |
-| Decap | 5% of row area, some in every 100 um square | 6.91% partition, 7.08% top, every square | SO1 | met |
-| Spare cells | a group within 100 um of every cell | 90.0 um partition, 81.1 um top | SO1 | met |
-| MBIST and TAP on final netlists | pass | pass | SO1 | met |
-| Scan shift through all chains | every chain | 20 of 20 on final netlists | SO1 | met |
-| Port buffers | a buffer at each port | partition yes; top 1,080 ports without | SO1 | open |
-| Partition size | about 16,000 cells | 15,786 logic cells (EDGE_SLOTS 4) | SO1 | met |
-| Top size | at most 1.5 x 24,000 cells | 24,928 synthesized | S1 | met |
-| Outlines | partition about 1.6:1, top about 5:2 | 878.40 x 1,391.04 um (1.58); 4,242.24 x 1,799.28 um (2.36) | SO1 | met |
+| Sign-off verdict | SIGNOFF PASS at each level | PASS, partition (29 checks) and top (30 checks) | SO3-P, SO3-T | met |
+| Readout throughput, workload | at least 1.99 events a cycle | 2.000 | SO3-T bench `workload` | met |
+| Throughput, one saturated partition | two events a cycle | 2.000 | SO3-T bench `burst` | met |
+| Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | SO3 bench | met |
+| Testbench, mutants, coverage | every run; the mutation and coverage bars | 12 of 12 runs; 27 (top) and 28 (partition) of 30 mutants; 98.9% and 98.6% of lines | SO3-T, SO3-P | met |
+| Setup and hold, partition | met at slow with OCV, hold at fast | +0.129 ns, +0.105 ns | SO3-P | met |
+| Setup and hold, top | met | +0.440 ns, +0.080 ns | SO3-T | met |
+| Setup and hold, flat across levels | met in every mode | worst register paths +0.161 ns setup (func), +0.014 ns hold (shift, fast) | SO3 flat timing | met |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.103% partition, 0.806% top (VSS) | SO3-P, SO3-T | met |
+| Static IR drop at 1.25 times that power | 2% across both levels | 1.120% (VSS) | SO3 total IR | met |
+| Power, workload window | reported | 67.4 mW a partition, 356.5 mW the top with its partitions | SO3-P, SO3-T | - |
+| Antennas | none | none at either level | SO3 | met |
+| DRC | clean, no waiver | clean at both levels | SO3-P, SO3-T | met |
+| LVS | clean | clean at both levels | SO3-P, SO3-T | met |
+| Density after fill | every rule | passes at both levels (TopMetal2 is the top's) | SO3 | met |
+| Decap | 5% of row area, some in every 100 um square | 6.91% partition, 7.10% top, every square | SO3 | met |
+| Spare cells | a group within 100 um of every cell | 90.0 um partition, 73.8 um top | SO3 | met |
+| Port buffers | a buffer at each port | every port at both levels | SO3 | met |
+| MBIST and TAP on final netlists | pass | pass | SO3 | met |
+| Scan shift through all chains | every chain | 20 of 20 on final netlists | SO3 | met |
+| Partition size | about 16,000 cells | 15,786 logic cells (EDGE_SLOTS 4) | SO3-P | met |
+| Top size | at most 1.5 x 24,000 cells | 24,937 synthesized | SO3-T | met |
+| Outlines | partition about 1.6:1, top about 5:2 | 878.40 x 1,391.04 um (1.58); 4,242.24 x 1,874.88 um (2.26) | SO3 | partition met; the top is flatter than planned (specification, section 10.1) |
+| Bank channel mouths | under 60% of Metal3 and Metal5 tracks | 65% to 80%, no global route overflow | P1 | open |
 
 ## Building and testing
 

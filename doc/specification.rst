@@ -1205,4 +1205,7 @@ its last filtered phase (a re-enabled channel showed a false edge), only the
 TAP is held in reset during scan shift (top chain 3 shifted zeros), and the
 BIST compare is registered before the fail flags (setup missed by 0.566 ns in
 the routed partition, run PS2). Any later RTL change needs a reason from a
-report, a review or a failing test, and is recorded in the run records.
+report, a review or a failing test, and is recorded in the run records. One
+such change followed, for design review case C2 (commit ``1b66630``): a run
+ended by a core reset sets reset ended in the MBIST data register (interface
+specification, section 6.3). Run SO3 signed off both levels with it.

@@ -611,9 +611,28 @@ def run_compaction():
     for step in overload:
         skip.update((step - 1, step, step + 1))
     run.light(first + 4, last - 4, 0.006, skip=skip)
+
+    # Second edges in one half of the window on two to five channels, so the ranks of second
+    # edges reach low slots. A spacing of 15 windows moves the start channel on by 7, so every
+    # start channel comes round. Between them, one pulse at each phase of each channel.
+    sweep_end = run.frames(last, 600, 7)
+    run.start(sweep_end)
+    step = last + 12
+    index = 0
+    while step < sweep_end - 30:
+        for k in range(4):
+            half = 16 * run.rng.randrange(2)
+            for i in run.rng.sample(range(8), run.rng.randint(2, 5)):
+                begin = half + run.rng.randint(1, 6)
+                run.put(step, 8 * k + i, pulses((begin, 2), (begin + run.rng.randint(3, 6), 2)))
+            sweep = index + 64 * k
+            run.put_phases(8 * k + sweep % 8, step + 7, (sweep // 8) % 32, 2)
+        step += 15
+        index += 1
+
     run.op(first, OP_NO_DROPS)
     run.op(first, OP_REQUIRE, NEED_OVERFLOW)
-    run.op(last + 40, OP_END, 4000)
+    run.op(sweep_end + 40, OP_END, 4000)
     return run
 
 

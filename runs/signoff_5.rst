@@ -93,11 +93,58 @@ edge, whose inner part is in the partition's parasitics.
 With the crossing delays, shift hold at the fast corner is +0.014 ns, against
 -0.023 ns in SO2.
 
+Surviving mutants
+=================
+
+SO3's mutation checks passed at both levels with nine survivors over the two
+draws. After SO3 the compaction run gained cases that kill two of them
+(commit ``2ba1cba``); the partition's draw then caught 30 of 30. The others
+stand as below. An equivalence given here is an argument from the RTL, not a
+proof by a tool.
+
+========= ============================================ =========================
+Mutant    Change                                       State
+========= ============================================ =========================
+part 4    ``etdc_compact.sv`` line 44                  killed by the compaction
+                                                       run
+part 29   ``etdc_edge_detect.sv`` line 56,             killed by the compaction
+          ``lowest[26]``                               run
+part 92   ``bist_en`` drops in LEAVE                   equivalent: LEAVE makes
+                                                       no BIST access, and the
+                                                       functional port is idle
+                                                       in the data-path reset
+part 95   ``bist_ren_q`` stuck at 1                    equivalent: it matters
+                                                       only on write cycles,
+                                                       whose read data the
+                                                       compare never looks at
+part 106  TRAIL two cycles longer                      open: the run ends two
+                                                       cycles later, and the
+                                                       interface gives the
+                                                       release edge only as a
+                                                       few cycles after the end
+part 109  update ``src_pulse`` stuck at 1              equivalent at the
+                                                       interface's clocks: the
+                                                       extra loads rewrite the
+                                                       value the copy holds
+top 3     ``count_q[0]`` in ENTER                      equivalent: the address
+                                                       reaches the macro only
+                                                       with its enable, raised
+                                                       in MARCH after the count
+                                                       is cleared
+top 12    capture acknowledge toggle never reset       open: it shows only in
+                                                       an update during a
+                                                       capture, whose outcome
+                                                       the interface leaves open
+top 110   ``op_write`` stuck at 1                      open: only a defective
+                                                       macro shows the missing
+                                                       reads, and the bench has
+                                                       no faulty memory model
+========= ============================================ =========================
+
 Not run
 =======
 
 ``make signoff`` was not run again from a clean checkout after these changes;
 SO3 was built in a build folder that held SO2's results, each stage redone
 where its inputs had changed. CI's ``make test`` passed on a clean clone of
-commit ``bb82387`` with a bare environment (10 of 10 steps, 13 minutes). The surviving mutants listed
-in the record of run SO2 have no better test yet.
+commit ``bb82387`` with a bare environment (10 of 10 steps, 13 minutes).

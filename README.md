@@ -38,9 +38,10 @@ build folder that held earlier results, each stage redone where its inputs
 had changed; `make signoff` has not been run from a clean checkout since run
 SO1 (commit `4d2da84`). Items still open are listed in `signoff/pending`: the
 bank channel mouths carry more tracks than the plan's 60% target, and two
-counters saturate after 127 and 255 frames, which no run reaches. Nine
-mutants survive at the two levels with the mutation check passing; they are
-listed in the record of run SO2 and have no better test yet. The run records
+counters saturate after 127 and 255 frames, which no run reaches. With the mutation checks passing, three
+surviving mutants are still open and four are argued equivalent, as the run
+record of SO3 lists them; the cases added after SO3 (commit `2ba1cba`) killed
+two more. The run records
 in `runs/` say what was run and what was not.
 
 Results below come from runs SO3-P (partition, commit `faf9c31`) and SO3-T

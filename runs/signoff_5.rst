@@ -141,10 +141,28 @@ top 110   ``op_write`` stuck at 1                      open: only a defective
                                                        no faulty memory model
 ========= ============================================ =========================
 
-Not run
-=======
+Clean rebuild (SO3-C)
+=====================
 
-``make signoff`` was not run again from a clean checkout after these changes;
-SO3 was built in a build folder that held SO2's results, each stage redone
-where its inputs had changed. CI's ``make test`` passed on a clean clone of
-commit ``bb82387`` with a bare environment (10 of 10 steps, 13 minutes).
+A fresh clone of commit ``a626f6f`` (the same scripts and RTL as SO3, with
+the test cases of before ``2ba1cba``) ran ``make signoff`` with an empty
+build folder and a bare environment. Synthesis and both layouts came out the
+same as SO3's: the routed DEF and netlist of each level had the same SHA-256
+as SO3's. The partition's sign-off run ended in SIGNOFF PASS. So that the
+record could land in time, the make was then stopped, and the top's sign-off
+run and the own checks were started by hand in the same clone, with the same
+commands as the make target; the top's run overlapped the partition's.
+
+.. code-block:: text
+
+   SIGNOFF PASS etdc_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS etdc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check is not applicable in a clone without the locked limits beside
+it, as in CI. The top's record check compared its figures with
+runs/signoff.csv and passed. The own checks all passed, the flat timing gave
+the same table as above, and the total drop was again 1.120 %.
+
+CI's ``make test`` passed on clean clones of commits ``bb82387`` and
+``d053b2e`` with a bare environment (10 of 10 steps, 13 and 18 minutes; the
+second shared the machine with the clean rebuild).

@@ -55,3 +55,13 @@ period_ns = 50.0
 name      = ["core_clk", "ring_clk"]
 modes     = ["shift"]
 period_ns = 40.0
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Outline at RTL freeze: the rows at 46% utilization with the four banks,
+# their halos and channels (878.40 x 1,391.04 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 1222000

@@ -100,3 +100,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_readout_events_per_cycle"
 min    = 1.99
+
+# Outline at RTL freeze: the top's rows at 52% utilization, the two FIFO
+# SRAMs, the partition row and the keep-out. A 5:2 outline fits within it.
+[[goal]]
+figure = "die_area_um2"
+max    = 7960000

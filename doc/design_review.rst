@@ -11,7 +11,8 @@ Concrete cases were worked through the plan, and only faults that could be
 shown with a failing case were reported. A second review of the revised plan
 worked the frame-end, stall and BIST cases again. A third review worked the
 changes that the specification made to the reviewed plan, and read the RTL
-only to confirm a case. Every finding below held. The specification and the
+only to confirm a case. A fourth review worked the top's 5:2 outline, which
+changed after RTL freeze. Every finding below held. The specification and the
 interface specification carry the fix of each. Runs of the testbench are named
 by their ``+test=NAME`` argument.
 
@@ -307,4 +308,82 @@ listed below.
        need 20 bits. The product is 2^20, which needs 21 bits.
      - low
      - Section 4.4 says 21 bits. The counter already has 21 bits.
+     - none needed
+
+=====================================
+4  Review of the 5:2 Top Floorplan
+=====================================
+
+The top's outline was changed after RTL freeze to meet the requirements'
+aspect ratio of about 5:2 within the outline goal. The changed plan (sections
+8.1, 9.2 and 10.1 of the specification) was reviewed against the requirements
+before the layout work, with the cases listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The west column of 188.64 x 1,406.16 um puts top logic beside the
+       partitions, where the requirements put it along the north edge. A
+       strip that held every row at 5:2 would need 341 um and a die of 8.41
+       mm2, 5.7% over the goal.
+     - high
+     - No outline meets all three rules. The column is stated as the one
+       exception in section 9.2, with the derivation that excludes a
+       taller strip.
+     - floorplan check (outline, west column)
+   * - F2
+     - The die of 7,958,495 um2 lies 1,504 um2 within the goal and its rows
+       exceed the need by about 700 um2. Widening it for any cell growth
+       would break the goal.
+     - medium
+     - The derivation never takes a die over the goal. A larger top keeps
+       the die and runs fuller, about 0.07 points of utilization for each
+       1,000 um2, within the floorplan check's bound.
+     - floorplan check (outline, utilization)
+   * - F3
+     - The derivation counted the column at 52% but the plan did not say what
+       it holds, so data-path cells could spill 1.4 mm south of the strip.
+     - medium
+     - Section 9.2 gives the column's content on the first placement (run
+       T5), which includes the receive buffer of ``u_part0`` and part of the
+       merge's record FIFOs. Their paths are timed like every other.
+     - sign-off timing at slow and fast in every mode
+   * - F4
+     - The FIFO pair's memory test controller in the column would have 3.37
+       ns to reach the falling-edge registers at the FIFO pins 1.8 mm away.
+     - medium
+     - Not a fault of the layout: the controller of the FIFO pair lies beside
+       the FIFOs (run T5), and only the TAP-side control, with its
+       synchronizers, lies in the column.
+     - sign-off timing in mbist mode
+   * - F5
+     - The test clock mux at the west end roots the core tree 4.25 mm from
+       the far cells, and the plan gave no insertion or skew figure.
+     - medium
+     - The muxes lie at the north-west corner beside the clock pins. On run
+       T5 the core tree reached the top's registers in 2.57 to 2.79 ns at the
+       slow corner (0.21 ns skew) and the partitions' clock pins in 1.30 ns,
+       and the reset release met its recovery check with 0.98 ns to spare.
+     - sign-off timing, flat timing across the levels
+   * - F6
+     - The plan gave no straps for the column and no drop figure for the
+       grid without the link band's buses.
+     - medium
+     - The straps repeat across the whole die, the column included. The drop
+       of the changed grid is measured by the sign-off on its routed layout.
+     - sign-off IR at the top, total drop at 1.25 times the workload
+   * - F7
+     - The bands left 22.68 um of height and 20.16 um of width unstated, the
+       keep-out of 589.44 um is not a whole number of strap pitches, and the
+       rows needed were given as 1,557,117 um2.
+     - low
+     - Section 10.1 states the core margins, the rounding of the span from
+       ``u_part0`` to ``u_part3`` and 1,557,038 um2.
      - none needed

@@ -747,10 +747,11 @@ that the two stand 5 um apart, the kit's space for wide TopMetal2 lines.
 The supply enters at five taps per rail on TopMetal2 at the north edge. Along
 that edge a band of 60.48 um without rows holds two horizontal TopMetal1 buses
 (VSS and VDD) of 24.74 um, which every strap crosses, so each tap's current
-spreads over all straps before it runs south. A second pair of buses, 4.28 um
-wide, lies in the link band above the partition row. TopMetal1 can't run over
-rows, since a rail of the other net under it then has no via stack up to the
-straps. The keep-out has no straps.
+spreads over all straps before it runs south. TopMetal1 can't run over rows,
+since a rail of the other net under it then has no via stack up to the
+straps, so the top has no other TopMetal1 bus. The straps over the partition
+row are joined only through the partitions' own pins and the north buses. The
+keep-out has no straps.
 
 8.2  IR budget
 ==============
@@ -841,36 +842,49 @@ north     in groups from west to east: ``mbist_*``, test and scan,    Metal2
 9.2  Top
 ========
 
-The top is a rectangle of about 4,240 x 1,800 um (2.36:1), derived from the
-top's first synthesis (section 10.1). The four partitions sit in a row along
-the south edge in orientation R0, with plain channels of 29.76 um between
-``u_part0``, ``u_part1`` and ``u_part2``. The partition row has no rows of the
-top's cells. The keep-out for the TSV field that
-carries SPAD bias to the pixel tier lies between ``u_part2`` and ``u_part3``.
-It is 589 um wide, spans the partition row's height (1,391 um) with 29.76 um
-clear to each neighbour, and takes 10.3% of the die. It is a placement blockage
-and an obstruction on every routing layer, so it holds no cells, signal routes
-or supply straps. Fill covers it, because the kit's Activ
+The top is a rectangle of 4,460.64 x 1,784.16 um (2.50:1), derived from the
+aspect ratio of 5:2 and the top's synthesized area (section 10.1). The four
+partitions sit in a row along the south edge in orientation R0, with plain
+channels of 29.76 um between ``u_part0``, ``u_part1`` and ``u_part2``. The
+partition row has no rows of the top's cells. The keep-out for the TSV field
+that carries SPAD bias to the pixel tier lies between ``u_part2`` and
+``u_part3``. It is 589 um wide, spans the partition row's height (1,391 um)
+with 29.76 um clear to each neighbour, and takes 10.3% of the die. It is a
+placement blockage and an obstruction on every routing layer, so it holds no
+cells, signal routes or supply straps. Fill covers it, because the kit's Activ
 density rules apply to the whole die (35%) and to every 800 um window (25%),
 and an empty keep-out of this size fails both. The TSV field's own layout
 replaces that fill at chip integration.
 
+The requirements ask for about 5:2 and put the top logic along the north
+edge. Within the outline goal of 7,960,000 um2 both can't hold at once: a
+north strip that held all of the top's rows at 5:2 would be about 341 um high
+and the die about 4,585 x 1,834 um (8.41 mm2), 5.7% over the goal. At 5:2 the
+die is wider than the partition row instead, and the width left over is a
+column of rows 188.64 um wide at the west end, 29.76 um clear of ``u_part0``.
+It runs from the south edge to the top of the partition row and adds 0.27 mm2
+of rows. This column is the one place where top logic lies beside the
+partitions. The placer fills it with the logic whose pins are nearest. On the
+first placement of this outline (run T5) it held about 134,000 um2 of cells:
+the TAP, the memory test controller, the ring slice, the reset synchronizers,
+the receive buffer of ``u_part0`` and part of the merge's record FIFOs. The
+grid's straps cover the column like the rest of the die.
+
 The partitions stand on a sampler band of 15.12 um, whose three rows under
 each partition hold the buffers of the sampler ports. The row against the
-partition's edge is left empty, because the grid can't join its rails there.
-A link band of 15 um above the partition row holds the top's horizontal
-supply buses. The north strip above it, about 370 um high, holds the two FIFO
-SRAMs, the merge, the photon counters, the readout, the TAP, the ring slice and
-all non-sampler ports. Its height is derived in section 10.1. The north band of
-60.48 um above the strip has no rows and holds the supply buses that the taps
-feed. The FIFO SRAMs sit in R0 against the north band with their pins facing
-south, centred over the gap between ``u_part1`` and ``u_part2``. The merge lies below them, nearest the
-mean of the four event ports, and ``u_part3``'s bus runs west above the
-keep-out. The sampler ports lie on the south edge under each partition's
-sampler pins. On the north edge the TAP, test, scan, ring, clock and reset
-ports lie west of the FIFO SRAMs, and the readout ports east of them.
-Signals route on Metal1 to Metal5, and the top's grid uses TopMetal1 and
-TopMetal2.
+partition's edge is left empty, because the grid can't join its rails there,
+and for the same reason one row of 3.78 um is left empty above the partition
+row. The north strip above it, 291 um high, holds the two FIFO SRAMs, the
+merge, the photon counters, the readout, the TAP, the ring slice and all
+non-sampler ports. The north band of 60.48 um above the strip has no rows and
+holds the supply buses that the taps feed. The FIFO SRAMs sit in R0 against the
+north band with their pins facing south, centred over the gap between
+``u_part1`` and ``u_part2``. The merge lies below them, nearest the mean of the
+four event ports, and ``u_part3``'s bus runs west above the keep-out. The
+sampler ports lie on the south edge under each partition's sampler pins. On
+the north edge the TAP, test, scan, ring, clock and reset ports lie west of the
+FIFO SRAMs, and the readout ports east of them. Signals route on Metal1 to
+Metal5, and the top's grid uses TopMetal1 and TopMetal2.
 
 ===========
 10  Budgets
@@ -943,36 +957,56 @@ and about 576,000 um2 of cells, about twice the plan. The storage that the top
 must hold explains most of it. The four receive buffers hold 1,600 bits, the
 four record FIFOs 2,560 bits, the photon counters, their early sums and the
 record buffer 1,640 bits, and the output FIFO's wrappers and read-ahead about
-1,070 flops. The top outline derived from that synthesis is listed below (first
-floorplan, run T1, not yet signed off).
+1,070 flops.
+
+The top's outline is derived from its aspect ratio and that synthesis. For a
+die width W, the height is W / 2.5. The core lies 10.08 um inside the die's
+east and west edges and 11.34 um inside its north and south edges. The
+keep-out is a tenth of W x H over the partition row's height, and the span
+from ``u_part0`` to ``u_part3`` (three partition pitches, the keep-out and its
+two channels) is rounded to whole strap pitches, so that one set of straps
+lies on all four partitions. The north strip takes the height left by the
+fixed bands and margins, in whole rows, and the width that the partition row
+leaves over is the west column. The narrowest W whose strip and column hold
+the cells at 52% with the FIFOs is taken, but never a die over the outline
+goal of 7,960,000 um2. If the goal binds first, the last die within it is kept
+and its rows run fuller than 52%. The figures from the synthesis of RTL freeze
+are listed below (floorplan of the 5:2 outline, run T5).
 
 =========================  ===================  ===================================
 Item                       Value                Derivation
 =========================  ===================  ===================================
-cell area after scan       702,149 um2          TAP flops are not scanned
+cell area after scan       701,915 um2          TAP flops are not scanned
+rows needed                1,557,038 um2        701,915 / 0.52 + FIFOs with halos
 FIFO SRAMs with halos      207,202 um2          2 x (784.48 + 20) x (118.78 + 10)
 partition                  878.40 x 1,391.04    partition abstract
                            um
 partition gap              29.76 um             to a whole number of strap pitches
 keep-out                   589.44 x 1,391.04    10% of the die over the partition
-                           um                   row height, rounded to whole strap
+                           um                   row height, the span from u_part0
+                                                to u_part3 rounded to whole strap
                                                 pitches, 10.3% of the die
 sampler band               15.12 um             three rows of port buffers under
                                                 each partition
-link band                  15.12 um             no rows, holds the TopMetal1 buses
-north strip                370.44 um            (702,149 / 0.52 + 207,202) / core
-                                                width
+band above the partitions  3.78 um              one row, left empty
+north strip                291.06 um            height left at 5:2, whole rows
 north band                 60.48 um             no rows, holds the tap buses
-die                        4,242.24 x 1,874.88  2.26:1
+west column                188.64 x 1,406.16    width left by the partition row,
+                           um                   from the south edge to the top
+                                                of the partition row
+die                        4,460.64 x 1,784.16  2.50:1, 7,958,496 um2
                            um
-utilization                51.7%                at floorplan, 54.6% after repair
+utilization                52.0%                at floorplan
 =========================  ===================  ===================================
 
-Each 1,000 cells more at the top add about 13 um to the strip. The die's aspect
-ratio of 2.26 is below the 5:2 that the requirements ask for, because the
-north strip grew with the top's area and the sampler and north bands were
-added for the port buffers and the supply (run SO2). The keep-out then takes
-10.3% of the die.
+The die lies 1,504 um2 within the goal, and its rows exceed the need by
+about 700 um2, so the outline has no room to widen. A larger top keeps this
+die, and each 1,000 um2 of cells more raises the utilization by about 0.07
+points. The floorplan check holds the top between 47% and 64%. The outline of
+RTL freeze (4,242.24 x 1,874.88 um, 2.26:1) had no column, a link band of
+15.12 um with a second pair of buses, and a north strip of 370.44 um. Its
+aspect ratio was below the requirements' 5:2 and is replaced by the outline
+above.
 
 10.2  Bank channels and the east strip
 ======================================

@@ -450,8 +450,28 @@ if {$block eq "etdc_top"} {
   }
 
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  verdict outline [expr {abs($aspect - 2.5) <= 0.4}] \
-    [format "%.2f x %.2f um, width over height %.2f (target 2.5)" [um [$die dx]] [um [$die dy]] $aspect]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  verdict outline [expr {$aspect >= 2.4 && $aspect <= 2.6 && $die_area <= $die_area_goal}] \
+    [format "%.2f x %.2f um, width over height %.2f (2.4 to 2.6), %.0f um2 (goal %.0f um2)" \
+      [um [$die dx]] [um [$die dy]] $aspect $die_area $die_area_goal]
+
+  set part0 [[lindex $partitions 0] getBBox]
+  set column_height [um [expr {[$part0 yMax] - $core_y0}]]
+  set column_width 0.0
+  set column_gap_found 0.0
+  set column_rows 0
+  foreach row [$block_db getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] < [$part0 xMin] && [$box yMax] <= [$part0 yMax]} {
+      incr column_rows
+      set column_width [um [expr {[$box xMax] - $core_x0}]]
+      set column_gap_found [um [expr {[$part0 xMin] - [$box xMax]}]]
+    }
+  }
+  verdict west_column [expr {$column_width > 0 && $column_rows == round($column_height / 3.78) &&
+                             $column_gap_found <= $column_gap}] \
+    [format "%.2f x %.2f um of rows west of u_part0, %d rows, %.2f um clear of it" \
+      $column_width $column_height $column_rows $column_gap_found]
 
   set faults {}
   foreach fifo $fifos {
@@ -468,9 +488,11 @@ if {$block eq "etdc_top"} {
     set box [$fifo getBBox]
     set fifo_area [expr {$fifo_area + ([um [$box getDX]] + 2 * $fifo_halo) * ([um [$box getDY]] + $fifo_halo)}]
   }
-  set utilization [expr {[cell_area] / ($strip_area - $fifo_area - [um [expr {$core_x1 - $core_x0}]] * ($link_band + $north_band))}]
+  set free_area [expr {$strip_area - $fifo_area - [um [expr {$core_x1 - $core_x0}]] * ($link_band + $north_band) +
+                       $column_width * $column_height}]
+  set utilization [expr {[cell_area] / $free_area}]
   verdict utilization [expr {$utilization >= $target_utilization - 0.05 && $utilization <= $target_utilization + 0.12}] \
-    [format "%.1f %% of the north strip less FIFOs and halos (target %.0f %%)" \
+    [format "%.1f %% of the north strip and west column less FIFOs and halos (target %.0f %%)" \
       [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
   set faults {}

@@ -153,8 +153,8 @@ to_ns    = "fill_end_ns"
 
 # The five taps a rail on TopMetal2 along the north edge, where the chip's
 # supply feeds the block.
-sources.VDD = [["TopMetal2", 445.98, 1869.88], ["TopMetal2", 1271.58, 1869.88], ["TopMetal2", 2138.46, 1869.88], ["TopMetal2", 2964.06, 1869.88], ["TopMetal2", 3789.66, 1869.88]]
-sources.VSS = [["TopMetal2", 428.98, 1869.88], ["TopMetal2", 1254.58, 1869.88], ["TopMetal2", 2121.46, 1869.88], ["TopMetal2", 2988.34, 1869.88], ["TopMetal2", 3813.94, 1869.88]]
+sources.VDD = [["TopMetal2", 457.98, 1779.16], ["TopMetal2", 1366.14, 1779.16], ["TopMetal2", 2233.02, 1779.16], ["TopMetal2", 3099.90, 1779.16], ["TopMetal2", 4008.06, 1779.16]]
+sources.VSS = [["TopMetal2", 440.98, 1779.16], ["TopMetal2", 1349.14, 1779.16], ["TopMetal2", 2257.30, 1779.16], ["TopMetal2", 3124.18, 1779.16], ["TopMetal2", 4032.34, 1779.16]]
 
 # ------------------------------------------------------------------------------
 # Decks

@@ -65,10 +65,11 @@ set fifo_area        [expr {2 * ($fifo_width + 2 * $fifo_halo) * ($fifo_height +
 # ------------------------------------------------------------------------------
 
 # The partitions repeat at a whole number of their own strap pitches, so that
-# one set of top straps lies on the pins of all four. The keep-out spans the
-# partition row and takes its share of the die, and the north strip holds
-# the top's cells at the target utilization, so both depend on the die and
-# are solved together.
+# one set of top straps lies on the pins of all four. The die's width follows
+# from its aspect ratio and height, the keep-out takes its share of the die,
+# and the width that the partition row leaves over is a column of rows at its
+# west end. The narrowest die whose north strip and column hold the top's
+# cells at the target utilization is taken, within the outline goal.
 lassign [block_straps $partition_db TopMetal1 $rail_ground] strap_offset strap_pitch
 set period [expr {ceil($partition_width / $strap_pitch - 1e-6) * $strap_pitch}]
 set gap [expr {$period - $partition_width}]
@@ -76,19 +77,44 @@ if {$gap > $partition_gap + 0.01 || $gap < $site_width} {
   stop_flow "partition gap [format %.2f $gap] um at a strap pitch of $strap_pitch um"
 }
 set keepout_gap_snapped [snap_down $keepout_gap $site_width]
-set keepout_width 400.0
-for {set round 0} {$round < 30} {incr round} {
-  set span        [expr {3 * $period + 2 * $keepout_gap_snapped + $keepout_width}]
-  set span        [expr {round($span / $strap_pitch) * $strap_pitch}]
-  set core_width  [expr {$span + $partition_width}]
-  set strip       [expr {($std_area / $target_utilization + $fifo_area) / $core_width}]
-  set die_width   [expr {$core_width + 2 * $core_margin_x}]
-  set die_height  [expr {$sampler_band + $partition_height + $link_band + $strip + $north_band + 2 * $core_margin_y}]
-  set keepout_width [expr {$keepout_share * $die_width * $die_height / $partition_height}]
+set column_gap_snapped  [snap_down $column_gap $site_width]
+set row_area_needed [expr {$std_area / $target_utilization + $fifo_area}]
+set fixed_height [expr {$sampler_band + $partition_height + $link_band + $north_band + 2 * $core_margin_y}]
+set column_height [expr {$sampler_band + $partition_height}]
+
+# Widths are tried from the partition row up. A die over the outline goal is
+# never taken: when the goal binds first, the last die within it is kept and
+# its rows run fuller than the target.
+set outline {}
+set width [expr {$partition_width * 4}]
+while {1} {
+  set width       [expr {$width + $site_width}]
+  set height      [expr {$width / $aspect_ratio}]
+  set strip_try   [snap_down [expr {$height - $fixed_height}] $row_height]
+  set keepout_try [expr {$keepout_share * $width * $height / $partition_height}]
+  set span_try    [expr {3 * $period + 2 * $keepout_gap_snapped + $keepout_try}]
+  set span_try    [expr {round($span_try / $strap_pitch) * $strap_pitch}]
+  set column_try  [snap_down [expr {$width - 2 * $core_margin_x - $span_try - $partition_width - $column_gap_snapped}] $site_width]
+  if {$column_try < 0} {
+    continue
+  }
+  if {$width * ($strip_try + $fixed_height) > $die_area_goal} {
+    break
+  }
+  set outline [list $width $strip_try $span_try $column_try]
+  set rows_try [expr {$strip_try * ($width - 2 * $core_margin_x) + $column_try * $column_height}]
+  if {$rows_try >= $row_area_needed} {
+    break
+  }
 }
+if {$outline eq ""} {
+  stop_flow "no outline at an aspect ratio of $aspect_ratio within $die_area_goal um2"
+}
+lassign $outline die_width strip span column
+set core_width    [expr {$die_width - 2 * $core_margin_x}]
 set keepout_width [expr {$span - 3 * $period - 2 * $keepout_gap_snapped}]
-set strip       [snap_up [expr {($std_area / $target_utilization + $fifo_area) / $core_width}] $row_height]
-set core_height [expr {$sampler_band + $partition_height + $link_band + $strip + $north_band}]
+set core_height   [expr {$sampler_band + $partition_height + $link_band + $strip + $north_band}]
+set row_x0        [expr {$core_margin_x + $column + $column_gap_snapped}]
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
@@ -117,9 +143,9 @@ set partition_y [expr {$core_y0 + $sampler_band}]
 set partition_x {}
 for {set k 0} {$k < 4} {incr k} {
   if {$k < 3} {
-    set x [expr {$core_x0 + $k * $period}]
+    set x [expr {$row_x0 + $k * $period}]
   } else {
-    set x [expr {$core_x0 + $span}]
+    set x [expr {$row_x0 + $span}]
   }
   lappend partition_x $x
   set part [lindex $partitions $k]
@@ -161,17 +187,24 @@ check_macros $reports_dir/1_floorplan_macros.rpt
 
 cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo
 
-# The partition row keeps its gaps free for routing, and a band just above it
+# The cut rows come in pieces, so each height is taken once. The partition
+# row keeps its gaps free for routing, and a band just above it
 # free for the supply buses that join the partition straps. The north band
 # is kept free for the buses that the supply taps feed. Under each partition
 # the sampler band keeps rows of the partition's width only, and none against
 # the partition's edge, where the grid can't join the rails to the straps.
+# The column west of the partition row keeps its rows up to the link band.
 set row_limit [dbu [expr {$partition_y + $partition_height + $link_band}]]
+set column_limit [dbu [expr {$partition_y + $partition_height}]]
 set band_rows {}
+set column_rows {}
 foreach row [$block_db getRows] {
   set y [[$row getBBox] yMin]
-  if {$y + [dbu $row_height] < [dbu $partition_y]} {
+  if {$y + [dbu $row_height] < [dbu $partition_y] && [lsearch -exact -index 0 $band_rows $y] < 0} {
     lappend band_rows [list $y [$row getOrient]]
+  }
+  if {$y + [dbu $row_height] <= $column_limit && [lsearch -exact -index 0 $column_rows $y] < 0} {
+    lappend column_rows [list $y [$row getOrient]]
   }
   if {$y < $row_limit || $y >= [dbu [expr {$core_y1 - $north_band}]]} {
     odb::dbRow_destroy $row
@@ -185,6 +218,32 @@ for {set k 0} {$k < 4} {incr k} {
     odb::dbRow_create $block_db sampler_row_${k}_[llength [$block_db getRows]] $site $x $y $orient \
       HORIZONTAL $band_sites [$site getWidth]
   }
+}
+# The FIFOs' halo also cut the rows just above the partitions, which keep
+# only the empty band below them, so those rows run whole again.
+set halo_limit [dbu [expr {$partition_y + $partition_height + $fifo_halo}]]
+set halo_rows {}
+foreach row [$block_db getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= $row_limit && $y < $halo_limit} {
+    if {[lsearch -exact -index 0 $halo_rows $y] < 0} {
+      lappend halo_rows [list $y [$row getOrient]]
+    }
+    odb::dbRow_destroy $row
+  }
+}
+set core_sites [expr {int(round($core_width / $site_width))}]
+foreach halo_row $halo_rows {
+  lassign $halo_row y orient
+  odb::dbRow_create $block_db strip_row_[llength [$block_db getRows]] $site [dbu $core_x0] $y $orient \
+    HORIZONTAL $core_sites [$site getWidth]
+}
+
+set column_sites [expr {int(round($column / $site_width))}]
+foreach column_row $column_rows {
+  lassign $column_row y orient
+  odb::dbRow_create $block_db column_row_[llength [$block_db getRows]] $site [dbu $core_x0] $y $orient \
+    HORIZONTAL $column_sites [$site getWidth]
 }
 
 # ------------------------------------------------------------------------------
@@ -255,7 +314,12 @@ foreach bterm [$block_db getBTerms] {
 # Outline record
 # ------------------------------------------------------------------------------
 
-set free_area [expr {$core_width * $strip - $fifo_area}]
+set free_area [expr {$core_width * $strip + $column * $column_height - $fifo_area}]
+set row_area 0.0
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
 set channel [open $reports_dir/1_floorplan_outline.rpt w]
 puts $channel [format "%-28s %12.1f um2" "cell area as synthesized" $cell_area]
 puts $channel [format "%-28s %12.1f um2" "growth by scan flops" $scan_growth]
@@ -263,6 +327,7 @@ puts $channel [format "%-28s %12.1f um2" "cell area after scan" $std_area]
 puts $channel [format "%-28s %12.1f um2" "FIFOs with halos" $fifo_area]
 puts $channel [format "%-28s %12.2f x %.2f um" "partition" $partition_width $partition_height]
 puts $channel [format "%-28s %12.2f um" "north strip" $strip]
+puts $channel [format "%-28s %12.2f x %.2f um" "west column" $column $column_height]
 puts $channel [format "%-28s %12.2f x %.2f um" "keep-out" $keepout_width $partition_height]
 puts $channel [format "%-28s %12.1f %%" "keep-out share of die" \
   [expr {100.0 * $keepout_width * $partition_height / ($die_x1 * $die_y1)}]]
@@ -271,7 +336,10 @@ puts $channel [format "%-28s %12.2f um" "partition strap pitch" $strap_pitch]
 puts $channel [format "%-28s %12.2f x %.2f um" "core" $core_width $core_height]
 puts $channel [format "%-28s %12.2f x %.2f um" "die" $die_x1 $die_y1]
 puts $channel [format "%-28s %12.2f" "aspect (width/height)" [expr {$die_x1 / $die_y1}]]
+puts $channel [format "%-28s %12.1f um2" "die area" [expr {$die_x1 * $die_y1}]]
 puts $channel [format "%-28s %12.1f %%" "utilization" [expr {100.0 * $std_area / $free_area}]]
+puts $channel [format "%-28s %12.1f um2" "rows placed" $row_area]
+puts $channel [format "%-28s %12.1f %%" "utilization of all rows" [expr {100.0 * $std_area / $row_area}]]
 close $channel
 
 connect_supplies

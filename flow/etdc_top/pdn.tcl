@@ -31,12 +31,12 @@ set partition_db [[lindex $partitions 0] getMaster]
 
 # The partitions repeat at a whole number of their strap pitches, so one set
 # of TopMetal2 straps, placed from the partition's own view, lies on the
-# TopMetal1 pins of all four and on the north strip beyond them.
+# TopMetal1 pins of all four, on the north strip and on the west column.
 lassign [block_straps $partition_db TopMetal1 $rail_ground] strap_offset strap_pitch strap_width
 set power_offset [lindex [block_straps $partition_db TopMetal1 $rail_power] 0]
 set strap_gap [expr {$power_offset - $strap_offset - $strap_width}]
 set partition_x [[[lindex $partitions 0] getBBox] xMin]
-set strap_offset [expr {$strap_offset + [microns [expr {$partition_x - [$core xMin]}]]}]
+set strap_offset [expr {fmod($strap_offset + [microns [expr {$partition_x - [$core xMin]}]], $strap_pitch)}]
 
 # The top straps are wider than the pins below them, for the drop along the
 # partition row. A pair keeps the pins' pitch; the ground strap ends where its
@@ -46,6 +46,9 @@ if {$top_strap_gap >= $strap_gap + $strap_width} {
   stop_flow "a power strap $top_strap_gap um from its ground strap misses its pin"
 }
 set strap_offset [expr {$strap_offset + ($strap_width - $top_strap_width) / 2}]
+if {$strap_offset < 0} {
+  set strap_offset [expr {$strap_offset + $strap_pitch}]
+}
 set strap_width $top_strap_width
 set strap_gap $top_strap_gap
 puts "top straps: width $strap_width, pitch $strap_pitch, gap $strap_gap, first at $strap_offset"
@@ -69,27 +72,8 @@ $strap_db setDirection VERTICAL
 # Core grid
 # ------------------------------------------------------------------------------
 
-# The two buses share the band without rows just north of the partition row,
-# where every strap crosses them.
-set partition_box [[lindex $partitions 0] getBBox]
-set row_top [$partition_box yMax]
-set band_top [$core yMax]
-foreach row [$block_db getRows] {
-  set box [$row getBBox]
-  set y [$box yMin]
-  if {$y >= $row_top && $y < $band_top && [$box xMax] > [$partition_box xMin] &&
-      [$box xMin] < [$partition_box xMax]} {
-    set band_top $y
-  }
-}
-set band [microns [expr {$band_top - $row_top}]]
-set bus_spacing [microns [$bus_db getSpacing]]
-set bus_width [snap_down [expr {($band - 4 * $bus_spacing) / 2}] 0.01]
-set bus_offset [expr {[microns [expr {$row_top - [$core yMin]}]] + $bus_spacing + $bus_width / 2}]
-puts "link band [format %.2f $band] um, buses [format %.2f $bus_width] um wide"
-
-# The taps join a second pair of buses, in the band without rows along the
-# north edge, which spreads each tap's current over every strap. Rows can't
+# The taps join a pair of buses, in the band without rows along the north
+# edge, which spreads each tap's current over every strap. Rows can't
 # lie under a bus, since a rail of the other net then has no way up to the
 # straps.
 set north_margin 3.0
@@ -99,8 +83,6 @@ puts "north band [format %.2f $north_band] um, buses [format %.2f $north_width] 
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer $bus_layer -width $bus_width -spacing $bus_spacing \
-  -pitch [expr {4 * $band}] -offset $bus_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer $bus_layer -width $north_width -spacing $top_strap_gap \
   -pitch [expr {2 * $north_band}] -offset $north_offset -number_of_straps 1 -allow_out_of_core
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \

@@ -10,13 +10,16 @@ set block_views  [list $::env(PNR_PART_VIEWS)/etdc_part.lef $::env(PNR_PART_VIEW
 # ------------------------------------------------------------------------------
 
 set target_utilization  0.52
+set aspect_ratio        2.5
+set die_area_goal       7960000
 set core_margin_x       10.08
 set core_margin_y       11.34
 set partition_master    etdc_part
 set partition_gap       30.0
 set keepout_share       0.10
 set keepout_gap         30.0
-set link_band           15.12
+set link_band           3.78
+set column_gap          30.0
 set sampler_band        15.12
 
 set fifo_master         RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -93,6 +96,7 @@ set hold_margin            0.1
 # A setup margin of 0.1 ns in the repairs before routing left the partition
 # at -0.33 ns on extracted wires, against -0.04 ns without.
 set repair_setup_margin    0.0
+set routed_setup_margin    0.35
 
 # ------------------------------------------------------------------------------
 # Spare cells and decap

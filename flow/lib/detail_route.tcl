@@ -47,11 +47,13 @@ for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
 
 # Estimates at global route differ from extraction by up to 0.5 ns, so the
 # last setup misses are mended on extracted wires by sizing alone, and the
-# changed cells are legalized and their nets routed again. The router's own
+# changed cells are legalized and their nets routed again. The margin keeps
+# room for the sign-off's own extraction and derates. The router's own
 # repair_routed_timing undid every round here with DPL-0002 (a gap of three
 # sites that its fillers can't take).
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_buffering
 detailed_placement
 detailed_route \
   -bottom_routing_layer $bottom_layer \

@@ -11,7 +11,7 @@ SEED        ?= 1
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
         signoff-function function-part function-top equiv-part early-part early-top \
-        signoff signoff-part signoff-top scan-part-placed flat-timing ir-total flat-timing-final own-checks FORCE
+        signoff signoff-part signoff-top scan-part-placed flat-timing ir-total flat-timing-final own-checks cell-counts FORCE
 
 all: synth
 
@@ -167,6 +167,11 @@ FLAT_STAGE ?= placed
 
 flat-timing: | $(BUILD)
 	FLAT_STAGE=$(FLAT_STAGE) FLAT_JOBS=$(THREADS) sta -no_splash -exit scripts/flat_timing.tcl
+
+# Placed standard cells of both levels by kind, for the README's table
+cell-counts:
+	python3 scripts/cell_counts.py --part $(PNR_DIR)/etdc_part/final.def --top $(PNR_DIR)/etdc_top/final.def \
+	  --report $(PNR_DIR)/cell_counts.rpt
 
 # Static drop of both levels together at 1.25 times the workload's power
 ir-total:

@@ -376,8 +376,9 @@ before the layout work, with the cases listed below.
      - The plan gave no straps for the column and no drop figure for the
        grid without the link band's buses.
      - medium
-     - The straps repeat across the whole die, the column included. The drop
-       of the changed grid is measured by the sign-off on its routed layout.
+     - The straps repeat across the whole die, the column included. The
+       sign-off's IR check on the routed layout of run T5 gave 0.61% on VDD
+       and 0.59% on VSS against the top's 1.0%.
      - sign-off IR at the top, total drop at 1.25 times the workload
    * - F7
      - The bands left 22.68 um of height and 20.16 um of width unstated, the

@@ -168,7 +168,9 @@ drops ready. A serializer built to plain valid/ready would lose one word at
 each drop of ready. The readout gives two events a cycle while the queues
 hold events, apart from the framing words (22 a frame). A stall of the
 readout is absorbed by the output FIFO (512 words) and the queues (2,048
-events a partition), and beyond that events are dropped and counted.
+events a partition), and beyond that events are dropped and counted. Frame
+numbers, intensity records and trailers stay exact through a stall of up to
+16,646,145 frames (the specification, section 5).
 
 3.2  Frame timer
 ================

@@ -144,7 +144,8 @@ Bits     Field           Meaning
 [31:16]  drops           events dropped in the frames closed, saturating
 [36:32]  frame           number of the last frame that the record closes
 [39:37]                  0
-[47:40]  frames closed   1, or more for a merged record, saturating at 255
+[47:40]  frames closed   1 to 255, and 2 or more for every record of a merged
+                         run (254 for a full record of a split run)
 =======  ==============  ======================================================
 
 3.4  Readout word
@@ -175,7 +176,8 @@ Type  Half                Payload
 ====  ==================  =====================================================
 0     empty               0
 1     intensity header    [27:23] first frame covered, [22:16] frames covered
-                          (1 to 127, saturating)
+                          (1 to 127, saturating), [15] more than 127 frames
+                          covered
 2     intensity count     [27:23] channel (0 to 31), [20:0] photon count
                           (saturating)
 3     trailer header      [27:23] frame

@@ -284,7 +284,15 @@ While a record is pending, every event is dropped. The drops are counted in the
 drop count of the open frame, so they reach the record that closes that frame,
 whether it is merged or not. The pending record is written as soon as the queue
 and the mark FIFO have room, and the events after that are accepted as usual.
-Frames closed saturates at 255.
+
+A record closes at most 255 frames. When a frame end reaches a pending record
+that already closes 255 frames, its first 254 frames are split off as a full
+record with zero counts, and the pending record keeps the last frame and the
+new one. Full records are counted (16 bits) and written ahead of the pending
+record, one in each cycle in which the queue and the mark FIFO have room, and
+events are dropped until the pending record itself is written. A run of any
+length up to the bound of section 5 thus becomes records that each close 2 to
+255 frames, and the run's overflow and drop counts are in its last record.
 
 3.5  Mark FIFO
 ==============
@@ -383,8 +391,9 @@ An event word is widened to a 64-bit readout word ``{half1, half0}``. Half0
 holds event a, and half1 holds event b or, for a word with one event, an empty
 control half. Each readout event carries the partition number and the
 partition's current frame number at the top. That number starts at 0 after a
-core reset and advances by the frames-closed count of each record of that
-partition that passes the merge.
+core reset, and each record of that partition that passes the merge sets it
+to one more than the record's frame number (modulo 32), so it is right for
+any number of frames that a record closes.
 
 Record words do not go to the readout. Each goes into the partition's record
 FIFO at the top (16 entries) and feeds the trailer logic. When a partition's
@@ -410,8 +419,10 @@ words (format in the interface specification).
 An intensity record starts only when the FIFO has room for all 17 words, and
 that room stays reserved until its last word is written. If the previous
 record has not started when the next frame closes, the new counts are added
-into it (saturating), and its frames-covered count rises by one (saturating at
-127). A record that has started is never changed. A frame that closes while the
+into it (saturating), and its frames-covered count rises by one. The count is
+kept exactly in 24 bits for the trailers (section 4.5), and the header shows
+it saturated at 127, with a flag when it is above 127. A record that has
+started is never changed. A frame that closes while the
 previous record is being written keeps its counts in the counters until the
 record's last word has been written, and then becomes the next record. The
 windows in between are summed apart and start the next frame's counts, so no
@@ -428,7 +439,14 @@ number and each partition's overflow and drop counts for F.
 
 A merged record closes frames F to F+m. Its counts are reported in the trailer
 of F+m. The trailers of F to F+m-1 report zero counts for that partition. The
-``merged`` bit of that partition is set in all m+1 trailers.
+``merged`` bit of that partition is set in all m+1 trailers. The records of a
+split run (section 3.4) each close two or more frames, so the host sees the
+run as one merged record, with the counts in the trailer of its last frame.
+
+The trailer logic counts the frames whose intensity record is written and
+whose trailer is not (24 bits), and takes the exact frames-covered count of
+each intensity record. With every frame-end record exact as well, the
+trailers stay aligned with the frames up to the bound of section 5.
 
 Trailers are written in frame order, and every closed frame gets exactly one
 trailer, except a frame that a core reset or a BIST run discards (section 5).
@@ -503,12 +521,26 @@ frame end                                 the waiting record, frames covered
                                           rises by one
 ========================================  =====================================
 
-Overflow and drop counts per frame saturate at 65,535, frames closed at 255
-and frames covered at 127. A record that closes more than 255 frames leaves
-the top's frame numbers for that partition wrong until the next core reset,
-and an intensity record that covers more than 127 frames makes the trailers
-lag behind the frames. Readout stalls of that length (32,512 windows or more at
-the shortest frame) are outside the block's use.
+Overflow and drop counts per frame saturate at 65,535, and so do their sums
+in a merged record. The frames-covered count of the intensity header saturates
+at 127, and a flag in the header shows a record that covers more. A readout
+stall of S frames gives a merged run of at most about S frames, an intensity
+record of at most about S frames and at most about S frames between the
+written intensity records and the trailers. Frame numbers, intensity records
+and trailers therefore stay exact while each count below holds S.
+
+==================================  =======  =============================
+Count                               Bits     Frames
+==================================  =======  =============================
+full records of a run, partition    16       65,535 x 254 + 255
+                                             = 16,646,145
+frames covered, intensity record    24       16,777,215
+frames ahead of the trailers        24       16,777,215
+==================================  =======  =============================
+
+The bound is thus 16,646,145 frames, which is 30.4 s of stall at the shortest
+frame of 256 windows (16,646,145 x 256 x 7.14 ns). Longer stalls are outside
+the block's use, and RTL assertions mark them in simulation.
 
 A core reset or a BIST run empties the queues, the receive buffers, the record
 FIFOs and the output FIFO. It therefore discards every frame whose trailer has
@@ -1228,9 +1260,12 @@ seen at the ports and is held by an RTL assertion. Scan and the test clock
 muxes are checked by the scan shift simulation through all 20 chains, and a
 four-state simulation checks that no control output is unknown after reset.
 Neither is part of the testbench. The ring's priority among controls that are
-high together is checked by a unit test of the ring slice. The saturation of
-frames covered (127) and frames closed (255) and the wrap of records written
-are not checked by any run.
+high together is checked by a unit test of the ring slice. The backpressure run
+stalls the readout for 300 frames of 256 windows. Its trailers show merged
+runs of 264 to 298 frames in every partition, full records are written, and
+one intensity record covers 300 frames. Split runs of more than one full
+record and the bounds of section 5 are not reached by any run, and neither is
+the wrap of records written.
 
 The RTL is frozen at commit ``c9eeed8``. The last changes before it came from
 failing tests and reports: the partition's data path leaves a core reset with
@@ -1243,3 +1278,12 @@ report, a review or a failing test, and is recorded in the run records. One
 such change followed, for design review case C2 (commit ``1b66630``): a run
 ended by a core reset sets reset ended in the MBIST data register (interface
 specification, section 6.3). Run SO3 signed off both levels with it.
+
+A second change followed from a failing test. A readout stall of more than
+255 frames made the frames-closed count of a pending record saturate and the
+frames-covered count of an intensity record stop at 127, so the top's frame
+numbers and the trailers went wrong. Long merged runs are now split into
+records of at most 255 frames (section 3.4), the frame numbers at the top
+follow each record's frame field (section 4.3), and the intensity records
+keep an exact count for the trailers with a flag in the header (section 4.4).
+Run FW1 records the failing test and the runs after the change.

@@ -22,6 +22,7 @@ PHOTON_MAX     = (1 << 21) - 1
 STATUS_MAX     = 0xFF
 COVERED_MAX    = 127
 CLOSED_MAX     = 255
+FULL_RECORD    = 254
 WORD_MASK      = (1 << PHASES) - 1
 
 # Control half types
@@ -240,13 +241,55 @@ def event_word(event_a, event_b=None):
 
 
 def record_word(overflow, drops, frame, closed):
-    return ((saturate(closed, CLOSED_MAX) << 40) | ((frame & 31) << 32)
+    if not 1 <= closed <= CLOSED_MAX:
+        raise ValueError(f"a record closes 1 to {CLOSED_MAX} frames, not {closed}")
+    return ((closed << 40) | ((frame & 31) << 32)
             | ((drops & 0xFFFF) << 16) | (overflow & 0xFFFF))
 
 
+def record_fields(word):
+    """Record word -> (overflow, drops, frame, closed)."""
+    return word & 0xFFFF, (word >> 16) & 0xFFFF, (word >> 32) & 31, (word >> 40) & 0xFF
+
+
+def run_records(last_frame, closed, overflow, drops):
+    """Records of a run of closed frames that ends at last_frame, oldest first.
+
+    A run of more than 255 frames leaves full records of 254 frames with zero
+    counts ahead of its last record, which closes 2 to 255 frames and carries
+    the counts of the whole run.
+    """
+    full = 0
+    rest = closed
+    while rest > CLOSED_MAX:
+        full += 1
+        rest -= FULL_RECORD
+    first = last_frame - closed + 1
+    records = [record_word(0, 0, first + (i + 1) * FULL_RECORD - 1, FULL_RECORD) for i in range(full)]
+    records.append(record_word(overflow, drops, last_frame, rest))
+    return records
+
+
+def frame_after(record):
+    """The top's frame number for a partition's events after its record."""
+    return (record_fields(record)[2] + 1) & 31
+
+
+def trailer_reports(records):
+    """Per-frame (overflow, drops, merged) of one partition from its records."""
+    reports = []
+    for record in records:
+        overflow, drops, _, closed = record_fields(record)
+        merged = closed > 1
+        reports.extend([(0, 0, merged)] * (closed - 1))
+        reports.append((overflow, drops, merged))
+    return reports
+
+
 def intensity_halves(first_frame, covered, counts):
+    over = covered > COVERED_MAX
     halves = [control_half(CTRL_INT_HEAD, ((first_frame & 31) << 23)
-                           | (saturate(covered, COVERED_MAX) << 16))]
+                           | (saturate(covered, COVERED_MAX) << 16) | (int(over) << 15))]
     for channel, count in enumerate(counts):
         halves.append(control_half(CTRL_INT_COUNT, (channel << 23) | saturate(count, PHOTON_MAX)))
     halves.append(EMPTY_HALF)

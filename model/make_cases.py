@@ -57,6 +57,7 @@ NEED_DROPS      = 0x01
 NEED_MERGE      = 0x02
 NEED_COVERED    = 0x04
 NEED_OVERFLOW   = 0x08
+NEED_LONG       = 0x10
 
 # Measurements
 MEASURE_WORKLOAD = 0
@@ -746,8 +747,23 @@ def run_backpressure():
             run.stall(step, length)
             step += length + 1
         step += 1
-    run.op(first, OP_REQUIRE, NEED_DROPS | NEED_MERGE | NEED_COVERED)
-    run.op(last + 40, OP_END, 6000)
+    run.op(first, OP_REQUIRE, NEED_DROPS | NEED_MERGE | NEED_COVERED | NEED_LONG)
+
+    # A stall of 300 frames: partition 1 fills its queue and merges nearly
+    # all of them, the others about 240, and one intensity record covers
+    # most of them. One photon a frame in each partition sets every sum apart.
+    stalled = 300
+    halt = last + 2 * frame
+    end = run.frames(last, frame, 2 + stalled + 12)
+    run.start(end)
+    for step in range(halt, halt + 600):
+        run.saturate(step, 1)
+    for begin in range(last, end, frame):
+        for k in range(4):
+            run.put(begin + 100, 8 * k + 3, pulses((9, 3)))
+    run.stall(halt, stalled * frame)
+    run.light(halt + stalled * frame + 4, end - 4, 0.012)
+    run.op(end + 40, OP_END, 6000)
     return run
 
 

@@ -88,6 +88,7 @@ module etdc_merge (
   // Frame numbers
   // ---------------------------------------------------------------------------
 
+  // A record names the last frame it closes, so the next frame follows it
   logic [4:0] frame_q [PARTITIONS];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +99,7 @@ module etdc_merge (
     end else begin
       for (int k = 0; k < PARTITIONS; k++) begin
         if (record_pass[k]) begin
-          frame_q[k] <= frame_q[k] + head_data[k][44:40];
+          frame_q[k] <= head_data[k][36:32] + 5'd1;
         end
       end
     end
@@ -177,8 +178,9 @@ module etdc_merge (
   // Each FIFO is a ring of 16 entries that turns one entry a cycle, so its
   // flops need no load enable. A record waits in a stage register until its
   // slot comes round, and the head is copied out when it passes the tap.
-  // Either wait is at most 16 cycles; records of one partition are at least
-  // a frame apart.
+  // Either wait is at most 16 cycles. Records of one partition are a frame
+  // apart, except the full records of a split run, which queue in the
+  // receive buffer meanwhile.
   logic [3:0] phase_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,11 +265,10 @@ module etdc_merge (
 
     // The record names the last frame it closes
     assert property (@(posedge clk) disable iff (!rst_n)
-      record_pass[k] |-> head_data[k][39:37] == 3'd0);
+      record_pass[k] |-> head_data[k][39:37] == 3'd0 && head_data[k][47:40] != 8'd0);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      record_pass[k] && head_data[k][47:40] != 8'hFF
-        |-> head_data[k][36:32] == 5'(frame_q[k] + head_data[k][44:40] - 5'd1));
+      record_pass[k] |-> head_data[k][36:32] == 5'(frame_q[k] + head_data[k][44:40] - 5'd1));
   end
 
   // ---------------------------------------------------------------------------

@@ -18,7 +18,7 @@ module etdc_photon (
   output logic [63:0]      record_word,
   input  logic             record_take,
   output logic             record_done,
-  output logic [6:0]       record_covered
+  output logic [23:0]      record_covered
 );
 
   localparam int          PARTITIONS = 4;
@@ -201,23 +201,27 @@ module etdc_photon (
   // Header
   // ---------------------------------------------------------------------------
 
-  logic [4:0] first_q;
-  logic [6:0] covered_q;
+  // The trailers take the exact count of frames covered, and the header
+  // shows it saturated at 127 with a flag above that
+  logic [4:0]  first_q;
+  logic [23:0] covered_q;
+  logic        covered_over;
+  logic [6:0]  covered_shown;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_q   <= 5'd0;
-      covered_q <= 7'd0;
+      covered_q <= 24'd0;
     end else if (merge) begin
-      if (covered_q != 7'h7F) begin
-        covered_q <= covered_q + 7'd1;
-      end
+      covered_q <= covered_q + 24'd1;
     end else if (transfer) begin
       first_q   <= deferred_q ? frame_q - 5'd1 : frame_q;
-      covered_q <= 7'd1;
+      covered_q <= 24'd1;
     end
   end
 
+  assign covered_over   = covered_q[23:7] != 17'd0;
+  assign covered_shown  = covered_over ? 7'h7F : covered_q[6:0];
   assign record_covered = covered_q;
 
   // ---------------------------------------------------------------------------
@@ -322,7 +326,7 @@ module etdc_photon (
 
   always_comb begin
     if (step_q == 5'd0) begin
-      low_half = {1'b1, 3'd1, first_q, covered_q, 16'd0};
+      low_half = {1'b1, 3'd1, first_q, covered_shown, covered_over, 15'd0};
     end else begin
       low_half = {1'b1, 3'd2, 5'({step_q, 1'b0} - 6'd1), 2'b00, record_q[CHANNELS - 1]};
     end
@@ -348,6 +352,9 @@ module etdc_photon (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     deferred_q || state_q == TRANSFER |-> !close);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    merge |-> covered_q != 24'hFF_FFFF);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     record_take |-> state_q == PENDING || state_q == WRITING);

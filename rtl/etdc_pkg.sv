@@ -19,6 +19,7 @@ package etdc_pkg;
   localparam int COUNT_BITS          = 16;
   localparam int FRAME_BITS          = 5;
   localparam int CLOSED_BITS         = 8;
+  localparam int FULL_RECORD_FRAMES  = 254;
   localparam int RECORD_OVERFLOW_LSB = 0;
   localparam int RECORD_DROP_LSB     = 16;
   localparam int RECORD_FRAME_LSB    = 32;

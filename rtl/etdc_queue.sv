@@ -58,6 +58,8 @@ module etdc_queue
   logic [4:0]  record_frame_q;
   logic [7:0]  record_closed_q;
   logic        record_odd_q;
+  logic [15:0] full_count_q;
+  logic [4:0]  full_frame_q;
 
   logic [4:0]  frame_q;
   logic [15:0] frame_overflow_q;
@@ -74,6 +76,8 @@ module etdc_queue
 
   logic       record_write;
   logic       record_blocked;
+  logic       full_pending;
+  logic       full_write;
   logic       last_window;
   logic [5:0] accept_mask;
   logic [5:0] accepted_mask;
@@ -83,12 +87,15 @@ module etdc_queue
 
   assign record_write   = record_valid_q & record_fits_q;
   assign record_blocked = record_valid_q & ~record_fits_q;
+  assign full_pending   = full_count_q != 16'd0;
+  assign full_write     = record_write & full_pending;
   assign last_window    = next_first & window_in_frame;
 
   // A waiting record takes two positions ahead of the events and the next
   // frame keeps its own reserve, so a record cycle uses the tighter mask.
+  // Events wait for the last record of a split run as well.
   always_comb begin
-    if (record_blocked) begin
+    if (record_blocked || full_pending) begin
       accept_mask = 6'b000000;
     end else if (record_valid_q) begin
       accept_mask = record_accept_mask_q;
@@ -146,11 +153,16 @@ module etdc_queue
   assign written_mask = stage_next ? (accepted_mask & {1'b0, accepted_mask[5:1]}) : accepted_mask;
 
   always_comb begin
-    record_word                                    = '0;
-    record_word[RECORD_OVERFLOW_LSB +: COUNT_BITS]  = record_overflow_q;
-    record_word[RECORD_DROP_LSB     +: COUNT_BITS]  = record_drops_q;
-    record_word[RECORD_FRAME_LSB    +: FRAME_BITS]  = record_frame_q;
-    record_word[RECORD_CLOSED_LSB   +: CLOSED_BITS] = record_closed_q;
+    record_word = '0;
+    if (full_pending) begin
+      record_word[RECORD_FRAME_LSB  +: FRAME_BITS]  = full_frame_q;
+      record_word[RECORD_CLOSED_LSB +: CLOSED_BITS] = CLOSED_BITS'(FULL_RECORD_FRAMES);
+    end else begin
+      record_word[RECORD_OVERFLOW_LSB +: COUNT_BITS]  = record_overflow_q;
+      record_word[RECORD_DROP_LSB     +: COUNT_BITS]  = record_drops_q;
+      record_word[RECORD_FRAME_LSB    +: FRAME_BITS]  = record_frame_q;
+      record_word[RECORD_CLOSED_LSB   +: CLOSED_BITS] = record_closed_q;
+    end
   end
 
   always_comb begin
@@ -376,6 +388,16 @@ module etdc_queue
     end
   end
 
+  // A waiting record closes at most 255 frames. The frame end that would
+  // make it 256 splits off the first 254 as a full record with zero counts,
+  // which is written ahead of it, so every record of a merged run closes two
+  // or more frames and the run's counts stay in its last record.
+  logic record_merge;
+  logic full_add;
+
+  assign record_merge = last_window & (record_blocked | full_pending);
+  assign full_add     = record_merge & (record_closed_q == 8'hFF);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid_q    <= 1'b0;
@@ -384,11 +406,14 @@ module etdc_queue
       record_frame_q    <= '0;
       record_closed_q   <= '0;
       record_odd_q      <= 1'b0;
-    end else if (last_window && record_blocked) begin
+    end else if (record_merge) begin
       record_overflow_q <= merged_overflow;
       record_drops_q    <= merged_drops;
       record_frame_q    <= frame_q;
-      record_closed_q   <= (record_closed_q == 8'hFF) ? 8'hFF : record_closed_q + 8'd1;
+      record_closed_q   <= full_add ? 8'd2 : record_closed_q + 8'd1;
+      if (full_write) begin
+        record_odd_q    <= 1'b0;
+      end
     end else if (last_window) begin
       record_valid_q    <= 1'b1;
       record_overflow_q <= frame_overflow_sum;
@@ -396,8 +421,26 @@ module etdc_queue
       record_frame_q    <= frame_q;
       record_closed_q   <= 8'd1;
       record_odd_q      <= round_up;
+    end else if (full_write) begin
+      record_odd_q      <= 1'b0;
     end else if (record_write) begin
       record_valid_q    <= 1'b0;
+    end
+  end
+
+  // Full records follow each other at 254 frames, which is -2 modulo 32
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_count_q <= '0;
+      full_frame_q <= '0;
+    end else begin
+      full_count_q <= full_count_q + 16'(full_add) - 16'(full_write);
+
+      if (full_write) begin
+        full_frame_q <= full_frame_q - 5'd2;
+      end else if (full_add && !full_pending) begin
+        full_frame_q <= record_frame_q - 5'd1;
+      end
     end
   end
 
@@ -573,6 +616,11 @@ module etdc_queue
   one_word_per_bank : assert property (
     @(posedge clk) disable iff (!rst_n)
     ones_count({2'b00, bank_write}) == ones_count({2'b00, word_write})
+  );
+
+  full_count_kept : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !full_add || full_write || full_count_q != 16'hFFFF
   );
 
   record_on_even : assert property (

@@ -341,7 +341,7 @@ module etdc_top (
   logic [63:0] intensity_word;
   logic        intensity_take;
   logic        intensity_done;
-  logic [6:0]  intensity_covered;
+  logic [23:0] intensity_covered;
 
   etdc_photon u_photon (
     .clk            (core_tree),

@@ -16,7 +16,7 @@ module etdc_trailer (
 
   // Intensity records written
   input  logic            intensity_done,
-  input  logic [6:0]      intensity_covered,
+  input  logic [23:0]     intensity_covered,
 
   // Trailer words
   output logic            trailer_pending,
@@ -33,28 +33,27 @@ module etdc_trailer (
   // Frame bookkeeping
   // ---------------------------------------------------------------------------
 
-  logic [4:0] frame_q;
-  logic [7:0] lead_q;
-  logic [2:0] word_q;
-  logic       writing_q;
-  logic       finishing;
+  logic [4:0]  frame_q;
+  logic [23:0] lead_q;
+  logic [2:0]  word_q;
+  logic        writing_q;
+  logic        finishing;
 
   // lead_q counts frames whose intensity record is written and whose trailer
   // is not; a trailer also waits for one record from every partition and for
   // the merged words queued ahead of those records
-  assign trailer_pending = !writing_q && lead_q != 8'd0 && record_valid == '1 && record_flushed;
+  assign trailer_pending = !writing_q && lead_q != 24'd0 && record_valid == '1 && record_flushed;
   assign trailer_writing = writing_q;
   assign finishing       = trailer_take && word_q == LAST_WORD;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q   <= 5'd0;
-      lead_q    <= 8'd0;
+      lead_q    <= 24'd0;
       word_q    <= 3'd0;
       writing_q <= 1'b0;
     end else begin
-      lead_q <= lead_q + (intensity_done ? {1'b0, intensity_covered} : 8'd0)
-                       - {7'd0, finishing};
+      lead_q <= lead_q + (intensity_done ? intensity_covered : 24'd0) - {23'd0, finishing};
 
       if (trailer_take) begin
         word_q <= finishing ? 3'd0 : word_q + 3'd1;
@@ -140,6 +139,6 @@ module etdc_trailer (
     trailer_take |-> trailer_pending || writing_q);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    intensity_done |-> lead_q < 8'd128);
+    intensity_done |-> {1'b0, lead_q} + {1'b0, intensity_covered} <= 25'hFF_FFFF);
 
 endmodule

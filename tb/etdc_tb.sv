@@ -20,6 +20,7 @@ module etdc_tb;
   localparam int INDEX_BITS   = 13;
   localparam int QUIET_CYCLES = 16;
   localparam int WRITE_EDGE   = 7;
+  localparam int FIFO_WAIT    = 600;
 
   localparam logic [31:0] IDCODE     = 32'h1E7D_C001;
   localparam logic [31:0] EMPTY_HALF = 32'h8000_0000;
@@ -55,6 +56,7 @@ module etdc_tb;
   localparam int NEED_MERGE      = 2;
   localparam int NEED_COVERED    = 4;
   localparam int NEED_OVERFLOW   = 8;
+  localparam int NEED_LONG       = 16;
 
   localparam int MEASURE_WORKLOAD = 0;
   localparam int MEASURE_SINGLE   = 1;
@@ -193,6 +195,8 @@ module etdc_tb;
   int          int_covered;
   int          int_expect [32];
   logic [31:0] int_held;
+  bit          int_open;
+  logic [31:0] int_seen [32];
   bit          trl_active;
   int          trl_word;
   int          trl_frame;
@@ -203,6 +207,7 @@ module etdc_tb;
   int          carry_recv [4];
   int          carry_ovf  [4];
   bit          stall_since_intensity;
+  longint      last_stall_cycle;
 
   // tallies and requirements
   int          drop_tally [4];
@@ -297,6 +302,7 @@ module etdc_tb;
     next_intensity = 0;
     next_trailer   = 0;
     int_active     = 1'b0;
+    int_open       = 1'b0;
     trl_active     = 1'b0;
     segment_live   = 1'b1;
     for (int k = 0; k < 4; k++) begin
@@ -437,6 +443,10 @@ module etdc_tb;
 
   function automatic void check_count_half(logic [31:0] half, int channel);
     logic [31:0] expected;
+    if (int_open) begin
+      int_seen[channel] = half;
+      return;
+    end
     expected = {1'b1, 3'd2, channel[4:0], 2'b00, int_expect[channel][20:0]};
     if (half != expected)
       error($sformatf("intensity count of channel %0d is %08h, expected %08h (frames %0d..%0d)",
@@ -446,30 +456,12 @@ module etdc_tb;
                       channel, next_intensity, next_intensity + int_covered - 1, half[20:0]));
   endfunction
 
-  function automatic void intensity_header(logic [31:0] half0, logic [31:0] half1);
-    int first;
-    if (int_active)
-      error("intensity header inside an intensity record");
-    first = int'(half0[27:23]);
-    int_covered = int'(half0[22:16]);
-    if (half0[15:0] != 0)
-      error($sformatf("intensity header %08h has reserved bits set", half0));
-    if (first != (next_intensity & 31))
-      error($sformatf("intensity record starts at frame %0d, expected %0d", first, next_intensity & 31));
-    if (int_covered < 1)
-      error("intensity record covers no frame");
-    if (int_covered > 1 && !stall_since_intensity)
-      error($sformatf("intensity record covers %0d frames though the readout never stalled", int_covered));
-    if (int_covered > 1)
-      seen_mask |= NEED_COVERED;
-    stall_since_intensity = 1'b0;
-    if (verbose)
-      $display("TRACE cycle %0d intensity record of frames %0d..%0d", cycle, next_intensity,
-               next_intensity + int_covered - 1);
+  // Expected counts of the next covered frames, and the channels held high in all of them
+  function automatic void expect_counts(int covered);
     for (int c = 0; c < 32; c++)
       int_expect[c] = 0;
     int_held = '1;
-    for (int f = next_intensity; f < next_intensity + int_covered; f++) begin
+    for (int f = next_intensity; f < next_intensity + covered; f++) begin
       if (f >= frame_count || !frame_closed[f]) begin
         error($sformatf("intensity record covers frame %0d, which is not closed", f));
         int_held = '0;
@@ -479,6 +471,69 @@ module etdc_tb;
         int_held &= frame_held[f];
       end
     end
+  endfunction
+
+  // A header with the overflow flag holds no exact count, so the count is the smallest one above 127
+  // whose photon sums give every count of the record. The next header and the trailers check it.
+  function automatic void resolve_covered();
+    int  sums [32];
+    bit  same;
+    int  found;
+    found = -1;
+    for (int c = 0; c < 32; c++)
+      sums[c] = 0;
+    for (int f = next_intensity; f < frame_count && frame_closed[f] && found < 0; f++) begin
+      same = 1'b1;
+      for (int c = 0; c < 32; c++) begin
+        sums[c] = sat(sums[c] + photons[f][c], 21'h1F_FFFF);
+        same &= int_seen[c] == {1'b1, 3'd2, c[4:0], 2'b00, sums[c][20:0]};
+      end
+      if (same && f - next_intensity + 1 > 127)
+        found = f - next_intensity + 1;
+    end
+    int_open = 1'b0;
+    if (found < 0) begin
+      error($sformatf("intensity record from frame %0d flags more than 127 frames, but no such count of closed frames gives its counts",
+                      next_intensity));
+      int_covered = 127;
+      return;
+    end
+    int_covered = found;
+    seen_mask |= NEED_LONG;
+    if (verbose)
+      $display("TRACE cycle %0d intensity record of frames %0d..%0d", cycle, next_intensity,
+               next_intensity + int_covered - 1);
+    expect_counts(int_covered);
+    for (int c = 0; c < 32; c++)
+      check_count_half(int_seen[c], c);
+  endfunction
+
+  function automatic void intensity_header(logic [31:0] half0, logic [31:0] half1);
+    int first;
+    if (int_active)
+      error("intensity header inside an intensity record");
+    first = int'(half0[27:23]);
+    int_covered = int'(half0[22:16]);
+    int_open = half0[15];
+    if (half0[14:0] != 0)
+      error($sformatf("intensity header %08h has reserved bits set", half0));
+    if (int_open && int_covered != 127)
+      error($sformatf("intensity header %08h flags more than 127 frames but counts %0d", half0, int_covered));
+    if (first != (next_intensity & 31))
+      error($sformatf("intensity record starts at frame %0d, expected %0d", first, next_intensity & 31));
+    if (int_covered < 1)
+      error("intensity record covers no frame");
+    if (int_covered > 1 && !stall_since_intensity)
+      error($sformatf("intensity record covers %0d frames though the readout never stalled", int_covered));
+    if (int_covered > 1)
+      seen_mask |= NEED_COVERED;
+    // A header can wait out a stall in the output FIFO, while the next record merges behind it
+    stall_since_intensity = cycle - last_stall_cycle < FIFO_WAIT;
+    if (verbose && !int_open)
+      $display("TRACE cycle %0d intensity record of frames %0d..%0d", cycle, next_intensity,
+               next_intensity + int_covered - 1);
+    if (!int_open)
+      expect_counts(int_covered);
     check_count_half(half1, 0);
     int_active = 1'b1;
     int_word   = 1;
@@ -496,6 +551,8 @@ module etdc_tb;
       error($sformatf("intensity record ends with %08h, expected an empty half", half1));
     int_word++;
     if (int_word == 17) begin
+      if (int_open)
+        resolve_covered();
       int_active = 1'b0;
       next_intensity += int_covered;
     end
@@ -1171,8 +1228,10 @@ module etdc_tb;
     frm_start  = line[11];
     rdo_ready  = line[12];
     drive_quarters(line);
-    if (!rdo_ready)
+    if (!rdo_ready) begin
       stall_since_intensity = 1'b1;
+      last_stall_cycle      = cycle;
+    end
     if (!reset_now) begin
       if (line[14])
         open_frame();
@@ -1207,7 +1266,7 @@ module etdc_tb;
         error($sformatf("partition %0d ends with %0d events received of %0d kept in merged frames",
                         k, carry_recv[k], carry_kept[k]));
     if ((require_mask & ~seen_mask) != 0)
-      error($sformatf("run did not reach its purpose: needed %0h, seen %0h (1 drops, 2 merged records, 4 merged intensity, 8 overflow)",
+      error($sformatf("run did not reach its purpose: needed %0h, seen %0h (1 drops, 2 merged records, 4 merged intensity, 8 overflow, 16 over 127 frames covered)",
                       require_mask, seen_mask));
     if (fill_armed) begin
       if (first_drop_step < 0 || first_drop_step >= MAX_STEPS) begin
@@ -1274,6 +1333,7 @@ module etdc_tb;
     resume_step         = 0;
     pause_quarter       = 0;
     stall_since_intensity = 1'b0;
+    last_stall_cycle      = -FIFO_WAIT;
     for (int i = 0; i < 3; i++)
       measure_on[i] = 1'b0;
     start_segment();

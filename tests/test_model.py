@@ -5,6 +5,8 @@
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 import etdc_model as m
@@ -211,7 +213,13 @@ def test_intensity_record_layout():
 def test_intensity_count_saturates():
     words = m.intensity_words(0, 200, [m.PHOTON_MAX + 5] + [0] * 31)
     assert (words[0] >> 16) & 0x7F == 127
+    assert (words[0] >> 15) & 1 == 1
     assert (words[0] >> 32) & 0x1FFFFF == m.PHOTON_MAX
+
+
+def test_intensity_covered_flag_only_above_127():
+    assert (m.intensity_words(0, 127, [0] * 32)[0] >> 15) & 0x1FF == 127 << 1
+    assert (m.intensity_words(0, 128, [0] * 32)[0] >> 15) & 0x1FF == (127 << 1) | 1
 
 
 def test_trailer_layout():
@@ -226,6 +234,44 @@ def test_record_word_and_queue_place():
     assert m.record_word(3, 4, 6, 2) == (2 << 40) | (6 << 32) | (4 << 16) | 3
     assert m.queue_place(13) == (6, 2, 1, 1)
     assert m.FRAMING_WORDS == 22
+
+
+def test_record_closes_at_most_255_frames():
+    with pytest.raises(ValueError):
+        m.record_word(0, 0, 0, 256)
+    with pytest.raises(ValueError):
+        m.record_word(0, 0, 0, 0)
+
+
+def test_run_of_255_frames_is_one_record():
+    assert m.run_records(300, 255, 5, 6) == [m.record_word(5, 6, 300, 255)]
+
+
+def test_long_runs_split_into_full_records():
+    assert m.run_records(301, 256, 5, 6) == [m.record_word(0, 0, 299, 254), m.record_word(5, 6, 301, 2)]
+    records = m.run_records(1000, 900, 7, 8)
+    closed = [m.record_fields(r)[3] for r in records]
+    assert closed == [254, 254, 254, 138]
+    assert sum(closed) == 900
+    assert all(c >= 2 for c in closed)
+
+
+def test_frame_numbers_follow_the_record_frame():
+    frame = 17
+    for closed in (1, 31, 32, 33, 255, 256, 300, 509, 510, 4000):
+        last = frame + closed - 1
+        for record in m.run_records(last, closed, 0, 0):
+            assert m.frame_after(record) == (m.record_fields(record)[2] + 1) & 31
+        frame = last + 1
+        assert m.frame_after(m.run_records(last, closed, 0, 0)[-1]) == frame & 31
+
+
+def test_trailers_of_a_long_run_stay_aligned():
+    for closed in (1, 2, 255, 256, 257, 600, 5000):
+        reports = m.trailer_reports(m.run_records(closed + 9, closed, 11, 12))
+        assert len(reports) == closed
+        assert reports[-1] == (11, 12, closed > 1)
+        assert all(r == (0, 0, True) for r in reports[:-1])
 
 
 def test_ideal_readout_pairs_events_per_partition():

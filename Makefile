@@ -11,7 +11,8 @@ SEED        ?= 1
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
         signoff-function function-part function-top equiv-part early-part early-top \
-        signoff signoff-part signoff-top scan-part-placed flat-timing ir-total flat-timing-final own-checks cell-counts FORCE
+        signoff signoff-part signoff-top scan-part-placed flat-timing ir-total mouth-tracks flat-timing-final \
+        own-checks cell-counts FORCE
 
 all: synth
 
@@ -177,6 +178,17 @@ cell-counts:
 ir-total:
 	python3 scripts/ir_total.py
 
+# Routed Metal3 and Metal5 tracks across the east mouth of each bank channel
+# (specification, section 10.2)
+MOUTH_LIMIT  ?= 60
+MOUTH_REPORT := $(BUILD)/pnr/etdc_part/reports/final_mouth_tracks.rpt
+
+mouth-tracks: | $(BUILD)
+	@mkdir -p $(dir $(MOUTH_REPORT))
+	python3 scripts/mouth_tracks.py --def $(PNR_DIR)/etdc_part/final.def \
+	    $(foreach lef,$(KIT_LEFS) $(call sram_lefs,$(PART_SRAMS)),--lef $(lef)) \
+	    --limit $(MOUTH_LIMIT) --report $(MOUTH_REPORT) --nets $(MOUTH_REPORT:.rpt=_nets.txt)
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -214,7 +226,7 @@ signoff: pnr-part pnr-part-views pnr-top
 # level's netlist and its parasitics at each corner as the sign-off runs
 # exported them (maximum RC at slow, minimum at fast).
 FINAL_CHECKS := scan-part scan-top xprop-netlist bench-netlist flat-timing-final ir-total \
-                check-floorplan check-floorplan-top
+                check-floorplan check-floorplan-top mouth-tracks
 
 SIGNOFF_DIR := $(BUILD)/signoff
 flat_spef    = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef

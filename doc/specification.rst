@@ -1044,10 +1044,10 @@ above.
 ======================================
 
 A bank channel's only mouth is on the east, where routes leave on the
-horizontal layers Metal3 and Metal5 (pitch 0.42 um). A channel of 60 um less a
-halo of one row (3.78 um) at each bank edge leaves 52.4 um, which is 124 tracks
-on each layer, 248 in all.
-The nets of one bank that pass the mouth are listed below.
+horizontal layers Metal3 and Metal5 (pitch 0.42 um). The plan counted a
+channel of 60 um less a halo of one row (3.78 um) at each bank edge, 52.4 um or
+124 tracks on each layer, 248 in all. The nets of one bank that pass the mouth
+are listed below.
 
 ==========================================  =====
 Nets                                        Count
@@ -1063,16 +1063,72 @@ scan in and out                             2
 total                                       125
 ==========================================  =====
 
-The 125 nets take 50% of the mouth's tracks, within the 60% limit. This holds
-only because the mask and the BIST data and mask are widened to the 48 macro
-pins inside the channel. Full 48-bit buses through the mouth would give about
-260 nets, more than the mouth holds.
+The 125 nets take 50% of the planned 248 tracks, within the 60% limit. This
+holds only because the mask and the BIST data and mask are widened to the 48
+macro pins inside the channel. Full 48-bit buses through the mouth would give
+about 260 nets, more than the mouth holds. The first placement (run P2)
+estimated 162 to 199 nets through the mouths of channels 1 to 3, 65% to 80% of
+the 248 tracks, with no global-route overflow there.
 
-The first placement (run P2) counted 162 to 199 nets through the mouths of
-channels 1 to 3, 65% to 80% of the tracks, with no global-route overflow
-there. Repair buffers split the long data
-nets, and their segments, the clock, the reset and scan add to the planned 125.
-This is above the 60% target and is open.
+The routed layout has a wider mouth than the plan. The halos keep cells out of
+the channel's edge rows but not routes, and the bank rows are snapped down to
+whole rows, so the opening between two banks is 62.66 um, 149 tracks on each
+layer. The Metal5 straps of the bank grid end inside the banks' outlines and
+none lies in an opening, so every track of both layers is free for signals.
+The limit holds for both layers together, as the plan derived it above. The routed tracks that cross each mouth at
+the banks' east edge (x = 601.76 um) in the layout of commit ``3203327`` are
+listed below.
+
+=======  =======  ======  ===========  ====  =====
+Channel  Layer    Tracks  Tracks used  Nets  Use
+=======  =======  ======  ===========  ====  =====
+1        Metal3   149     92           90    61.7%
+1        Metal5   149     66           65    44.3%
+2        Metal3   149     95           95    63.8%
+2        Metal5   149     68           68    45.6%
+3        Metal3   149     94           93    63.1%
+3        Metal5   149     73           73    49.0%
+=======  =======  ======  ===========  ====  =====
+
+Both layers together use 53.0% to 56.0% of their 298 tracks, within the 60%
+limit. Metal3 alone is 3 to 6 tracks above 60% at every mouth, while Metal5
+keeps 76 to 83 tracks free. Another 19 to 22 nets cross each mouth on Metal1, in the halo east
+of the banks, which has no rows.
+
+The nets that cross on Metal3 and Metal5 in the same layout are listed below
+by the pins that they reach inside the channel. A tie net is driven by a tie
+cell outside the channel.
+
+=====================================  =========  =========  =========
+Nets                                   Channel 1  Channel 2  Channel 3
+=====================================  =========  =========  =========
+write data                             33         36         32
+bit mask                               2          2          2
+address                                8          8          8
+``A_MEN``, ``A_WEN``, ``A_REN``        2          2          2
+read data                              47         58         44
+BIST                                   12         16         13
+clock                                  13         8          20
+reset                                  2          4          1
+scan enable and chain                  13         22         16
+tie                                    12         5          20
+other                                  3          0          4
+no pin in the channel                  6          0          1
+total                                  153        161        163
+=====================================  =========  =========  =========
+
+The bank's own nets are 104, 122 and 101 of them, close to the plan, and no
+net of another bank ends in a channel. Most of the rest reach the channel's
+registers from buffers outside the fence. The core clock enters on 8 to 20 leaf nets and
+the scan enable on 13 to 22 segments of its buffer tree. The reset pins of the
+registers without reset take 4 to 19 segments of two tie-high nets, which the
+repairs buffered into trees of 132 and 188 nets that hold about 1,490 reset
+pins from two tie cells in the east strip. Some read data leave the channel to
+a repair buffer and come back (10 nets in channel 2). The tie trees are a
+weakness of the flow rather than of the plan: a tie cell beside each reset pin
+would free 4 to 19 tracks a mouth, and is not done. The own check
+``mouth-tracks`` measures every final partition layout and fails when a mouth
+is above 60% on both layers together.
 
 The east strip, about 260 um wide, has 544 vertical tracks on each of Metal2
 and Metal4 (pitch 0.48 um), 1,088 in all. Beside bank 0 it carries the write

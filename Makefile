@@ -214,11 +214,20 @@ test: | $(BUILD)
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels and the own checks run even when one of them fails.
-signoff: pnr-part pnr-part-views pnr-top
+# Both levels and the own checks run even when one of them fails. The
+# partition's run goes on beside the top's layout, and the top's run, whose
+# levels check reads the partition's, starts when both are done.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
+
+signoff: pnr-part pnr-part-views
 	@status=0; \
-	signoff run signoff/etdc_part.toml || status=1; \
-	signoff run signoff/etdc_top.toml || status=1; \
+	( signoff run signoff/etdc_part.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_part.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_part.status ) & \
+	$(MAKE) --no-print-directory pnr-top || status=1; \
+	wait; cat $(BUILD)/signoff_part.log; \
+	test "$$(cat $(BUILD)/signoff_part.status)" = 0 || status=1; \
+	signoff run signoff/etdc_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

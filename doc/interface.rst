@@ -148,6 +148,12 @@ Bits     Field           Meaning
                          run (254 for a full record of a split run)
 =======  ==============  ======================================================
 
+A full record of a split run (specification, section 3.4) has zero overflow
+and drops. Its frame field, like that of every record, is the number of the
+last frame it closes, so the full records of a run that starts at frame F
+carry F + 253, F + 507 and so on, modulo 32. Full records are counted in
+records written (section 5.3) like every other record.
+
 3.4  Readout word
 =================
 
@@ -183,9 +189,10 @@ Type  Half                Payload
 3     trailer header      [27:23] frame
 4     trailer overflow    [27:26] partition, [25] merged, [15:0] overflow count
 5     trailer drops       [27:26] partition, [25] merged, [15:0] drop count
+6     intensity frames    [23:0] frames covered, exact (1 to 16,777,215)
 ====  ==================  =====================================================
 
-Types 6 and 7 are not used.
+Type 7 is not used.
 
 3.5  Intensity record and trailer
 =================================
@@ -197,14 +204,16 @@ halves 2w (half0) and 2w+1 (half1) of the sequence listed below.
 Record      Halves in order
 ==========  ===================================================================
 intensity   header, count of channel 0, count of channel 1, ... count of
-            channel 31, empty
+            channel 31, frames covered
 trailer     header, overflow of partition 0, drops of partition 0, ...
             overflow of partition 3, drops of partition 3, empty
 ==========  ===================================================================
 
 Word 0 of an intensity record is therefore ``{count ch0, header}`` and word 16
-is ``{empty, count ch31}``. Word 0 of a trailer is ``{overflow p0, header}``
-and word 4 is ``{empty, drops p3}``. The words of one record or trailer leave
+is ``{frames covered, count ch31}``. The header's count is enough up to 127
+frames. Above that the host takes the count from the record's last half.
+Word 0 of a trailer is ``{overflow p0, header}`` and word 4 is
+``{empty, drops p3}``. The words of one record or trailer leave
 the FIFO consecutively, with nothing between them.
 
 3.6  Order in the readout
@@ -371,7 +380,7 @@ Bits     Field             Default   Meaning
 [79:64]  total drops       0         drops since the core reset or BIST run,
                                      saturating
 [95:80]  records written   0         frame-end records written into the queue,
-                                     wrapping
+                                     full records included, wrapping
 =======  ================  ========  ============================================
 
 The status fields [95:48] are cleared by a core reset and by a BIST run, which
@@ -581,6 +590,16 @@ below.
    * - A frame-end record and events want queue space.
      - The record wins. Its space is reserved, and events beyond the free
        space less the reserve are dropped and counted.
+   * - A frame end comes in the cycle in which a full record is written.
+     - The frame end merges into the pending record. If it splits that record,
+       the count of full records rises by one and falls by one in that cycle
+       and stays as it was, and the new full record is written after the
+       ones already waiting.
+   * - A frame end comes in the cycle in which the pending record itself is
+       written.
+     - The written record keeps the frames it held (at most 255), and the
+       frame end starts a new record of one frame, which takes its two
+       positions from the reserve.
    * - An intensity record and merged words want the FIFO.
      - The intensity record goes first once the FIFO has room for its 17
        words. While it waits, trailers and merged words wait too.

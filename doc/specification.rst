@@ -293,6 +293,19 @@ record, one in each cycle in which the queue and the mark FIFO have room, and
 events are dropped until the pending record itself is written. A run of any
 length up to the bound of section 5 thus becomes records that each close 2 to
 255 frames, and the run's overflow and drop counts are in its last record.
+The interface specification, section 3.3, gives the frame field of a full
+record, and records written counts full records as well.
+
+A frame end can come in the cycle in which a record is written. If a full
+record is written, the frame end merges into the pending record as in any
+other cycle. When that merge splits the pending record, the count of full
+records gains one and loses one in the same cycle, so it stays unchanged, and
+the new full record is written after those already waiting. If the pending
+record itself is written, it goes out with the frames it held, never more than
+255, and the frame end starts a new pending record of one frame. Its two
+positions come from the reserve, which is why the events of a record-write
+cycle may take only the free positions less five. The interface
+specification, section 8, lists both cases with the other requests that meet.
 
 3.5  Mark FIFO
 ==============
@@ -395,6 +408,14 @@ core reset, and each record of that partition that passes the merge sets it
 to one more than the record's frame number (modulo 32), so it is right for
 any number of frames that a record closes.
 
+The merge widens an event word in the cycle in which it takes the word from
+the head of the receive buffer, before the word enters the output queue. A
+partition's words pass the merge in queue order, and a record and an event
+word of one partition never pass in the same cycle. Every event word of a
+frame is therefore widened before the record that closes the frame passes.
+A record can pass while earlier event words still wait in the output queue,
+but those words already hold their frame number.
+
 Record words do not go to the readout. Each goes into the partition's record
 FIFO at the top (16 entries) and feeds the trailer logic. When a partition's
 record FIFO is full, the merge does not take that partition's next record word,
@@ -420,9 +441,11 @@ An intensity record starts only when the FIFO has room for all 17 words, and
 that room stays reserved until its last word is written. If the previous
 record has not started when the next frame closes, the new counts are added
 into it (saturating), and its frames-covered count rises by one. The count is
-kept exactly in 24 bits for the trailers (section 4.5), and the header shows
-it saturated at 127, with a flag when it is above 127. A record that has
-started is never changed. A frame that closes while the
+kept exactly in 24 bits for the trailers (section 4.5). The header shows it
+saturated at 127, with a flag when it is above 127, and the last half of the
+record (type 6) carries the exact 24-bit count, so the host can follow the
+frames covered to the bound of section 5. A record that has started is never
+changed. A frame that closes while the
 previous record is being written keeps its counts in the counters until the
 record's last word has been written, and then becomes the next record. The
 windows in between are summed apart and start the next frame's counts, so no
@@ -523,11 +546,12 @@ frame end                                 the waiting record, frames covered
 
 Overflow and drop counts per frame saturate at 65,535, and so do their sums
 in a merged record. The frames-covered count of the intensity header saturates
-at 127, and a flag in the header shows a record that covers more. A readout
-stall of S frames gives a merged run of at most about S frames, an intensity
-record of at most about S frames and at most about S frames between the
-written intensity records and the trailers. Frame numbers, intensity records
-and trailers therefore stay exact while each count below holds S.
+at 127, a flag in the header shows a record that covers more, and the
+record's last half holds the exact count. A readout stall of S frames gives a
+merged run, an intensity record and a lead of the written intensity records
+over the trailers of at most about 1.02 S frames each (recovery below). Frame
+numbers, intensity records and trailers therefore stay exact while each count
+below holds that many frames.
 
 ==================================  =======  =============================
 Count                               Bits     Frames
@@ -539,8 +563,31 @@ frames ahead of the trailers        24       16,777,215
 ==================================  =======  =============================
 
 The bound is thus 16,646,145 frames, which is 30.4 s of stall at the shortest
-frame of 256 windows (16,646,145 x 256 x 7.14 ns). Longer stalls are outside
-the block's use, and RTL assertions mark them in simulation.
+frame of 256 windows (16,646,145 x 256 x 7.14 ns), and longer at longer
+frames. Past the bound the full-record count and the 24-bit counts wrap, the
+trailers lose their alignment with the frames until the next core reset, and
+no status bit shows it. The bound is left as it is, because 30.4 s of stall
+is far beyond any host that the block serves, and a sticky status bit would
+need one more bit in every partition slice and a longer ring. RTL assertions
+mark the bound in simulation instead. The queue asserts that a split never
+meets a full-record count of 65,535 without a write in the same cycle, the
+photon counters that a merge never meets a frames-covered count of
+16,777,215, and the trailer logic that its lead of frames never passes 24
+bits. These assertions are not in the silicon.
+
+After a long stall, a partition drops events until its last full record is
+written. Each full record needs a mark, marks free only when records leave
+the queue, and records leave the partition only as its record FIFO at the top
+frees an entry. An entry frees with the trailer of the record's last frame,
+so consecutive full records leave the record FIFO 254 trailers apart, at least
+1,270 cycles. The first 56 records move on at once into the record FIFO (16),
+the receive buffer (8) and the mark FIFO (32), so with k full records
+waiting the partition keeps dropping events for at least (k - 56) x 1,270
+cycles after the readout resumes. That is 5 cycles for each stalled frame, about 2% of S at
+frames of 256 windows, and the frames of that time merge into the same run.
+At the bound the recovery takes 83.2 M cycles (0.59 s). A stall shorter than
+about 14,000 frames (k up to 56) still needs its trailers, 5 cycles each,
+before the queues drain.
 
 A core reset or a BIST run empties the queues, the receive buffers, the record
 FIFOs and the output FIFO. It therefore discards every frame whose trailer has
@@ -642,6 +689,23 @@ No port accepts a transfer while the logic behind it is in reset. During a core
 reset ``rdo_valid`` is 0, ``frm_start`` is ignored and ``evt_credit`` is
 ignored. An MBIST start written while the core is in reset is ignored and
 flagged.
+
+The registers that keep frame counts over long stalls are cleared by a core
+reset and by a BIST run, as listed below. Full records that wait at the reset
+are discarded with the rest of the queue.
+
+=========  ==============================  ======  ===========================
+Level      Register                        Bits    After reset
+=========  ==============================  ======  ===========================
+partition  pending record valid            1       0, no record pending
+partition  pending record counts           16, 16  0 overflow, 0 drops
+partition  pending record frame, closed    5, 8    0, 0
+partition  full-record count               16      0
+partition  full-record frame field         5       0
+top        frames covered, intensity       24      0
+top        trailer lead of frames          24      0
+top        frame number of each partition  5       0
+=========  ==============================  ======  ===========================
 
 6.5  Clock-domain crossings
 ===========================
@@ -1316,12 +1380,32 @@ seen at the ports and is held by an RTL assertion. Scan and the test clock
 muxes are checked by the scan shift simulation through all 20 chains, and a
 four-state simulation checks that no control output is unknown after reset.
 Neither is part of the testbench. The ring's priority among controls that are
-high together is checked by a unit test of the ring slice. The backpressure run
-stalls the readout for 300 frames of 256 windows. Its trailers show merged
-runs of 264 to 298 frames in every partition, full records are written, and
-one intensity record covers 300 frames. Split runs of more than one full
-record and the bounds of section 5 are not reached by any run, and neither is
-the wrap of records written.
+high together is checked by a unit test of the ring slice.
+
+The backpressure run holds the long-stall cases of sections 3.4, 4.4 and 5.
+Its first long stall lasts 545 frames of 256 windows and 215 windows more. The
+offset puts partition 0's 510th merged frame end into the cycle of its first
+full-record write, so the run reaches the following:
+
+- A merged run of 510 frames in partition 0, split into records of 254, 254
+  and 2 frames, whose trailers carry the run's counts in the last one. The
+  testbench requires a merged run of 510 frames or more.
+- A frame end in the cycle of a full-record write that splits the pending
+  record at 255 frames. The full-record count stays at 1 and the pending
+  record closes 2 frames.
+- An intensity record that covers 545 frames (15 to 559), checked against the
+  exact count in its last half.
+- A core reset that ends a second stall of 300 frames while each of the four
+  partitions holds one full record and a pending record, and then six frames
+  checked from frame 0.
+
+A trace of the queue, outside the testbench, showed the split cycle and the
+full records waiting at the reset. The testbench sees both only through the
+trailers and frame numbers at the readout. No run aims at merged runs of
+exactly 255 or 256 frames, and none reaches a frame end in the cycle in which
+a pending record of its own is written, more than two full records waiting, a
+BIST run while full records wait, the wrap of records written, or any bound
+of section 5.
 
 The RTL is frozen at commit ``c9eeed8``. The last changes before it came from
 failing tests and reports: the partition's data path leaves a core reset with
@@ -1342,4 +1426,9 @@ numbers and the trailers went wrong. Long merged runs are now split into
 records of at most 255 frames (section 3.4), the frame numbers at the top
 follow each record's frame field (section 4.3), and the intensity records
 keep an exact count for the trailers with a flag in the header (section 4.4).
-Run FW1 records the failing test and the runs after the change.
+This change is at commit ``8bf38a8``. Run FW1 records the failing test and the
+runs after the change. A review of the change found that the host could not
+recover a frames-covered count above 127, so the last half of the intensity
+record now carries the exact count, and the backpressure run now reaches the
+cases listed above. The sign-off runs after commit ``8bf38a8`` are recorded
+in the run records, and runs SO3-P and SO3-T predate it.

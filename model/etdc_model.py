@@ -21,17 +21,19 @@ OVERFLOW_MAX   = 0xFFFF
 PHOTON_MAX     = (1 << 21) - 1
 STATUS_MAX     = 0xFF
 COVERED_MAX    = 127
+COVERED_BITS   = 24
 CLOSED_MAX     = 255
 FULL_RECORD    = 254
 WORD_MASK      = (1 << PHASES) - 1
 
 # Control half types
-CTRL_EMPTY     = 0
-CTRL_INT_HEAD  = 1
-CTRL_INT_COUNT = 2
-CTRL_TRL_HEAD  = 3
-CTRL_TRL_OVF   = 4
-CTRL_TRL_DROP  = 5
+CTRL_EMPTY      = 0
+CTRL_INT_HEAD   = 1
+CTRL_INT_COUNT  = 2
+CTRL_TRL_HEAD   = 3
+CTRL_TRL_OVF    = 4
+CTRL_TRL_DROP   = 5
+CTRL_INT_FRAMES = 6
 
 INTENSITY_WORDS = 17
 TRAILER_WORDS   = 5
@@ -270,6 +272,58 @@ def run_records(last_frame, closed, overflow, drops):
     return records
 
 
+class PendingRecord:
+    """Pending record and full-record count of one partition's queue, cycle by cycle."""
+
+    def __init__(self):
+        self.valid      = False
+        self.overflow   = 0
+        self.drops      = 0
+        self.frame      = 0
+        self.closed     = 0
+        self.full       = 0
+        self.full_frame = 0
+
+    def cycle(self, room, frame_end=None):
+        """One cycle. room: the queue and the mark FIFO take a record.
+
+        frame_end is None or (frame, overflow, drops) of the frame that closes.
+        Returns the record word written in this cycle, or None.
+        """
+        write = self.valid and room
+        full_write = write and self.full > 0
+        written = None
+        if full_write:
+            written = record_word(0, 0, self.full_frame, FULL_RECORD)
+        elif write:
+            written = record_word(self.overflow, self.drops, self.frame, self.closed)
+
+        merge = frame_end is not None and self.valid and (not room or self.full > 0)
+        full_add = merge and self.closed == CLOSED_MAX
+        if full_write:
+            self.full_frame = (self.full_frame - 2) & 31
+        elif full_add and self.full == 0:
+            self.full_frame = (self.frame - 1) & 31
+        self.full += int(full_add) - int(full_write)
+
+        if merge:
+            frame, overflow, drops = frame_end
+            self.overflow = saturate(self.overflow + overflow, OVERFLOW_MAX)
+            self.drops    = saturate(self.drops + drops, OVERFLOW_MAX)
+            self.frame    = frame & 31
+            self.closed   = 2 if full_add else self.closed + 1
+        elif frame_end is not None:
+            frame, overflow, drops = frame_end
+            self.valid    = True
+            self.overflow = overflow
+            self.drops    = drops
+            self.frame    = frame & 31
+            self.closed   = 1
+        elif write and not full_write:
+            self.valid = False
+        return written
+
+
 def frame_after(record):
     """The top's frame number for a partition's events after its record."""
     return (record_fields(record)[2] + 1) & 31
@@ -287,12 +341,14 @@ def trailer_reports(records):
 
 
 def intensity_halves(first_frame, covered, counts):
+    if not 1 <= covered < 1 << COVERED_BITS:
+        raise ValueError(f"an intensity record covers 1 to {(1 << COVERED_BITS) - 1} frames, not {covered}")
     over = covered > COVERED_MAX
     halves = [control_half(CTRL_INT_HEAD, ((first_frame & 31) << 23)
                            | (saturate(covered, COVERED_MAX) << 16) | (int(over) << 15))]
     for channel, count in enumerate(counts):
         halves.append(control_half(CTRL_INT_COUNT, (channel << 23) | saturate(count, PHOTON_MAX)))
-    halves.append(EMPTY_HALF)
+    halves.append(control_half(CTRL_INT_FRAMES, covered))
     return halves
 
 

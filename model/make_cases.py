@@ -58,6 +58,7 @@ NEED_MERGE      = 0x02
 NEED_COVERED    = 0x04
 NEED_OVERFLOW   = 0x08
 NEED_LONG       = 0x10
+NEED_SPLIT      = 0x20
 
 # Measurements
 MEASURE_WORKLOAD = 0
@@ -722,6 +723,14 @@ def run_saturation():
     return run
 
 
+# The readout resumes 41 windows before the frame start that closes the
+# 510th frame of partition 0's merged run. That frame end then falls into
+# the cycle of the partition's first full-record write, which a trace of
+# the queue showed for this offset only.
+SPLIT_STALL = 545
+SPLIT_SHIFT = 215
+
+
 def run_backpressure():
     run = Run("backpressure", 18)
     first = 20
@@ -747,22 +756,37 @@ def run_backpressure():
             run.stall(step, length)
             step += length + 1
         step += 1
-    run.op(first, OP_REQUIRE, NEED_DROPS | NEED_MERGE | NEED_COVERED | NEED_LONG)
+    run.op(first, OP_REQUIRE, NEED_DROPS | NEED_MERGE | NEED_COVERED | NEED_LONG | NEED_SPLIT)
 
-    # A stall of 300 frames: partition 1 fills its queue and merges nearly
-    # all of them, the others about 240, and one intensity record covers
-    # most of them. One photon a frame in each partition sets every sum apart.
-    stalled = 300
+    # A stall of 545 frames: partition 1 fills its queue and merges nearly
+    # all of them, the others about 510, and one intensity record covers most
+    # of them. One photon a frame in each partition sets every sum apart.
+    stalled = SPLIT_STALL
     halt = last + 2 * frame
-    end = run.frames(last, frame, 2 + stalled + 12)
-    run.start(end)
-    for step in range(halt, halt + 600):
-        run.saturate(step, 1)
-    for begin in range(last, end, frame):
+    resume = halt + stalled * frame + SPLIT_SHIFT
+    tail = run.frames(last, frame, 2 + stalled + 40)
+    for begin in range(halt, halt + 600):
+        run.saturate(begin, 1)
+    run.stall(halt, resume - halt)
+    run.light(resume + 4, resume + 12 * frame, 0.012)
+
+    # A second stall of 300 frames, ended by a core reset while full records
+    # wait in the queues
+    stalled = 300
+    halt = tail + frame
+    reset_at = halt + stalled * frame
+    run.frames(tail, frame, 1 + stalled)
+    for begin in range(halt, halt + 600):
+        run.saturate(begin, 1)
+    run.stall(halt, stalled * frame)
+    for begin in range(last, reset_at - frame, frame):
         for k in range(4):
             run.put(begin + 100, 8 * k + 3, pulses((9, 3)))
-    run.stall(halt, stalled * frame)
-    run.light(halt + stalled * frame + 4, end - 4, 0.012)
+    run.clear(reset_at - 3, reset_at + 24)
+    begin = core_reset(run, reset_at, 20)
+    end = run.frames(begin, frame, 6)
+    run.light(begin + 5, end - 4, 0.012)
+    run.start(end)
     run.op(end + 40, OP_END, 6000)
     return run
 

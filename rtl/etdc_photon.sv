@@ -27,7 +27,6 @@ module etdc_photon (
   localparam int          EARLY_BITS = 10;
   localparam logic [4:0]  LAST_WORD  = 5'd16;
   localparam logic [4:0]  LAST_PAIR  = 5'd15;
-  localparam logic [31:0] EMPTY_HALF = 32'h8000_0000;
 
   // ---------------------------------------------------------------------------
   // Route and input registers
@@ -201,8 +200,8 @@ module etdc_photon (
   // Header
   // ---------------------------------------------------------------------------
 
-  // The trailers take the exact count of frames covered, and the header
-  // shows it saturated at 127 with a flag above that
+  // The header shows the frames covered saturated at 127 with a flag above
+  // that, and the last half of the record carries the exact 24-bit count
   logic [4:0]  first_q;
   logic [23:0] covered_q;
   logic        covered_over;
@@ -320,7 +319,7 @@ module etdc_photon (
 
   // Word w carries channels 2w-1 and 2w, which the turning buffer holds in
   // its last and first entries; word 0 starts with the header, word 16 ends
-  // with the empty half
+  // with the frames covered
   logic [31:0] low_half;
   logic [31:0] high_half;
 
@@ -332,7 +331,7 @@ module etdc_photon (
     end
 
     if (step_q == LAST_WORD) begin
-      high_half = EMPTY_HALF;
+      high_half = {1'b1, 3'd6, 4'd0, covered_q};
     end else begin
       high_half = {1'b1, 3'd2, 5'({step_q, 1'b0}), 2'b00, record_q[0]};
     end

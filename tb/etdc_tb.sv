@@ -11,11 +11,11 @@ module etdc_tb;
   // ---------------------------------------------------------------------------
 
   localparam int MAX_LINES    = 16384;
-  localparam int MAX_STEPS    = 131072;
+  localparam int MAX_STEPS    = 262144;
   localparam int MAX_OPS      = 256;
   localparam int TABLE_SIZE   = 8192;
   localparam int RING_IMAGES  = 256;
-  localparam int MAX_FRAMES   = 512;
+  localparam int MAX_FRAMES   = 1024;
   localparam int RING_BITS    = 416;
   localparam int INDEX_BITS   = 13;
   localparam int QUIET_CYCLES = 16;
@@ -57,6 +57,8 @@ module etdc_tb;
   localparam int NEED_COVERED    = 4;
   localparam int NEED_OVERFLOW   = 8;
   localparam int NEED_LONG       = 16;
+  localparam int NEED_SPLIT      = 32;
+  localparam int SPLIT_FRAMES    = 510;
 
   localparam int MEASURE_WORKLOAD = 0;
   localparam int MEASURE_SINGLE   = 1;
@@ -206,6 +208,7 @@ module etdc_tb;
   int          carry_kept [4];
   int          carry_recv [4];
   int          carry_ovf  [4];
+  int          merged_run [4];
   bit          stall_since_intensity;
   longint      last_stall_cycle;
 
@@ -311,6 +314,7 @@ module etdc_tb;
       carry_kept[k]  = 0;
       carry_recv[k]  = 0;
       carry_ovf[k]   = 0;
+      merged_run[k]  = 0;
       drop_tally[k]  = 0;
     end
   endfunction
@@ -473,32 +477,16 @@ module etdc_tb;
     end
   endfunction
 
-  // A header with the overflow flag holds no exact count, so the count is the smallest one above 127
-  // whose photon sums give every count of the record. The next header and the trailers check it.
-  function automatic void resolve_covered();
-    int  sums [32];
-    bit  same;
-    int  found;
-    found = -1;
-    for (int c = 0; c < 32; c++)
-      sums[c] = 0;
-    for (int f = next_intensity; f < frame_count && frame_closed[f] && found < 0; f++) begin
-      same = 1'b1;
-      for (int c = 0; c < 32; c++) begin
-        sums[c] = sat(sums[c] + photons[f][c], 21'h1F_FFFF);
-        same &= int_seen[c] == {1'b1, 3'd2, c[4:0], 2'b00, sums[c][20:0]};
-      end
-      if (same && f - next_intensity + 1 > 127)
-        found = f - next_intensity + 1;
-    end
+  // A header with the flag for more than 127 frames takes its count from the record's last half, so the
+  // counts of such a record are held until then.
+  function automatic void resolve_covered(int covered);
     int_open = 1'b0;
-    if (found < 0) begin
-      error($sformatf("intensity record from frame %0d flags more than 127 frames, but no such count of closed frames gives its counts",
-                      next_intensity));
-      int_covered = 127;
-      return;
+    if (covered <= 127) begin
+      error($sformatf("intensity record from frame %0d flags more than 127 frames but its last half counts %0d",
+                      next_intensity, covered));
+      covered = 127;
     end
-    int_covered = found;
+    int_covered = covered;
     seen_mask |= NEED_LONG;
     if (verbose)
       $display("TRACE cycle %0d intensity record of frames %0d..%0d", cycle, next_intensity,
@@ -545,14 +533,19 @@ module etdc_tb;
       return;
     end
     check_count_half(half0, 2 * int_word - 1);
-    if (int_word < 16)
+    if (int_word < 16) begin
       check_count_half(half1, 2 * int_word);
-    else if (half1 != EMPTY_HALF)
-      error($sformatf("intensity record ends with %08h, expected an empty half", half1));
+    end else if (half1[31:24] != 8'hE0) begin
+      error($sformatf("intensity record ends with %08h, expected a frames-covered half", half1));
+    end else if (int_open) begin
+      resolve_covered(int'(half1[23:0]));
+    end else if (int'(half1[23:0]) != int_covered) begin
+      error($sformatf("intensity record ends with %0d frames covered, its header counts %0d",
+                      half1[23:0], int_covered));
+    end
     int_word++;
     if (int_word == 17) begin
-      if (int_open)
-        resolve_covered();
+      int_open   = 1'b0;
       int_active = 1'b0;
       next_intensity += int_covered;
     end
@@ -606,6 +599,13 @@ module etdc_tb;
       drop_tally[k]  = sat(drop_tally[k] + rep_drop[k], 16'hFFFF);
       if (rep_merged[k])
         seen_mask |= NEED_MERGE;
+      // A merged run ends at the trailer that carries its counts
+      merged_run[k] = rep_merged[k] ? merged_run[k] + 1 : 0;
+      if (rep_merged[k] && (rep_drop[k] != 0 || rep_ovf[k] != 0)) begin
+        if (merged_run[k] >= SPLIT_FRAMES)
+          seen_mask |= NEED_SPLIT;
+        merged_run[k] = 0;
+      end
       if (rep_drop[k] != 0)
         seen_mask |= NEED_DROPS;
       if (rep_ovf[k] != 0)
@@ -1266,7 +1266,7 @@ module etdc_tb;
         error($sformatf("partition %0d ends with %0d events received of %0d kept in merged frames",
                         k, carry_recv[k], carry_kept[k]));
     if ((require_mask & ~seen_mask) != 0)
-      error($sformatf("run did not reach its purpose: needed %0h, seen %0h (1 drops, 2 merged records, 4 merged intensity, 8 overflow, 16 over 127 frames covered)",
+      error($sformatf("run did not reach its purpose: needed %0h, seen %0h (1 drops, 2 merged records, 4 merged intensity, 8 overflow, 16 over 127 frames covered, 32 a merged run of 510 frames)",
                       require_mask, seen_mask));
     if (fill_armed) begin
       if (first_drop_step < 0 || first_drop_step >= MAX_STEPS) begin

@@ -207,7 +207,7 @@ def test_intensity_record_layout():
     assert words[0] & 0xFFFFFFFF == 0x93810000
     assert words[0] >> 32 == 0xA0000000
     assert words[1] == (((0xA0000000 | (2 << 23) | 2) << 32) | (0xA0000000 | (1 << 23) | 1))
-    assert words[16] == ((0x80000000 << 32) | (0xA0000000 | (31 << 23) | 31))
+    assert words[16] == ((0xE0000001 << 32) | (0xA0000000 | (31 << 23) | 31))
 
 
 def test_intensity_count_saturates():
@@ -220,6 +220,13 @@ def test_intensity_count_saturates():
 def test_intensity_covered_flag_only_above_127():
     assert (m.intensity_words(0, 127, [0] * 32)[0] >> 15) & 0x1FF == 127 << 1
     assert (m.intensity_words(0, 128, [0] * 32)[0] >> 15) & 0x1FF == (127 << 1) | 1
+
+
+def test_intensity_last_half_holds_the_exact_count():
+    for covered in (1, 127, 128, 200, 16_646_145, (1 << 24) - 1):
+        assert m.intensity_words(0, covered, [0] * 32)[16] >> 32 == 0xE0000000 | covered
+    with pytest.raises(ValueError):
+        m.intensity_words(0, 1 << 24, [0] * 32)
 
 
 def test_trailer_layout():
@@ -272,6 +279,41 @@ def test_trailers_of_a_long_run_stay_aligned():
         assert len(reports) == closed
         assert reports[-1] == (11, 12, closed > 1)
         assert all(r == (0, 0, True) for r in reports[:-1])
+
+
+def pending_run(closed, first=0):
+    """A pending record that has merged frames first..first+closed-1 with the queue blocked."""
+    queue = m.PendingRecord()
+    for frame in range(first, first + closed):
+        assert queue.cycle(False, (frame, 0, 0)) is None
+    return queue
+
+
+def test_full_write_and_split_in_one_cycle():
+    queue = pending_run(509, 30)
+    assert (queue.full, queue.closed) == (1, 255)
+    written = queue.cycle(True, (30 + 509, 0, 0))
+    assert m.record_fields(written)[2:] == ((30 + 253) & 31, 254)
+    assert (queue.full, queue.closed, queue.frame) == (1, 2, (30 + 509) & 31)
+    assert m.record_fields(queue.cycle(True))[2:] == ((30 + 507) & 31, 254)
+    assert m.record_fields(queue.cycle(True))[2:] == ((30 + 509) & 31, 2)
+    assert not queue.valid
+
+
+def test_pending_write_and_frame_end_in_one_cycle():
+    queue = pending_run(255, 4)
+    written = queue.cycle(True, (259, 3, 0))
+    assert m.record_fields(written)[2:] == ((4 + 254) & 31, 255)
+    assert (queue.valid, queue.full, queue.closed, queue.frame, queue.overflow) == (True, 0, 1, 259 & 31, 3)
+
+
+def test_cycle_records_match_run_records():
+    for closed in (1, 2, 255, 256, 509, 510, 511, 800):
+        queue = pending_run(closed, 30)
+        records = []
+        while queue.valid:
+            records.append(queue.cycle(True))
+        assert records == m.run_records(30 + closed - 1, closed, 0, 0)
 
 
 def test_ideal_readout_pairs_events_per_partition():

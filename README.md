@@ -35,14 +35,15 @@ The RTL was frozen at commit `c9eeed8`. One change followed, for design
 review case C2 (commit `1b66630`): a run ended by a core reset now sets the
 reset ended flag of the MBIST register. A second change, from a failing test
 (run FW1), keeps frame numbers and trailers right after readout stalls of more
-than 255 frames. The layouts and sign-off runs listed here predate it. A clean clone of commit `a626f6f` rebuilt
+than 255 frames, and run FW2 added the exact frames-covered count to the
+last half of the intensity record. The layouts and sign-off runs listed here predate both. A clean clone of commit `a626f6f` rebuilt
 both levels from an empty build folder to the same layouts as SO3, and both
 sign-off runs and the own checks passed again (run SO3-C; the make was
 stopped after the partition's run and the top's run was started by hand
 beside it, as the run record says). Items still open are listed in `signoff/pending`: the
 bank channel mouths carry more tracks than the plan's 60% target, and the
-saturation of the frames-closed and frames-covered counts, which run FW1
-answers on the RTL and the bench only. With the mutation checks passing, three
+saturation of the frames-closed and frames-covered counts, which runs FW1 and
+FW2 answer on the RTL and the bench only. With the mutation checks passing, three
 surviving mutants are still open and four are argued equivalent, as the run
 record of SO3 lists them; the cases added after SO3 (commit `2ba1cba`) killed
 two more. The run records

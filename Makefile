@@ -35,9 +35,10 @@ KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS   := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
                $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_MODELS := tb/sram/etdc_sram_fault.sv \
+               tb/sram/etdc_sram_core.sv \
+               tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv \
+               tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 

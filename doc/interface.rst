@@ -416,11 +416,29 @@ captured image out while shifting the new image in, and then updates.
 ====================
 
 A ring reset returns every shift register to 0, the configuration ring
-registers and their core copies to their defaults, and both ends of every ring
-handshake to idle. A capture in flight is dropped. A core reset alone keeps the
-shift registers, the ring registers and the core copies, clears the status
-counts, and leaves the ring working, so a capture during a core reset reads the
-configuration and zero counts.
+registers and their core copies to their defaults, the snapshot registers to 0
+and both ends of every ring handshake to idle. It does not touch the status
+counts in the core, so the next capture reads them as they stand. A ring reset
+during a capture, between the ring edge that takes ``ring_capture`` and the
+edge that loads the snapshot, or during an update, between the ring edge that
+takes ``ring_update`` and the load of the core copies, ends that transfer. The
+outcome is listed below.
+
+=========  ======================================  ============================
+Reset in   Ring after the release                  Core side
+=========  ======================================  ============================
+capture    every shift register holds 0, and the   configuration copies at
+           snapshot of the dropped capture is      their defaults, snapshot
+           never loaded, so the chain shifts out   registers 0, status counts
+           0 and then the bits shifted in          unchanged
+update     every shift register holds 0, and the   core copies at their
+           ring registers hold the defaults, not   defaults, whether or not
+           the value of the update                 they had loaded the update
+=========  ======================================  ============================
+
+A core reset alone keeps the shift registers, the ring registers and the core
+copies, clears the status counts, and leaves the ring working, so a capture
+during a core reset reads the configuration and zero counts.
 
 ===================
 6  Test Access Port
@@ -505,9 +523,9 @@ A run is requested and read in these steps:
    the top's MBIST-starts-ignored count rises by one. Otherwise the top holds
    its data path in reset, raises ``mbist_start`` to every partition and starts
    its own controller, and busy reads 1.
-4. Each controller runs March C- on its macros, 2,568 core cycles. When all
-   five are done, the top drops ``mbist_start``, and all levels release their
-   data paths at one edge a few cycles later.
+4. Each controller runs March C- on its macros. When all five are done, the
+   top drops ``mbist_start``, and all levels release their data paths at one
+   edge, the release edge of section 6.5.
 5. Poll the data register until busy is 0 and one of done, aborted or reset
    ended is 1. If done is 1, read the fail bits. A run with its crossings
    takes about 18.5 us, 463 ``tck`` cycles.
@@ -522,12 +540,41 @@ data paths are released as at the end of a run, and aborted reads 1. Entering
 Test-Logic-Reset through ``tms`` alone does not abort a run.
 
 A core reset during a run also ends it, and reset ended reads 1. For this bit
-a run lasts from its start until done is set, which includes the few core
-cycles after the controllers finish. Busy, done, aborted and the fail bits are
-cleared with the core, and start ignored reads 0 because the request came
-before the reset. The run gives no result and must be requested again once the
-core has left reset. A core reset after done is set, after an abort or with no
-run requested leaves reset ended as it was.
+a run lasts from edge S to edge S + 2,578 of section 6.5, the edge after done
+is set, so a core reset asserted between those two edges sets it. This
+includes a reset in the cycles between the controllers' finish and done, and
+one in the cycle after done is set, which the TAP may never have seen. Busy,
+done, aborted and the fail bits are cleared with the core, and start ignored
+reads 0 because the request came before the reset. The run gives no result and
+must be requested again once the core has left reset. A core reset asserted
+after edge S + 2,578, after an abort or with no run requested leaves reset
+ended as it was.
+
+6.5  Run timing
+===============
+
+The request passes a two-flop synchronizer into the core domain, so a run
+starts at the third rising edge of ``core_clk`` after the rising edge of
+``tck`` that enters Update-DR. That edge is called S. From S on, a run takes
+the same number of core cycles whatever the traffic was. Its edges are listed
+below.
+
+===========  ==================================================================
+Edge         Event
+===========  ==================================================================
+S            the run starts
+S + 8        every controller begins the march
+S + 2,572    every controller has finished
+S + 2,577    done is set, one edge after the fail bits
+S + 2,578    last edge at which a core reset sets reset ended
+S + 2,581    release edge: the data paths of every level act again
+===========  ==================================================================
+
+A frame start sampled at the release edge opens frame 0, with the word
+captured at that edge as its first window, as after a core reset (section 7).
+A frame start sampled one edge earlier is ignored and not counted. In silicon
+the synchronizer can take one edge more, which moves S and every later edge
+together.
 
 ==============================
 7  Resets as Seen at the Ports

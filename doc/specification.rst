@@ -679,7 +679,8 @@ core_rst_n    Clears the data path of every level, the queues, the per-frame
 ring_rst_n    Returns the ring shift registers, the ring registers and their
               core copies to their defaults. The core copies are reset by the
               ring reset synchronized into the core domain. Traffic goes on
-              with the default configuration.
+              with the default configuration. A capture or an update in
+              flight is dropped (interface specification, section 5.5).
 trst_n        Returns the TAP to Test-Logic-Reset and aborts a running BIST.
               The data paths are then released as at the end of a run, with
               ``aborted`` set.
@@ -800,9 +801,10 @@ shows ``mbist_done`` and ``mbist_fail`` at the end of its run. When all five
 controllers are done, or a TAP reset aborts the run, the top drops
 ``mbist_start`` for all partitions at once and releases its own data path in
 the same cycle as they release theirs. All levels thus leave the run together,
-empty as after a core reset and with no frame open. As after a core reset,
-every frame whose trailer had not left is discarded (section 5). ``frm_start`` is ignored
-during the run. A run clears the partitions' status totals with their data
+empty as after a core reset and with no frame open. The edges of a run, from
+its start to this release, are given in the interface specification, section
+6.5. As after a core reset, every frame whose trailer had not left is
+discarded (section 5). ``frm_start`` is ignored during the run. A run clears the partitions' status totals with their data
 paths, while the top's status counts keep their values. The run protocol is
 given in the interface specification.
 

@@ -44,13 +44,23 @@ OP_MBIST_ABORT  = 0x23
 OP_MBIST_IGNORE = 0x24
 OP_RESUME       = 0x25
 OP_MBIST_RESET  = 0x26
+OP_MBIST_LATE   = 0x27
 
 # Ring pass flags
 PASS_CAPTURE    = 0x01
+PASS_ECHO       = 0x02
 PASS_FILL_DROPS = 0x04
 PASS_FILL_MBIST = 0x08
 PASS_RESET      = 0x10
 PASS_SHORT      = 0x20
+PASS_IN_CAPTURE = 0x40
+PASS_IN_UPDATE  = 0x80
+
+# Memory test faults in a run's argument: kind at [19:16], macro at [28:24]
+FAULT_STUCK     = 1 << 16
+FAULT_COUPLING  = 2 << 16
+FAULTY_BANK     = 1 << 24     # bank 1 of partition 0
+FAULTY_FIFO     = 17 << 24    # FIFO SRAM 1
 
 # Run requirements checked at the end
 NEED_DROPS      = 0x01
@@ -308,6 +318,25 @@ class Run:
         self.keep_dark(step - 6, step + 10)
         self.configure(step, m.Config())
         return self.ring_pass(step, write_config, capture, PASS_RESET | flags)
+
+    def ring_reset_inside(self, step, write_config, flags):
+        """Ring reset inside a capture or an update handshake, then a capture."""
+        self.keep_dark(step - 6, step + 40)
+        self.configure(step + 20, m.Config())
+        return self.ring_pass(step, write_config, True, PASS_RESET | flags) + 30
+
+    def echo_pass(self, step, write, expect, flags=0):
+        """A pass whose read-back must equal expect on all 416 bits, with no capture."""
+        indices = [RING.add(value) for value in (write, expect, FULL_MASK)]
+        if max(indices) > 255:
+            raise SystemExit("ring table index past 255")
+        arg = ((flags | PASS_ECHO) << 24) | (indices[2] << 16) | (indices[1] << 8) | indices[0]
+        self.op(step, OP_RING_PASS, arg)
+        if flags & PASS_RESET:
+            self.keep_dark(step - 6, step + 40)
+            self.configure(step + 20, m.Config())
+            return step + PASS_STEPS + 30
+        return step + PASS_STEPS
 
     # --------------------------------------------------------------------------
     # Model and files
@@ -870,6 +899,22 @@ def run_resets():
     traffic(reset_step + 80, tail)
     run.op(reset_step + 400, OP_TAP_RESET, 0)
 
+    # ring reset inside an update, with C in the core copies and D in the chain
+    done = run.ring_pass(tail + 20, reset_config(4))
+    update = done + 10
+    run.ring_update(update, reset_config(4))
+    done = run.ring_pass(update + 40, reset_config(5))
+    done = run.ring_reset_inside(done + 20, m.Config(), PASS_IN_UPDATE)
+
+    # Ring resets inside two captures in turn, each followed by an echo of the chain. A handshake
+    # toggle that kept its level through a reset would fire after the release, and successive
+    # captures leave it at both levels.
+    for seed in (1, 2):
+        pattern = random.Random(seed).getrandbits(RING_BITS)
+        done = run.echo_pass(done + 20, pattern, 0, PASS_RESET | PASS_IN_CAPTURE)
+        done = run.echo_pass(done + 20, chain_image(0, [partition_slice(m.Config(), k) for k in range(4)]), pattern)
+    tail = done + 20
+
     run.frames_until(begin + frame, frame, tail)
     run.clear_captures()
     last_start = max(s for s in range(run.length) if run.request[s])
@@ -900,12 +945,27 @@ def run_tap_mbist():
     pause_quarter = QUARTERS.add(sum(w << (32 * i) for i, w in enumerate(SAT_QUARTERS[5])))
 
     # The pause ends into a core reset, so the model starts a new segment at the resume step.
-    def reset_ended_run(request):
-        run.op(request, OP_MBIST_RESET, pause_quarter)
+    def reset_ended_run(request, code=OP_MBIST_RESET, late=0):
+        run.op(request, code, pause_quarter | (late << 20))
         saturate(request - 10, request + 600)
         resume = request + 600
         run.op(resume, OP_RESUME)
         return core_reset(run, resume, 40)
+
+    # A complete run hands the core back at the release edge, where a frame start opens frame 0.
+    # Events in the first windows of frames 0 and 1 fix the coarse count and the frame number.
+    def complete_run(request, fault=0):
+        run.op(request, OP_MBIST_RUN, pause_quarter | fault)
+        saturate(request - 10, request + 600)
+        resume = request + 600
+        run.op(resume, OP_RESUME)
+        run.breaks.append(resume)
+        run.start(resume)
+        run.start(resume + 260)
+        for offset, channel in enumerate((3, 12, 21, 30)):
+            run.single(resume + offset, channel, SINGLE_SHAPES[4 * offset + 1])
+            run.single(resume + 262 + offset, channel, SINGLE_SHAPES[4 * offset + 2])
+        return resume
 
     # access checks and a first ring pass that reads the defaults
     run.op(30, OP_TAP_CHECK, 1)
@@ -930,13 +990,9 @@ def run_tap_mbist():
     run.frames_until(begin + frame, frame, 4690)
     traffic(begin + 5, 4560)
     overload(begin + 10, 4500, 53)
-    run.op(4700, OP_MBIST_RUN, pause_quarter)
-    saturate(4680, 5300)
-    resume = 5300
-    run.op(resume, OP_RESUME)
-    run.breaks.append(resume)
-    run.start(resume + 4)
-    traffic(resume + 9, 5590)
+    resume = complete_run(4700)
+    traffic(resume + 9, resume + 250)
+    traffic(resume + 270, 5590)
 
     # core reset with an ignored start after one run
     begin = core_reset(run, 5600, 420)
@@ -971,18 +1027,23 @@ def run_tap_mbist():
     begin = reset_ended_run(begin + 300)
     run.start(begin + frame)
     traffic(begin + 5, begin + 2 * frame)
-    request = begin + 2 * frame + 20
-    run.op(request, OP_MBIST_RUN, pause_quarter)
-    saturate(request - 10, request + 600)
-    resume = request + 600
-    run.op(resume, OP_RESUME)
-    run.breaks.append(resume)
-    run.start(resume + 4)
-    traffic(resume + 9, resume + frame)
-    run.start(resume + 4 + frame)
+    resume = complete_run(begin + 2 * frame + 20)
+    traffic(resume + 9, resume + 250)
+    traffic(resume + 270, resume + frame)
+
+    # one fault at a time, each in a run of its own, after the TAP has read the run before
+    for fault in (FAULT_STUCK | FAULTY_BANK, FAULT_COUPLING | FAULTY_BANK,
+                  FAULT_STUCK | FAULTY_FIFO, FAULT_COUPLING | FAULTY_FIFO):
+        resume = complete_run(resume + frame + 150, fault)
+
+    # runs ended by a core reset in the cycle before done is set and in the cycle after
+    begin = reset_ended_run(resume + frame + 150, OP_MBIST_LATE)
+    run.start(begin + frame)
+    begin = reset_ended_run(begin + frame + 150, OP_MBIST_LATE, late=1)
+    run.start(begin + frame)
 
     run.clear_captures()
-    run.op(resume + frame + 50, OP_END, 6000)
+    run.op(begin + frame + 50, OP_END, 6000)
     return run
 
 

@@ -34,6 +34,7 @@ SO3-P  partition                whole run     +0.129    0         +0.105   -    
 SO3-T  top                      whole run     +0.440    0         +0.080   -        0     -           signoff_5.rst
 FW1    stall of 300 frames      bench         -         -         -        -        -     -           frame_wrap.rst
 FW2    split run of 510 frames  bench         -         -         -        -        -     -           frame_wrap.rst
+M2     surviving mutants        bench         -         -         -        -        -     -           mutants_closure.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of S1 is the partition at four edge slots with its SRAMs; that of P1

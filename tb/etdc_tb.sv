@@ -45,12 +45,16 @@ module etdc_tb;
   localparam int OP_MBIST_IGNORE = 8'h24;
   localparam int OP_RESUME       = 8'h25;
   localparam int OP_MBIST_RESET  = 8'h26;
+  localparam int OP_MBIST_LATE   = 8'h27;
 
   localparam int PASS_CAPTURE    = 8'h01;
+  localparam int PASS_ECHO       = 8'h02;
   localparam int PASS_FILL_DROPS = 8'h04;
   localparam int PASS_FILL_MBIST = 8'h08;
   localparam int PASS_RESET      = 8'h10;
   localparam int PASS_SHORT      = 8'h20;
+  localparam int PASS_IN_CAPTURE = 8'h40;
+  localparam int PASS_IN_UPDATE  = 8'h80;
 
   localparam int NEED_DROPS      = 1;
   localparam int NEED_MERGE      = 2;
@@ -68,7 +72,15 @@ module etdc_tb;
   localparam int END_DONE       = 0;
   localparam int END_TAP_RESET  = 1;
   localparam int END_CORE_RESET = 2;
+  localparam int END_LATE_RESET = 3;
   localparam int RESET_ENDED    = 22;
+  localparam int FIRST_FAIL     = 4;
+
+  // Core edges of a memory test run, counted from the edge at which it starts
+  localparam int RUN_START_EDGE = 3;
+  localparam int MARCH_EDGE     = 8;
+  localparam int DONE_EDGE      = 2577;
+  localparam int RELEASE_EDGE   = 2581;
 
   // TAP controller states
   typedef enum int {
@@ -244,6 +256,14 @@ module etdc_tb;
   longint      busy_seen_cycle;
   int          resume_step;
   int          pause_quarter;
+  longint      core_edges = 0;
+  longint      update_dr_edge;
+  longint      pause_until;
+  longint      fault_edge;
+  bit          resume_released;
+  int          fault_kind;
+  int          fault_macro;
+  int          late_edges;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -278,6 +298,10 @@ module etdc_tb;
     #3.3;
     forever #25.0 ring_clk = ~ring_clk;
   end
+
+  // Rising core edges, numbered from 1
+  initial
+    forever @(posedge core_clk) core_edges++;
 
   initial begin
     #11.1;
@@ -743,6 +767,25 @@ module etdc_tb;
 
     // Release is two flops behind ring_rst_n, so the third edge is the first that may act.
     if ((flags & PASS_RESET) != 0) begin
+
+      // The reset comes after the core has taken its snapshot and before the ring loads it.
+      if ((flags & PASS_IN_CAPTURE) != 0) begin
+        @(negedge ring_clk);
+        ring_capture = 1'b1;
+        @(negedge ring_clk);
+        ring_capture = 1'b0;
+        @(negedge ring_clk);
+      end
+
+      // The core copies load at the third core edge after the update edge at the earliest, 14 ns
+      // later, so a reset 5 ns after that edge always meets the handshake in flight.
+      if ((flags & PASS_IN_UPDATE) != 0) begin
+        @(negedge ring_clk);
+        ring_update = 1'b1;
+        @(posedge ring_clk);
+        #5.0;
+        ring_update = 1'b0;
+      end
       ring_rst_n = 1'b0;
       repeat (3) @(negedge ring_clk);
       ring_rst_n = 1'b1;
@@ -774,7 +817,7 @@ module etdc_tb;
     ring_shift = 1'b0;
     ring_din   = 1'b0;
 
-    if ((flags & PASS_CAPTURE) != 0) begin
+    if ((flags & (PASS_CAPTURE | PASS_ECHO)) != 0) begin
       mismatches = 0;
       for (int i = 0; i < bits; i++)
         if (mask_image[i] && readback[i] != expect_image[i]) begin
@@ -842,6 +885,8 @@ module etdc_tb;
     if (tdo_en !== shifting)
       error($sformatf("tdo_en is %0b in TAP state %s", tdo_en, tap_state.name()));
     tap_state = tap_next(tap_state, mode);
+    if (tap_state == UPD_DR)
+      update_dr_edge = core_edges;
   endtask
 
   task automatic tap_idle();
@@ -993,12 +1038,29 @@ module etdc_tb;
 
   task automatic mbist_run(input int ending);
     logic [23:0] status;
+    logic [23:0] expected;
+    longint      start_edge;
     bit          ended;
     int          idle_polls;
     tap_busy = 1'b1;
     if (in_reset)
       error("memory test started while the core is in reset");
+    expected = 24'h2;
+    if (fault_kind != 0)
+      expected[FIRST_FAIL + fault_macro] = 1'b1;
     mbist_request();
+
+    // A complete run hands back at the release edge, whose frame start must open frame 0. A late reset
+    // falls in the cycle before done is set, or late_edges cycles after that one.
+    start_edge = update_dr_edge + RUN_START_EDGE;
+    fault_edge = start_edge + MARCH_EDGE;
+    resume_released = ending == END_DONE;
+    if (ending == END_DONE)
+      pause_until = start_edge + RELEASE_EDGE;
+    else if (ending == END_LATE_RESET)
+      pause_until = start_edge + DONE_EDGE + late_edges;
+    else
+      pause_until = -1;
     mbist_requested = 1'b1;
     ended = 1'b0;
     idle_polls = 0;
@@ -1021,10 +1083,13 @@ module etdc_tb;
         end else if (ending == END_CORE_RESET) begin
           mbist_reset_run();
           ended = 1'b1;
+        end else if (ending == END_LATE_RESET) begin
+          mbist_reset_check();
+          ended = 1'b1;
         end
       end else if (mbist_busy_seen) begin
-        if (!status[1] || status[22:2] != 0)
-          error($sformatf("memory test ended with status %06h, expected done and no failure", status));
+        if (status != expected)
+          error($sformatf("memory test ended with status %06h, expected %06h", status, expected));
         ended = 1'b1;
       end else begin
         idle_polls++;
@@ -1049,6 +1114,11 @@ module etdc_tb;
     if (!status[0] || status[1] || status[3])
       error($sformatf("memory test status %06h just before its core reset, expected busy", status));
     mbist_finished = 1'b1;
+    mbist_reset_check();
+  endtask
+
+  task automatic mbist_reset_check();
+    logic [23:0] status;
     wait (in_reset);
     wait (!in_reset);
     tap_wait(4);
@@ -1134,7 +1204,7 @@ module etdc_tb;
           fork ring_update_pulse(); join_none
         #0;
       end
-      OP_TAP_CHECK, OP_TAP_RESET, OP_MBIST_RUN, OP_MBIST_ABORT, OP_MBIST_RESET, OP_MBIST_IGNORE: begin
+      OP_TAP_CHECK, OP_TAP_RESET, OP_MBIST_RUN, OP_MBIST_ABORT, OP_MBIST_RESET, OP_MBIST_LATE, OP_MBIST_IGNORE: begin
         if (tap_busy) begin
           error("TAP access while the previous one is still running");
         end else begin
@@ -1144,8 +1214,13 @@ module etdc_tb;
             OP_TAP_RESET:    fork tap_reset_access(); join_none
             OP_MBIST_IGNORE: fork mbist_ignored(); join_none
             default: begin
+              // A run's argument: [15:0] pause quarter, [19:16] fault kind, [23:20] late reset
+              // cycles, [28:24] faulty macro
               resume_step     = find_resume(op_index);
-              pause_quarter   = int'(arg);
+              pause_quarter   = int'(arg[15:0]);
+              fault_kind      = int'(arg[19:16]);
+              late_edges      = int'(arg[23:20]);
+              fault_macro     = int'(arg[28:24]);
               mbist_requested = 1'b0;
               mbist_busy_seen = 1'b0;
               mbist_finished  = 1'b0;
@@ -1154,6 +1229,7 @@ module etdc_tb;
               case (code)
                 OP_MBIST_RUN:   fork mbist_run(END_DONE); join_none
                 OP_MBIST_ABORT: fork mbist_run(END_TAP_RESET); join_none
+                OP_MBIST_LATE:  fork mbist_run(END_LATE_RESET); join_none
                 default:        fork mbist_run(END_CORE_RESET); join_none
               endcase
             end
@@ -1206,6 +1282,16 @@ module etdc_tb;
       busy_seen_cycle = cycle;
     since = cycle - busy_seen_cycle;
     if (busy_seen_cycle >= 0 && !mbist_aborting && (since == 20 || since == 60 || since == 100))
+      frm_start = 1'b1;
+
+    // The fault goes in while the data paths are held in reset, as the march begins.
+    if (cycle == fault_edge) begin
+      etdc_sram_fault::kind  = etdc_sram_fault::fault_t'(fault_kind);
+      etdc_sram_fault::macro = fault_macro;
+    end
+
+    // One edge before the release a frame start must still be ignored.
+    if (resume_released && cycle + 2 == pause_until)
       frm_start = 1'b1;
   endfunction
 
@@ -1332,6 +1418,14 @@ module etdc_tb;
     busy_seen_cycle     = -1;
     resume_step         = 0;
     pause_quarter       = 0;
+    update_dr_edge      = -1;
+    pause_until         = -1;
+    fault_edge          = -1;
+    resume_released     = 1'b0;
+    fault_kind          = 0;
+    fault_macro         = 0;
+    late_edges          = 0;
+    etdc_sram_fault::kind = etdc_sram_fault::NONE;
     stall_since_intensity = 1'b0;
     last_stall_cycle      = -FIFO_WAIT;
     for (int i = 0; i < 3; i++)
@@ -1370,8 +1464,9 @@ module etdc_tb;
           measure_cycles[i]++;
 
       if (paused) begin
-        if (mbist_finished) begin
+        if (pause_until >= 0 ? cycle + 1 == pause_until : mbist_finished) begin
           paused = 1'b0;
+          etdc_sram_fault::kind = etdc_sram_fault::NONE;
           start_segment();
         end
       end else if (mbist_requested && !draining) begin

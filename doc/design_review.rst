@@ -11,8 +11,8 @@ Concrete cases were worked through the plan, and only faults that could be
 shown with a failing case were reported. A second review of the revised plan
 worked the frame-end, stall and BIST cases again. A third review worked the
 changes that the specification made to the reviewed plan, and read the RTL
-only to confirm a case. A fourth review worked the top's 5:2 outline, which
-changed after RTL freeze. Every finding below held. The specification and the
+only to confirm a case. A fourth review worked the top's 5:2 outline, and a
+fifth the change to frame counting, both after RTL freeze. Every finding below held. The specification and the
 interface specification carry the fix of each. Runs of the testbench are named
 by their ``+test=NAME`` argument.
 
@@ -387,4 +387,86 @@ before the layout work, with the cases listed below.
      - low
      - Section 10.1 states the core margins, the rounding of the span from
        ``u_part0`` to ``u_part3`` and 1,557,038 um2.
+     - none needed
+
+=========================================
+5  Review of the Frame-Count Change
+=========================================
+
+The change to frame counting after long readout stalls (commit ``8bf38a8``)
+was reviewed against the requirements, the specification and the interface
+specification, with the cases listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A frame end in the cycle in which a full record is written, or in
+       which a pending record of 255 frames is written, had no stated
+       outcome. One reading lost or invented 254 frames, another wrapped the
+       record to 0 frames.
+     - medium
+     - The specification and the interface specification state both. The
+       full-record count takes the split and the write together and stays,
+       and a pending record written in that cycle leaves with at most 255
+       frames while the frame end starts a new record.
+     - ``+test=backpressure`` (a frame end in a full-record write); the
+       pending-record case is not reached by a run
+   * - W2
+     - A record passing the merge while its partition's last event word
+       waits in the output queue could relabel those events.
+     - medium
+     - Not a fault: events are widened with the frame number as the merge
+       takes them, before the output queue, and a partition's words pass in
+       queue order. Section 4.3 says so.
+     - ``+test=backpressure``
+   * - W3
+     - An intensity record covering 200 frames showed 127 and the flag, and
+       the host could not recover the count from the headers or the
+       trailers.
+     - medium
+     - The record's last word carries the exact 24-bit count in a control
+       half of type 6.
+     - ``+test=backpressure`` (a record of 545 frames)
+   * - W4
+     - A stall past the bound of 16,646,145 frames misaligns the trailers
+       until a reset, with no flag in silicon.
+     - medium
+     - No fix. The bound is 30.4 s of stall, far beyond any host, and a
+       status bit would lengthen the ring. Section 5 states what happens past
+       it, and RTL assertions stop a simulation that reaches it.
+     - not covered by a run, behaviour stated
+   * - W5
+     - No run reached two full records, a reset while full records wait, or
+       the cases of W1.
+     - medium
+     - The backpressure run stalls 545 frames and then ends a second stall
+       with a core reset while full records wait. Section 11 lists the
+       boundaries that no run reaches.
+     - ``+test=backpressure``
+   * - W6
+     - After a long stall events stay dropped until the full records have
+       left, which the plan did not state.
+     - low
+     - Section 5 gives the recovery time, at least (k - 56) x 1,270 cycles
+       for k full records.
+     - derived, not measured
+   * - W7
+     - The full record's frame field and whether full records count as
+       records written were not stated.
+     - low
+     - The interface specification states both.
+     - ``+test=backpressure``
+   * - W8
+     - The reset values of the new counts were not listed, and no sign-off
+       run was named for the change.
+     - low
+     - Section 6.4 lists the reset values, and section 11 names the commit
+       and points to the run records.
      - none needed

@@ -288,6 +288,10 @@ foreach inst [$block_db getInsts] {
   }
 }
 
+# Before the trees are built thousands of flops share one clock net, and
+# walking it again for each flop took minutes at the top, so each net's count
+# is kept.
+array set inversions_of {}
 set on_chains 0
 set chain_faults {}
 set lengths {}
@@ -305,7 +309,12 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
   set seen_rising 0
   foreach flop $flops {
-    set falling [expr {[clock_inversions [[$flop findITerm CLK] getNet]] % 2}]
+    set clock_net [[$flop findITerm CLK] getNet]
+    set id [$clock_net getId]
+    if {![info exists inversions_of($id)]} {
+      set inversions_of($id) [clock_inversions $clock_net]
+    }
+    set falling [expr {$inversions_of($id) % 2}]
     if {!$falling} {
       set seen_rising 1
     } elseif {$seen_rising} {

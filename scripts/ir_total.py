@@ -59,6 +59,11 @@ def rail_drops(path):
     return power, drops
 
 
+def fail(message):
+    print(f"IR TOTAL FAIL: {message}")
+    sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sum the static drop of partition and top at a margin on power.")
     parser.add_argument("--part", default="build/signoff/etdc_part/report.json")
@@ -72,12 +77,12 @@ def main():
         part_power, part = rail_drops(arguments.part)
         top_power, top = rail_drops(arguments.top)
     except ReportError as error:
-        sys.exit(f"ir_total: {error}")
+        fail(str(error))
 
     rails = sorted(arguments.rails)
     for level, drops in (("partition", part), ("top", top)):
         if missing := [rail for rail in rails if rail not in drops]:
-            sys.exit(f"ir_total: no drop of {', '.join(missing)} at the {level}")
+            fail(f"no drop of {', '.join(missing)} at the {level}")
 
     # Table
     print(f"{'level':<24}{'power mW':>10}" + "".join(f"{rail + ' %':>10}" for rail in rails))

@@ -177,3 +177,44 @@ to_ns    = "fill_end_ns"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next; transparent only while the launching clock is low"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Each own check that judges the partition's layout, run on a built file that
+# a script under tests/faults has damaged in the copy.
+[[fault]]
+name    = "decap_missing_in_square"
+build   = "python3 tests/faults/decap_to_fill.py build/pnr/etdc_part/final.def 590 290 700 400"
+command = "make check-cells"
+says    = "FAIL decap: 1 squares of rows without decap"
+needs   = ["build/pnr/etdc_part/final.def"]
+
+[[fault]]
+name    = "spare_input_floating"
+build   = "python3 tests/faults/spare_untie.py build/pnr/etdc_part/final.def spare_50_2 B"
+command = "make check-cells"
+says    = "FAIL spares: spare_50_2/B is not tied"
+needs   = ["build/pnr/etdc_part/final.def"]
+
+[[fault]]
+name    = "bank_off_west_edge"
+build   = "python3 tests/faults/move_macro.py build/pnr/etdc_part/5_scan_stitch.def u_bank1.u_macro 20 0"
+command = "make check-floorplan-built"
+says    = "u_bank1.u_macro off the west edge"
+needs   = ["build/pnr/etdc_part/5_scan_stitch.def"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/tie_pin.py build/pnr/etdc_part/final.v 'u_front.g_channel[7].u_filter.win_q[18]' SCD 0"
+command = "make scan-part SCAN_STAGE=final"
+says    = "SCAN FAIL: 1 of 4 chains"
+needs   = ["build/pnr/etdc_part/final.v"]
+
+[[fault]]
+name    = "channel_mouth_blocked"
+build   = "python3 tests/faults/mouth_wires.py build/pnr/etdc_part/final.def mouth_strap 590 798 615 818"
+command = "make mouth-tracks"
+says    = "FAIL mouth tracks: channel 1"
+needs   = ["build/pnr/etdc_part/final.def"]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk    Scan shift and four-state reset simulations
+# checks.mk    Simulations and layout checks on the built files
 # ==============================================================================
 
 CHECKS_DIR          := $(BUILD)/checks
@@ -75,3 +75,29 @@ bench-netlist: | $(BUILD)
 	@$(call simulate,$(CHECKS_DIR)/bench_netlist/$(BENCH_NETLIST_TEST),etdc_tb,-nospecify $(SRAM_MODELS) \
 	    $(CELL_MODELS) $(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST) tb/etdc_tb.sv \
 	    +test=$(BENCH_NETLIST_TEST),BENCH PASS)
+
+# ------------------------------------------------------------------------------
+# Layout checks on the built files
+# ------------------------------------------------------------------------------
+
+# These judge the layouts as they are built and never remake them, so they can
+# run in a copy of the build whose file dates differ.
+.PHONY: check-cells check-cells-top check-floorplan-built check-floorplan-top-built
+
+check-cells: | $(BUILD)
+	@$(call require,$(PART_DIR)/final.def)
+	@mkdir -p $(CHECKS_DIR)/cells/etdc_part
+	$(call cells_check,etdc_part,$(call sram_lefs,$(PART_SRAMS)),$(CHECKS_DIR)/cells/etdc_part)
+
+check-cells-top: | $(BUILD)
+	@$(call require,$(TOP_DIR)/final.def $(VIEWS_DIR)/etdc_part.lef)
+	@mkdir -p $(CHECKS_DIR)/cells/etdc_top
+	$(call cells_check,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,$(CHECKS_DIR)/cells/etdc_top)
+
+check-floorplan-built: | $(BUILD)
+	@$(call require,$(CHECK_PART_DEF))
+	$(call floorplan_check,etdc_part,$(CHECK_PART_DEF))
+
+check-floorplan-top-built: | $(BUILD)
+	@$(call require,$(CHECK_TOP_DEF) $(VIEWS_DIR)/etdc_part.lef)
+	$(call floorplan_check,etdc_top,$(CHECK_TOP_DEF),PNR_PART_VIEWS=$(VIEWS_DIR))

@@ -67,13 +67,19 @@ define pnr_stream
 	mv $(PNR_DIR)/$(1)/final_filled.gds $(PNR_DIR)/$(1)/final.gds
 endef
 
-# $(call pnr_cells,BLOCK,LEF FILES): decap share and spare reach of the final
-# DEF; the reports stay also when a check fails, and only a pass marks it done
-define pnr_cells
+# $(call cells_check,BLOCK,LEF FILES,REPORT FOLDER): decap share and spare
+# reach of the final DEF; the reports stay also when a check fails
+define cells_check
 	cd scripts && python3 decap_share.py --def $(abspath $(PNR_DIR)/$(1)/final.def) \
-	  $(foreach lef,$(KIT_LEFS) $(2),--lef $(abspath $(lef))) --report $(abspath $(PNR_DIR)/$(1)/reports/final_decap.rpt)
+	  $(foreach lef,$(KIT_LEFS) $(2),--lef $(abspath $(lef))) --report $(abspath $(3)/final_decap.rpt)
 	cd scripts && python3 spare_reach.py --def $(abspath $(PNR_DIR)/$(1)/final.def) \
-	  $(foreach lef,$(KIT_LEFS) $(2),--lef $(abspath $(lef))) --report $(abspath $(PNR_DIR)/$(1)/reports/final_spares.rpt)
+	  $(foreach lef,$(KIT_LEFS) $(2),--lef $(abspath $(lef))) --report $(abspath $(3)/final_spares.rpt)
+endef
+
+# $(call pnr_cells,BLOCK,LEF FILES): the same into the layout's reports, where
+# only a pass marks it done
+define pnr_cells
+	$(call cells_check,$(1),$(2),$(PNR_DIR)/$(1)/reports)
 	touch $@
 endef
 
@@ -234,7 +240,7 @@ $(TOP_DIR)/reports/final_clock_tree.rpt: flow/lib/report_clock_tree.tcl $(TOP_DI
 
 $(TOP_DIR)/final.gds: scripts/stream_gds.py scripts/metal_fill.py $(TOP_DIR)/final.def $(PART_DIR)/final.gds
 	$(call pnr_stream,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,\
-	  $(PART_DIR)/final.gds $(call sram_gds,$(TOP_SRAMS)))
+	  $(PART_DIR)/final.gds $(call sram_gds,$(TOP_SRAMS)),-rd open_share=0.8)
 
 $(TOP_DIR)/images/final.png: flow/lib/picture.tcl $(TOP_DIR)/final.def
 	$(call pnr_picture,etdc_top,final)
@@ -263,10 +269,14 @@ CHECK_TOP_DEF  ?= $(TOP_DIR)/6_detail_place.def
 
 .PHONY: check-floorplan check-floorplan-top
 
-check-floorplan: $(CHECK_PART_DEF)
-	CHECK_BLOCK=etdc_part CHECK_DEF=$(CHECK_PART_DEF) \
+# $(call floorplan_check,BLOCK,DEF[,ENVIRONMENT])
+define floorplan_check
+	CHECK_BLOCK=$(1) CHECK_DEF=$(2) $(3) \
 	$(PNR_VIEWER) -threads $(PNR_THREADS) -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+check-floorplan: $(CHECK_PART_DEF)
+	$(call floorplan_check,etdc_part,$(CHECK_PART_DEF))
 
 check-floorplan-top: $(CHECK_TOP_DEF)
-	CHECK_BLOCK=etdc_top CHECK_DEF=$(CHECK_TOP_DEF) PNR_PART_VIEWS=$(VIEWS_DIR) \
-	$(PNR_VIEWER) -threads $(PNR_THREADS) -no_splash -exit scripts/check_floorplan.tcl
+	$(call floorplan_check,etdc_top,$(CHECK_TOP_DEF),PNR_PART_VIEWS=$(VIEWS_DIR))

@@ -176,3 +176,65 @@ extra_rules = false
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next; transparent only while the launching clock is low"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Each own check that judges the top's layout, or both levels together, run on
+# a built file or report that a script under tests/faults has damaged in the
+# copy. Flat timing and the total drop read the sign-off exports that make
+# keep-exports sets aside, since the copy leaves out what sign-off runs write
+# below their own folders. Flat timing runs shift mode at the slow corner
+# only, to stay short, and because its margin keeps the clean run passing
+# while func is closed.
+[[fault]]
+name    = "decap_share_low"
+build   = "python3 tests/faults/decap_to_fill.py build/pnr/etdc_top/final.def 0 0 2400 1880"
+command = "make check-cells-top"
+says    = "FAIL decap: share"
+needs   = ["build/pnr/etdc_top/final.def"]
+
+[[fault]]
+name    = "spare_groups_lost"
+build   = "python3 tests/faults/spare_drop.py build/pnr/etdc_top/final.def 1000 0 1240 50"
+command = "make check-cells-top"
+says    = "cells beyond 100 um of a whole group"
+needs   = ["build/pnr/etdc_top/final.def"]
+
+[[fault]]
+name    = "partition_off_band"
+build   = "python3 tests/faults/move_macro.py build/pnr/etdc_top/6_detail_place.def u_part1 0 20"
+command = "make check-floorplan-top-built"
+says    = "partition 1 not on the sampler band"
+needs   = ["build/pnr/etdc_top/6_detail_place.def"]
+
+# The partition's capacitances in fF taken as pF
+[[fault]]
+name    = "partition_capacitance_unit"
+build   = "python3 tests/faults/spef_scale.py build/exports/etdc_part/parasitics/slow_1p08V_125C.spef --capacitance 1000"
+command = "make flat-timing-final SIGNOFF_DIR=build/exports FLAT_MODES=shift FLAT_CORNERS=slow"
+says    = "1 with negative slack"
+needs   = ["build/exports/etdc_part/layout/final.v", "build/exports/etdc_top/layout/final.v",
+           "build/exports/etdc_part/parasitics/slow_1p08V_125C.spef",
+           "build/exports/etdc_top/parasitics/slow_1p08V_125C.spef"]
+
+[[fault]]
+name    = "top_drop_high"
+build   = "python3 tests/faults/ir_report_drop.py build/exports/etdc_top/report.json VSS 1.6"
+command = "python3 scripts/ir_total.py --part build/exports/etdc_part/report.json --top build/exports/etdc_top/report.json"
+says    = "IR TOTAL FAIL: VSS over 2 %"
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/tie_pin.py build/pnr/etdc_top/final.v 'u_readout.rdo_data[56]' SCD 0"
+command = "make scan-top SCAN_STAGE=final"
+says    = "SCAN FAIL: 1 of 20 chains"
+needs   = ["build/pnr/etdc_part/final.v", "build/pnr/etdc_top/final.v"]
+
+[[fault]]
+name    = "core_reset_lost"
+build   = "python3 tests/faults/tie_pin.py build/pnr/etdc_top/final.v u_core_reset.stage_q RESET_B 1"
+command = "make xprop-netlist SCAN_STAGE=final"
+says    = "unknown samples"
+needs   = ["build/pnr/etdc_part/final.v", "build/pnr/etdc_top/final.v"]

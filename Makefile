@@ -12,7 +12,7 @@ SEED        ?= 1
 .PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
         signoff-function function-part function-top equiv-part early-part early-top \
         signoff signoff-part signoff-top scan-part-placed flat-timing ir-total mouth-tracks flat-timing-final \
-        own-checks cell-counts FORCE
+        own-checks cell-counts flat-timing-built FORCE
 
 all: synth
 
@@ -249,6 +249,18 @@ flat-timing-final: | $(BUILD)
 	FLAT_ETDC_PART_SPEF_FAST=$(call flat_spef,etdc_part,fast_1p32V_m40C) \
 	FLAT_ETDC_TOP_SPEF_SLOW=$(call flat_spef,etdc_top,slow_1p08V_125C) \
 	FLAT_ETDC_TOP_SPEF_FAST=$(call flat_spef,etdc_top,fast_1p32V_m40C) \
+	sta -no_splash -exit scripts/flat_timing.tcl
+
+# Flat timing on the flow's own netlists and extraction, for the fault that
+# the sign-off plants in a copy of the build
+flat-timing-built: | $(BUILD)
+	FLAT_STAGE=final FLAT_JOBS=$(THREADS) \
+	FLAT_ETDC_PART_NETLIST=$(PNR_DIR)/etdc_part/final.v \
+	FLAT_ETDC_TOP_NETLIST=$(PNR_DIR)/etdc_top/final.v \
+	FLAT_ETDC_PART_SPEF_SLOW=$(PNR_DIR)/etdc_part/final.spef \
+	FLAT_ETDC_PART_SPEF_FAST=$(PNR_DIR)/etdc_part/final.spef \
+	FLAT_ETDC_TOP_SPEF_SLOW=$(PNR_DIR)/etdc_top/final.spef \
+	FLAT_ETDC_TOP_SPEF_FAST=$(PNR_DIR)/etdc_top/final.spef \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
 own-checks:

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Run by KLayout: klayout -zz -r metal_fill.py -rd input=GDS -rd output=GDS
-#   [-rd skip="TopMetal2"]
+#   [-rd skip="TopMetal2"] [-rd open_share=0.8]
 
 import sys
 
@@ -51,6 +51,7 @@ if top is None:
     fail(f"{input} has no top cell")
 dbu = layout.dbu
 skipped = set(globals().get("skip", "").split())
+open_share = float(globals().get("open_share", "1.0"))
 
 
 def um(value):
@@ -146,6 +147,20 @@ for name in order:
                 centre = polygon.bbox().center()
                 i, j = (centre.x - box.left) // pitch, (centre.y - box.bottom) // pitch
                 if (i * 7 + j * 13) % 20 < share * 20:
+                    thinned.insert(polygon)
+            candidates = thinned
+        # Whole pieces lie where no wire is near, as in the keep-out. There a
+        # spread share of them stays, so that an 800 um window mostly of such
+        # room keeps under the kit's 75 % (MxFil.k).
+        if open_share < 1.0:
+            pitch = um(width + space)
+            thinned = pya.Region()
+            for polygon in candidates.each():
+                piece = polygon.bbox()
+                whole = piece.width() >= um(width) and piece.height() >= um(height)
+                centre = piece.center()
+                i, j = (centre.x - box.left) // pitch, (centre.y - box.bottom) // pitch
+                if not whole or (i * 11 + j * 3) % 20 < open_share * 20:
                     thinned.insert(polygon)
             candidates = thinned
         top.shapes(layout.layer(layer, datatype)).insert(candidates)

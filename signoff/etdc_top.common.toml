@@ -1,5 +1,5 @@
 # ==============================================================================
-# etdc_top.toml    Sign-off configuration of the top level
+# etdc_top.common.toml    Top-level sign-off settings shared by both runs
 # ==============================================================================
 
 include = "signoff/etdc_top.limits.toml"
@@ -158,15 +158,6 @@ to_ns    = "fill_end_ns"
 sources.VDD = [["TopMetal2", 457.98, 1779.16], ["TopMetal2", 1366.14, 1779.16], ["TopMetal2", 2233.02, 1779.16], ["TopMetal2", 3099.90, 1779.16], ["TopMetal2", 4008.06, 1779.16]]
 sources.VSS = [["TopMetal2", 440.98, 1779.16], ["TopMetal2", 1349.14, 1779.16], ["TopMetal2", 2257.30, 1779.16], ["TopMetal2", 3124.18, 1779.16], ["TopMetal2", 4032.34, 1779.16]]
 
-# ------------------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------------------
-
-# With the extra rules the top's DRC had not finished after 37 minutes (run
-# SO1-T), so the top runs the main rules, as a release run does above 10,000
-# cells. The partition runs both sets.
-[decks]
-extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Structure
@@ -183,11 +174,10 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 
 # Each own check that judges the top's layout, or both levels together, run on
 # a built file or report that a script under tests/faults has damaged in the
-# copy. Flat timing and the total drop read the sign-off exports that make
-# keep-exports sets aside, since the copy leaves out what sign-off runs write
-# below their own folders. Flat timing runs shift mode at the slow corner
-# only, to stay short, and because its margin keeps the clean run passing
-# while func is closed.
+# copy. The copy leaves out what the sign-off writes below its run folders,
+# so flat timing reads the flow's own netlists and extraction, and the total
+# drop reads the partition's report with a fixed top report. Flat timing runs
+# shift mode at the slow corner only, to stay short.
 [[fault]]
 name    = "decap_share_low"
 build   = "python3 tests/faults/decap_to_fill.py build/pnr/etdc_top/final.def 0 0 2400 1880"
@@ -212,17 +202,16 @@ needs   = ["build/pnr/etdc_top/6_detail_place.def"]
 # The partition's capacitances in fF taken as pF
 [[fault]]
 name    = "partition_capacitance_unit"
-build   = "python3 tests/faults/spef_scale.py build/exports/etdc_part/parasitics/slow_1p08V_125C.spef --capacitance 1000"
-command = "make flat-timing-final SIGNOFF_DIR=build/exports FLAT_MODES=shift FLAT_CORNERS=slow"
+build   = "python3 tests/faults/spef_scale.py build/pnr/etdc_part/final.spef --capacitance 1000"
+command = "make flat-timing-built FLAT_MODES=shift FLAT_CORNERS=slow"
 says    = "1 with negative slack"
-needs   = ["build/exports/etdc_part/layout/final.v", "build/exports/etdc_top/layout/final.v",
-           "build/exports/etdc_part/parasitics/slow_1p08V_125C.spef",
-           "build/exports/etdc_top/parasitics/slow_1p08V_125C.spef"]
+needs   = ["build/pnr/etdc_part/final.v", "build/pnr/etdc_top/final.v",
+           "build/pnr/etdc_part/final.spef", "build/pnr/etdc_top/final.spef"]
 
 [[fault]]
 name    = "top_drop_high"
-build   = "python3 tests/faults/ir_report_drop.py build/exports/etdc_top/report.json VSS 1.6"
-command = "python3 scripts/ir_total.py --part build/exports/etdc_part/report.json --top build/exports/etdc_top/report.json"
+build   = "python3 tests/faults/ir_report_drop.py tests/faults/ir_top_report.json VSS 1.6"
+command = "python3 scripts/ir_total.py --part build/signoff/etdc_part/report.json --top tests/faults/ir_top_report.json"
 says    = "IR TOTAL FAIL: VSS over 2 %"
 
 [[fault]]

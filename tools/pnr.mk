@@ -280,3 +280,58 @@ check-floorplan: $(CHECK_PART_DEF)
 
 check-floorplan-top: $(CHECK_TOP_DEF)
 	$(call floorplan_check,etdc_top,$(CHECK_TOP_DEF),PNR_PART_VIEWS=$(VIEWS_DIR))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The top's abstract and timing views for the chip, one session a corner, on
+# the parasitics that the sign-off run extracted at that corner. The layouts
+# are taken as signed off: a missing database or SPEF fails the step, and
+# nothing of the flow is run again.
+HANDOFF_DIR      ?= $(BUILD)/handoff
+HANDOFF_LOGS     ?= $(BUILD)/handoff_logs
+HANDOFF_TOP_SDC  ?= constraints/etdc_top.func.sdc
+HANDOFF_TOP_SPEF ?= $(BUILD)/signoff/etdc_top/parasitics
+HANDOFF_CORNERS  := slow typ fast
+spef_corner_slow := slow_1p08V_125C
+spef_corner_typ  := typ_1p20V_25C
+spef_corner_fast := fast_1p32V_m40C
+
+# $(call handoff_view,CORNER[,ENVIRONMENT])
+define handoff_view
+	PNR_BLOCK=etdc_top PNR_RESULTS=$(TOP_DIR) PNR_NETLIST=$(TOP_DIR)/final.v PNR_SDC=$(HANDOFF_TOP_SDC) \
+	PNR_PART_VIEWS=$(VIEWS_DIR) PNR_CORNER=$(1) PNR_SPEF=$(HANDOFF_TOP_SPEF)/$(spef_corner_$(1)).spef \
+	PNR_VIEWS_OUT=$(HANDOFF_DIR)/etdc_top $(2) \
+	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(HANDOFF_LOGS)/views_$(1).log \
+	  flow/lib/handoff_views.tcl > /dev/null || { tail -5 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
+	grep -q "^library" $(HANDOFF_DIR)/etdc_top/etdc_top_$(1).lib
+endef
+
+.PHONY: handoff-views handoff-density
+
+handoff-views: | $(BUILD)
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/etdc_top
+	@for file in $(TOP_DIR)/final.odb $(VIEWS_DIR)/etdc_part.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/etdc_part_$(corner).lib \
+	      $(HANDOFF_TOP_SPEF)/$(spef_corner_$(corner)).spef); do \
+	    test -s $$file || { echo "FAIL handoff: missing $$file"; exit 1; }; \
+	done
+	rm -f $(HANDOFF_DIR)/etdc_top/etdc_top.lef $(HANDOFF_DIR)/etdc_top/etdc_top_*.lib
+	$(call handoff_view,slow,PNR_ABSTRACT=1)
+	$(call handoff_view,typ)
+	$(call handoff_view,fast)
+
+# The least and most filled window of each layer with a window rule, and the
+# bands along each edge, on the filled GDS of each level
+handoff-density: | $(BUILD)
+	@mkdir -p $(HANDOFF_LOGS)
+	@status=0; \
+	for level in etdc_part etdc_top; do \
+	    test -s $(PNR_DIR)/$$level/final.gds || { echo "FAIL handoff: missing $(PNR_DIR)/$$level/final.gds"; exit 1; }; \
+	    $(PNR_LAYOUT) -zz -r scripts/density_windows.py -rd input=$(PNR_DIR)/$$level/final.gds \
+	      -rd report=$(HANDOFF_LOGS)/$${level}_density_windows.rpt -rd threads=$(PNR_THREADS) \
+	      > $(HANDOFF_LOGS)/$${level}_density_windows.log 2>&1 || status=1; \
+	    tail -1 $(HANDOFF_LOGS)/$${level}_density_windows.log; \
+	done; \
+	exit $$status

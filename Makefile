@@ -225,7 +225,7 @@ signoff: pnr-part pnr-part-views
 	@status=0; \
 	( signoff run signoff/etdc_part.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_part.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_part.status ) & \
-	$(MAKE) --no-print-directory pnr-top || status=1; \
+	$(MAKE) --no-print-directory pnr-top pin-orders || status=1; \
 	wait; cat $(BUILD)/signoff_part.log; \
 	test "$$(cat $(BUILD)/signoff_part.status)" = 0 || status=1; \
 	signoff run signoff/etdc_top.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -279,5 +279,36 @@ own-checks:
 signoff-part: pnr-part
 	signoff run signoff/etdc_part.toml
 
-signoff-top: signoff-part pnr-top
+signoff-top: signoff-part pnr-top pin-orders
 	signoff run signoff/etdc_top.toml
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The hand-off is gathered from the signed-off layouts and sign-off runs of
+# both levels and the flat timing, and rebuilds none of them. The top's
+# abstract and timing views and the density windows come from tools/pnr.mk.
+.PHONY: handoff pin-orders doc-pins
+
+handoff: | $(BUILD)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	$(MAKE) --no-print-directory pin-orders
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-density
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --logs $(HANDOFF_LOGS) --pnr $(PNR_DIR) \
+	    --signoff $(SIGNOFF_DIR) --checks $(BUILD)/checks
+
+# The pin orders, outline and scan chains of the final layouts: pin-orders
+# builds the tables that the top's sign-off compares with the committed ones,
+# which doc-pins writes.
+PIN_ORDER   = python3 scripts/pin_order.py --def $(PNR_DIR)/etdc_top/final.def --part-lef $(VIEWS_DIR)/etdc_part.lef
+CHAIN_TABLE = python3 scripts/chain_table.py --pnr $(PNR_DIR)
+
+pin-orders: | $(BUILD)
+	$(PIN_ORDER) --out $(HANDOFF_DIR)/pins
+	$(CHAIN_TABLE) --out $(HANDOFF_DIR)/pins/scan_chains.csv
+
+doc-pins:
+	$(PIN_ORDER) --out doc/pins
+	$(CHAIN_TABLE) --out doc/pins/scan_chains.csv

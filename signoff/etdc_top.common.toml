@@ -33,6 +33,28 @@ gds  = "$pnr_dir/etdc_part/final.gds"
 lib  = { slow = "$pnr_dir/etdc_part/etdc_part_slow.lib", typical = "$pnr_dir/etdc_part/etdc_part_typ.lib", fast = "$pnr_dir/etdc_part/etdc_part_fast.lib" }
 
 # ------------------------------------------------------------------------------
+# Pin orders, outline and scan chains
+# ------------------------------------------------------------------------------
+
+# The tables in the integration notes are those that make pin-orders writes
+# from the final layouts.
+[[rebuilt]]
+committed = "doc/pins/sampler_pins.csv"
+built     = "build/handoff/pins/sampler_pins.csv"
+
+[[rebuilt]]
+committed = "doc/pins/readout_pins.csv"
+built     = "build/handoff/pins/readout_pins.csv"
+
+[[rebuilt]]
+committed = "doc/pins/outline.csv"
+built     = "build/handoff/pins/outline.csv"
+
+[[rebuilt]]
+committed = "doc/pins/scan_chains.csv"
+built     = "build/handoff/pins/scan_chains.csv"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -104,6 +104,15 @@ levels and then the project's own checks on the final layouts. Other
 targets: `make synth`, `make pnr-part`, `make pnr-part-views`, `make pnr-top`,
 `make cases` (regenerates `tests/cases/` from `model/`) and `make lint`.
 
+`make handoff` gathers what chip integration receives into `build/handoff/`
+from the signed-off layouts, the sign-off runs of both levels and
+`make flat-timing-final`: GDS, LEF, Liberty at three corners, netlists, SPEF,
+the SDC of each mode, the timing, IR and density reports, the pin orders and
+a manifest with sizes and SHA-256 sums. `make doc-pins` regenerates the pin,
+outline and scan chain tables under `doc/pins/` that the integration notes
+include, and the top's sign-off compares them with those built from its
+layout.
+
 ## Contents
 
 | Folder | Contents |
@@ -114,8 +123,8 @@ targets: `make synth`, `make pnr-part`, `make pnr-part-views`, `make pnr-top`,
 | `tests/` | model unit tests and generated cases |
 | `constraints/` | SDC for each mode and level |
 | `flow/` | layout flow library and per-block scripts |
-| `scripts/` | floorplan check, fill, GDS, decap, spare, flat timing and IR scripts |
+| `scripts/` | floorplan check, fill, GDS, decap, spare, flat timing, IR and hand-off scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes with their generated pin tables, design review |
 | `runs/` | run table and run records |
 | `tools/` | tool layer: synthesis script, make includes, tool notes |

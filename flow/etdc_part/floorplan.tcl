@@ -69,6 +69,12 @@ set strap_pitch [snap_up [expr {($die_width + $partition_gap) / $strap_count}] $
 set core_width  [expr {$strap_count * $strap_pitch - $partition_gap - 2 * $core_margin_x}]
 set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
 
+# The die never grows past the outline goal: a larger partition keeps the
+# last outline within it and runs fuller than the target.
+while {($core_width + 2 * $core_margin_x) * ($core_height + 2 * $core_margin_y) > $die_area_goal} {
+  set core_height [expr {$core_height - 2 * $row_height}]
+}
+
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -11,6 +11,7 @@ set block_views  {}
 
 set target_utilization  0.46
 set aspect_ratio        1.6
+set die_area_goal       1222000
 set core_margin_x       5.28
 set core_margin_y       7.56
 

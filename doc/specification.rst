@@ -940,7 +940,7 @@ north     in groups from west to east: ``mbist_*``, test and scan,    Metal2
 9.2  Top
 ========
 
-The top is a rectangle of 4,460.64 x 1,784.16 um (2.50:1), derived from the
+The top is a rectangle of 4,461.12 x 1,784.16 um (2.50:1), derived from the
 aspect ratio of 5:2 and the top's synthesized area (section 10.1). The four
 partitions sit in a row along the south edge in orientation R0, with plain
 channels of 29.76 um between ``u_part0``, ``u_part1`` and ``u_part2``. The
@@ -1048,6 +1048,11 @@ north band                 56.7 um              15 rows, from the north units' a
 utilization                45.8%                at floorplan, 47.5% after repair
 =========================  ===================  ===================================
 
+The die never grows past the partition's outline goal of 1,222,000 um2: a
+larger partition keeps the last outline within it and runs fuller. With the
+RTL after the frame-count change (363,818 um2 after scan) the derivation asks
+for one more pair of rows, so the outline of RTL freeze is kept, at 46.2%.
+
 The planned top of 12,000 cells would have needed a north strip of about 195 um
 and a die of about 3,900 x 1,600 um. The first synthesis of the top (run S1,
 partitions as black boxes, before scan) gave 24,928 cells with 8,709 registers
@@ -1097,8 +1102,13 @@ die                        4,460.64 x 1,784.16  2.50:1, 7,958,496 um2
 utilization                52.0%                at floorplan
 =========================  ===================  ===================================
 
-The die lies 1,504 um2 within the goal, and its rows exceed the need by
-about 700 um2, so the outline has no room to widen. A larger top keeps this
+With the RTL after the frame-count change (706,217 um2 after scan) the same
+derivation gives a die of 4,461.12 x 1,784.16 um (2.50:1, 7,959,352 um2), a
+west column of 189.12 um and a north strip of 283.50 um, at 52.3%. This is
+the outline of the release layout, and the tables of its pins, keep-out and
+taps are in the integration notes. The die of RTL freeze lay 1,504 um2 within
+the goal, and its rows exceeded the need by about 700 um2, so the outline has
+no room to widen. A larger top keeps this
 die, and each 1,000 um2 of cells more raises the utilization by about 0.07
 points. The floorplan check holds the top between 47% and 64%. The outline of
 RTL freeze (4,242.24 x 1,874.88 um, 2.26:1) had no column, a link band of

@@ -177,8 +177,8 @@ to_ns    = "fill_end_ns"
 
 # The five taps a rail on TopMetal2 along the north edge, where the chip's
 # supply feeds the block.
-sources.VDD = [["TopMetal2", 457.98, 1779.16], ["TopMetal2", 1366.14, 1779.16], ["TopMetal2", 2233.02, 1779.16], ["TopMetal2", 3099.90, 1779.16], ["TopMetal2", 4008.06, 1779.16]]
-sources.VSS = [["TopMetal2", 440.98, 1779.16], ["TopMetal2", 1349.14, 1779.16], ["TopMetal2", 2257.30, 1779.16], ["TopMetal2", 3124.18, 1779.16], ["TopMetal2", 4032.34, 1779.16]]
+sources.VDD = [["TopMetal2", 458.46, 1779.16], ["TopMetal2", 1366.62, 1779.16], ["TopMetal2", 2233.50, 1779.16], ["TopMetal2", 3100.38, 1779.16], ["TopMetal2", 4008.54, 1779.16]]
+sources.VSS = [["TopMetal2", 441.46, 1779.16], ["TopMetal2", 1349.62, 1779.16], ["TopMetal2", 2257.78, 1779.16], ["TopMetal2", 3124.66, 1779.16], ["TopMetal2", 4032.82, 1779.16]]
 
 
 # ------------------------------------------------------------------------------

@@ -11,16 +11,17 @@ import pya
 
 # layer, datatype of fill, width, height, space between fill, space to other
 # shapes (um), and whether cell outlines keep it out. Metal fill takes all
-# the room 0.5 um off other metal (the kit allows 0.42), cut into pieces of
+# the room 0.45 um off other metal (the kit allows 0.42), cut into pieces of
 # at most the given size and at least 1 um wide: a raster of 2 x 5 um shapes
 # 1.0 um off left Metal2 at 19 % against 35 %, and of 1.6 um squares at 25 %.
+# At 0.5 um the partition of the frame-count change left Metal2 at 34.99 %.
 FILL = {
     "Activ":     (1,   22, 2.0, 2.0,  1.0, 1.1, True),
-    "Metal1":    (8,   22, 4.5, 4.5,  0.5, 0.5, False),
-    "Metal2":    (10,  22, 4.5, 4.5,  0.5, 0.5, False),
-    "Metal3":    (30,  22, 4.5, 4.5,  0.5, 0.5, False),
-    "Metal4":    (50,  22, 4.5, 4.5,  0.5, 0.5, False),
-    "Metal5":    (67,  22, 4.5, 4.5,  0.5, 0.5, False),
+    "Metal1":    (8,   22, 4.5, 4.5,  0.45, 0.45, False),
+    "Metal2":    (10,  22, 4.5, 4.5,  0.45, 0.45, False),
+    "Metal3":    (30,  22, 4.5, 4.5,  0.45, 0.45, False),
+    "Metal4":    (50,  22, 4.5, 4.5,  0.45, 0.45, False),
+    "Metal5":    (67,  22, 4.5, 4.5,  0.45, 0.45, False),
     "TopMetal1": (126, 22, 5.0, 10.0, 3.0, 4.9, False),
     "TopMetal2": (134, 22, 5.0, 10.0, 3.0, 4.9, False),
 }

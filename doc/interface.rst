@@ -576,6 +576,11 @@ A frame start sampled one edge earlier is ignored and not counted. In silicon
 the synchronizer can take one edge more, which moves S and every later edge
 together.
 
+A run aborted by a ``trst_n`` reset that falls between edges S + 8 and
+S + 2,560 has its release edge at the eleventh rising edge of ``core_clk``
+after the fall (in silicon possibly the twelfth, because ``trst_n`` is
+asynchronous), and frame starts around it are treated as above.
+
 ==============================
 7  Resets as Seen at the Ports
 ==============================

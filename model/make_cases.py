@@ -952,12 +952,9 @@ def run_tap_mbist():
         run.op(resume, OP_RESUME)
         return core_reset(run, resume, 40)
 
-    # A complete run hands the core back at the release edge, where a frame start opens frame 0.
-    # Events in the first windows of frames 0 and 1 fix the coarse count and the frame number.
-    def complete_run(request, fault=0):
-        run.op(request, OP_MBIST_RUN, pause_quarter | fault)
-        saturate(request - 10, request + 600)
-        resume = request + 600
+    # A complete or aborted run hands the core back at the release edge, where a frame start opens
+    # frame 0. Events in the first windows of frames 0 and 1 fix the coarse count and the frame number.
+    def release(resume):
         run.op(resume, OP_RESUME)
         run.breaks.append(resume)
         run.start(resume)
@@ -965,6 +962,12 @@ def run_tap_mbist():
         for offset, channel in enumerate((3, 12, 21, 30)):
             run.single(resume + offset, channel, SINGLE_SHAPES[4 * offset + 1])
             run.single(resume + 262 + offset, channel, SINGLE_SHAPES[4 * offset + 2])
+
+    def complete_run(request, fault=0):
+        run.op(request, OP_MBIST_RUN, pause_quarter | fault)
+        saturate(request - 10, request + 600)
+        resume = request + 600
+        release(resume)
         return resume
 
     # access checks and a first ring pass that reads the defaults
@@ -1010,12 +1013,10 @@ def run_tap_mbist():
     run.op(request, OP_MBIST_ABORT, pause_quarter)
     saturate(request - 10, request + 450)
     resume = request + 450
-    run.op(resume, OP_RESUME)
-    run.breaks.append(resume)
-    run.start(resume + 4)
-    run.start(resume + 4 + frame)
-    traffic(resume + 9, resume + 2 * frame)
-    run.start(resume + 4 + 2 * frame)
+    release(resume)
+    traffic(resume + 9, resume + 250)
+    traffic(resume + 270, resume + 2 * frame)
+    run.start(resume + 260 + frame)
 
     # core reset with an ignored start after the abort
     reset_step = resume + 2 * frame + 150

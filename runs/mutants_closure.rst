@@ -193,3 +193,101 @@ lint                fail     the five warnings of the RTL, as before; none
 
 The exact edge at which a ring capture loads is not specified, so no
 case checks it.
+
+Top mutant 111
+==============
+
+The mutant check of the top on the commit before this change left mutant 111
+alive. It inverts the exit test of the leave state in the controller of the
+output FIFO alone (``u_out_fifo.u_mbist``), so that controller spends one
+cycle in LEAVE in place of two and sets its done flag one edge early.
+
+.. code-block:: text
+
+   survivor 111 (control): rtl/etdc_mbist.sv:140: 'gap_q == GAP_LAST' inverted
+   as the condition of 'if (gap_q == GAP_LAST) begin', in the logic of
+   u_out_fifo.u_mbist.state_q
+
+The compare pipeline runs whatever the state, so the last read of the march
+still sets its fail bit four edges after the read is issued, which with the
+mutant is one edge after done. The top takes the fail bits of the FIFO only
+when the done flags of the partitions arrive, three edges after that of the
+FIFO, so a complete run ends with the same status at the same edges. A fault
+that only the last read sees was tried on a copy of the SRAM model in the
+build folder. In it a write that clears bit 30 of address 33 sets bit 30 of
+address 255, which only the final ``up(r0)`` element reads, as its very last
+read. In FIFO SRAM 1 that run ended with status ``200002`` both on the RTL and on a
+copy of the RTL with the mutant in ``u_out_fifo`` alone. No fault can
+therefore tell the mutant apart in a complete run, and no fault run was added.
+
+The mutant does move the timing of an aborted run. The controllers see the
+start fall during the march and pass through LEAVE and TRAIL before busy
+falls. With the mutant, the FIFO controller is idle one edge early, and the
+top releases its data path one edge before the partitions. A frame start
+sampled at that edge is taken by the top and not by the partitions.
+
+The aborted run of ``tap_mbist`` now hands the core back at its release edge,
+as the complete runs do. The testbench counts that edge from the last core
+edge before it pulls ``trst_n`` low, and it is the eleventh edge after the
+fall. A frame start one edge before it must be ignored, the one at the edge
+must open frame 0, and events in the first windows of frames 0 and 1 fix the
+coarse count and the frame number. The interface specification gives this
+edge in section 6.5. The check is one to the cycle, and no fault is involved.
+The case generator now shares the steps after a hand-back between both kinds
+of run, so the tables of the cases were written again.
+
+The new check was seen to fail. On the copy of the RTL with the mutant,
+``tap_mbist`` failed at the first event after the abort, and copies of the
+testbench that put the release edge at the tenth or the twelfth edge failed on
+the RTL.
+
+.. code-block:: text
+
+   ERROR [tap_mbist] cycle 11569 step 8364 t=82602.66 ns: event 00a10000 of
+   partition 0 is not among the kept events that remain
+
+The sign-off command then ran the function checks of the top, its mutant
+check, and the design and bench checks of the partition, whose bench is the
+same testbench.
+
+.. code-block:: text
+
+   signoff run signoff/etdc_top.toml --only design,bench,coverage --out build/so-top-fn
+   signoff run signoff/etdc_top.toml --only mutants --out build/so-top-mut
+   signoff run signoff/etdc_part.toml --only design,bench --out build/so-part-fn
+
+.. code-block:: text
+
+   etdc_top   PASS  design       14 of 14 items passed, 2 s
+   etdc_top   PASS  bench        17 of 17 items passed, 46 s
+   etdc_top   PASS  coverage     3 of 3 items passed, 70 s
+   etdc_top   PASS  mutants      2 of 2 items passed, 322 s
+   etdc_part  PASS  design       14 of 14 items passed, 1 s
+   etdc_part  PASS  bench        16 of 16 items passed, 46 s
+
+Mutant 111 is caught by ``tap_mbist``. The survivors of the top are mutants
+3, 12 and 28. Mutant 3 is ``count_q[0]`` of ``u_part2`` in ENTER, and mutant
+28 is ``entry1_valid_q[1]`` of ``u_part3`` stuck at 0, the survivor that the
+section above lists as top 27. Both are unchanged from the section above, as
+is mutant 12. The table compares the same checks on an export of the commit
+before this change with the change. The CPU times are of the testbench built
+by the simulator that the sign-off uses, the two builds taking turns on each
+run on a loaded machine. They differ by up to 0.5 s a run from one pass to the
+next, so the change leaves the time of the bench as it was.
+
+=========================== ====================== ======================
+Figure                      Before                 After
+=========================== ====================== ======================
+``tap_mbist``               37,920 cycles, 1.34 s  37,690 cycles, 1.07 s
+twelve runs, CPU time       15.1 s                 13.3 s
+simulation time, top bench  20.6 s                 19.6 s
+lines, top                  99.071 %               99.071 %
+branches, top               97.495 %               97.495 %
+mutants, top                27 of 30, 19 of 20     27 of 30, 20 of 20
+=========================== ====================== ======================
+
+The aborted run now leaves its pause at the release edge, while the TAP still
+reads the status, so ``tap_mbist`` is 230 cycles shorter. The gate-level runs
+were not made, because the layouts are not in this build folder, and the
+mutant check of the partition was not run. The release edge of an abort is
+checked at one point of the march only.

@@ -35,6 +35,8 @@ SO3-T  top                      whole run     +0.440    0         +0.080   -    
 FW1    stall of 300 frames      bench         -         -         -        -        -     -           frame_wrap.rst
 FW2    split run of 510 frames  bench         -         -         -        -        -     -           frame_wrap.rst
 M2     surviving mutants        bench         -         -         -        -        -     -           mutants_closure.rst
+T5     top at 5:2 (flow only)   routed        +0.360    0         -0.001   -        0     -           top_outline.rst
+R1     release, first attempt   partition GDS -         -         -        -        -     -           release_1.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of S1 is the partition at four edge slots with its SRAMs; that of P1

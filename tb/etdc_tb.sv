@@ -82,6 +82,9 @@ module etdc_tb;
   localparam int DONE_EDGE      = 2577;
   localparam int RELEASE_EDGE   = 2581;
 
+  // Core edges of an aborted run, counted from the last one before trst_n falls
+  localparam int ABORT_RELEASE_EDGE = 11;
+
   // TAP controller states
   typedef enum int {
     TLR, RTI, SEL_DR, CAP_DR, SH_DR, EX1_DR, PAU_DR, EX2_DR, UPD_DR,
@@ -1050,11 +1053,11 @@ module etdc_tb;
       expected[FIRST_FAIL + fault_macro] = 1'b1;
     mbist_request();
 
-    // A complete run hands back at the release edge, whose frame start must open frame 0. A late reset
-    // falls in the cycle before done is set, or late_edges cycles after that one.
+    // A complete or aborted run hands back at the release edge, whose frame start must open frame 0.
+    // A late reset falls in the cycle before done is set, or late_edges cycles after that one.
     start_edge = update_dr_edge + RUN_START_EDGE;
     fault_edge = start_edge + MARCH_EDGE;
-    resume_released = ending == END_DONE;
+    resume_released = ending == END_DONE || ending == END_TAP_RESET;
     if (ending == END_DONE)
       pause_until = start_edge + RELEASE_EDGE;
     else if (ending == END_LATE_RESET)
@@ -1074,6 +1077,7 @@ module etdc_tb;
         if (ending == END_TAP_RESET) begin
           tap_wait(40);
           mbist_aborting = 1'b1;
+          pause_until    = core_edges + ABORT_RELEASE_EDGE;
           tap_reset_pulse();
           tap_check_ir(IR_MBIST);
           tap_read_status(status);

@@ -12,7 +12,7 @@ SEED        ?= 1
 .PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
         signoff-function function-part function-top equiv-part early-part early-top \
         signoff signoff-part signoff-top scan-part-placed flat-timing ir-total mouth-tracks flat-timing-final \
-        own-checks cell-counts flat-timing-built FORCE
+        own-checks cell-counts flat-timing-built release FORCE
 
 all: synth
 
@@ -218,7 +218,7 @@ test: | $(BUILD)
 # Both levels and the own checks run even when one of them fails. The
 # partition's run goes on beside the top's layout, and the top's run, whose
 # levels check reads the partition's, starts when both are done.
-# SIGNOFF_FLAGS passes --record or --release to both runs.
+# SIGNOFF_FLAGS passes --record (or --release) to both runs.
 SIGNOFF_FLAGS ?=
 
 signoff: pnr-part pnr-part-views
@@ -275,6 +275,18 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The release bars at both levels, on the layouts and the record that
+# make signoff SIGNOFF_FLAGS=--record left. The sign-off takes --record and
+# --release only in runs of their own, so these runs write to folders of
+# their own and the record runs stay for the own checks and the hand-off.
+RELEASE_DIR := $(BUILD)/signoff-release
+
+release:
+	@status=0; \
+	signoff run signoff/etdc_part.toml --release --out $(RELEASE_DIR)/etdc_part || status=1; \
+	signoff run signoff/etdc_top.toml --release --out $(RELEASE_DIR)/etdc_top || status=1; \
+	exit $$status
 
 signoff-part: pnr-part
 	signoff run signoff/etdc_part.toml

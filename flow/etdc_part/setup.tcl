@@ -94,6 +94,7 @@ set crossing_delay_cell    sg13g2_dlygate4sd3_1
 # at -0.33 ns on extracted wires, against -0.04 ns without.
 set repair_setup_margin    0.0
 set routed_setup_margin    0.0
+set routed_cap_margin      20
 
 # ------------------------------------------------------------------------------
 # Spare cells and decap

@@ -54,6 +54,13 @@ for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_buffering
+
+# The sign-off reads the slow corner at 1.12 times the nominal extraction, so
+# a bank input register of the partition drove 309.7 fF against its 300 fF
+# there while the repairs before routing saw it within its limit.
+if {[info exists routed_cap_margin]} {
+  repair_design -cap_margin $routed_cap_margin -slew_margin $routed_cap_margin
+}
 detailed_placement
 detailed_route \
   -bottom_routing_layer $bottom_layer \

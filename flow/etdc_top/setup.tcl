@@ -93,6 +93,10 @@ set tree_leaf_buffer       sg13g2_buf_8
 set tree_branch_buffer     sg13g2_buf_16
 set repair_corners         {slow fast}
 set hold_margin            0.1
+# In shift mode tck clocks both ends of a crossing, and the ring's capture
+# acknowledge reached its synchronizer 57 ps inside the fast corner's hold
+# window on the 5:2 outline (release attempt R3).
+set crossing_delay_cell    sg13g2_dlygate4sd3_1
 # A setup margin of 0.1 ns in the repairs before routing left the partition
 # at -0.33 ns on extracted wires, against -0.04 ns without.
 set repair_setup_margin    0.0

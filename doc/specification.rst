@@ -1151,60 +1151,61 @@ the channel's edge rows but not routes, and the bank rows are snapped down to
 whole rows, so the opening between two banks is 62.66 um, 149 tracks on each
 layer. The Metal5 straps of the bank grid end inside the banks' outlines and
 none lies in an opening, so every track of both layers is free for signals.
-The limit holds for both layers together, as the plan derived it above. The routed tracks that cross each mouth at
-the banks' east edge (x = 601.76 um) in the layout of commit ``3203327`` are
-listed below.
+The limit holds for both layers together, as the plan derived it above. The
+routed tracks that cross each mouth at the banks' east edge (x = 601.76 um) in
+the release layout (run R3) are listed below.
 
 =======  =======  ======  ===========  ====  =====
 Channel  Layer    Tracks  Tracks used  Nets  Use
 =======  =======  ======  ===========  ====  =====
-1        Metal3   149     92           90    61.7%
-1        Metal5   149     66           65    44.3%
-2        Metal3   149     95           95    63.8%
-2        Metal5   149     68           68    45.6%
-3        Metal3   149     94           93    63.1%
-3        Metal5   149     73           73    49.0%
+1        Metal3   149     85           85    57.0%
+1        Metal5   149     61           61    40.9%
+1        both     298     146          145   49.0%
+2        Metal3   149     81           80    54.4%
+2        Metal5   149     53           53    35.6%
+2        both     298     134          132   45.0%
+3        Metal3   149     89           89    59.7%
+3        Metal5   149     68           67    45.6%
+3        both     298     157          156   52.7%
 =======  =======  ======  ===========  ====  =====
 
-Both layers together use 53.0% to 56.0% of their 298 tracks, within the 60%
-limit. Metal3 alone is 3 to 6 tracks above 60% at every mouth, while Metal5
-keeps 76 to 83 tracks free. Another 19 to 22 nets cross each mouth on Metal1, in the halo east
-of the banks, which has no rows.
+Both layers together use 45.0% to 52.7% of their 298 tracks, and each layer
+alone stays under 60%. Another 13 to 16 nets cross each mouth on Metal1, in
+the halo east of the banks, which has no rows. On the layout of commit
+``3203327`` the mouths used 53.0% to 56.0% together, with Metal3 alone at
+61.7% to 63.8%. The release layout repairs the limits once more on extracted
+wires, and its bank channels carry fewer repair segments.
 
-The nets that cross on Metal3 and Metal5 in the same layout are listed below
-by the pins that they reach inside the channel. A tie net is driven by a tie
-cell outside the channel.
+The nets that cross on Metal3 and Metal5 in the release layout are listed
+below by the pins that they reach inside the channel. A tie net is driven by a
+tie cell outside the channel.
 
 =====================================  =========  =========  =========
 Nets                                   Channel 1  Channel 2  Channel 3
 =====================================  =========  =========  =========
-write data                             33         36         32
+write data                             28         32         34
 bit mask                               2          2          2
 address                                8          8          8
-``A_MEN``, ``A_WEN``, ``A_REN``        2          2          2
-read data                              47         58         44
-BIST                                   12         16         13
-clock                                  13         8          20
+``A_MEN``, ``A_WEN``, ``A_REN``        2          3          2
+read data                              50         40         40
+BIST                                   12         13         16
+clock                                  13         8          14
 reset                                  2          4          1
-scan enable and chain                  13         22         16
-tie                                    12         5          20
-other                                  3          0          4
-no pin in the channel                  6          0          1
-total                                  153        161        163
+scan enable and chain                  10         7          10
+tie                                    16         11         23
+other                                  0          2          0
+no pin in the channel                  2          2          6
+total                                  145        132        156
 =====================================  =========  =========  =========
 
-The bank's own nets are 104, 122 and 101 of them, close to the plan, and no
-net of another bank ends in a channel. Most of the rest reach the channel's
-registers from buffers outside the fence. The core clock enters on 8 to 20 leaf nets and
-the scan enable on 13 to 22 segments of its buffer tree. The reset pins of the
-registers without reset take 4 to 19 segments of two tie-high nets, which the
-repairs buffered into trees of 132 and 188 nets that hold about 1,490 reset
-pins from two tie cells in the east strip. Some read data leave the channel to
-a repair buffer and come back (10 nets in channel 2). The tie trees are a
-weakness of the flow rather than of the plan: a tie cell beside each reset pin
-would free 4 to 19 tracks a mouth, and is not done. The own check
-``mouth-tracks`` measures every final partition layout and fails when a mouth
-is above 60% on both layers together.
+The bank's own nets are 98 to 102 of them, close to the plan, and no net of
+another bank ends in a channel. Most of the rest reach the channel's
+registers from buffers outside the fence: the core clock on 8 to 14 leaf nets,
+the scan enable and chains on 7 to 10 segments, and the reset pins of the
+registers without reset on 11 to 23 segments of tie-high nets that the repairs
+buffered into trees. A tie cell beside each reset pin would free those
+tracks, and is not done. The own check ``mouth-tracks`` measures every final
+partition layout and fails when a mouth is above 60% on both layers together.
 
 The east strip, about 260 um wide, has 544 vertical tracks on each of Metal2
 and Metal4 (pitch 0.48 um), 1,088 in all. Beside bank 0 it carries the write

@@ -177,8 +177,8 @@ to_ns    = "fill_end_ns"
 
 # The five taps a rail on TopMetal2 along the north edge, where the chip's
 # supply feeds the block.
-sources.VDD = [["TopMetal2", 458.46, 1779.16], ["TopMetal2", 1366.62, 1779.16], ["TopMetal2", 2233.50, 1779.16], ["TopMetal2", 3100.38, 1779.16], ["TopMetal2", 4008.54, 1779.16]]
-sources.VSS = [["TopMetal2", 441.46, 1779.16], ["TopMetal2", 1349.62, 1779.16], ["TopMetal2", 2257.78, 1779.16], ["TopMetal2", 3124.66, 1779.16], ["TopMetal2", 4032.82, 1779.16]]
+sources.VDD = [["TopMetal2", 252.06, 1779.16], ["TopMetal2", 1201.50, 1779.16], ["TopMetal2", 2150.94, 1779.16], ["TopMetal2", 3059.10, 1779.16], ["TopMetal2", 4008.54, 1779.16]]
+sources.VSS = [["TopMetal2", 235.06, 1779.16], ["TopMetal2", 1184.50, 1779.16], ["TopMetal2", 2133.94, 1779.16], ["TopMetal2", 3083.38, 1779.16], ["TopMetal2", 4032.82, 1779.16]]
 
 
 # ------------------------------------------------------------------------------

@@ -119,7 +119,13 @@ $strap_db setDirection $strap_direction
 # ------------------------------------------------------------------------------
 
 # Five taps a rail, each a pin on the end of a TopMetal2 strap at the north
-# edge, spread evenly over the width of the die.
+# edge. The west column draws its current from the north edge alone, so the
+# first tap stands on the first strap over the partition row beside it, and
+# the last in the middle of the die's last fifth, with the others evenly
+# between. Taps in the middle of five equal fifths left 1.03% on VSS at the
+# column's south end, against the top's share of 1.0% (release attempt R3).
+set row_west [lindex [lsort -integer [lmap part $partitions {[$part getBBox] xMin}]] 0]
+set last_x   [expr {[$die xMin] + 0.9 * [$die dx]}]
 foreach net_name [list $rail_power $rail_ground] {
   set net [$block_db findNet $net_name]
   set ends {}
@@ -147,9 +153,26 @@ foreach net_name [list $rail_power $rail_ground] {
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
   }
+  set first_x ""
+  foreach end $ends {
+    if {([lindex $end 0] + [lindex $end 1]) / 2 >= $row_west} {
+      set first_x [expr {([lindex $end 0] + [lindex $end 1]) / 2}]
+      break
+    }
+  }
+  if {$first_x eq ""} {
+    stop_flow "no $net_name strap over the partition row reaches the north edge"
+  }
   for {set t 0} {$t < $supply_taps} {incr t} {
-    set index [expr {round(($t + 0.5) * [llength $ends] / double($supply_taps) - 0.5)}]
-    lassign [lindex $ends $index] x0 x1
+    set target [expr {$first_x + $t * ($last_x - $first_x) / ($supply_taps - 1)}]
+    set best ""
+    foreach end $ends {
+      set distance [expr {abs(([lindex $end 0] + [lindex $end 1]) / 2 - $target)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance {*}$end]
+      }
+    }
+    lassign $best distance x0 x1
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $strap_db $x0 [expr {[$die yMax] - [dbu $tap_length]}] $x1 [$die yMax]
     $pin setPlacementStatus FIRM

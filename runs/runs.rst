@@ -37,6 +37,9 @@ FW2    split run of 510 frames  bench         -         -         -        -    
 M2     surviving mutants        bench         -         -         -        -        -     -           mutants_closure.rst
 T5     top at 5:2 (flow only)   routed        +0.360    0         -0.001   -        0     -           top_outline.rst
 R1     release, first attempt   partition GDS -         -         -        -        -     -           release_1.rst
+R2     release, second attempt  partition run -         -         -        -        -     -           release_1.rst
+R3-P   partition, record        whole run     +0.524    0         +0.099   -        0     -           release_1.rst
+R3-T   top, record, attempts    whole run     met       0         -0.057   -        -     -           release_1.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of S1 is the partition at four edge slots with its SRAMs; that of P1

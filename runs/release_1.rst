@@ -1,0 +1,99 @@
+.. ============================================================================
+.. release_1.rst    Release 1.0: record and release runs of both levels
+.. ============================================================================
+
+#############
+Release 1.0
+#############
+
+Release 1.0 is run from a clean clone with an empty build folder: ``make
+signoff SIGNOFF_FLAGS=--record`` (both levels rebuilt to filled GDS, the record
+runs of both levels and the own checks), then the release bars at both levels
+(``make release``), ``make handoff`` and the top's DRC with the kit's extra
+rules. The sign-off takes ``--record`` and ``--release`` only in runs of their
+own. The attempts so far are recorded below.
+
+Run R1
+======
+
+The first clean clone (commit ``1ea9363``) stopped in the partition's GDS:
+the metal fill left Metal2 at 34.99% against the kit's 35% (M2.j), on the
+partition of the frame-count change. The fill now keeps 0.45 um from other
+metal and between its pieces, where it kept 0.5 um (the kit allows 0.42).
+The same partition then read 36.18% on Metal2 and 38.65% on Metal3.
+
+Run R2
+======
+
+The second clone (commit ``d189c61``) asked for ``--record --release`` in one
+run, which the sign-off refuses (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``). The partition's
+record run, started by hand, then failed one check:
+
+::
+
+   FAIL  electrical   33 of 37 items passed, 370 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_queue.bank_din[150]$_DFF_P_/Q 309.7 fF (at most 300)
+
+The sign-off reads the slow corner at 1.12 times the nominal extraction, and
+the flow's repairs before routing had seen the net within its limit. The
+partition's detailed-route stage now repairs the limits once more on the
+extracted wires, with a 20% margin (9 buffers and 2 resized cells), and the
+electrical check then passed all 37 items on that layout. The other 16 checks
+of R2's partition run that had finished passed.
+
+Run R3
+======
+
+The third clone (commit ``871c5a3``) ran the partition's record run, which
+ended in SIGNOFF PASS with 30 checks, and its release run, which ended in
+SIGNOFF PASS with 31 (``record 21 of 21 items passed``). Both were repeated at
+commit ``92fe6c4``, which changed the top alone, with the same verdicts. The
+partition's figures in ``runs/signoff.csv`` come from that record run:
+
+======================  ==========
+Figure                  R3-P
+======================  ==========
+setup slack (slow)      +0.524 ns
+hold slack (fast)       +0.099 ns
+drop, VDD and VSS       0.113%, 0.072% (at most 0.6%)
+power, workload window  67.5 mW
+die                     878.40 x 1,391.04 um, 1,221,890 um2
+mutants                 29 of 30, 17 of 20 in control logic
+lines, branches         98.9%, 97.8%
+DRC                     862 rules, main and extra, no marker
+======================  ==========
+
+The top's record run failed one check on the first layout of this clone:
+
+::
+
+   FAIL  slack        89 of 90 items passed, 471 s
+           fail hold/shift/fast_1p32V_m40C: -0.057028 ns (at least 0), u_ring.u_capture_ack.toggle_q$_DFFE_PP0P_/Q to u_ring.u_capture_ack.stage_q[0]$_DFF_PP0_/D
+
+In shift mode ``tck`` clocks both ends of the ring's capture handshake. The
+partition already had a delay cell ahead of each synchronizer's first stage
+for the same case; the top now has them too (26 cells, commit ``92fe6c4``).
+On the next layout the top's record run passed slack (90 of 90), but failed
+the drop:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 1839 s
+           fail drop/VSS: 1.0262 % (at most 1), 12.3 mV at u_merge.g_record[0].ring_q[10][38]$_DFF_P_ (49.863, 207.597)
+
+The worst cells lay at the south end of the west column, whose current comes
+from the north edge down its own straps alone, 441 um from the nearest tap.
+The sign-off's IR scripts of that run, with other tap positions, read:
+
+=============================================  ========  ========
+Taps                                           VSS       VDD
+=============================================  ========  ========
+middle of five equal fifths (R3)               1.03%     0.93%
+first tap beside the column, others as before  0.81%     0.74%
+first beside the column, last in the middle    0.76%     0.64%
+of the last fifth, the others evenly between
+=============================================  ========  ========
+
+The taps now follow the last rule (commit ``dce1cc6``). The top's record and
+release runs on that layout were in progress when this record was written.

@@ -20,39 +20,21 @@ view. The routed partition is in `doc/images/part_routed.png`.
 
 ## Status
 
-Both levels are signed off by the sign-off command: `etdc_part` in run SO3-P
-and `etdc_top` in run SO3-T both end in SIGNOFF PASS, with every check run,
-DRC and LVS clean on the filled GDS (the top with the kit's main rules, as a
-release run of its size does, and the partition with the extra rules too),
-and the top's levels check reading the partition's passing run. The figures
-of both runs are recorded in `runs/signoff.csv`. The project's own checks
-pass on the same layouts: flat timing across the hierarchy in every mode at
-slow and fast, the total drop at 1.25 times the workload's power, scan shift
-through all 20 chains, the four-state reset bench and the TAP and memory test
-bench on the netlists, decap, spare cells and the floorplan checks.
+Release 1.0 is being run from a clean clone. At commit `dce1cc6` the
+partition's record and release runs (run R3-P) end in SIGNOFF PASS with 30 and
+31 checks, on its filled GDS, DRC clean with the kit's main and extra rules
+and LVS clean. The top's first release attempts on the 5:2 outline failed
+one check each, and each was fixed at its cause: the ring's capture
+acknowledge missed hold by 57 ps in shift mode at the fast corner (a delay
+cell now stands ahead of each synchronizer), and the drop on VSS was 1.026%
+against the top's 1.0% at the south end of the west column (the first tap now
+stands beside the column). The top's record and release runs on the fixed
+layout are in progress, and until they pass the design is not signed off.
+`runs/release_1.rst` records the attempts, and `signoff/pending` is empty.
 
-The RTL was frozen at commit `c9eeed8`. One change followed, for design
-review case C2 (commit `1b66630`): a run ended by a core reset now sets the
-reset ended flag of the MBIST register. A second change, from a failing test
-(run FW1), keeps frame numbers and trailers right after readout stalls of more
-than 255 frames, and run FW2 added the exact frames-covered count to the
-last half of the intensity record. The layouts and sign-off runs listed here predate both. A clean clone of commit `a626f6f` rebuilt
-both levels from an empty build folder to the same layouts as SO3, and both
-sign-off runs and the own checks passed again (run SO3-C; the make was
-stopped after the partition's run and the top's run was started by hand
-beside it, as the run record says). Items still open are listed in `signoff/pending`: the
-bank channel mouths carry more tracks than the plan's 60% target, and the
-saturation of the frames-closed and frames-covered counts, which runs FW1 and
-FW2 answer on the RTL and the bench only. With the mutation checks passing, three
-surviving mutants are still open and four are argued equivalent, as the run
-record of SO3 lists them; the cases added after SO3 (commit `2ba1cba`) killed
-two more. The run records
-in `runs/` say what was run and what was not.
-
-Results below come from runs SO3-P (partition, commit `faf9c31`) and SO3-T
-(top, commit `bb82387`) unless the row names another run. Timing is at the
-slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for
-hold, with 5% OCV and extracted parasitics.
+The table below is from runs SO3-P and SO3-T, on the outline of RTL freeze
+(4,242.24 x 1,874.88 um); the release figures replace it when the release
+runs end.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|

@@ -97,3 +97,42 @@ of the last fifth, the others evenly between
 
 The taps now follow the last rule (commit ``dce1cc6``). The top's record and
 release runs on that layout were in progress when this record was written.
+
+Run R4
+======
+
+With the new taps the top was laid out again in the same clone, from the
+grid stage on; its placement and routing came out as before, and only the
+tap pins moved. The committed pin, outline and scan chain tables equal the
+ones built from it. A record run of the checks that give the recorded
+figures (``--record --only``, lock to exceptions) passed all 12 of them and
+wrote the top's rows of ``runs/signoff.csv``:
+
+======================  ==========
+Figure                  R4-T
+======================  ==========
+setup slack (slow)      +0.126 ns, +0.352 ns between registers
+hold slack (fast)       +0.043 ns (shift)
+drop, VDD and VSS       0.644%, 0.763% (at most 1.0%)
+power, workload window  358.0 mW with the partitions
+die                     4,461.12 x 1,784.16 um, 7,959,352 um2
+======================  ==========
+
+The own checks on the same layouts passed but for flat timing:
+
+::
+
+   PASS scan-part, scan-top, xprop-netlist, bench-netlist, check-floorplan,
+        check-floorplan-top, mouth-tracks (52.7% at most, both layers)
+   IR TOTAL PASS: every rail within 2 %   (0.946 % VDD, 1.042 % VSS at 1.25 times)
+   FLAT TIMING FAIL: 0 failed sessions or missing results, 4 with negative slack
+
+Flat timing misses between registers by -0.073 ns of setup in func mode at
+the slow corner (``smp_data[901]`` into ``u_part3/u_front.smp_q[133]``) and by
+-0.103 ns of hold in shift mode at the fast corner (``u_part3``'s ring
+snapshot into its shift register, about a hundred endpoints). The hold path
+lies inside the partition and passes the partition's own run, so the cause is
+in how the top's clocks reach the partition; it was not traced further. The
+row ``flat_timing`` of ``signoff/pending`` holds it. The first ir-total run
+in ``make own-checks`` found no top report, since the record run was still
+going; run again after it, it passed with the figures above.

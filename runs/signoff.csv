@@ -24,16 +24,16 @@ etdc_top,bench_fill_start_ns,232.05
 etdc_top,bench_readout_events_per_cycle,2
 etdc_top,bench_single_partition_events_per_cycle,2
 etdc_top,bench_sparse_events_per_cycle,2
-etdc_top,cell_area_um2,911473
-etdc_top,core_area_um2,7.56479e+06
-etdc_top,die_area_um2,7.95369e+06
-etdc_top,excepted_endpoints,8002
+etdc_top,cell_area_um2,924642
+etdc_top,core_area_um2,7.55407e+06
+etdc_top,die_area_um2,7.95935e+06
+etdc_top,excepted_endpoints,8140
 etdc_top,exceptions,52
-etdc_top,hold_slack_ns,0.080003
+etdc_top,hold_slack_ns,0.0427
 etdc_top,max_delays_ns,57
 etdc_top,period_ns,7.14
-etdc_top,power_mw,356.451
-etdc_top,setup_slack_ns,0.439529
-etdc_top,synth_cells,24937
-etdc_top,timed_endpoints,82317
-etdc_top,wire_length_um,2.56423e+06
+etdc_top,power_mw,357.992
+etdc_top,setup_slack_ns,0.1257
+etdc_top,synth_cells,25350
+etdc_top,timed_endpoints,82716
+etdc_top,wire_length_um,2.99466e+06

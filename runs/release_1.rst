@@ -136,3 +136,22 @@ in how the top's clocks reach the partition; it was not traced further. The
 row ``flat_timing`` of ``signoff/pending`` holds it. The first ir-total run
 in ``make own-checks`` found no top report, since the record run was still
 going; run again after it, it passed with the figures above.
+
+Hand-off
+========
+
+``make handoff`` in the same clone, after the record runs and the own checks,
+built every view:
+
+::
+
+   PASS density windows
+   PASS handoff: 89 files, 468.5 MB in build/handoff, see build/handoff/MANIFEST.txt
+
+The manifest names commit ``dce1cc6`` with ``runs/signoff.csv`` changed by
+the record runs, and each level's sign-off state as the record runs left it
+(the partition PASS, the top PARTIAL, since its record run ran only the
+recorded checks). The top's netlist holds 8,704 scan flops, 3,213 spare
+cells and the four partition instances, and its abstract 1,150 pins with the
+keep-out obstructed on Metal1 to TopMetal2. The views take 311 MB for the
+top, 134 MB for the partition, 3.0 MB of reports and 80 kB of pin tables.

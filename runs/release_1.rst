@@ -155,3 +155,22 @@ recorded checks). The top's netlist holds 8,704 scan flops, 3,213 spare
 cells and the four partition instances, and its abstract 1,150 pins with the
 keep-out obstructed on Metal1 to TopMetal2. The views take 311 MB for the
 top, 134 MB for the partition, 3.0 MB of reports and 80 kB of pin tables.
+
+Top release run
+===============
+
+The top's release run (``--release``, folder ``build/signoff-release``) was
+started beside the record run. When this record was last written, 28 checks
+had passed, among them rebuilt (4 of 4), slack (90 of 90), gatesim (24 of
+24), LVS (11 of 11), IR (2 of 2) and mutants (27 of 30, 20 of 20 in control
+logic; survivors 3, 12 and 28). DRC with the main rules, goals, faults,
+levels and record had not ended, so the run has no verdict here.
+
+Top DRC with the extra rules
+============================
+
+``signoff run signoff/etdc_top-extra.toml --only drc`` was started at 23:13 on
+a copy of the top's layout of commit ``92fe6c4``, before the tap move (the
+same cells and wires, with the tap pins at the old straps), and had run for
+almost two hours without ending when this record was last written. Its
+outcome is not known.

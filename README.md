@@ -26,7 +26,9 @@ inputs the last commits did not change). The sign-off command passes at the
 partition in both the record run (30 checks) and the release run (31 checks,
 nothing pending), on filled GDS that is DRC clean with the kit's main and
 extra rules and LVS clean. At the top the record run passed every check it
-ran, and its release run was still running when this commit was made. The project's own checks passed on the same
+ran, and its release run passed the 28 checks that had ended when this
+commit was made (among them LVS, IR, slack, gatesim, coverage, mutants and
+rebuilt); DRC, goals, faults, levels and record had not ended. The project's own checks passed on the same
 layouts, except flat timing across the levels, which misses by up to 0.103 ns
 (shift-mode hold inside `u_partk` at the fast corner, the sampler ports of
 `u_part3` at the slow corner), so **the design is not signed off**.
@@ -46,7 +48,7 @@ and partition 1, 92, 95 and 108, of which top 3 and partition 1, 92 and 95
 are argued equivalent and top 12 is explained in run record M2; partition 108
 has no test yet. A frame end in the cycle in which a pending record of 255
 frames is written, and the bounds of a stall, are stated but reached by no
-run. The top's DRC with the extra rules was still running when this commit was made. The run records in `runs/` say what was run and what was not.
+run. The top's DRC with the extra rules, started on the top's layout before the tap move, had run for almost two hours without ending when this commit was made. The run records in `runs/` say what was run and what was not.
 
 ## Targets
 
@@ -58,11 +60,11 @@ parasitics.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at each level, release bars | partition PASS (31 checks); top record run passed 12 of 12 checks run, release run in progress | R3-P, R4-T | partition met, top open |
+| Sign-off verdict | SIGNOFF PASS at each level, release bars | partition PASS (31 checks); top: record run 12 of 12 checks, release run 28 checks passed and DRC, goals, faults, levels and record not ended at this commit | R3-P, R4-T | partition met, top open |
 | Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R4-T bench `workload` | met |
 | Throughput, one saturated partition | two events a cycle | 2.000 | R4-T bench `burst` | met |
 | Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R3 bench | met |
-| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20 (run M2, commit `dc57ad3`); partition 29 of 30 and 17 of 20; lines and branches 99.1% and 97.5% (top, M2), 98.9% and 97.8% (partition) | M2, R3-P | met |
+| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20; partition 29 of 30 and 17 of 20; lines and branches 98.9% and 97.8% (partition) | R4-T, R3-P | met |
 | Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R3-P | met |
 | Setup and hold, top | met | +0.126 (+0.352 between registers) ns, +0.043 ns | R4-T | met |
 | Setup and hold, flat across levels | met in every mode | worst between registers -0.073 ns setup (func, slow, sampler ports of `u_part3`), -0.103 ns hold (shift, fast, inside `u_part3`) | R4 flat timing | missed |
@@ -70,8 +72,8 @@ parasitics.
 | Static IR drop at 1.25 times that power | 2% across both levels | 0.946% VDD, 1.042% VSS | R4 total IR | met |
 | Power, workload window | reported | 67.5 mW a partition, 358.0 mW the top with its partitions | R3-P, R4-T | - |
 | Antennas | none | none at either level | R3 | met |
-| DRC | clean, no waiver | partition clean with the main and extra rules; top's runs in progress | R3-P, R4-T | partition met, top open |
-| LVS | clean | partition clean; top's run in progress | R3-P, R4-T | partition met, top open |
+| DRC | clean, no waiver | partition clean with the main and extra rules; the top's runs had not ended at this commit | R3-P, R4-T | partition met, top open |
+| LVS | clean | clean at both levels | R3-P, R4-T | met |
 | Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's); most filled 800 um window within the kit's 75% | R3 | met |
 | Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.11% top, every square | R3 | met |
 | Spare cells | a group within 100 um of every cell | 90.5 um partition, 85.8 um top | R3 | met |

@@ -160,11 +160,18 @@ Top release run
 ===============
 
 The top's release run (``--release``, folder ``build/signoff-release``) was
-started beside the record run. When this record was last written, 28 checks
-had passed, among them rebuilt (4 of 4), slack (90 of 90), gatesim (24 of
-24), LVS (11 of 11), IR (2 of 2) and mutants (27 of 30, 20 of 20 in control
-logic; survivors 3, 12 and 28). DRC with the main rules, goals, faults,
-levels and record had not ended, so the run has no verdict here.
+started beside the record run and ended in SIGNOFF PASS:
+
+::
+
+   PASS  drc          3 of 3 items passed, 4744 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 305 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS etdc_top: 33 passed; not applicable: frozen
+
+Its mutants check caught 27 of 30 and 20 of 20 in control logic (survivors
+3, 12 and 28), and rebuilt compared the four committed pin tables, 4 of 4.
 
 Top DRC with the extra rules
 ============================

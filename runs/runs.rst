@@ -40,6 +40,7 @@ R1     release, first attempt   partition GDS -         -         -        -    
 R2     release, second attempt  partition run -         -         -        -        -     -           release_1.rst
 R3-P   partition, record        whole run     +0.524    0         +0.099   -        0     -           release_1.rst
 R3-T   top, record, attempts    whole run     met       0         -0.057   -        -     -           release_1.rst
+R4-T   top, record and release  whole run     +0.126    0         +0.043   -        0     -           release_1.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of S1 is the partition at four edge slots with its SRAMs; that of P1

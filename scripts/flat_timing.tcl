@@ -20,7 +20,12 @@ set step        [setting FLAT_STEP driver]
 set sdc_dir     [setting FLAT_SDC_DIR constraints]
 set partitions  {u_part0 u_part1 u_part2 u_part3}
 
-set kit_ref     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The Liberty views are those that the layout flow and the sign-off read: the
+# platform's copies. The kit's own libs.ref holds a later revision of the cell
+# views (0.1.4 against 0.1.3), whose slow tables read one register path of the
+# top 0.19 ns slower than the sign-off does (run R5 in the run record), so the
+# flat figures would not compare with either level's.
+set lib_dir     [setting FLAT_LIB_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib]
 set srams       {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
@@ -85,9 +90,9 @@ if {$step eq "estimate"} {
     read_lef build/pnr/etdc_part/etdc_part.lef
     read_liberty build/pnr/etdc_part/etdc_part_slow.lib
   }
-  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner(slow).lib
+  read_liberty $lib_dir/sg13g2_stdcell_$cell_corner(slow).lib
   foreach sram $srams {
-    read_liberty $kit_ref/sg13g2_sram/lib/${sram}_$sram_corner(slow).lib
+    read_liberty $lib_dir/${sram}_$sram_corner(slow).lib
   }
   read_def $def($level)
 
@@ -104,9 +109,9 @@ if {$step eq "time"} {
   set mode   $::env(FLAT_MODE)
   set corner $::env(FLAT_CORNER)
 
-  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  read_liberty $lib_dir/sg13g2_stdcell_$cell_corner($corner).lib
   foreach sram $srams {
-    read_liberty $kit_ref/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+    read_liberty $lib_dir/${sram}_$sram_corner($corner).lib
   }
   read_verilog $netlist(etdc_part)
   read_verilog $netlist(etdc_top)

@@ -28,3 +28,52 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers     $clock_buffer_distance \
   -max_skew                     $clock_max_skew
+
+# ------------------------------------------------------------------------------
+# Test clock into both clock muxes
+# ------------------------------------------------------------------------------
+
+# In shift mode both muxes pass tck, and the partitions time their paths
+# between the core and ring trees with both clock pins at one time. The tree
+# builder hung the core mux under the root of the tck tree (0.11 ns at the
+# fast corner) but the ring mux on a leaf (0.40 ns), so each partition's ring
+# pin came 0.36 to 0.46 ns after its core pin and flat timing missed hold
+# from the ring's snapshot to its shift register by up to 0.051 ns (run R5).
+# The ring mux now takes tck from the core mux's own net.
+set tck_pin(core) [[ord::get_db_block] findITerm {u_core_mux.u_mux/A1}]
+set tck_pin(ring) [[ord::get_db_block] findITerm {u_ring_mux.u_mux/A1}]
+if {$tck_pin(core) eq "NULL" || $tck_pin(ring) eq "NULL"} {
+  error "clock muxes not found"
+}
+set tck_feed [$tck_pin(core) getNet]
+set tck_old [$tck_pin(ring) getNet]
+if {$tck_feed ne $tck_old} {
+  $tck_pin(ring) disconnect
+  $tck_pin(ring) connect $tck_feed
+  puts "ring mux tck moved from [$tck_old getName] to [$tck_feed getName]"
+  # Buffers of the tck tree left with no load go too, up to a net that still
+  # has one.
+  set net $tck_old
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match clkbuf* [$inst getName]] || $input eq "NULL"} {
+      break
+    }
+    set upper [$input getNet]
+    puts "unloaded tree buffer removed: [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}

@@ -36,6 +36,7 @@ CELL_LIB    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS   := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
                $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_MODELS := tb/sram/etdc_sram_fault.sv \
+               tb/sram/etdc_queue_watch.sv \
                tb/sram/etdc_sram_core.sv \
                tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv \
                tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv

@@ -20,11 +20,11 @@ gds   = "$pnr_dir/etdc_top/final.gds"
 
 [[macro]]
 name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/sram/etdc_sram_fault.sv", "tb/sram/etdc_sram_core.sv", "tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/sram/etdc_sram_fault.sv", "tb/sram/etdc_queue_watch.sv", "tb/sram/etdc_sram_core.sv", "tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/sram/etdc_sram_fault.sv", "tb/sram/etdc_sram_core.sv", "tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/sram/etdc_sram_fault.sv", "tb/sram/etdc_queue_watch.sv", "tb/sram/etdc_sram_core.sv", "tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "etdc_part"

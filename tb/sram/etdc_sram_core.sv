@@ -69,8 +69,14 @@ module etdc_sram_core #(
     return value;
   endfunction
 
+  longint edges = 0;
+
   always @(posedge clk) begin
+    edges = edges + 1;
     if (men && wen) begin
+      if (!FIFO)
+        etdc_queue_watch::note_write(number, int'(addr), &bm[DATA_BITS/2-1:0], &bm[DATA_BITS-1:DATA_BITS/2],
+                                     edges, $realtime);
       if (kind == COUPLING && macro == number && int'(addr) == AGGRESSOR_ADDRESS
           && !memory[addr][COUPLED_BIT] && written[COUPLED_BIT])
         memory[VICTIM_ADDRESS][COUPLED_BIT] <= 1'b1;

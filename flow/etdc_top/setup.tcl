@@ -100,7 +100,10 @@ set crossing_delay_cell    sg13g2_dlygate4sd3_1
 # A setup margin of 0.1 ns in the repairs before routing left the partition
 # at -0.33 ns on extracted wires, against -0.04 ns without.
 set repair_setup_margin    0.0
-set routed_setup_margin    0.35
+# The sign-off reads the slow corner at about 11% over the nominal extraction,
+# which cost one wire-heavy path of the merge 0.42 ns (run R5). At 0.35 ns it
+# missed by 0.037 ns; nine endpoints lie under 0.6 ns on the nominal wires.
+set routed_setup_margin    0.6
 
 # ------------------------------------------------------------------------------
 # Spare cells and decap

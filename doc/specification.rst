@@ -735,7 +735,10 @@ synchronizing each bit.
 
 Each level builds its own trees. A partition's core and ring trees start at its
 north clock pins, and the top's start at the outputs of the test clock muxes
-and reach the top's registers and the partitions' clock pins. The kit has
+and reach the top's registers and the partitions' clock pins. Both muxes take
+``tck`` from one buffer of the ``tck`` tree, because a partition times the
+paths between its core and ring trees with both clock pins at one time, and
+in shift mode both pins carry ``tck``. The kit has
 rising-edge flops only, so the falling-edge SRAM input registers take the core
 clock through inverters. The ring tree is built after the core tree, so that
 the paths between them need few hold cells. The port budgets of a partition
@@ -1389,7 +1392,11 @@ replaced them.
 The testbench checks the rules of sections 2 to 5 and of the interface
 specification against a reference model in twelve runs. Some rules are held
 elsewhere or not yet checked. The window latency bound of 9 cycles can't be
-seen at the ports and is held by an RTL assertion. Scan and the test clock
+seen at the ports and is held by an RTL assertion. The staging rule of
+section 3.2 can't be seen at the ports either, so the testbench's models of
+the queue banks check it at the macro pins: a word whose half a is written
+alone beside other words of the same cycle must not have its half b written
+within the next 8 cycles. Scan and the test clock
 muxes are checked by the scan shift simulation through all 20 chains, and a
 four-state simulation checks that no control output is unknown after reset.
 Neither is part of the testbench. The ring's priority among controls that are

@@ -15,6 +15,8 @@ package etdc_queue_watch;
   localparam int BANKS      = 4;
   localparam int WATCH      = 8;
 
+  bit checking = 1'b1;
+
   // Writes of the current cycle
   realtime cycle_time  [PARTITIONS];
   int      cycle_words [PARTITIONS];
@@ -44,7 +46,7 @@ package etdc_queue_watch;
     int partition;
     int bank;
 
-    if (macro < 0 || macro >= PARTITIONS * BANKS)
+    if (!checking || macro < 0 || macro >= PARTITIONS * BANKS)
       return;
     partition = macro / BANKS;
     bank      = macro % BANKS;

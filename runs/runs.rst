@@ -41,6 +41,10 @@ R2     release, second attempt  partition run -         -         -        -    
 R3-P   partition, record        whole run     +0.524    0         +0.099   -        0     -           release_1.rst
 R3-T   top, record, attempts    whole run     met       0         -0.057   -        -     -           release_1.rst
 R4-T   top, record and release  whole run     +0.126    0         +0.043   -        0     -           release_1.rst
+R5     flat timing of 1.0       flat timing   +0.126    0         -0.051   -        -     -           release_1_1.rst
+R5-T   top, new clock muxes     routed        -0.037    -0.059    -        -        -     -           release_1_1.rst
+R6-P   partition, 1.1           whole run     +0.524    0         +0.099   -        0     -           release_1_1.rst
+R6-T   top, 1.1                 whole run     +0.343    0         +0.054   -        0     -           release_1_1.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of S1 is the partition at four edge slots with its SRAMs; that of P1

@@ -38,14 +38,14 @@ mode, and by 0.010 ns between registers in shift mode.
 
 The table gives the flat figures of the 1.0 layouts with each set of views.
 
-===================================  ===============  ================
+===================================  ================  ================
 Figure                               kit ``libs.ref``  platform
-===================================  ===============  ================
-func setup, slow, worst              -0.073 ns        +0.126 ns
-func hold, fast, worst               -0.006 ns        +0.048 ns
-shift hold, fast, between registers  -0.103 ns        -0.051 ns
-shift hold, fast, total              -10.28 ns        -1.96 ns
-===================================  ===============  ================
+===================================  ================  ================
+func setup, slow, worst              -0.073 ns         +0.126 ns
+func hold, fast, worst               -0.006 ns         +0.048 ns
+shift hold, fast, between registers  -0.103 ns         -0.051 ns
+shift hold, fast, total              -10.28 ns         -1.96 ns
+===================================  ================  ================
 
 Shift-mode hold
 ---------------
@@ -202,15 +202,15 @@ after the other: the partition's record run, the top's record run once the
 partition's had ended, and the partition's release run beside the top's
 record run. Their verdicts are below.
 
-=================  ==========  ================================================
-Level and run      Commit      Verdict
-=================  ==========  ================================================
+=================  ===========  ================================================
+Level and run      Commit       Verdict
+=================  ===========  ================================================
 partition record   ``e257de4``  SIGNOFF PASS etdc_part: 30 passed
 partition release  ``e257de4``  SIGNOFF PASS etdc_part: 31 passed (record 21 of 21)
 top release        ``04ca1d1``  SIGNOFF FAIL etdc_top: 31 passed; failed: faults, record
 top record         ``e257de4``  28 checks passed and none failed when this
-                               record was written; its DRC was still running
-=================  ==========  ================================================
+                                record was written; its DRC was still running
+=================  ===========  ================================================
 
 The own checks of the first pass, on the same layouts:
 

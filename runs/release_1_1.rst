@@ -199,41 +199,60 @@ twice more before it held:
 
 The runs that count for release 1.1 were then made at ``e257de4`` one level
 after the other: the partition's record run, the top's record run once the
-partition's had ended, and the partition's release run beside the top's
-record run. Their verdicts are below.
+partition's had ended, and beside the top's record run the partition's
+release run and then a second release run of the top. Their verdicts are
+below.
 
-=================  ===========  ================================================
+=================  ===========  ===================================================
 Level and run      Commit       Verdict
-=================  ===========  ================================================
+=================  ===========  ===================================================
 partition record   ``e257de4``  SIGNOFF PASS etdc_part: 30 passed
-partition release  ``e257de4``  SIGNOFF PASS etdc_part: 31 passed (record 21 of 21)
-top release        ``04ca1d1``  SIGNOFF FAIL etdc_top: 31 passed; failed: faults, record
-top record         ``e257de4``  28 checks passed and none failed when this
-                                record was written; its DRC was still running
-=================  ===========  ================================================
+partition release  ``e257de4``  SIGNOFF PASS etdc_part: 31 passed
+top record         ``e257de4``  SIGNOFF PASS etdc_top: 32 passed
+top release        ``e257de4``  SIGNOFF PASS etdc_top: 33 passed
+top release        ``04ca1d1``  SIGNOFF FAIL etdc_top: 31 passed; failed: faults,
+                                record (first pass, above)
+=================  ===========  ===================================================
 
-The own checks of the first pass, on the same layouts:
+The top's second release run was started beside its record run, at 06:46,
+and reached its record check at 07:57, after the record run had written the
+new figures at 07:31:
+
+::
+
+   PASS  faults       7 of 7 items passed, 270 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS etdc_top: 33 passed; not applicable: frozen
+
+The top's figures of the record run: setup +0.343 ns, hold +0.054 ns, static
+drop 0.645% VDD and 0.762% VSS, 358.02 mW, 25,350 synthesized cells, lines
+99.07% and branches 97.50%, mutants 27 of 30 and 20 of 20 (survivors 3, 12
+and 28). ``runs/signoff.csv`` holds the figures of both record runs.
+
+The own checks at ``e257de4`` (``make own-checks``) passed 9 of 9:
 
 =====================  ======  ================================================
 Check                  Result  Note
 =====================  ======  ================================================
 scan-part              pass    4 chains
-scan-top               fail    the staging check fired on shifted writes; at
-                               ``e257de4`` the same netlists pass 20 of 20
-                               chains
+scan-top               pass    20 chains
 xprop-netlist          pass
 bench-netlist          pass
-flat-timing-final      pass    every mode, as in R5
-ir-total               fail    no report of the top, whose record run had been
-                               stopped; not run again
+flat-timing-final      pass    as in R5; hold +0.036 ns between registers and
+                               +0.018 ns at the ports, shift mode, fast
+ir-total               pass    0.947% VDD and 1.042% VSS at 1.25 times the
+                               power, against 2%
 check-floorplan        pass    9 of 9
 check-floorplan-top    pass    13 of 13
 mouth-tracks           pass    52.7% at most
 =====================  ======  ================================================
 
-The top's figures of the release run at ``04ca1d1`` (identical layout): setup
-+0.343 ns, hold +0.054 ns, 358.02 mW, 25,350 synthesized cells, mutants 27 of
-30 and 20 of 20 (survivors 3, 12 and 28). The top's record run at ``e257de4``
-read 0.64% VDD and 0.76% VSS of static drop. A second release run of the top
-at ``e257de4`` was started beside the record run. ``make handoff`` was not
-run on release 1.1, and the hand-off of release 1.0 stands as recorded.
+``make handoff`` then built the views of release 1.1:
+
+::
+
+   PASS handoff: 89 files, 468.7 MB in build/handoff, see build/handoff/MANIFEST.txt
+
+In the first pass at ``04ca1d1``, the own checks had passed 7 of 9: the top's
+scan shift failed on the staging check, and the total IR found no report of
+the top, whose record run had been stopped.

@@ -24,16 +24,16 @@ etdc_top,bench_fill_start_ns,232.05
 etdc_top,bench_readout_events_per_cycle,2
 etdc_top,bench_single_partition_events_per_cycle,2
 etdc_top,bench_sparse_events_per_cycle,2
-etdc_top,cell_area_um2,924642
+etdc_top,cell_area_um2,925404
 etdc_top,core_area_um2,7.55407e+06
 etdc_top,die_area_um2,7.95935e+06
-etdc_top,excepted_endpoints,8140
+etdc_top,excepted_endpoints,8146
 etdc_top,exceptions,52
-etdc_top,hold_slack_ns,0.0427
+etdc_top,hold_slack_ns,0.05363
 etdc_top,max_delays_ns,57
 etdc_top,period_ns,7.14
-etdc_top,power_mw,357.992
-etdc_top,setup_slack_ns,0.1257
+etdc_top,power_mw,358.017
+etdc_top,setup_slack_ns,0.343326
 etdc_top,synth_cells,25350
-etdc_top,timed_endpoints,82716
-etdc_top,wire_length_um,2.99466e+06
+etdc_top,timed_endpoints,82719
+etdc_top,wire_length_um,2.99732e+06

@@ -30,25 +30,19 @@ folder kept, and the sign-off runs that count were made there:
 |---|---|---|
 | `etdc_part` | record | SIGNOFF PASS, 30 checks |
 | `etdc_part` | release | SIGNOFF PASS, 31 checks (record 21 of 21) |
-| `etdc_top` | record | 28 checks passed, none failed; DRC with the main rules still running when this commit was made |
-| `etdc_top` | release | not run at `e257de4` (see below) |
+| `etdc_top` | record | SIGNOFF PASS, 32 checks |
+| `etdc_top` | release | SIGNOFF PASS, 33 checks (faults 7 of 7, record 21 of 21) |
 
-The top's release run was made only at `04ca1d1`. It passed 31 checks and
-failed two: its faults check could not run the scan fault, whose clean run
-failed on the staging check that `e257de4` switches off in the scan bench, and
-its record check compared the new layout with the figures of release 1.0,
-because it ran beside the record run that was to replace them. A release run
-of the top at `e257de4` takes over an hour and did not fit. A second release run of
-the top was started at `e257de4` after the partition's runs had ended.
-
-The own checks ran in the first pass on the release layouts. All passed but
-two: the top's scan shift failed on the staging check that `e257de4` switches
-off, and passes 20 of 20 chains on the same netlists at `e257de4`; the total
-IR found no report of the top, whose record run had been stopped, and was not
-run again. Flat timing across the levels passes in every mode (run R5, on the
-same files). **The design is not yet signed off**: the top's record run at
-`e257de4` has not ended, and no release run of the top has passed on the
-release commit.
+A first release run of the top, at `04ca1d1`, failed two checks: its faults
+check could not run the scan fault, whose clean run failed on the staging
+check that `e257de4` switches off in the scan bench, and its record check
+compared the layout with the figures of release 1.0. Run record R6 gives that
+pass and the memory shortage that stopped other runs of it. At `e257de4`
+the own checks of the final layouts passed 9 of 9 (flat timing, total IR,
+scan shift of both levels, reset X and the bench on the final netlists, the
+floorplan checks and the mouth tracks), and `make handoff` built 89 files
+(468.7 MB). **The design is signed off**: both levels end in SIGNOFF PASS at
+the release bars, `signoff/pending` is empty, and the own checks pass.
 
 Release 1.0 (commit `dce1cc6`) had passed the sign-off at both levels, but
 flat timing across the levels missed. Run R5 found two causes: the flat check
@@ -91,16 +85,16 @@ extracted parasitics.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at each level, release bars | partition: record PASS (30 checks) and release PASS (31); top: release run at `04ca1d1` passed 31 checks and failed faults and record (see above), record run at `e257de4` not ended | R6-P, R6-T | open |
+| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS with the release bars, partition (31 checks) and top (33 checks) | R6-P, R6-T | met |
 | Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R6-T bench `workload` | met |
 | Throughput, one saturated partition | two events a cycle | 2.000 | R6-T bench `burst` | met |
 | Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R6 bench | met |
 | Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20; lines and branches 98.9% and 97.8% (partition) | R6-T, R6-P | met |
 | Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R6-P | met |
 | Setup and hold, top | met | +0.343 ns, +0.054 ns | R6-T | met |
-| Setup and hold, flat across levels | met in every mode | worst between registers +0.343 ns setup (func, slow) and +0.036 ns hold (shift, fast, capture request synchronizer of `u_part3`); at the ports +0.018 ns hold (`smp_data` of `u_part3`, shift, fast) | R5 and R6 flat timing | met |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.64% VDD and 0.76% VSS top | R6-P, R6-T | met |
-| Static IR drop at 1.25 times that power | 2% across both levels | 0.946% VDD, 1.042% VSS on release 1.0 (R4); not run on 1.1 | R4 total IR | met on 1.0 |
+| Setup and hold, flat across levels | met in every mode | worst between registers +0.343 ns setup (func, slow) and +0.036 ns hold (shift, fast, capture request synchronizer of `u_part3`); at the ports +0.018 ns hold (`smp_data` of `u_part3`, shift, fast) | R6 flat timing | met |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.645% VDD and 0.762% VSS top | R6-P, R6-T | met |
+| Static IR drop at 1.25 times that power | 2% across both levels | 0.947% VDD, 1.042% VSS | R6 total IR | met |
 | Power, workload window | reported | 67.5 mW a partition, 358.0 mW the top with its partitions | R6-P, R6-T | - |
 | Antennas | none | none at either level | R6 | met |
 | DRC | clean, no waiver | clean at both levels with the kit's main rules (the top's size takes those in a release); the top's release 1.0 GDS also clean with the extra rules | R6-P, R6-T, X1 | met |

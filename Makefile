@@ -9,7 +9,7 @@ THREADS     ?= 4
 SEED        ?= 1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
+.PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint lint-eco sim test \
         signoff-function function-part function-top equiv-part early-part early-top \
         signoff signoff-part signoff-top scan-part-placed flat-timing ir-total mouth-tracks flat-timing-final \
         own-checks cell-counts flat-timing-built release FORCE
@@ -131,14 +131,29 @@ model-test:
 # ------------------------------------------------------------------------------
 
 # The kit's models are read for their ports only, and their own warnings are
-# waived by a configuration file written at run time.
-LINT_DIR := $(BUILD)/lint
+# waived by a configuration file written at run time. The project's waivers
+# match files by path pattern, so every source is given by absolute path.
+LINT_DIR     := $(BUILD)/lint
+LINT_WAIVERS := lint/etdc.vlt
+LINT_FLAGS   := --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module etdc_top
+
+# lint_run DIR, RTL
+lint_run = mkdir -p $(1) && \
+           printf '`verilator_config\nlint_off -file "%s/*"\n' $(KIT_REF) > $(1)/kit.vlt && \
+           verilator $(LINT_FLAGS) --Mdir $(1) $(1)/kit.vlt $(abspath $(LINT_WAIVERS)) \
+               $(abspath $(SRAM_MODELS)) $(CELL_MODELS) $(abspath $(2))
 
 lint: | $(BUILD)
-	mkdir -p $(LINT_DIR)
-	printf '`verilator_config\nlint_off -file "%s/*"\n' $(KIT_REF) > $(LINT_DIR)/kit.vlt
-	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module etdc_top \
-	    $(LINT_DIR)/kit.vlt $(SRAM_MODELS) $(CELL_MODELS) $(TOP_RTL)
+	$(call lint_run,$(LINT_DIR),$(TOP_RTL))
+
+# The patched RTL of a change, with the same waivers. The file list is the
+# design's own, taken from the patched tree when it carries one.
+ECO_SRC    ?= $(BUILD)/eco/src
+ECO_DESIGN ?= $(firstword $(wildcard $(ECO_SRC)/design.json) design.json)
+ECO_RTL    ?= $(addprefix $(ECO_SRC)/,$(call json_field,$(ECO_DESIGN),files))
+
+lint-eco: | $(BUILD)
+	$(call lint_run,$(LINT_DIR)/eco,$(ECO_RTL))
 
 # ------------------------------------------------------------------------------
 # Early sign-off
@@ -195,7 +210,7 @@ mouth-tracks: | $(BUILD)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := model-test function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
+TEST_STEPS := model-test lint function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
               check-floorplan scan-part-placed
 
 # Every step runs, also after a failure, and the closing line counts them.

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Run by KLayout: klayout -zz -r metal_fill.py -rd input=GDS -rd output=GDS
-#   [-rd skip="TopMetal2"] [-rd open_share=0.8]
+#   [-rd skip="TopMetal2"] [-rd open_share=0.8] [-rd front=BASE_GDS]
 
 import sys
 
@@ -34,6 +34,11 @@ FRONT_KEEP = {
     "Activ":   [(1, 0, 1.1), (5, 0, 1.1), (6, 0, 1.1), (31, 0, 1.0), (32, 0, 1.0), (26, 0, 1.0)],
 }
 
+# Layers of the back end, which a metal-only change may fill anew. The fill
+# below them is copied from the base layout when front= names one.
+BACK_END = {8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134}
+FILL_DATATYPE = 22
+
 # SRAMs are kept clear on the layers that they use themselves, and hardened
 # blocks, which hold their own fill, on all but TopMetal2.
 MACRO_LAYERS = {"Activ", "Metal1", "Metal2", "Metal3", "Metal4"}
@@ -53,6 +58,7 @@ if top is None:
 dbu = layout.dbu
 skipped = set(globals().get("skip", "").split())
 open_share = float(globals().get("open_share", "1.0"))
+front_base = globals().get("front", "")
 
 
 def um(value):
@@ -89,6 +95,34 @@ cells.merge()
 macros.merge()
 blocks.merge()
 
+# Front-end fill of the base: the shapes of its top cell on every fill
+# layer below Metal1, read without the rest of its layers.
+front_fill = {}
+if front_base:
+    base_options = pya.LoadLayoutOptions()
+    base_options.layer_map = pya.LayerMap()
+    for number in range(256):
+        if number not in BACK_END:
+            base_options.layer_map.map(pya.LayerInfo(number, FILL_DATATYPE), number)
+    base_options.create_other_layers = False
+    base_layout = pya.Layout()
+    try:
+        base_layout.read(front_base, base_options)
+    except RuntimeError as error:
+        fail(f"cannot read the base {front_base}: {error}")
+    base_tops = base_layout.top_cells()
+    if len(base_tops) != 1 or base_tops[0].name != top.name:
+        fail(f"{front_base} has no single top cell {top.name}")
+    if base_layout.dbu != dbu:
+        fail(f"{front_base} has database unit {base_layout.dbu}, not {dbu}")
+    for index in base_layout.layer_indexes():
+        info = base_layout.get_info(index)
+        shapes = base_tops[0].shapes(index)
+        if not shapes.is_empty():
+            front_fill[(info.layer, info.datatype)] = shapes
+    if not front_fill:
+        fail(f"{front_base} holds no fill below Metal1 in {top.name}")
+
 # GatPoly is not filled: the cells give it 23 % against its 15 %, and its
 # fill, 1.1 um off Activ, left no room for Activ fill in the keep-out.
 order = ["Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -99,6 +133,8 @@ for name in order:
         report.append(f"{name:10s} skipped")
         continue
     layer, datatype, width, height, space, keep, outside_cells = FILL[name]
+    if front_base and layer not in BACK_END:
+        continue
 
     # The coarse keepers go first, so that fewer candidates meet the wires.
     keepers = []
@@ -197,5 +233,16 @@ for name in order:
     print(line, flush=True)
     report.append(line)
 
-layout.write(output)
+for (layer, datatype), shapes in sorted(front_fill.items()):
+    top.shapes(layout.layer(layer, datatype)).insert(shapes)
+    name = next((name for name, fill in FILL.items() if fill[:2] == (layer, datatype)), f"{layer}/{datatype}")
+    line = f"{name:10s} {shapes.size():8d} shapes copied from {front_base}"
+    print(line, flush=True)
+    report.append(line)
+
+# Without dates in the file, equal layouts give equal files.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"PASS fill: {output}")

@@ -61,8 +61,10 @@ for index in top.called_cells():
 if empty:
     fail(f"no layout for {len(empty)} masters, such as {', '.join(sorted(empty)[:5])}")
 
+# Without dates in the file, equal layouts give equal files.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out, save)
 print(f"PASS stream: {out}, top cell {top.name}, {len(masters)} masters")

@@ -7,7 +7,8 @@ CHECK_TIMEOUT       ?= 600
 
 SCAN_STAGE          ?= 6_detail_place
 SCAN_PART_NETLIST   ?= $(PNR_DIR)/etdc_part/$(SCAN_STAGE).v
-SCAN_TOP_NETLIST    ?= $(PNR_DIR)/etdc_top/$(SCAN_STAGE).v
+# At the final stage the top is the changed one that ships.
+SCAN_TOP_NETLIST    ?= $(if $(filter final,$(SCAN_STAGE)),$(ECO_TOP_DIR),$(PNR_DIR)/etdc_top)/$(SCAN_STAGE).v
 SCAN_PART_CHAINS    ?= $(PNR_DIR)/etdc_part/reports/scan_chains.txt
 SCAN_TOP_CHAINS     ?= $(PNR_DIR)/etdc_top/reports/scan_chains.txt
 
@@ -65,15 +66,17 @@ xprop-netlist: | $(BUILD)
 # ------------------------------------------------------------------------------
 
 # The top's bench run that drives the TAP and a memory test in mid-traffic,
-# on the top netlist with the partition netlist in all four places.
+# on the top netlist with the partition netlist in all four places. The
+# changed top runs the patched bench, which reads the patched cases.
 BENCH_NETLIST_TEST ?= tap_mbist
+BENCH_NETLIST_TB   ?= $(ECO_SRC)/tb/etdc_tb.sv
 
 .PHONY: bench-netlist
 
 bench-netlist: | $(BUILD)
-	@$(call require,$(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST))
+	@$(call require,$(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST) $(BENCH_NETLIST_TB))
 	@$(call simulate,$(CHECKS_DIR)/bench_netlist/$(BENCH_NETLIST_TEST),etdc_tb,-nospecify $(SRAM_MODELS) \
-	    $(CELL_MODELS) $(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST) tb/etdc_tb.sv \
+	    $(CELL_MODELS) $(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST) $(BENCH_NETLIST_TB) \
 	    +test=$(BENCH_NETLIST_TEST),BENCH PASS)
 
 # ------------------------------------------------------------------------------
@@ -90,9 +93,10 @@ check-cells: | $(BUILD)
 	$(call cells_check,etdc_part,$(call sram_lefs,$(PART_SRAMS)),$(CHECKS_DIR)/cells/etdc_part)
 
 check-cells-top: | $(BUILD)
-	@$(call require,$(TOP_DIR)/final.def $(VIEWS_DIR)/etdc_part.lef)
+	@$(call require,$(ECO_TOP_DIR)/final.def $(VIEWS_DIR)/etdc_part.lef)
 	@mkdir -p $(CHECKS_DIR)/cells/etdc_top
-	$(call cells_check,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,$(CHECKS_DIR)/cells/etdc_top)
+	$(call cells_check,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,$(CHECKS_DIR)/cells/etdc_top,\
+	  $(ECO_TOP_DIR))
 
 check-floorplan-built: | $(BUILD)
 	@$(call require,$(CHECK_PART_DEF))

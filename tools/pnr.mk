@@ -43,43 +43,46 @@ define pnr_picture
 	  -log $(PNR_DIR)/$(1)/logs/picture_$(2).log flow/lib/picture.tcl
 endef
 
-# $(call pnr_stream,BLOCK,LEF FILES,GDS FILES[,FILL OPTIONS[,RULES LEFT TO THE TOP]]):
+# $(call pnr_stream,BLOCK,LEF FILES,GDS FILES[,FILL OPTIONS[,RULES LEFT TO THE TOP[,FOLDER]]]):
 # GDS of the final DEF with the cells' layouts, density fill and the kit's
 # density check, which must pass but for the rules named
+# The folder of a block's layout, unless a sixth argument names another
+block_dir = $(if $(2),$(2),$(PNR_DIR)/$(1))
+
 define pnr_stream
-	@mkdir -p $(PNR_DIR)/$(1)/reports/density
-	$(PNR_LAYOUT) -zz -r scripts/stream_gds.py -rd def_file=$(PNR_DIR)/$(1)/final.def \
-	  -rd out=$(PNR_DIR)/$(1)/final_unfilled.gds -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
+	@mkdir -p $(call block_dir,$(1),$(6))/reports/density
+	$(PNR_LAYOUT) -zz -r scripts/stream_gds.py -rd def_file=$(call block_dir,$(1),$(6))/final.def \
+	  -rd out=$(call block_dir,$(1),$(6))/final_unfilled.gds -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
 	  -rd map=$(KIT_PLATFORM)/sg13g2.map -rd lefs="$(KIT_LEFS) $(2)" -rd layouts="$(KIT_GDS) $(3)" \
-	  > $(PNR_DIR)/$(1)/logs/stream.log 2>&1 || { tail -5 $(PNR_DIR)/$(1)/logs/stream.log; exit 1; }
-	$(PNR_LAYOUT) -zz -r scripts/metal_fill.py -rd input=$(PNR_DIR)/$(1)/final_unfilled.gds \
-	  -rd output=$(PNR_DIR)/$(1)/final_filled.gds $(4) \
-	  > $(PNR_DIR)/$(1)/logs/fill.log 2>&1 || { tail -5 $(PNR_DIR)/$(1)/logs/fill.log; exit 1; }
-	python3 $(KIT_DRC)/run_drc.py --path=$(PNR_DIR)/$(1)/final_filled.gds --topcell=$(1) --density_only \
-	  --density_thr=$(PNR_THREADS) --run_dir=$(PNR_DIR)/$(1)/reports/density \
-	  > $(PNR_DIR)/$(1)/logs/density.log 2>&1; \
-	grep -q "Completed running Density checks" $(PNR_DIR)/$(1)/logs/density.log || \
-	  { echo "FAIL density: no result, see $(PNR_DIR)/$(1)/logs/density.log"; exit 1; }; \
-	grep "Density %" $(PNR_DIR)/$(1)/logs/density.log | sed 's/.*: //'; \
-	missed=$$(sed -n "s/.*Violated rules are : {\(.*\)}.*/\1/p" $(PNR_DIR)/$(1)/logs/density.log | tr -d "' " | \
+	  > $(call block_dir,$(1),$(6))/logs/stream.log 2>&1 || { tail -5 $(call block_dir,$(1),$(6))/logs/stream.log; exit 1; }
+	$(PNR_LAYOUT) -zz -r scripts/metal_fill.py -rd input=$(call block_dir,$(1),$(6))/final_unfilled.gds \
+	  -rd output=$(call block_dir,$(1),$(6))/final_filled.gds $(4) \
+	  > $(call block_dir,$(1),$(6))/logs/fill.log 2>&1 || { tail -5 $(call block_dir,$(1),$(6))/logs/fill.log; exit 1; }
+	python3 $(KIT_DRC)/run_drc.py --path=$(call block_dir,$(1),$(6))/final_filled.gds --topcell=$(1) --density_only \
+	  --density_thr=$(PNR_THREADS) --run_dir=$(call block_dir,$(1),$(6))/reports/density \
+	  > $(call block_dir,$(1),$(6))/logs/density.log 2>&1; \
+	grep -q "Completed running Density checks" $(call block_dir,$(1),$(6))/logs/density.log || \
+	  { echo "FAIL density: no result, see $(call block_dir,$(1),$(6))/logs/density.log"; exit 1; }; \
+	grep "Density %" $(call block_dir,$(1),$(6))/logs/density.log | sed 's/.*: //'; \
+	missed=$$(sed -n "s/.*Violated rules are : {\(.*\)}.*/\1/p" $(call block_dir,$(1),$(6))/logs/density.log | tr -d "' " | \
 	  tr ',' '\n' | grep -v -x -e '' $(foreach rule,$(5),-e '$(rule)') | tr '\n' ' '); \
 	if [ -n "$$missed" ]; then echo "FAIL density: $$missed"; exit 1; fi
-	mv $(PNR_DIR)/$(1)/final_filled.gds $(PNR_DIR)/$(1)/final.gds
+	mv $(call block_dir,$(1),$(6))/final_filled.gds $(call block_dir,$(1),$(6))/final.gds
 endef
 
-# $(call cells_check,BLOCK,LEF FILES,REPORT FOLDER): decap share and spare
-# reach of the final DEF; the reports stay also when a check fails
+# $(call cells_check,BLOCK,LEF FILES,REPORT FOLDER[,FOLDER]): decap share and
+# spare reach of the final DEF; the reports stay also when a check fails
 define cells_check
-	cd scripts && python3 decap_share.py --def $(abspath $(PNR_DIR)/$(1)/final.def) \
+	cd scripts && python3 decap_share.py --def $(abspath $(call block_dir,$(1),$(4))/final.def) \
 	  $(foreach lef,$(KIT_LEFS) $(2),--lef $(abspath $(lef))) --report $(abspath $(3)/final_decap.rpt)
-	cd scripts && python3 spare_reach.py --def $(abspath $(PNR_DIR)/$(1)/final.def) \
+	cd scripts && python3 spare_reach.py --def $(abspath $(call block_dir,$(1),$(4))/final.def) \
 	  $(foreach lef,$(KIT_LEFS) $(2),--lef $(abspath $(lef))) --report $(abspath $(3)/final_spares.rpt)
 endef
 
-# $(call pnr_cells,BLOCK,LEF FILES): the same into the layout's reports, where
-# only a pass marks it done
+# $(call pnr_cells,BLOCK,LEF FILES[,FOLDER]): the same into the layout's
+# reports, where only a pass marks it done
 define pnr_cells
-	$(call cells_check,$(1),$(2),$(PNR_DIR)/$(1)/reports)
+	$(call cells_check,$(1),$(2),$(call block_dir,$(1),$(3))/reports,$(3))
 	touch $@
 endef
 
@@ -261,6 +264,51 @@ pnr-top: $(TOP_DIR)/final.gds $(TOP_DIR)/images/final.png $(TOP_DIR)/reports/fin
          $(TOP_DIR)/reports/final_cells.done
 
 # ------------------------------------------------------------------------------
+# Top after the metal-only change
+# ------------------------------------------------------------------------------
+
+ECO_TOP_DIR := $(PNR_DIR)/$(SHIP_TOP)
+ECO_PLAN    := $(ECO_TOP_DIR)/eco_plan.tcl
+
+# $(call eco_stage,STAGE,SCRIPT): a stage on the base's final database
+define eco_stage
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	PNR_BLOCK=etdc_top PNR_RESULTS=$(ECO_TOP_DIR) PNR_BASE=$(TOP_DIR) PNR_NETLIST=$(PNR_TOP_NETLIST) \
+	PNR_SDC=$(PNR_TOP_SDC) PNR_PART_VIEWS=$(VIEWS_DIR) PNR_ECO_PLAN=$(ECO_PLAN) \
+	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_TOP_DIR)/logs/$(1).log $(2)
+endef
+
+$(ECO_TOP_DIR)/eco_route.odb: flow/etdc_top/eco.tcl $(ECO_PLAN) $(TOP_DIR)/final.odb
+	$(call eco_stage,eco,$<)
+
+$(ECO_TOP_DIR)/final.odb: flow/etdc_top/eco_finish.tcl $(ECO_TOP_DIR)/eco_route.odb
+	$(call eco_stage,eco_finish,$<)
+
+$(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v: $(ECO_TOP_DIR)/final.odb ;
+
+# Only metal is filled again. The fill below Metal1 is copied from the base's
+# GDS, so that those masks stay release 1.1's.
+$(ECO_TOP_DIR)/final.gds: scripts/stream_gds.py scripts/metal_fill.py $(ECO_TOP_DIR)/final.def \
+                          $(TOP_DIR)/final.gds $(PART_DIR)/final.gds
+	$(call pnr_stream,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,\
+	  $(PART_DIR)/final.gds $(call sram_gds,$(TOP_SRAMS)),-rd open_share=0.8 -rd front=$(TOP_DIR)/final.gds,,$(ECO_TOP_DIR))
+
+$(ECO_TOP_DIR)/images/final.png: flow/lib/picture.tcl $(ECO_TOP_DIR)/final.def
+	@mkdir -p $(ECO_TOP_DIR)/images
+	QT_QPA_PLATFORM=offscreen PNR_BLOCK=etdc_top PNR_RESULTS=$(ECO_TOP_DIR) PNR_STAGE=final \
+	PNR_PART_VIEWS=$(VIEWS_DIR) \
+	$(PNR_VIEWER) -threads $(PNR_THREADS) -no_splash -exit \
+	  -log $(ECO_TOP_DIR)/logs/picture_final.log flow/lib/picture.tcl
+
+$(ECO_TOP_DIR)/reports/final_cells.done: scripts/spare_reach.py scripts/decap_share.py scripts/layout_def.py \
+                                         $(ECO_TOP_DIR)/final.def
+	$(call pnr_cells,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,$(ECO_TOP_DIR))
+
+.PHONY: pnr-top-eco
+
+pnr-top-eco: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/images/final.png $(ECO_TOP_DIR)/reports/final_cells.done
+
+# ------------------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------------------
 
@@ -292,7 +340,7 @@ check-floorplan-top: $(CHECK_TOP_DEF)
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_LOGS     ?= $(BUILD)/handoff_logs
 HANDOFF_TOP_SDC  ?= constraints/etdc_top.func.sdc
-HANDOFF_TOP_SPEF ?= $(BUILD)/signoff/etdc_top/parasitics
+HANDOFF_TOP_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_TOP)/parasitics
 HANDOFF_CORNERS  := slow typ fast
 spef_corner_slow := slow_1p08V_125C
 spef_corner_typ  := typ_1p20V_25C
@@ -300,7 +348,7 @@ spef_corner_fast := fast_1p32V_m40C
 
 # $(call handoff_view,CORNER[,ENVIRONMENT])
 define handoff_view
-	PNR_BLOCK=etdc_top PNR_RESULTS=$(TOP_DIR) PNR_NETLIST=$(TOP_DIR)/final.v PNR_SDC=$(HANDOFF_TOP_SDC) \
+	PNR_BLOCK=etdc_top PNR_RESULTS=$(ECO_TOP_DIR) PNR_NETLIST=$(ECO_TOP_DIR)/final.v PNR_SDC=$(HANDOFF_TOP_SDC) \
 	PNR_PART_VIEWS=$(VIEWS_DIR) PNR_CORNER=$(1) PNR_SPEF=$(HANDOFF_TOP_SPEF)/$(spef_corner_$(1)).spef \
 	PNR_VIEWS_OUT=$(HANDOFF_DIR)/etdc_top $(2) \
 	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(HANDOFF_LOGS)/views_$(1).log \
@@ -312,7 +360,7 @@ endef
 
 handoff-views: | $(BUILD)
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/etdc_top
-	@for file in $(TOP_DIR)/final.odb $(VIEWS_DIR)/etdc_part.lef \
+	@for file in $(ECO_TOP_DIR)/final.odb $(VIEWS_DIR)/etdc_part.lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/etdc_part_$(corner).lib \
 	      $(HANDOFF_TOP_SPEF)/$(spef_corner_$(corner)).spef); do \
 	    test -s $$file || { echo "FAIL handoff: missing $$file"; exit 1; }; \
@@ -327,9 +375,10 @@ handoff-views: | $(BUILD)
 handoff-density: | $(BUILD)
 	@mkdir -p $(HANDOFF_LOGS)
 	@status=0; \
-	for level in etdc_part etdc_top; do \
-	    test -s $(PNR_DIR)/$$level/final.gds || { echo "FAIL handoff: missing $(PNR_DIR)/$$level/final.gds"; exit 1; }; \
-	    $(PNR_LAYOUT) -zz -r scripts/density_windows.py -rd input=$(PNR_DIR)/$$level/final.gds \
+	for pair in etdc_part:etdc_part etdc_top:$(SHIP_TOP); do \
+	    level=$${pair%%:*}; folder=$(PNR_DIR)/$${pair#*:}; \
+	    test -s $$folder/final.gds || { echo "FAIL handoff: missing $$folder/final.gds"; exit 1; }; \
+	    $(PNR_LAYOUT) -zz -r scripts/density_windows.py -rd input=$$folder/final.gds \
 	      -rd report=$(HANDOFF_LOGS)/$${level}_density_windows.rpt -rd threads=$(PNR_THREADS) \
 	      > $(HANDOFF_LOGS)/$${level}_density_windows.log 2>&1 || status=1; \
 	    tail -1 $(HANDOFF_LOGS)/$${level}_density_windows.log; \

@@ -44,6 +44,10 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/etdc_top.sv" -lines 38
 // a constant 0 that is left open on purpose.
 lint_off -rule PINCONNECTEMPTY -file "*/rtl/etdc_top.sv" -lines 498
 
+// The same open output in the patched top of the metal-only change, where
+// the full-frame count moves it down
+lint_off -rule PINCONNECTEMPTY -file "*/eco/src/rtl/etdc_top.sv" -lines 512
+
 // -----------------------------------------------------------------------------
 // SRAM models
 // -----------------------------------------------------------------------------

@@ -13,6 +13,10 @@ import subprocess
 import sys
 
 LEVELS = ("etdc_top", "etdc_part")
+
+# Layout folder and sign-off run of each level, as the command line sets them
+FOLDERS = {level: level for level in LEVELS}
+RUNS = {level: level for level in LEVELS}
 MODES = ("func", "shift", "capture", "mbist")
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 VOLTAGES = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
@@ -175,32 +179,32 @@ def gather_views(options, notes):
 
     # Top
     top = f"{out}/etdc_top"
-    place(f"{options.pnr}/etdc_top/final.gds", f"{top}/etdc_top.gds")
-    place(f"{options.pnr}/etdc_top/final.v", f"{top}/etdc_top.v")
+    place(f"{options.pnr}/{FOLDERS['etdc_top']}/final.gds", f"{top}/etdc_top.gds")
+    place(f"{options.pnr}/{FOLDERS['etdc_top']}/final.v", f"{top}/etdc_top.v")
     notes.append(("etdc_top netlist", check_netlist(f"{top}/etdc_top.v", "etdc_top", 4)))
     outline = read_outline(f"{out}/pins/outline.csv")
     notes.append(("etdc_top abstract", check_top_abstract(f"{top}/etdc_top.lef", outline,
-                                                          def_pin_names(f"{options.pnr}/etdc_top/final.def"))))
+                                                          def_pin_names(f"{options.pnr}/{FOLDERS['etdc_top']}/final.def"))))
     for corner in CORNERS:
         check_liberty(f"{top}/etdc_top_{corner}.lib", "etdc_top", corner)
     require(f"{top}/etdc_top.view.sdc")
 
     # Partition
     part = f"{out}/etdc_part"
-    place(f"{options.pnr}/etdc_part/final.gds", f"{part}/etdc_part.gds")
-    place(f"{options.pnr}/etdc_part/final.v", f"{part}/etdc_part.v")
+    place(f"{options.pnr}/{FOLDERS['etdc_part']}/final.gds", f"{part}/etdc_part.gds")
+    place(f"{options.pnr}/{FOLDERS['etdc_part']}/final.v", f"{part}/etdc_part.v")
     notes.append(("etdc_part netlist", check_netlist(f"{part}/etdc_part.v", "etdc_part", 0)))
-    place(f"{options.pnr}/etdc_part/etdc_part.lef", f"{part}/etdc_part.lef")
-    place(f"{options.pnr}/etdc_part/etdc_part.view.sdc", f"{part}/etdc_part.view.sdc")
+    place(f"{options.pnr}/{FOLDERS['etdc_part']}/etdc_part.lef", f"{part}/etdc_part.lef")
+    place(f"{options.pnr}/{FOLDERS['etdc_part']}/etdc_part.view.sdc", f"{part}/etdc_part.view.sdc")
     for corner in CORNERS:
-        place(f"{options.pnr}/etdc_part/etdc_part_{corner}.lib", f"{part}/etdc_part_{corner}.lib")
+        place(f"{options.pnr}/{FOLDERS['etdc_part']}/etdc_part_{corner}.lib", f"{part}/etdc_part_{corner}.lib")
         check_liberty(f"{part}/etdc_part_{corner}.lib", "etdc_part", corner)
 
     # Parasitics as extracted by sign-off, and the constraints of each mode
     for level in LEVELS:
         for corner, name in CORNERS.items():
             spef = require(f"{signoff}/{level}/parasitics/{name}.spef",
-                           newer_than=[f"{options.pnr}/{level}/final.def"])
+                           newer_than=[f"{options.pnr}/{FOLDERS[level]}/final.def"])
             place(spef, f"{out}/{level}/spef/{level}_{name}.spef")
             check_spef(f"{out}/{level}/spef/{level}_{name}.spef", level)
         for mode in MODES:
@@ -212,7 +216,7 @@ def gather_views(options, notes):
 # ------------------------------------------------------------------------------
 
 def signoff_report(options, level):
-    path = require(f"{options.signoff}/{level}/report.json", newer_than=[f"{options.pnr}/{level}/final.def"])
+    path = require(f"{options.signoff}/{RUNS[level]}/report.json", newer_than=[f"{options.pnr}/{FOLDERS[level]}/final.def"])
     try:
         with open(path) as stream:
             return json.load(stream)
@@ -238,13 +242,13 @@ def timing_reports(options, reports):
             for corner in TIMED_CORNERS:
                 name = CORNERS[corner]
                 for check in ("setup", "hold"):
-                    place(f"{options.signoff}/{level}/timing/{mode}/{name}/{check}.rpt",
+                    place(f"{options.signoff}/{RUNS[level]}/timing/{mode}/{name}/{check}.rpt",
                           f"{out}/{level}/{mode}_{corner}_{check}.rpt")
                 setup = figure(reports[level], level, f"setup_slack_{mode}_{name}_ns")
                 hold = figure(reports[level], level, f"hold_slack_{mode}_{name}_ns")
                 lines.append(f"{level:<10}{mode:<9}{name:<18}{setup:>9.3f}{hold:>9.3f}")
 
-    netlists = [f"{options.signoff}/{level}/layout/final.v" for level in LEVELS]
+    netlists = [f"{options.signoff}/{RUNS[level]}/layout/final.v" for level in LEVELS]
     lines += ["", "Flat timing judges the paths between registers and macros; the worst of all paths, those at the",
               "ports included, follow for reference.",
               "", f"{'flat':<10}{'mode':<9}{'corner':<18}{'setup':>9}{'hold':>9}{'all setup':>11}{'all hold':>10}"]
@@ -280,7 +284,7 @@ def ir_reports(options, reports):
         # are measured against the power rail's.
         supply_v = None
         for rail in RAILS:
-            log = read(f"{options.signoff}/{level}/ir/{rail}.log")
+            log = read(f"{options.signoff}/{RUNS[level]}/ir/{rail}.log")
             drop = re.search(r"Worstcase IR drop\s*:\s*([-+0-9.eE]+)\s*V", log)
             supply = re.search(r"Supply voltage\s*:\s*([-+0-9.eE]+)\s*V", log)
             limit = re.search(r"^([-+0-9.eE]+) % \(at most ([-+0-9.eE]+)\)", items.get(f"drop/{rail}", ""))
@@ -294,12 +298,12 @@ def ir_reports(options, reports):
             percent, bound = float(limit[1]), float(limit[2])
             lines.append(f"{level:<10}{rail:<6}{power:>10.1f}{1000 * drop_v:>10.3f}{percent:>9.3f}{bound:>9.2f}"
                          f"{POWER_SCALE * percent:>9.3f}{POWER_SCALE * bound:>9.2f}")
-            place(f"{options.signoff}/{level}/ir/{rail}.log", f"{out}/{level}_{rail}.log")
+            place(f"{options.signoff}/{RUNS[level]}/ir/{rail}.log", f"{out}/{level}_{rail}.log")
 
             # Voltage map
-            die = read_die(f"{options.pnr}/{level}/final.def")
+            die = read_die(f"{options.pnr}/{FOLDERS[level]}/final.def")
             command = [sys.executable, "scripts/ir_map.py",
-                       "--voltages", require(f"{options.signoff}/{level}/ir/{rail}.voltage.csv"),
+                       "--voltages", require(f"{options.signoff}/{RUNS[level]}/ir/{rail}.voltage.csv"),
                        "--supply", str(supply_v), "--die", str(die[0]), str(die[1]),
                        "--png", f"{out}/{level}_{rail}.png"]
             if rail in GROUNDS:
@@ -312,8 +316,8 @@ def ir_reports(options, reports):
 
     # Both levels together
     code, text = run([sys.executable, "scripts/ir_total.py",
-                      "--part", f"{options.signoff}/etdc_part/report.json",
-                      "--top", f"{options.signoff}/etdc_top/report.json", "--scale", f"{POWER_SCALE:g}"])
+                      "--part", f"{options.signoff}/{RUNS['etdc_part']}/report.json",
+                      "--top", f"{options.signoff}/{RUNS['etdc_top']}/report.json", "--scale", f"{POWER_SCALE:g}"])
     lines += ["", "Both levels added along the path from the taps to a partition's cells (scripts/ir_total.py):",
               text.rstrip()]
     write(f"{out}/summary.txt", "\n".join(lines) + "\n")
@@ -337,31 +341,31 @@ def density_reports(options):
     lines = ["Density of each layer over the whole level after fill, from the fill step's run of the kit's",
              "density deck, then the least and most filled window of each layer with a window rule.", ""]
     for level in LEVELS:
-        log = read(f"{options.pnr}/{level}/logs/density.log")
+        log = read(f"{options.pnr}/{FOLDERS[level]}/logs/density.log")
         if "Completed running Density checks" not in log:
-            raise HandoffError(f"{options.pnr}/{level}/logs/density.log: the density run did not complete")
+            raise HandoffError(f"{options.pnr}/{FOLDERS[level]}/logs/density.log: the density run did not complete")
         figures = re.findall(r"(\w+)\s+Density %\s*=\s*([0-9.]+)%\s*\[([^\]]*)\]", log)
         if not figures:
-            raise HandoffError(f"{options.pnr}/{level}/logs/density.log: no density figures")
+            raise HandoffError(f"{options.pnr}/{FOLDERS[level]}/logs/density.log: no density figures")
         lines += [f"{level}, whole level", f"{'layer':<12}{'density %':>10}   limits"]
         lines += [f"{layer:<12}{float(value):>10.2f}   {limits}" for layer, value, limits in figures]
         # The window report states the extent of the GDS that it read, which
         # must be the die of the layout that the other views come from.
         windows = read(f"{options.logs}/{level}_density_windows.rpt")
         extent = re.search(r"\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", windows.splitlines()[0])
-        die = read_die(f"{options.pnr}/{level}/final.def")
+        die = read_die(f"{options.pnr}/{FOLDERS[level]}/final.def")
         if not extent or abs(float(extent[3]) - float(extent[1]) - die[0]) > 0.01 or \
                 abs(float(extent[4]) - float(extent[2]) - die[1]) > 0.01:
             raise HandoffError(f"the GDS of {level} does not span the die of its DEF ({die[0]} x {die[1]} um)")
         lines += ["", f"{level}, windows", windows.rstrip(), ""]
-        place(f"{options.pnr}/{level}/logs/density.log", f"{out}/{level}_density.log")
+        place(f"{options.pnr}/{FOLDERS[level]}/logs/density.log", f"{out}/{level}_density.log")
     write(f"{out}/summary.txt", "\n".join(lines))
 
 
 def cell_reports(options):
     for level in LEVELS:
         for name in ("decap", "spares"):
-            place(f"{options.pnr}/{level}/reports/final_{name}.rpt",
+            place(f"{options.pnr}/{FOLDERS[level]}/reports/final_{name}.rpt",
                   f"{options.out}/reports/cells/{level}_{name}.rpt")
 
 
@@ -423,7 +427,11 @@ def main():
     parser.add_argument("--pnr", default="build/pnr")
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--checks", default="build/checks")
+    parser.add_argument("--top-folder", default="etdc_top", help="layout folder of the top that ships")
+    parser.add_argument("--top-run", default="etdc_top", help="sign-off run of the top that ships")
     options = parser.parse_args()
+    FOLDERS["etdc_top"] = options.top_folder
+    RUNS["etdc_top"] = options.top_run
 
     notes = []
     try:

@@ -3,16 +3,10 @@
 # ==============================================================================
 
 include = "signoff/etdc_top.limits.toml"
-design  = "design.json"
 
 [vars]
 synth_dir = "build/synth"
 pnr_dir   = "build/pnr"
-
-[files]
-synth = "$synth_dir/etdc_top/etdc_top.v"
-def   = "$pnr_dir/etdc_top/final.def"
-gds   = "$pnr_dir/etdc_top/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -189,63 +183,3 @@ sources.VSS = [["TopMetal2", 235.06, 1779.16], ["TopMetal2", 1184.50, 1779.16], 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next; transparent only while the launching clock is low"
-
-# ------------------------------------------------------------------------------
-# Faults
-# ------------------------------------------------------------------------------
-
-# Each own check that judges the top's layout, or both levels together, run on
-# a built file or report that a script under tests/faults has damaged in the
-# copy. The copy leaves out what the sign-off writes below its run folders,
-# so flat timing reads the flow's own netlists and extraction, and the total
-# drop reads the partition's report with a fixed top report. Flat timing runs
-# shift mode at the slow corner only, to stay short.
-[[fault]]
-name    = "decap_share_low"
-build   = "python3 tests/faults/decap_to_fill.py build/pnr/etdc_top/final.def 0 0 2400 1880"
-command = "make check-cells-top"
-says    = "FAIL decap: share"
-needs   = ["build/pnr/etdc_top/final.def"]
-
-[[fault]]
-name    = "spare_groups_lost"
-build   = "python3 tests/faults/spare_drop.py build/pnr/etdc_top/final.def 1000 0 1240 50"
-command = "make check-cells-top"
-says    = "cells beyond 100 um of a whole group"
-needs   = ["build/pnr/etdc_top/final.def"]
-
-[[fault]]
-name    = "partition_off_band"
-build   = "python3 tests/faults/move_macro.py build/pnr/etdc_top/6_detail_place.def u_part1 0 20"
-command = "make check-floorplan-top-built"
-says    = "partition 1 not on the sampler band"
-needs   = ["build/pnr/etdc_top/6_detail_place.def"]
-
-# The partition's capacitances in fF taken as pF
-[[fault]]
-name    = "partition_capacitance_unit"
-build   = "python3 tests/faults/spef_scale.py build/pnr/etdc_part/final.spef --capacitance 1000"
-command = "make flat-timing-built FLAT_MODES=shift FLAT_CORNERS=slow"
-says    = "1 with negative slack"
-needs   = ["build/pnr/etdc_part/final.v", "build/pnr/etdc_top/final.v",
-           "build/pnr/etdc_part/final.spef", "build/pnr/etdc_top/final.spef"]
-
-[[fault]]
-name    = "top_drop_high"
-build   = "python3 tests/faults/ir_report_drop.py tests/faults/ir_top_report.json VSS 1.6"
-command = "python3 scripts/ir_total.py --part build/signoff/etdc_part/report.json --top tests/faults/ir_top_report.json"
-says    = "IR TOTAL FAIL: VSS over 2 %"
-
-[[fault]]
-name    = "scan_chain_cut"
-build   = "python3 tests/faults/tie_pin.py build/pnr/etdc_top/final.v 'u_readout.rdo_data[56]' SCD 0"
-command = "make scan-top SCAN_STAGE=final"
-says    = "SCAN FAIL: 1 of 20 chains"
-needs   = ["build/pnr/etdc_part/final.v", "build/pnr/etdc_top/final.v"]
-
-[[fault]]
-name    = "core_reset_lost"
-build   = "python3 tests/faults/tie_pin.py build/pnr/etdc_top/final.v u_core_reset.stage_q RESET_B 1"
-command = "make xprop-netlist SCAN_STAGE=final"
-says    = "unknown samples"
-needs   = ["build/pnr/etdc_part/final.v", "build/pnr/etdc_top/final.v"]

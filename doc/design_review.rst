@@ -12,7 +12,9 @@ shown with a failing case were reported. A second review of the revised plan
 worked the frame-end, stall and BIST cases again. A third review worked the
 changes that the specification made to the reviewed plan, and read the RTL
 only to confirm a case. A fourth review worked the top's 5:2 outline, and a
-fifth the change to frame counting, both after RTL freeze. Every finding below held. The specification and the
+fifth the change to frame counting, both after RTL freeze. A sixth review
+worked the full-frame count of release 1.2 from the requirements, the
+specification and the change order alone, before its design began. Every finding below held. The specification and the
 interface specification carry the fix of each. Runs of the testbench are named
 by their ``+test=NAME`` argument.
 
@@ -470,3 +472,138 @@ specification, with the cases listed below.
      - Section 6.4 lists the reset values, and section 11 names the commit
        and points to the run records.
      - none needed
+
+==================================================
+6  Review of the Full-Frame Count of Release 1.2
+==================================================
+
+The sixth review worked 24 cases through the change order: a full FIFO in and
+around the cycle of a frame start, saturation at 255, a capture in the cycle
+of an increment, a core reset in mid-frame with a capture after it, a BIST run
+with the FIFO full before it and an aborted run, a ring reset alone and during
+a capture, forced starts, and ignored requests. The cases and the runs that
+check them are listed below, and the findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Case
+     - Outcome as specified
+     - Covered by
+   * - full only in the start cycle (E1) of frame B, or only in the cycle
+       before, or in both
+     - B counted at once; A counted only for its own full cycle
+     - no run aims at the cycle; the rule rests on the RTL, which the
+       patched netlists are proved equal to
+   * - later full cycles of a counted frame
+     - no change
+     - ``+test=saturation`` (a stall of 641 steps counts 1)
+   * - a stall that keeps the FIFO full over many frames
+     - one count a frame start, saturating at 255
+     - ``+test=saturation`` (103, then 255)
+   * - count 255 with further full frames and a full start cycle
+     - stays 255
+     - ``+test=saturation``
+   * - capture in the cycle of an increment
+     - the snapshot holds the count before it
+     - not aimed at (finding F5)
+   * - core reset in mid-frame with a full FIFO, capture after it
+     - 0, and starts ignored and frames forced 0
+     - ``+test=saturation`` (snapshot at the first active edge)
+   * - first frame after a core reset
+     - counted from its own start
+     - ``+test=saturation``
+   * - FIFO full before a BIST run, capture during and after it, first
+       frame after it
+     - count kept, first frame after the run counted afresh
+     - ``+test=tap_mbist`` (1, 1, then 2)
+   * - the last cycles before a run acts, and a run aborted by ``trst_n``
+     - finding F1; an abort as a completed run
+     - derived from the RTL, not aimed at
+   * - ring reset alone, and during a capture
+     - count unchanged; the dropped capture shifts out 0
+     - ``+test=saturation`` (1 after the reset), ``+test=resets``
+   * - forced start with a full FIFO, and a request in the same window
+     - both counts rise once
+     - ``+test=forced`` checks the count at 0 with no stall; the meeting is
+       not aimed at
+   * - requests ignored or accepted while the FIFO is full
+     - an ignored request is counted as before and opens no frame
+     - not aimed at
+   * - full FIFO with no frame open, and the 512 words with the read-ahead
+     - findings F6, F2 and F3
+     - see below
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A BIST run's first edge on the data path was not given. A frame not
+       yet counted whose FIFO fills in the cycle before the run acts reads N
+       or N + 1, and a ``frm_start`` there may or may not count as ignored.
+     - medium
+     - Interface section 6.5 gives edge S + 4, from which the top's data path
+       is held in reset. A full cycle that begins at S + 3 still counts, and
+       a request sampled at S + 3 or earlier is handled as usual.
+     - ``+test=tap_mbist`` checks the count kept through a run and the first
+       frame after it counted afresh; the edge itself is derived from the
+       RTL, not aimed at by a run
+   * - F2
+     - "512 words, a free count of 0" was not defined when a read is in
+       flight or room is reserved by a record, and the two readings give N or
+       N + 1.
+     - medium
+     - Section 4.8 defines the free count as 512 less the words written and
+       not yet requested by the read-ahead. Reserved room does not lower it.
+     - ``+test=saturation`` fills and drains the FIFO in chosen frames; a
+       cycle-exact case at the boundary is not aimed at
+   * - F3
+     - Under the other reading of F2 a write could reach a position before
+       its read.
+     - medium
+     - No fault in the design: a freed position is read two edges after the
+       request, one edge before any write granted after it can reach the
+       SRAM. Section 4.8 states the order.
+     - the testbench's scoreboard checks every word once and in order in
+       every run
+   * - F4
+     - A capture at the fall of a core reset could read the old count or 0,
+       because the assertion and the snapshot registers' reset were not
+       stated.
+     - low
+     - Section 4.8 states that the count clears asynchronously at the fall,
+       and that the snapshot registers clear only with a ring reset.
+     - ``+test=saturation`` captures in the first cycles after a core reset
+       (reads 0)
+   * - F5
+     - The core cycle of a capture's snapshot was not given at the ports, so
+       a capture near an increment can't be predicted.
+     - low
+     - Interface section 5.2 gives the snapshot edge, the third core edge
+       after the ring edge of the request, one later in silicon, and that a
+       capture within those edges reads either count.
+     - the testbench's model allows either count only in that window; the
+       rule itself rests on the RTL
+   * - F6
+     - The interface's row for a full cycle with no frame open described a
+       case that can't occur.
+     - low
+     - The row is replaced by a sentence that the FIFO is empty from a reset
+       or a run until the first start.
+     - no test possible; a mutant that keeps the open-frame flag through a
+       run passes every run for this reason
+   * - F7
+     - Section 4.8 cited a section that did not exist, and the status section
+       did not record the change.
+     - low
+     - Section 12 records the change, and section 11 the runs that check it.
+     - document review

@@ -353,13 +353,52 @@ Bits     Field                 Meaning
 [15:8]   frames forced         frames closed at 65,536 windows, saturating
 [23:16]  MBIST starts ignored  runs requested while the core was in reset,
                                saturating
-[31:24]                        0
+[31:24]  full frames           frames in which the output FIFO held 512 words
+                               in at least one core cycle, saturating
 =======  ====================  ================================================
 
-The first two counts are cleared by a core reset only and keep their values
-through a BIST run. Requests that arrive while the core is in reset or during a
-BIST run are not counted as ignored starts. The MBIST count is cleared by a TAP
-reset only, because a core reset is the condition that it records.
+The first two counts and the full-frame count are cleared by a core reset only
+and keep their values through a BIST run. Requests that arrive while the core
+is in reset or during a BIST run are not counted as ignored starts. The MBIST
+count is cleared by a TAP reset only, because a core reset is the condition
+that it records.
+
+A frame counts in the full-frame count once, in the cycle after its first core
+cycle that begins with 512 words in the FIFO (specification, section 4.8).
+Where a full cycle meets another event, the outcome is listed below.
+
+==============================  ==============================================
+Full cycle meets                Outcome
+==============================  ==============================================
+a frame start (E1) in the same  the full cycle belongs to the new frame, which
+cycle                           is counted at once; the frame that ends was
+                                counted only if it had a full cycle of its own
+a later full cycle of the same  no change
+frame
+the count at 255                no change, the count stays at 255
+a capture whose snapshot is     the snapshot holds the count before the
+taken in that cycle             increment, and the next capture shows it
+a core reset                    the count and the open frame's flag go to 0 at
+                                the fall of ``core_rst_n``; a snapshot taken
+                                while the reset is asserted, or in the first
+                                cycle after the release, reads 0, and one taken
+                                before the fall keeps the old count
+a BIST run                      the count keeps its value; a full cycle that
+                                begins at edge S + 3 of the run still counts,
+                                and from S + 4 the open frame is discarded
+                                with its flag, so the first frame after the
+                                run is counted afresh
+a ring reset                    the count is unchanged; the snapshot registers
+                                go to 0 until the next capture
+==============================  ==============================================
+
+No full cycle can fall outside a frame, because the FIFO is empty from a core
+reset or a BIST run until the first accepted start, so the interface gives no
+outcome for that case. A capture's snapshot is taken at the third rising
+edge of ``core_clk`` after the ring edge that takes ``ring_capture``, and in
+silicon possibly one edge later. A capture
+requested within those two edges of an increment reads the count before or
+after it.
 
 5.3  Partition slice
 ====================
@@ -563,6 +602,9 @@ below.
 Edge         Event
 ===========  ==================================================================
 S            the run starts
+S + 4        the top's data path is held in reset from here: a request sampled
+             at S + 3 or earlier is handled as usual, and later ones are ignored
+             and not counted
 S + 8        every controller begins the march
 S + 2,572    every controller has finished
 S + 2,577    done is set, one edge after the fail bits

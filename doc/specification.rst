@@ -517,6 +517,52 @@ While the queues hold events and ``rdo_ready`` stays high, the readout carries
 two events a cycle, not counting the cycles that carry framing words (section
 10.4).
 
+4.8  Full-frame count
+=====================
+
+The full-frame count is the number of frames in which the output FIFO held all
+512 words in at least one core cycle. It is 8 bits wide, saturates at 255 and
+is read in bits [31:24] of the top slice of the ring (interface specification,
+section 5.2). It was added in release 1.2 as a metal-only change (section 12).
+
+A full cycle is a core cycle that begins with 512 words in the FIFO's SRAMs,
+which is a free count of 0. The free count is 512 less the words that have
+been written and whose read the read-ahead has not yet requested. A word
+leaves the count in the cycle in which its read is requested. The SRAM reads
+it two edges later, one edge before any write granted after the request can
+reach its position, so a freed position is never written before it is read.
+Room that a waiting or started record reserves (section 4.6) does not lower
+the free count. The read-ahead of 6 words holds the reads in flight as well,
+and it is outside the 512 words. A frame starts in the cycle in which the acceptance
+register (E1 of section 4.1) holds an accepted or forced start, and it lasts
+until the cycle before the next such start, or until a core reset or a BIST
+run discards it. A full cycle that falls in the cycle of a frame start belongs
+to the frame that starts there. No frame is open between a core reset or a BIST
+run and the first accepted start that follows. The FIFO is empty in that time,
+because nothing is written before the first frame starts, so no full cycle
+can fall outside a frame.
+
+The count rises by one at the end of the first full cycle of each frame, so a
+frame is counted as soon as it has been full and a capture during that frame
+already includes it. Further full cycles of the same frame leave the count
+unchanged. The register that records that the open frame has been counted is
+cleared by a core reset and by a BIST run, and the count itself is cleared by a
+core reset only and keeps its value through a BIST run and a ring reset, like
+the other counts of the top slice. At 255 the count stays at 255.
+
+A capture takes the count as it stands at the start of the core cycle in which
+the snapshot is taken (interface specification, section 5.4). An increment at
+the end of that cycle is seen by the next capture.
+
+A core reset clears the count and the flag asynchronously, from the fall of
+``core_rst_n``, so a snapshot taken at an edge while the reset is asserted
+reads 0. The snapshot registers are cleared by a ring reset only, so a
+snapshot taken before the fall keeps the count that it took. A BIST run holds
+the top's data path in reset from edge S + 4 of the run (interface
+specification, section 6.5). The cycle that begins at S + 3 is the last that
+can count for the open frame, and its increment at S + 4 is kept. From S + 4
+the FIFO is empty and the open frame is discarded.
+
 =====================
 5  Overload Behaviour
 =====================
@@ -821,6 +867,14 @@ so that every flop of a chain holds one bit per shift cycle. A lockup latch
 joins the parts of a chain that lie in different clock domains. Clock gates use
 ``sg13g2_slgcp_1`` with the test enable tied to ``scan_en``. The TAP is not on
 a chain. The chain lengths are given in the integration notes.
+
+The 9 flops of the full-frame count (section 4.8), the 8 count flops and the
+flag of the open frame, are spare cells joined by the metal-only change of
+release 1.2, and they are on no chain. Scan can neither load nor observe them,
+so the stuck-at faults of these flops and of the spare gates between them are
+not tested by scan. That is 9 of 24,213 flops (0.04 %). The snapshot flops of
+top-slice bits [31:24] were scan flops before the change and stay on their chains. The
+function of the field is tested through the ring in simulation.
 
 ========
 8  Power
@@ -1452,3 +1506,64 @@ recover a frames-covered count above 127, so the last half of the intensity
 record now carries the exact count, and the backpressure run now reaches the
 cases listed above. The sign-off runs after commit ``8bf38a8`` are recorded
 in the run records, and runs SO3-P and SO3-T predate it.
+
+=========================================
+12  Metal-Only Change of Release 1.2
+=========================================
+
+Release 1.2 adds the full-frame count of section 4.8 to release 1.1 as a
+metal-only change, as for a block whose base masks are fixed. Only the top is
+changed. The partition, the instances of the top and every layer below Metal1
+stay as release 1.1 left them.
+
+12.1  Method
+============
+
+The RTL and testbench of release 1.1 stay as they are, so that the build still
+makes release 1.1's layouts, and the change is a patch that the build applies
+to a copy of them. The patched top is synthesized twice: at full size, which
+is the netlist that the changed layout is proved equal to, and with the kinds
+of the spare groups alone (flip-flop, NAND, NOR, inverter and mux), from which
+the change takes its logic.
+
+The registers whose next state differs between the patched netlist and the
+base layout's netlist are found by simulating both with the same 256 random
+patterns on every register output and input port. The cone of each such D
+pin is copied back from the patched netlist until a net that the base layout
+already carries with the same function is reached, so existing logic such as
+the capture grant and the FIFO's free count is reused. A NOR or a mux is then
+rewritten into NAND gates and inverters while that lowers the number of
+groups that the cells need. Each new cell goes to a spare of its kind, chosen
+by place. Two used groups are never neighbours on the spare grid, and a group
+is used only if every standard cell, the used spares included, keeps a whole
+group within 100 um. A new load goes only to a net that stays within the
+fanout limit of 8. Before any edit is made, the edited base netlist is
+simulated again, and every register's D pin and the clock and reset pins of
+the new flops must compute as in the patched netlist.
+
+The layout stage rewires the spares, removes the wires of every net whose
+pins changed, and lets the router draw those nets again. No instance is
+added, removed, moved or resized, filler cells included. The GDS takes the
+fill below Metal1 from the base's GDS and draws only metal fill again.
+
+12.2  Result
+============
+
+The change adds 9 registers (the 8 count flops and the open frame's flag) and
+changes the D logic of the 8 snapshot flops of top-slice bits [31:24]. It uses
+44 spare cells in 9 groups, listed below by kind. The run record gives each
+cell with its place.
+
+=================  ======  =====================================
+Kind               Cells   Use
+=================  ======  =====================================
+sg13g2_dfrbpq_1    9       count flops and the open frame's flag
+sg13g2_mux2_1      9       snapshot loads and the count
+sg13g2_nor2_1      9       count and full detection
+sg13g2_nand2_1     6       count, rewritten from NOR and mux
+sg13g2_inv_1       11      count, rewritten from NOR and mux
+=================  ======  =====================================
+
+The snapshot flops of bits [31:24] existed in release 1.1 and held 0, and the
+ring's shift registers already load them on a capture, so no change reaches
+the ring domain. The new flops are on no scan chain (section 7.3).

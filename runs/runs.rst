@@ -21,32 +21,46 @@ M1     first mutant draw        bench         -         -         -        -    
 P1     partition                detail place  +0.315    0         not run  11 edges -     380,081     part_place.rst
 P2     partition at 086a5f7     detail place  +0.113    0         not run  -        -     381,160     part_place.rst
 T1     top                      detail place  +0.948    0         not run  -        -     -           top_place.rst
-PS1    partition sign-off       whole run     -0.129    -0.313    +0.086   -        0     446,228     part_signoff_1.rst
-PS2    partition sign-off       whole run     -0.566    -1.5      +0.09    -        0     -           signoff_2.rst
-TS1    top sign-off             stopped       -0.022    -0.022    met      -        -     -           signoff_2.rst
-SO1    make signoff, partition  whole run     +0.275    0         +0.099   -        1,254 -           signoff_3.rst
-SO1    make signoff, top        stopped at IR +0.537    0         met      -        -     -           signoff_3.rst
-SO1-D  partition DRC, refill    DRC only      -         -         -        -        0     -           signoff_3.rst
-SO1-T  top DRC and LVS          LVS (1 short) -         -         -        -        -     -           signoff_3.rst
-SO2-A  top, new grid            whole run     +0.387    0         +0.104   -        0     -           signoff_4.rst
-SO2-P2 partition, delays        whole run     +0.129    0         +0.105   -        0     -           signoff_4.rst
-SO3-P  partition                whole run     +0.129    0         +0.105   -        0     -           signoff_5.rst
-SO3-T  top                      whole run     +0.440    0         +0.080   -        0     -           signoff_5.rst
+PS1    partition sign-off       whole run     -0.129    -0.313    +0.086   -        0     -           part_signoff_1.rst
+PS2    partition sign-off       whole run     -0.566    -1.5      +0.09    -        0     514,090     signoff_2.rst
+TS1    top sign-off             stopped       -0.022    -0.022    met      -        -     989,918     signoff_2.rst
+SO1    make signoff, partition  whole run     +0.275    0         +0.099   -        1,254 512,920     signoff_3.rst
+SO1    make signoff, top        stopped at IR +0.537    0         met      -        -     986,197     signoff_3.rst
+SO1-D  partition DRC, refill    DRC only      -         -         -        -        0     512,920     signoff_3.rst
+SO1-T  top DRC and LVS          LVS (1 short) -         -         -        -        -     986,197     signoff_3.rst
+SO2-A  top, new grid            whole run     +0.387    0         +0.104   -        0     1,016,706   signoff_4.rst
+SO2-P2 partition, delays        whole run     +0.129    0         +0.105   -        0     514,137     signoff_4.rst
+SO3-P  partition                whole run     +0.129    0         +0.105   -        0     514,137     signoff_5.rst
+SO3-T  top                      whole run     +0.440    0         +0.080   -        0     1,015,881   signoff_5.rst
 FW1    stall of 300 frames      bench         -         -         -        -        -     -           frame_wrap.rst
 FW2    split run of 510 frames  bench         -         -         -        -        -     -           frame_wrap.rst
 M2     surviving mutants        bench         -         -         -        -        -     -           mutants_closure.rst
-T5     top at 5:2 (flow only)   routed        +0.360    0         -0.001   -        0     -           top_outline.rst
-R1     release, first attempt   partition GDS -         -         -        -        -     -           release_1.rst
-R2     release, second attempt  partition run -         -         -        -        -     -           release_1.rst
-R3-P   partition, record        whole run     +0.524    0         +0.099   -        0     -           release_1.rst
-R3-T   top, record, attempts    whole run     met       0         -0.057   -        -     -           release_1.rst
-R4-T   top, record and release  whole run     +0.126    0         +0.043   -        0     -           release_1.rst
+T5     top at 5:2 (flow only)   routed        +0.360    0         -0.001   -        0     1,015,222   top_outline.rst
+R1     release, first attempt   partition GDS -         -         -        -        -     519,236     release_1.rst
+R2     release, second attempt  partition run -         -         -        -        -     519,236     release_1.rst
+R3-P   partition, record        whole run     +0.524    0         +0.099   -        0     519,321     release_1.rst
+R3-T   top, record, attempts    whole run     met       0         -0.057   -        -     1,024,563   release_1.rst
+R4-T   top, record and release  whole run     +0.126    0         +0.043   -        0     1,023,082   release_1.rst
 R5     flat timing of 1.0       flat timing   +0.126    0         -0.051   -        -     -           release_1_1.rst
-R5-T   top, new clock muxes     routed        -0.037    -0.059    -        -        -     -           release_1_1.rst
-R6-P   partition, 1.1           whole run     +0.524    0         +0.099   -        0     -           release_1_1.rst
-R6-T   top, 1.1                 whole run     +0.343    0         +0.054   -        0     -           release_1_1.rst
+R5-T   top, new clock muxes     routed        -0.037    -0.059    -        -        -     1,023,792   release_1_1.rst
+R6-P   partition, 1.1           whole run     +0.524    0         +0.099   -        0     519,321     release_1_1.rst
+R6-T   top, 1.1                 whole run     +0.343    0         +0.054   -        0     1,023,844   release_1_1.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
-The area of S1 is the partition at four edge slots with its SRAMs; that of P1
-is the placed standard cells without the SRAMs. The overflow of P1 is the
-global route estimate after placement.
+The area of a layout run is the standard-cell area of its level at the last
+layout stage that the run reached. It counts every placed core cell of the kit,
+decap included, and leaves out fill cells, SRAMs and partition instances, so
+for a routed level it includes the clock trees, spare cells and repair
+buffers. The cell area that the sign-off records leaves decap out and is
+smaller. S1 is the synthesis of the partition at four edge slots, and its area
+includes the four SRAMs. The overflow of P1 is the global route estimate after
+placement.
+
+The areas of runs before R6 were measured on layouts rebuilt from each run's
+commit, and each rebuild was held to a figure of its record (cell count,
+slack, decap share or the sign-off's area). Two rows stay empty. The layout of
+PS1 can't be rebuilt, because the flow's scripts from the clock tree on were
+not yet in the repository. No rebuild of T1 matched its record (29,802 cells
+and +0.948 ns): four tries at its commit and the one before gave 29,621 to
+30,258 cells and +0.707 to +0.949 ns. The row of R3-T takes the layout whose
+hold figure it gives.

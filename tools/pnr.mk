@@ -269,12 +269,13 @@ pnr-top: $(TOP_DIR)/final.gds $(TOP_DIR)/images/final.png $(TOP_DIR)/reports/fin
 
 ECO_TOP_DIR := $(PNR_DIR)/$(SHIP_TOP)
 ECO_PLAN    := $(ECO_TOP_DIR)/eco_plan.tcl
+ECO_SDC     := $(ECO_TOP_DIR)/eco.sdc
 
 # $(call eco_stage,STAGE,SCRIPT): a stage on the base's final database
 define eco_stage
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	PNR_BLOCK=etdc_top PNR_RESULTS=$(ECO_TOP_DIR) PNR_BASE=$(TOP_DIR) PNR_NETLIST=$(PNR_TOP_NETLIST) \
-	PNR_SDC=$(PNR_TOP_SDC) PNR_PART_VIEWS=$(VIEWS_DIR) PNR_ECO_PLAN=$(ECO_PLAN) \
+	PNR_SDC=$(PNR_TOP_SDC) PNR_PART_VIEWS=$(VIEWS_DIR) PNR_ECO_PLAN=$(ECO_PLAN) PNR_ECO_SDC=$(ECO_SDC) \
 	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_TOP_DIR)/logs/$(1).log $(2)
 endef
 

@@ -260,7 +260,8 @@ $(ECO_PLAN): scripts/eco_plan.py $(ECO_DIR)/spare_synth/etdc_top.v $(TOP_DIR)/fi
 	    $(foreach lef,$(KIT_LEFS) $(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,--lef $(lef)) \
 	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	    --expect 'u_full_frames\..*' --expect 'u_ring\.snapshot_q\[(2[4-9]|3[01])\].*' \
-	    --plan $@ --report $(ECO_TOP_DIR)/reports/eco_plan.rpt
+	    --multicycle 'u_full_frames\.full_frames.*=u_full_frames\.(next_q|saturated_q).*' \
+	    --sdc $(ECO_TOP_DIR)/eco.sdc --plan $@ --report $(ECO_TOP_DIR)/reports/eco_plan.rpt
 
 # The instances of the rebuilt base and of the changed top, against the
 # committed digests of release 1.1's layouts
@@ -340,6 +341,7 @@ flat-timing-final: | $(BUILD)
 	FLAT_ETDC_PART_SPEF_FAST=$(call flat_spef,etdc_part,fast_1p32V_m40C) \
 	FLAT_ETDC_TOP_SPEF_SLOW=$(call flat_spef,$(SIGNOFF_TOP),slow_1p08V_125C) \
 	FLAT_ETDC_TOP_SPEF_FAST=$(call flat_spef,$(SIGNOFF_TOP),fast_1p32V_m40C) \
+	FLAT_EXTRA_SDC=$(ECO_SDC) \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
 # Flat timing on the flow's own netlists and extraction, for the fault that
@@ -352,6 +354,7 @@ flat-timing-built: | $(BUILD)
 	FLAT_ETDC_PART_SPEF_FAST=$(PNR_DIR)/etdc_part/final.spef \
 	FLAT_ETDC_TOP_SPEF_SLOW=$(ECO_TOP_DIR)/final.spef \
 	FLAT_ETDC_TOP_SPEF_FAST=$(ECO_TOP_DIR)/final.spef \
+	FLAT_EXTRA_SDC=$(ECO_SDC) \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
 own-checks:

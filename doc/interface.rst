@@ -363,8 +363,9 @@ is in reset or during a BIST run are not counted as ignored starts. The MBIST
 count is cleared by a TAP reset only, because a core reset is the condition
 that it records.
 
-A frame counts in the full-frame count once, in the cycle after its first core
-cycle that begins with 512 words in the FIFO (specification, section 4.8).
+A frame counts in the full-frame count once, three edges after the start of
+its first core cycle that begins with 512 words in the FIFO (specification,
+section 4.8).
 Where a full cycle meets another event, the outcome is listed below.
 
 ==============================  ==============================================
@@ -377,14 +378,15 @@ a later full cycle of the same  no change
 frame
 the count at 255                no change, the count stays at 255
 a capture whose snapshot is     the snapshot holds the count before the
-taken in that cycle             increment, and the next capture shows it
+taken in the cycle of the       increment, and the next capture shows it
+increment
 a core reset                    the count and the open frame's flag go to 0 at
                                 the fall of ``core_rst_n``; a snapshot taken
                                 while the reset is asserted, or in the first
                                 cycle after the release, reads 0, and one taken
                                 before the fall keeps the old count
 a BIST run                      the count keeps its value; a full cycle that
-                                begins at edge S + 3 of the run still counts,
+                                begins at edge S + 1 of the run still counts,
                                 and from S + 4 the open frame is discarded
                                 with its flag, so the first frame after the
                                 run is counted afresh

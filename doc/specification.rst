@@ -325,8 +325,9 @@ before the word can leave. Sparse traffic therefore still leaves the queue in
 full words, and no half is read before it is written.
 
 A bank is read only in a cycle in which the writer does not use it, so reads
-never block a write. The reader keeps at least two read-ahead words per bank,
-counting reads in flight, and fills the slots of whichever bank is free. With
+never block a write. The reader keeps up to two read-ahead words per bank,
+counting reads in flight, and issues a read for a bank only while it holds
+fewer than two. It fills the slots of whichever bank is free. With
 one saturated partition the queue delivers one word a cycle while it fills at
 six events a cycle (section 10.8).
 
@@ -542,9 +543,16 @@ run and the first accepted start that follows. The FIFO is empty in that time,
 because nothing is written before the first frame starts, so no full cycle
 can fall outside a frame.
 
-The count rises by one at the end of the first full cycle of each frame, so a
-frame is counted as soon as it has been full and a capture during that frame
-already includes it. Further full cycles of the same frame leave the count
+The count rises by one three edges after the start of the first full cycle of
+each frame, so a frame is counted as soon as it has been full and a capture
+during that frame already includes it. The FIFO lies across the die from the
+ring slice, so its full flag and the frame start are registered on the way,
+both by one cycle so that a full cycle stays paired with the start of its own
+cycle, and the decision to count is registered again before the count takes
+it. The next count and the saturation flag are registered from the count.
+A count follows the previous one by at least a frame, so those two registers
+have settled long before they are used, and their paths from the count are
+timed over two cycles. Further full cycles of the same frame leave the count
 unchanged. The register that records that the open frame has been counted is
 cleared by a core reset and by a BIST run, and the count itself is cleared by a
 core reset only and keeps its value through a BIST run and a ring reset, like
@@ -559,9 +567,10 @@ A core reset clears the count and the flag asynchronously, from the fall of
 reads 0. The snapshot registers are cleared by a ring reset only, so a
 snapshot taken before the fall keeps the count that it took. A BIST run holds
 the top's data path in reset from edge S + 4 of the run (interface
-specification, section 6.5). The cycle that begins at S + 3 is the last that
-can count for the open frame, and its increment at S + 4 is kept. From S + 4
-the FIFO is empty and the open frame is discarded.
+specification, section 6.5). The registers of the count's pipeline are part
+of the data path, so the cycle that begins at S + 1 is the last full cycle
+that can count for the open frame, and its increment at S + 4 is kept. From
+S + 4 the FIFO is empty and the open frame is discarded.
 
 =====================
 5  Overload Behaviour

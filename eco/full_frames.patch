@@ -20,7 +20,7 @@ diff -ruN a/rtl/etdc_frame_ctrl.sv b/rtl/etdc_frame_ctrl.sv
 diff -ruN a/rtl/etdc_full_frames.sv b/rtl/etdc_full_frames.sv
 --- a/rtl/etdc_full_frames.sv
 +++ b/rtl/etdc_full_frames.sv
-@@ -0,0 +1,52 @@
+@@ -0,0 +1,95 @@
 +// =============================================================================
 +// etdc_full_frames.sv    Count of frames with a full output FIFO
 +// =============================================================================
@@ -30,7 +30,7 @@ diff -ruN a/rtl/etdc_full_frames.sv b/rtl/etdc_full_frames.sv
 +  input  logic       rst_n,
 +  input  logic       status_rst_n,
 +
-+  input  logic [9:0] fifo_free,
++  input  logic       fifo_full,
 +  input  logic       frame_start,
 +
 +  output logic [7:0] full_frames
@@ -40,23 +40,48 @@ diff -ruN a/rtl/etdc_full_frames.sv b/rtl/etdc_full_frames.sv
 +  // Full cycles
 +  // ---------------------------------------------------------------------------
 +
-+  logic full;
-+  logic count;
++  // The FIFO lies across the die from the ring slice, so its full flag and
++  // the frame start are registered on the way, both by the same one cycle so
++  // that a full cycle stays paired with the start of its own cycle, and the
++  // decision to count is registered again before it reaches the count.
++  logic full_q;
++  logic start_q;
++  logic count_q;
++  logic count_high_q;
 +
 +  // armed_q is set while the open frame has not yet been full. It is cleared
 +  // by a BIST run with the data path, so no frame is open after one.
 +  logic armed_q;
 +
-+  assign full  = (fifo_free == 10'd0);
-+  assign count = full && (frame_start || armed_q);
++  // count_high_q repeats count_q for the upper half of the count, so that
++  // each copy drives four bits of the spread-out count.
++  //
++  // The next count and the saturation flag are registered from the count,
++  // which changes at most once in a frame. Their paths from the count are
++  // timed over two cycles (constraints of the change), because a count
++  // follows the previous one by at least a frame of 256 cycles, as the
++  // assertion below checks.
++  logic [7:0] next_q;
++  logic       saturated_q;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      full_q  <= 1'b0;
++      start_q <= 1'b0;
 +      armed_q <= 1'b0;
-+    end else if (frame_start) begin
-+      armed_q <= !full;
-+    end else if (full) begin
-+      armed_q <= 1'b0;
++      count_q      <= 1'b0;
++      count_high_q <= 1'b0;
++    end else begin
++      full_q  <= fifo_full;
++      start_q <= frame_start;
++      count_q      <= full_q && (start_q || armed_q) && !saturated_q;
++      count_high_q <= full_q && (start_q || armed_q) && !saturated_q;
++
++      if (start_q) begin
++        armed_q <= !full_q;
++      end else if (full_q) begin
++        armed_q <= 1'b0;
++      end
 +    end
 +  end
 +
@@ -67,12 +92,60 @@ diff -ruN a/rtl/etdc_full_frames.sv b/rtl/etdc_full_frames.sv
 +  always_ff @(posedge clk or negedge status_rst_n) begin
 +    if (!status_rst_n) begin
 +      full_frames <= 8'd0;
-+    end else if (count && full_frames != 8'hFF) begin
-+      full_frames <= full_frames + 8'd1;
++      next_q      <= 8'd0;
++      saturated_q <= 1'b0;
++    end else begin
++      next_q      <= full_frames + 8'd1;
++      saturated_q <= full_frames == 8'hFF;
++
++      if (count_q) begin
++        full_frames[3:0] <= next_q[3:0];
++      end
++
++      if (count_high_q) begin
++        full_frames[7:4] <= next_q[7:4];
++      end
 +    end
 +  end
 +
++  // ---------------------------------------------------------------------------
++  // Checks
++  // ---------------------------------------------------------------------------
++
++  assert property (@(posedge clk) disable iff (!rst_n || !status_rst_n)
++    count_q |-> !$past(count_q, 1) && !$past(count_q, 2) && !$past(count_q, 3));
++
 +endmodule
+diff -ruN a/rtl/etdc_out_fifo.sv b/rtl/etdc_out_fifo.sv
+--- a/rtl/etdc_out_fifo.sv
++++ b/rtl/etdc_out_fifo.sv
+@@ -11,6 +11,7 @@
+   input  logic        write,
+   input  logic [63:0] write_data,
+   output logic [9:0]  free,
++  output logic        full,
+ 
+   // Read side
+   output logic        head_valid,
+@@ -69,6 +70,10 @@
+ 
+   assign free = free_q;
+ 
++  // The stored count never passes 512, so its top bit alone marks a full
++  // FIFO, the same cycles as a free count of 0.
++  assign full = stored_q[9];
++
+   // ---------------------------------------------------------------------------
+   // SRAM requests
+   // ---------------------------------------------------------------------------
+@@ -232,4 +237,7 @@
+   assert property (@(posedge clk) disable iff (!rst_n)
+     pop |-> head_valid);
+ 
++  assert property (@(posedge clk) disable iff (!rst_n)
++    full == (free_q == 10'd0));
++
+ endmodule
 diff -ruN a/rtl/etdc_top.sv b/rtl/etdc_top.sv
 --- a/rtl/etdc_top.sv
 +++ b/rtl/etdc_top.sv
@@ -92,7 +165,23 @@ diff -ruN a/rtl/etdc_top.sv b/rtl/etdc_top.sv
      .starts_ignored (starts_ignored),
      .frames_forced  (frames_forced)
    );
-@@ -428,6 +430,18 @@
+@@ -387,6 +389,7 @@
+   logic        fifo_write;
+   logic [63:0] fifo_write_data;
+   logic [9:0]  fifo_free;
++  logic        fifo_full;
+   logic        fifo_head_valid;
+   logic [63:0] fifo_head_data;
+   logic        fifo_pop;
+@@ -419,6 +422,7 @@
+     .write       (fifo_write),
+     .write_data  (fifo_write_data),
+     .free        (fifo_free),
++    .full        (fifo_full),
+     .head_valid  (fifo_head_valid),
+     .head_data   (fifo_head_data),
+     .pop         (fifo_pop),
+@@ -428,6 +432,18 @@
      .mbist_fail  (fifo_mbist_fail)
    );
  
@@ -103,7 +192,7 @@ diff -ruN a/rtl/etdc_top.sv b/rtl/etdc_top.sv
 +    .clk          (core_tree),
 +    .rst_n        (data_rst_n),
 +    .status_rst_n (core_rst_sync_n),
-+    .fifo_free    (fifo_free),
++    .fifo_full    (fifo_full),
 +    .frame_start  (frame_start),
 +    .full_frames  (full_frames)
 +  );
@@ -111,7 +200,7 @@ diff -ruN a/rtl/etdc_top.sv b/rtl/etdc_top.sv
    etdc_readout u_readout (
      .clk        (core_tree),
      .rst_n      (data_rst_n),
-@@ -494,7 +508,7 @@
+@@ -494,7 +510,7 @@
      .ring_dout       (ring_chain[0]),
      .core_clk        (core_tree),
      .core_ring_rst_n (core_ring_rst_n),

@@ -46,7 +46,7 @@ lint_off -rule PINCONNECTEMPTY -file "*/rtl/etdc_top.sv" -lines 498
 
 // The same open output in the patched top of the metal-only change, where
 // the full-frame count moves it down
-lint_off -rule PINCONNECTEMPTY -file "*/eco/src/rtl/etdc_top.sv" -lines 512
+lint_off -rule PINCONNECTEMPTY -file "*/eco/src/rtl/etdc_top.sv" -lines 514
 
 // -----------------------------------------------------------------------------
 // SRAM models

@@ -7,6 +7,8 @@ import argparse
 import hashlib
 import json
 import math
+import os
+import random
 import re
 import fnmatch
 import sys
@@ -16,8 +18,12 @@ import numpy
 
 from layout_def import LayoutError, cell_boxes, read_def, read_lef
 
-WORDS = 256
+# Random patterns: half of them with each input at 1 in one of two draws, a
+# quarter at 1 in one of 16 and a quarter at 15 of 16, so that wide AND and OR
+# terms also take both values.
+WORDS = 2048
 MASK = (1 << WORDS) - 1
+EXACT_INPUTS = 24
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI", "GCLK"}
 
 
@@ -70,13 +76,13 @@ def read_liberty(paths):
 def compile_function(text):
     if text.strip() in ("0", "1"):
         value = int(text.strip())
-        return lambda values: MASK if value else 0, []
+        return lambda values: -1 if value else 0, []
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)), key=len, reverse=True)
     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
     expression = re.sub(r"\s+", " & ", expression.strip()) if " " in expression.strip() and \
         not re.search(r"[&|^]", expression) else expression
     code = compile(expression, "<liberty>", "eval")
-    return (lambda values: eval(code, {}, values) & MASK), names
+    return (lambda values: eval(code, {}, values)), names
 
 
 # ------------------------------------------------------------------------------
@@ -131,8 +137,17 @@ def read_netlist(path):
 # ------------------------------------------------------------------------------
 
 def variable(name):
-    digest = hashlib.sha256(name.encode()).digest()
-    value = int.from_bytes(digest + hashlib.sha256(digest).digest(), "big")
+    stream = b""
+    block = name.encode()
+    while len(stream) < 7 * WORDS // 8:
+        block = hashlib.sha256(block).digest()
+        stream += block
+    words = [int.from_bytes(stream[i * WORDS // 32:(i + 1) * WORDS // 32], "big") for i in range(7)]
+    quarter = WORDS // 4
+    even = words[0] & ((1 << quarter) - 1) | (words[1] & ((1 << quarter) - 1)) << quarter
+    sparse = words[2] & words[3] & words[4] & words[5]
+    dense = words[2] | words[3] | words[4] | words[6]
+    value = even | (sparse & ((1 << quarter) - 1)) << (2 * quarter) | (dense & ((1 << quarter) - 1)) << (3 * quarter)
     return value & MASK
 
 
@@ -198,7 +213,7 @@ class Design:
                 stack.append(pending)
                 continue
             values = {i: (self.signature[pins[i]] if i in pins else 0) for i in inputs}
-            self.signature[current] = function(values)
+            self.signature[current] = function(values) & MASK
             stack.pop()
             open_nets.discard(current)
         return self.signature[net]
@@ -225,6 +240,81 @@ class Design:
             return variable(f"reg:{known}/{pin}")
         return None
 
+    def source_of(self, net):
+        """The input that a leaf net stands for, and whether it is inverted;
+        None for a net that a gate computes."""
+        if net in ("1'b0", "1'h0"):
+            return ("const", False)
+        if net in ("1'b1", "1'h1"):
+            return ("const", True)
+        if net not in self.driver:
+            return (("hold:" if net in self.hold else "port:") + net, False)
+        name, pin = self.driver[net]
+        master = self.instances[name][0]
+        info = self.cells[master]
+        if info["sequential"] or pin not in info["functions"]:
+            known = self.alias.get(name, name)
+            if pin in ("Q_N", "QN"):
+                return (f"reg:{known}/Q", True)
+            return (f"reg:{known}/{pin}", False)
+        return None
+
+    def support(self, net, limit):
+        """The inputs of a net's cone, or None past the limit."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            leaf = self.source_of(current)
+            if leaf is not None:
+                if leaf[0] != "const":
+                    found.add(leaf[0])
+                    if len(found) > limit:
+                        return None
+                continue
+            name, pin = self.driver[current]
+            master, pins = self.instances[name]
+            function, inputs = self.compiled(master, pin)
+            stack.extend(pins[i] for i in inputs if i in pins)
+        return found
+
+    def compiled(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            self.functions[key] = compile_function(self.cells[master]["functions"][pin])
+        return self.functions[key]
+
+    def table(self, net, patterns, mask):
+        """The net's truth table over the given input patterns."""
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = self.source_of(current)
+            if leaf is not None:
+                key, inverted = leaf
+                value = (mask if inverted else 0) if key == "const" else patterns[key]
+                values[current] = (value ^ mask) if inverted and key != "const" else value
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            master, pins = self.instances[name]
+            function, inputs = self.compiled(master, pin)
+            pending = next((pins[i] for i in inputs if i in pins and pins[i] not in values), None)
+            if pending is not None:
+                stack.append(pending)
+                continue
+            values[current] = function({i: values.get(pins.get(i), 0) for i in inputs}) & mask
+            stack.pop()
+        return values[net]
+
     def nets(self):
         found = set(self.driver)
         for pins in (p for m, p in self.instances.values()):
@@ -234,6 +324,29 @@ class Design:
     def registers(self):
         return [name for name, (master, pins) in self.instances.items()
                 if self.cells[master]["sequential"] and "D" in pins]
+
+
+def exact_equal(first, first_net, second, second_net, limit=EXACT_INPUTS, inverse=False):
+    """Both nets compute the same function of the same inputs (or its
+    inverse), for every input value; False where the cones have more than
+    the limit of inputs."""
+    inputs = first.support(first_net, limit)
+    if inputs is None or inputs != second.support(second_net, limit):
+        return False
+    order = sorted(inputs)
+    size = 1 << len(order)
+    mask = (1 << size) - 1
+    patterns = {}
+    for index, key in enumerate(order):
+        width = 1 << index
+        pattern = ((1 << width) - 1) << width
+        period = 2 * width
+        while period < size:
+            pattern |= pattern << period
+            period *= 2
+        patterns[key] = pattern
+    flip = mask if inverse else 0
+    return first.table(first_net, patterns, mask) == second.table(second_net, patterns, mask) ^ flip
 
 
 # ------------------------------------------------------------------------------
@@ -251,9 +364,23 @@ def main():
     parser.add_argument("--pitch", type=float, default=80.0, help="spare grid, um")
     parser.add_argument("--max-fanout", type=int, default=8, help="loads a net may have")
     parser.add_argument("--reach", type=float, default=100.0, help="largest distance to a whole spare group, um")
+    parser.add_argument("--wire", type=float, default=250.0, help="longest wire that a spare cell drives, um")
+    parser.add_argument("--budget", type=float, default=6.2, help="estimated delay a path may take, ns")
+    parser.add_argument("--window", type=float, default=5000.0,
+                        help="farthest that a group of the change's logic may lie from the changed registers, um")
+    parser.add_argument("--stage-ns", type=float, default=0.4, help="estimated delay of a spare stage, ns")
+    parser.add_argument("--wire-ns", type=float, default=6e-6, help="estimated delay of a stage by the square of its wire, ns/um2")
+    parser.add_argument("--timing-steps", type=int, default=100000, help="moves of the timing annealing")
+    parser.add_argument("--relay", type=float, default=600.0,
+                        help="longest stretch of wire that a relay inverter drives, um")
+    parser.add_argument("--region", type=float, default=400.0,
+                        help="distance from the changed registers within which nets of the base are reused, um")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the old netlist")
     parser.add_argument("--expect", action="append", default=[],
                         help="pattern of a register that the change may add or alter; any other fails")
+    parser.add_argument("--multicycle", action="append", default=[],
+                        help="FROM=TO: patterns of registers whose paths take two cycles, with the RTL's reason")
+    parser.add_argument("--sdc", help="timing exceptions of the change, by the spare cells' names")
     parser.add_argument("--plan", required=True, help="Tcl edits for the layout")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -302,6 +429,30 @@ def make_plan(options):
     for name in changed:
         report.append(f"  changed {name}")
 
+    sites, macros = read_lef(options.lef)
+    layout = read_def(options.def_file)
+    place = {}
+    masters = {}
+    for name, master, x0, y0, x1, y1 in cell_boxes(layout, macros):
+        name = name.replace("\\", "")
+        place[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
+        masters[name] = master
+
+    # The change is built round the registers that it changes, and a net of
+    # the base is taken only where some copy of it lies near them; else its
+    # logic is copied, since a spare cell drives no long wire within the
+    # slew limit.
+    homes = [place[name] for name in changed if name in place]
+    if not homes:
+        raise PlanError("the changed registers have no place in the layout")
+    home = (sum(p[0] for p in homes) / len(homes), sum(p[1] for p in homes) / len(homes))
+
+    def near_home(net):
+        for point in [net_place_of(old, net, place)] + net_place_load(old, net, place):
+            if point and abs(point[0] - home[0]) + abs(point[1] - home[1]) <= options.region:
+                return True
+        return False
+
     # Nets of the old netlist by signature, constants and clocks included
     by_signature = defaultdict(list)
     for net in old.nets():
@@ -315,12 +466,70 @@ def make_plan(options):
     order = []
     boundary = {}
 
+    relays = {}
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def along(a, b, share):
+        # A point at the given share of the way from a to b, first along x
+        # and then along y, as the wires run
+        total = distance(a, b)
+        walked = share * total
+        across = abs(b[0] - a[0])
+        if walked <= across:
+            return (a[0] + math.copysign(walked, b[0] - a[0]), a[1])
+        return (b[0], a[1] + math.copysign(walked - across, b[1] - a[1]))
+
     def source(net):
         if net in gates or net in boundary:
             return
+        # An equal signature only proposes a net; it is taken when its
+        # function is proved equal over every input value.
         signature = new.value(net)
-        if signature in by_signature:
-            boundary[net] = sorted(by_signature[signature])
+        proved = [c for c in sorted(by_signature.get(signature, [])) if exact_equal(new, net, old, c)]
+        leaf = net not in new.driver or new.is_sequential(new.driver[net][0])
+        if not leaf:
+            proved = [c for c in proved if near_home(c)]
+        roomy = [c for c in proved if len(old.loads.get(c, [])) < options.max_fanout - 1]
+        if not roomy and not (net in new.driver and new.is_sequential(new.driver[net][0])
+                              and new.driver[net][0] in added):
+            # With no copy of the net that can take a load, the net is taken
+            # through a spare inverter from a copy of its inverse.
+            inverse = [c for c in sorted(by_signature.get(~signature & MASK, []))
+                       if len(old.loads.get(c, [])) < options.max_fanout - 1
+                       and (leaf or near_home(c)) and exact_equal(new, net, old, c, inverse=True)]
+            if proved and not inverse:
+                raise PlanError(f"every net equal to {net} or to its inverse is at its fanout limit")
+        else:
+            inverse = []
+        if inverse:
+            key = f"{net}__inverse"
+            boundary[key] = inverse
+            gates[net] = ("sg13g2_inv_1", {"A": key}, f"inverse of {net}")
+            order.append(net)
+            return
+        if proved and leaf and not any(near_home(c) for c in proved):
+            # A register or port far from the change reaches it through a
+            # chain of spare inverters, each driving one stretch of wire.
+            start = min((c for c in roomy or proved if net_place_of(old, c, place)),
+                        key=lambda c: distance(net_place_of(old, c, place), home), default=None)
+            if start is None:
+                raise PlanError(f"no placed copy of {net}")
+            origin = net_place_of(old, start, place)
+            stretches = max(2, 2 * math.ceil(distance(origin, home) / (2 * options.relay)))
+            key = f"{net}__far"
+            boundary[key] = [start]
+            previous = key
+            for index in range(stretches):
+                step = net if index == stretches - 1 else f"{net}__relay{index}"
+                gates[step] = ("sg13g2_inv_1", {"A": previous}, f"relay {index + 1} of {net}")
+                relays[step] = along(origin, home, (index + 0.5) / stretches)
+                order.append(step)
+                previous = step
+            return
+        if proved:
+            boundary[net] = proved
             return
         if net not in new.driver:
             raise PlanError(f"patched net {net} has no driver and no equal in the old netlist")
@@ -346,10 +555,10 @@ def make_plan(options):
     for name in added:
         for pin in ("CLK", "RESET_B"):
             net = new.instances[name][1][pin]
-            signature = new.value(net)
-            if signature not in by_signature:
-                raise PlanError(f"{name}/{pin} net {net} has no equal in the old netlist")
-            boundary[net] = sorted(by_signature[signature])
+            proved = [c for c in sorted(by_signature.get(new.value(net), [])) if exact_equal(new, net, old, c)]
+            if not proved:
+                raise PlanError(f"{name}/{pin} net {net} has no proved equal in the old netlist")
+            boundary[net] = proved
 
     def resolve(net):
         while net in gates and gates[net][0] == "buffer":
@@ -360,7 +569,7 @@ def make_plan(options):
     for net in logic:
         master, inputs, name = gates[net]
         gates[net] = (master, {pin: resolve(n) for pin, n in inputs.items()}, name)
-    logic = balance(gates, logic, len(added), new, by_signature, boundary, report)
+    logic = balance(gates, logic, len(added), new, old, by_signature, boundary, report, near_home)
     demand = defaultdict(int)
     for net in logic:
         demand[gates[net][0]] += 1
@@ -374,14 +583,6 @@ def make_plan(options):
     # Places
     # --------------------------------------------------------------------------
 
-    sites, macros = read_lef(options.lef)
-    layout = read_def(options.def_file)
-    place = {}
-    masters = {}
-    for name, master, x0, y0, x1, y1 in cell_boxes(layout, macros):
-        name = name.replace("\\", "")
-        place[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
-        masters[name] = master
     groups = defaultdict(list)
     for name in place:
         match = re.fullmatch(re.escape(options.prefix) + r"(\d+)_(\d+)", name)
@@ -466,7 +667,7 @@ def make_plan(options):
 
     # Used groups never neighbour each other on the spare grid, so that a
     # whole group stays within reach of every cell.
-    reach = 1.5 * options.pitch
+    reach = 1.25 * options.pitch
 
     def neighbouring(a, b):
         return abs(centre[a][0] - centre[b][0]) < reach and abs(centre[a][1] - centre[b][1]) < reach
@@ -513,59 +714,292 @@ def make_plan(options):
         distances = numpy.where(lost, nearest["second"], nearest["best"])
         return float(distances.max()) <= options.reach
 
-    free = {g: {n: masters[n] for n in members} for g, members in groups.items()}
-    chosen = []
-    assignment = {}
     kind_of = {item: ("sg13g2_dfrbpq_1" if item in registers else cells_new[item][0]) for item in movable}
-    opening_cost = options.pitch
-    for item in sorted(movable, key=lambda i: (-len(fixed[i]), i)):
-        kind = kind_of[item]
-        best = None
-        for g in groups:
-            names = [n for n, m in free[g].items() if m == kind]
-            if not names:
-                continue
-            if g not in chosen and (any(neighbouring(g, c) for c in chosen) or not reach_kept(chosen + [g])):
-                continue
-            distance = abs(centre[g][0] - spot[item][0]) + abs(centre[g][1] - spot[item][1])
-            cost = distance + (0 if g in chosen else opening_cost)
-            if best is None or cost < best[0]:
-                best = (cost, g, sorted(names)[0])
-        if best is None:
-            raise PlanError(f"no spare {kind} left for {item}")
-        cost, g, spare = best
-        if g not in chosen:
-            chosen.append(g)
-        del free[g][spare]
-        assignment[item] = spare
+    demand = defaultdict(int)
+    for item in movable:
+        demand[kind_of[item]] += 1
 
-    # Swaps of like spares between the chosen groups that shorten the wires
+    def kinds_held(g):
+        held = defaultdict(int)
+        for name in groups[g]:
+            held[masters[name]] += 1
+        return held
+
+    held = {g: kinds_held(g) for g in groups}
+
+    # The groups are taken round one point, nearest first, until they hold
+    # every kind that the change needs; of the points tried (the middle of
+    # the fixed pins and every group within 800 um of it), the one whose
+    # groups lie closest together and to the fixed pins wins.
+    def gather(point):
+        taken = list(relay_groups)
+        still = dict(demand)
+        for g in sorted(groups, key=lambda g: (abs(centre[g][0] - point[0]) + abs(centre[g][1] - point[1]), g)):
+            if g in taken or not any(still[k] > 0 and held[g][k] > 0 for k in still):
+                continue
+            if distance(centre[g], home) > options.window:
+                continue
+            if any(neighbouring(g, c) for c in taken) or not reach_kept(taken + [g]):
+                continue
+            taken.append(g)
+            for k in still:
+                still[k] -= held[g][k]
+            if all(v <= 0 for v in still.values()):
+                return taken
+        return None
+
+    # Each relay inverter takes the nearest group to its point on the way
+    # that keeps the rules; those groups are kept out of the main choice.
+    relay_spare = {}
+    relay_groups = []
+    for step in sorted(relays):
+        point = relays[step]
+        for g in sorted(groups, key=lambda g: (distance(centre[g], point), g)):
+            spare = next((n for n in sorted(groups[g]) if masters[n] == "sg13g2_inv_1"
+                          and n not in relay_spare.values()), None)
+            if spare is None:
+                continue
+            if g not in relay_groups and (any(neighbouring(g, c) for c in relay_groups)
+                                          or not reach_kept(relay_groups + [g])):
+                continue
+            if g not in relay_groups:
+                relay_groups.append(g)
+            relay_spare[step] = spare
+            break
+        else:
+            raise PlanError(f"no spare inverter for {step}")
+    for step in relays:
+        demand["sg13g2_inv_1"] -= 1
+
+    points_tried = [home] + [centre[g] for g in sorted(groups, key=lambda g: (
+        abs(centre[g][0] - home[0]) + abs(centre[g][1] - home[1]), g))[:40]]
+    best = None
+    for point in points_tried:
+        taken = gather(point)
+        if taken is None:
+            continue
+        # The farthest group from the changed registers bounds the longest
+        # wire of the change.
+        own = [g for g in taken if g not in relay_groups] or taken
+        reaches = sorted(distance(centre[g], home) for g in own)
+        cost = reaches[-1] + sum(reaches) / len(reaches)
+        if best is None or cost < best[0]:
+            best = (cost, taken)
+    if best is None:
+        raise PlanError("no set of spare groups holds the change within the spare target")
+    chosen = best[1]
+
+    # Cells go to the nearest free spare of their kind, and then move or swap
+    # while that shortens the wires, long ones most.
+    slots = defaultdict(list)
+    for g in chosen:
+        if g in relay_groups:
+            continue
+        for name in groups[g]:
+            slots[masters[name]].append(name)
+    assignment = dict(relay_spare)
+    used_slots = set(relay_spare.values())
+    for item in sorted(movable, key=lambda i: (-len(fixed[i]), i)):
+        if item in relay_spare:
+            continue
+        options_for = [n for n in slots[kind_of[item]] if n not in used_slots]
+        if not options_for:
+            raise PlanError(f"no spare {kind_of[item]} left for {item}")
+        spare = min(options_for, key=lambda n: abs(place[n][0] - spot[item][0]) + abs(place[n][1] - spot[item][1]))
+        assignment[item] = spare
+        used_slots.add(spare)
+
+    # Nets that reach a net of the base pull a cell toward the nearest copy
+    # of that net that can take the load.
+    pulls = defaultdict(list)
+    for net, (master, inputs, name) in cells_new.items():
+        for input_net in inputs.values():
+            input_net = resolve(input_net)
+            if input_net in boundary and not boundary[input_net][0].startswith("register:"):
+                copies = [net_place(n) for n in boundary[input_net]
+                          if len(old.loads.get(n, [])) < options.max_fanout - 1]
+                copies = [point for point in copies if point]
+                if copies and len(copies) < 50:
+                    pulls[net].append(copies)
+
+    # A wire costs its length squared, and far more past the length that a
+    # spare cell drives within the slew limit.
+    def length_cost(length):
+        return length * length + (100.0 * (length - options.wire) ** 2 if length > options.wire else 0.0)
+
     def wire(item, spare):
         x, y = place[spare]
         total = 0.0
         for point in fixed[item]:
-            total += abs(point[0] - x) + abs(point[1] - y)
+            total += length_cost(abs(point[0] - x) + abs(point[1] - y))
+        for copies in pulls[item]:
+            total += length_cost(min(abs(p[0] - x) + abs(p[1] - y) for p in copies))
         for other in neighbours[item]:
             ox, oy = place[assignment[other]]
-            total += abs(ox - x) + abs(oy - y)
+            total += length_cost(abs(ox - x) + abs(oy - y))
         return total
 
-    for _ in range(4):
-        improved = False
-        items = sorted(movable)
-        for i, a in enumerate(items):
-            for b in items[i + 1:]:
-                if kind_of[a] != kind_of[b]:
-                    continue
-                before = wire(a, assignment[a]) + wire(b, assignment[b])
-                assignment[a], assignment[b] = assignment[b], assignment[a]
-                after = wire(a, assignment[a]) + wire(b, assignment[b])
-                if after < before - 1e-6:
-                    improved = True
+    # Annealing over moves and swaps of like spares, from a fixed seed, so
+    # that the plan repeats exactly.
+    chooser = random.Random(1)
+    holder = {spare: item for item, spare in assignment.items()}
+    items = sorted(item for item in movable if item not in relay_spare)
+    cost = sum(wire(item, assignment[item]) for item in items)
+    temperature = cost / len(items)
+    for step in range(200000):
+        item = chooser.choice(items)
+        spare = chooser.choice(slots[kind_of[item]])
+        current = assignment[item]
+        if spare == current:
+            continue
+        other = holder.get(spare)
+        before = wire(item, current) + (wire(other, spare) if other else 0.0)
+        assignment[item] = spare
+        if other:
+            assignment[other] = current
+        after = wire(item, spare) + (wire(other, current) if other else 0.0)
+        change = after - before
+        if change <= 0 or chooser.random() < math.exp(-change / max(temperature, 1e-9)):
+            holder[spare] = item
+            if other:
+                holder[current] = other
+            else:
+                del holder[current]
+        else:
+            assignment[item] = current
+            if other:
+                assignment[other] = spare
+        temperature *= 0.99993
+
+    # A second annealing weighs an estimate of each path's delay, stage by
+    # stage from launch at a register to capture at one.
+    launch = 0.6
+    def stage(length):
+        # A spare cell's output slows with the square of its wire, as the
+        # slew it drives grows with the wire's capacitance
+        return options.stage_ns + options.wire_ns * length * length
+
+    inputs_of = {}
+    for item in cells_new:
+        sources = []
+        master, inputs, name = cells_new[item]
+        for input_net in inputs.values():
+            input_net = resolve(input_net)
+            if input_net in cells_new:
+                sources.append(("item", input_net))
+            elif input_net in boundary and boundary[input_net][0].startswith("register:"):
+                sources.append(("item", boundary[input_net][0]))
+            elif input_net in boundary:
+                copies = [point for point in (net_place(n) for n in boundary[input_net]) if point]
+                if copies and len(copies) < 50:
+                    sources.append(("fixed", copies))
+        inputs_of[item] = sources
+    captures = []
+    slow_ends = [item.split("=")[1] for item in options.multicycle]
+    for name in added:
+        d_net = resolve(new.instances[name][1]["D"])
+        if d_net in cells_new and not any(re.fullmatch(pattern, name) for pattern in slow_ends):
+            captures.append(("item", "register:" + name, d_net))
+    for name in changed:
+        d_net = resolve(new.instances[name][1]["D"])
+        if d_net in cells_new:
+            captures.append(("fixed", place[name], d_net))
+    ranked = []
+    visiting = set()
+
+    def visit(item):
+        if item in visiting or item in ranked or item not in cells_new:
+            return
+        visiting.add(item)
+        for kind, source in inputs_of[item]:
+            if kind == "item":
+                visit(source)
+        ranked.append(item)
+
+    for item in sorted(cells_new):
+        visit(item)
+
+    def lateness():
+        arrival = {}
+        for item in ranked:
+            x, y = place[assignment[item]]
+            latest = 0.0
+            for kind, source in inputs_of[item]:
+                if kind == "item":
+                    sx, sy = place[assignment[source]]
+                    start = arrival.get(source, launch)
+                    length = abs(sx - x) + abs(sy - y)
                 else:
-                    assignment[a], assignment[b] = assignment[b], assignment[a]
-        if not improved:
-            break
+                    start = launch
+                    length = min(abs(p[0] - x) + abs(p[1] - y) for p in source)
+                latest = max(latest, start + stage(length))
+            arrival[item] = latest
+        total = 0.0
+        worst = 0.0
+        for kind, target, driver in captures:
+            x, y = place[assignment[driver]]
+            tx, ty = place[assignment[target]] if kind == "item" else target
+            end = arrival[driver] + stage(abs(tx - x) + abs(ty - y)) - stage(0.0)
+            worst = max(worst, end)
+            if end > options.budget:
+                total += (end - options.budget) ** 2
+        return total, worst
+
+    def overall():
+        late, worst = lateness()
+        return sum(wire(item, assignment[item]) for item in items) * 1e-6 + 1000.0 * late, worst
+
+    cost, worst = overall()
+    temperature = max(cost * 0.01, 1e-3)
+    for step in range(options.timing_steps):
+        item = chooser.choice(items)
+        spare = chooser.choice(slots[kind_of[item]])
+        current = assignment[item]
+        if spare == current:
+            continue
+        other = holder.get(spare)
+        assignment[item] = spare
+        if other:
+            assignment[other] = current
+        trial, trial_worst = overall()
+        change = trial - cost
+        if change <= 0 or chooser.random() < math.exp(-change / max(temperature, 1e-9)):
+            holder[spare] = item
+            if other:
+                holder[current] = other
+            else:
+                del holder[current]
+            cost, worst = trial, trial_worst
+        else:
+            assignment[item] = current
+            if other:
+                assignment[other] = spare
+        temperature *= 0.9995
+    report.append(f"estimated latest capture {worst:.2f} ns after launch (budget {options.budget:.2f} ns)")
+    if os.environ.get("ECO_PLAN_DEBUG"):
+        arrival = {}
+        via = {}
+        for item in ranked:
+            x, y = place[assignment[item]]
+            latest = (0.0, None)
+            for kind, source in inputs_of[item]:
+                if kind == "item":
+                    sx, sy = place[assignment[source]]
+                    t = arrival.get(source, launch) + stage(abs(sx - x) + abs(sy - y))
+                    latest = max(latest, (t, (source, abs(sx - x) + abs(sy - y))))
+                else:
+                    length = min(abs(p[0] - x) + abs(p[1] - y) for p in source)
+                    latest = max(latest, (launch + stage(length), ("fixed", length)))
+            arrival[item] = latest[0]
+            via[item] = latest[1]
+        for kind, target, driver in captures:
+            chain = []
+            node = driver
+            while node in via and via[node] and via[node][0] != "fixed":
+                chain.append(f"{assignment[node]}:{arrival[node]:.1f}:{via[node][1]:.0f}")
+                node = via[node][0]
+            chain.append(f"{assignment.get(node, node)}:{via.get(node)}")
+            print(kind, target if kind == 'item' else '', arrival[driver], " <- ".join(chain))
 
     # --------------------------------------------------------------------------
     # Edits
@@ -654,10 +1088,20 @@ def make_plan(options):
         for pin in pins:
             if pin in new_pins and new.value(new_pins[pin]) != edited.value(edited_pins[pin]):
                 faults.append(f"{name}/{pin}")
-    if faults:
-        raise PlanError(f"{len(faults)} register pins differ after the edits, such as {', '.join(faults[:4])}")
-    report.append(f"check: the D pins of {len(new.registers())} registers and the clock and reset pins of "
-                  f"{len(added)} new ones compute as in the patched netlist")
+    unproved = []
+    for name in added + changed:
+        new_pins = new.instances[name][1]
+        instance = assignment["register:" + name] if name in added else name
+        for pin in ("D", "RESET_B", "CLK") if name in added else ("D",):
+            if not exact_equal(new, new_pins[pin], edited, instances[instance][1][pin]):
+                unproved.append(f"{name}/{pin}")
+    if faults or unproved:
+        raise PlanError(f"{len(faults) + len(unproved)} register pins differ after the edits, "
+                        f"such as {', '.join((faults + unproved)[:4])}")
+    report.append(f"check: the D pins of {len(new.registers())} registers agree with the patched netlist on "
+                  f"{WORDS} random patterns, and those of the {len(added) + len(changed)} added and changed "
+                  f"registers, with the clock and reset pins of the added ones, are proved equal over every "
+                  f"input value")
 
     # --------------------------------------------------------------------------
     # Output
@@ -667,6 +1111,20 @@ def make_plan(options):
         channel.write("# generated by scripts/eco_plan.py from the patched netlist in spare kinds\n")
         for action, inst, pin, net in edits:
             channel.write(f"eco_{action} {{{inst}}} {pin} {{{net}}}\n")
+    if options.sdc:
+        cell_of = {name: assignment["register:" + name] for name in added}
+        cell_of.update({name: name for name in changed})
+        with open(options.sdc, "w") as channel:
+            channel.write("# generated by scripts/eco_plan.py: the change's multicycle paths, by cell\n")
+            for item in options.multicycle:
+                source, target = item.split("=")
+                starts = sorted(cell_of[n] for n in cell_of if re.fullmatch(source, n))
+                ends = sorted(cell_of[n] for n in cell_of if re.fullmatch(target, n))
+                if not starts or not ends:
+                    raise PlanError(f"multicycle {item} matches no register of the change")
+                for check, cycles in (("setup", 2), ("hold", 1)):
+                    channel.write(f"set_multicycle_path -{check} {cycles} -from [get_cells {{{' '.join(starts)}}}] "
+                                  f"-to [get_cells {{{' '.join(ends)}}}]\n")
     with open(options.report, "w") as channel:
         channel.write("\n".join(report) + "\n")
         channel.write(f"spare groups used {len(chosen)}: {' '.join(str(g) for g in sorted(chosen))}\n")
@@ -699,7 +1157,7 @@ def groups_needed(demand):
     return max(math.ceil(demand.get(kind, 0) / per) for kind, per in GROUP.items())
 
 
-def balance(gates, logic, flops, new, by_signature, boundary, report):
+def balance(gates, logic, flops, new, old, by_signature, boundary, report, nearby):
     """Rewrites gates of a kind that a group holds once into kinds it holds
     more of, while that lowers the number of groups that the change needs."""
     signature = {}
@@ -730,69 +1188,85 @@ def balance(gates, logic, flops, new, by_signature, boundary, report):
                 return other
         if net in gates and gates[net][0] == "sg13g2_inv_1":
             return gates[net][1]["A"]
-        if value in by_signature:
+        proved = [c for c in sorted(by_signature.get(value, []))
+                  if net not in gates and nearby(c) and exact_equal(new, net, old, c, inverse=True)]
+        if proved:
             key = f"{net}__inverse"
-            boundary[key] = sorted(by_signature[value])
+            boundary[key] = proved
             signature[key] = value
             return key
         inverse = add("sg13g2_inv_1", {"A": net}, base)
         created.append(inverse)
         return inverse
 
-    def rewrite(net):
+    def rewrite(net, way):
         master, inputs, name = gates[net]
         created = []
-        if master == "sg13g2_nor2_1":
+        if way == "nor as nand":
             a = complement(inputs["A"], net, created)
             b = complement(inputs["B"], net, created)
             either = add("sg13g2_nand2_1", {"A": a, "B": b}, net)
             created.append(either)
             gates[net] = ("sg13g2_inv_1", {"A": either}, name)
-        elif master == "sg13g2_mux2_1":
+        elif way == "nor as mux":
+            # a | b is a mux of b and a selected by a.
+            either = add("sg13g2_mux2_1", {"S": inputs["A"], "A0": inputs["B"], "A1": inputs["A"]}, net)
+            created.append(either)
+            gates[net] = ("sg13g2_inv_1", {"A": either}, name)
+        elif way == "nand as mux":
+            # a & b is a mux of a and b selected by a.
+            both = add("sg13g2_mux2_1", {"S": inputs["A"], "A0": inputs["A"], "A1": inputs["B"]}, net)
+            created.append(both)
+            gates[net] = ("sg13g2_inv_1", {"A": both}, name)
+        elif way == "mux as nand":
             select_inverse = complement(inputs["S"], net, created)
             low = add("sg13g2_nand2_1", {"A": select_inverse, "B": inputs["A0"]}, net)
             high = add("sg13g2_nand2_1", {"A": inputs["S"], "B": inputs["A1"]}, net)
             created += [low, high]
             gates[net] = ("sg13g2_nand2_1", {"A": low, "B": high}, name)
-        else:
-            return None
         return created
 
+    ways = {"sg13g2_nor2_1": ("nor as nand", "nor as mux"), "sg13g2_nand2_1": ("nand as mux",),
+            "sg13g2_mux2_1": ("mux as nand",)}
+
+    def score(cells):
+        count = defaultdict(int)
+        for other in cells:
+            count[gates[other][0]] += 1
+        count["sg13g2_dfrbpq_1"] += flops
+        ratios = tuple(sorted((count[k] / GROUP[k] for k in GROUP), reverse=True))
+        return (groups_needed(count), ratios, sum(count.values())), count
+
     while True:
-        demand = defaultdict(int)
-        for net in logic:
-            demand[gates[net][0]] += 1
-        demand["sg13g2_dfrbpq_1"] += flops
-        before = groups_needed(demand)
+        current, demand = score(logic)
         best = None
         for net in logic:
-            if gates[net][0] not in ("sg13g2_nor2_1", "sg13g2_mux2_1"):
-                continue
-            saved = dict(gates)
-            saved_signature = dict(signature)
-            saved_boundary = dict(boundary)
-            created = rewrite(net)
-            trial = defaultdict(int)
-            for other in logic + created:
-                trial[gates[other][0]] += 1
-            trial["sg13g2_dfrbpq_1"] += flops
-            after = (groups_needed(trial), sum(trial.values()))
-            gates.clear()
-            gates.update(saved)
-            signature.clear()
-            signature.update(saved_signature)
-            boundary.clear()
-            boundary.update(saved_boundary)
-            if after[0] < before or (after[0] == before and
-                                     max(trial[k] / GROUP[k] for k in GROUP) < max(demand[k] / GROUP[k] for k in GROUP)):
-                if best is None or after < best[0]:
-                    best = (after, net)
+            for way in ways.get(gates[net][0], ()):
+                saved = dict(gates)
+                saved_signature = dict(signature)
+                saved_boundary = dict(boundary)
+                created = rewrite(net, way)
+                trial, counts = score(logic + created)
+                gates.clear()
+                gates.update(saved)
+                signature.clear()
+                signature.update(saved_signature)
+                boundary.clear()
+                boundary.update(saved_boundary)
+                if trial < current and (best is None or trial < best[0]):
+                    best = (trial, net, way)
         if best is None:
             break
-        created = rewrite(best[1])
-        logic = logic + created
+        logic = logic + rewrite(best[1], best[2])
     report.append(f"kinds balanced: {groups_needed(demand)} groups at least")
     return logic
+
+
+def net_place_of(design, net, place):
+    """Place of a net's driver, if a cell drives it."""
+    if net in design.driver and design.driver[net][0] in place:
+        return place[design.driver[net][0]]
+    return None
 
 
 def net_place_load(design, net, place):

@@ -64,6 +64,11 @@ switch $stage {
   }
 }
 
+# Nets that cross a partition's edge, joined from both levels' SPEF
+foreach corner $corners {
+  set spef(edges,$corner) $out_dir/edges.$corner.spef
+}
+
 proc require {files} {
   foreach file $files {
     if {![file isfile $file]} {
@@ -117,10 +122,18 @@ if {$step eq "time"} {
   read_verilog $netlist(etdc_top)
   link_design etdc_top
 
+  # The timer keeps one parasitic network per net, under its top-level name,
+  # so a net that crosses a partition's edge gets only the top's part of its
+  # wire. The loads inside the partition go without wire, and an output of a
+  # partition is timed with no wire at all, since its driver is not in that
+  # part (1502 drivers partly annotated, and setup slack at slow up to 1.2 ns
+  # high on the ring chain and 1.0 ns on the photon count). Each such net is
+  # therefore joined at the partition's pin and read again last.
   foreach partition $partitions {
     read_spef -path $partition $spef(etdc_part,$corner)
   }
   read_spef $spef(etdc_top,$corner)
+  read_spef $spef(edges,$corner)
 
   # Port delays count from the mean clock arrival at the registers, which the
   # constraints measure only on propagated clocks. Before the clocks are
@@ -131,12 +144,13 @@ if {$step eq "time"} {
     set_propagated_clock [all_clocks]
   }
   read_sdc $sdc_dir/etdc_top.$mode.sdc
+  foreach extra [setting FLAT_EXTRA_SDC {}] {
+    read_sdc $extra
+  }
   if {$stage eq "final"} {
     set_propagated_clock [all_clocks]
   }
 
-  # The inner part of a net that crosses a partition's edge is in the
-  # partition's SPEF, and the timer may leave it unannotated.
   set report $out_dir/$mode.$corner.rpt
   report_parasitic_annotation > $report
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
@@ -190,6 +204,244 @@ if {$step eq "time"} {
 }
 
 # ------------------------------------------------------------------------------
+# Nets across the partitions' edges
+# ------------------------------------------------------------------------------
+
+# SPEF lines are split on white space, never taken as Tcl lists, so that the
+# backslashes of escaped names stay.
+
+# spef_read FILE KEEP: the header, the name map and the D_NETs that KEEP takes
+proc spef_read {file keep} {
+  set stream [open $file]
+  set header {}
+  set names [dict create]
+  set nets {}
+  set section head
+  while {[gets $stream line] >= 0} {
+    switch -glob -- $line {
+      {\*NAME_MAP*} { set section map; continue }
+      {\*PORTS*}    { set section ports; continue }
+      {\*D_NET *}   { set section net; set lines [list $line]; continue }
+    }
+    switch $section {
+      head {
+        if {[string match {\*[A-Z]*} $line]} {
+          lappend header $line
+        }
+      }
+      map {
+        if {[scan $line {%s %s} key value] == 2} {
+          dict set names $key $value
+        }
+      }
+      net {
+        lappend lines $line
+        if {[string match {\*END*} $line]} {
+          if {[{*}$keep $lines $names]} {
+            lappend nets $lines
+          }
+          set section skip
+        }
+      }
+    }
+  }
+  close $stream
+  return [list $header $names $nets]
+}
+
+proc spef_name {names token} {
+  if {[regexp {^(\*[0-9]+)(:.*)?$} $token -> key rest] && [dict exists $names $key]} {
+    return [dict get $names $key]$rest
+  }
+  return $token
+}
+
+# conn_pins LINES NAMES: {kind pin direction ...} of the *CONN section
+proc conn_pins {lines names} {
+  set pins {}
+  foreach line [lrange $lines 2 end] {
+    if {![string match {\*[IP] *} $line]} {
+      break
+    }
+    lassign [regexp -all -inline {\S+} $line] kind pin direction
+    lappend pins $kind [spef_name $names $pin] $direction
+  }
+  return $pins
+}
+
+proc has_port {lines names} {
+  expr {"*P" in [conn_pins $lines $names]}
+}
+
+proc touches_partition {lines names} {
+  foreach {kind pin direction} [conn_pins $lines $names] {
+    if {$kind eq "*I" && [lindex [split $pin :] 0] in $::partitions} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# node_name: a node of one level's D_NET OWN named in the top. Inner nodes are
+# renumbered under NET, and a partition's port becomes its pin JUNCTION:port.
+proc node_name {names token own prefix junction offset net} {
+  if {[string equal -length [string length $own:] $own: $token]} {
+    return $net:[expr {[string range $token [string length $own:] end] + $offset}]
+  }
+  set name [spef_name $names $token]
+  if {[string first : $name] >= 0} {
+    return $prefix$name
+  }
+  if {$junction ne ""} {
+    return $junction:$name
+  }
+  return $name
+}
+
+# net_parts LINES NAMES PREFIX JUNCTION OFFSET NET SCALE: {conn caps res
+# total}, capacitance and resistance multiplied by the two factors in SCALE. A
+# coupling capacitance goes to ground at this net's node, as read_spef does
+# without -keep_capacitive_coupling.
+proc net_parts {lines names prefix junction offset net scale} {
+  lassign $scale farads ohms
+  lassign [regexp -all -inline {\S+} [lindex $lines 0]] - own total
+  set total [expr {$total * $farads}]
+  set local [dict create]
+  set conn {}
+  set caps [dict create]
+  set res {}
+  set section ""
+  foreach line [lrange $lines 1 end] {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      *CONN { set section conn; continue }
+      *CAP  { set section cap; continue }
+      *RES  { set section res; continue }
+      *END  { break }
+    }
+    switch $section {
+      conn {
+        lassign $fields kind token direction
+        dict set local $token 1
+        if {$junction eq "" || $kind eq "*I"} {
+          lappend conn [list $kind [node_name $names $token $own $prefix $junction $offset $net] $direction]
+        }
+      }
+      cap {
+        set node ""
+        foreach token [lrange $fields 1 end-1] {
+          if {[dict exists $local $token] || [string equal -length [string length $own:] $own: $token]} {
+            set node [node_name $names $token $own $prefix $junction $offset $net]
+            break
+          }
+        }
+        if {$node eq ""} {
+          error "no node of $net in '$line'"
+        }
+        set value [expr {[lindex $fields end] * $farads}]
+        if {[dict exists $caps $node]} {
+          set value [expr {[dict get $caps $node] + $value}]
+        }
+        dict set caps $node $value
+      }
+      res {
+        lassign $fields index from to value
+        lappend res [list [node_name $names $from $own $prefix $junction $offset $net] \
+                          [node_name $names $to $own $prefix $junction $offset $net] [expr {$value * $ohms}]]
+      }
+    }
+  }
+  return [list $conn $caps $res $total]
+}
+
+proc spef_unit {header key} {
+  array set prefixes {F 1e-15 P 1e-12 N 1e-9 U 1e-6 K 1e3 {} 1}
+  set line [lsearch -inline -glob $header "\\*$key *"]
+  if {![regexp {^\S+\s+(\S+)\s+([FPNUK]?)(F|OHM)$} [string toupper $line] -> value prefix]} {
+    error "no *$key in the SPEF header"
+  }
+  expr {$value * $prefixes($prefix)}
+}
+
+# stitch_spef PARTITION_SPEF TOP_SPEF OUT: every net of the top that reaches
+# a partition's pin, as one D_NET with the partition's side of the net at each
+# such pin
+proc stitch_spef {partition_spef top_spef out} {
+  lassign [spef_read $partition_spef has_port] inner_header inner_names inner_nets
+  set inner [dict create]
+  foreach lines $inner_nets {
+    foreach {kind pin direction} [conn_pins $lines $inner_names] {
+      if {$kind eq "*P"} {
+        dict set inner [string map {\\ {}} $pin] $lines
+      }
+    }
+  }
+  lassign [spef_read $top_spef touches_partition] header names nets
+
+  # Values are written in the top's units
+  set scale {}
+  foreach key {C_UNIT R_UNIT} {
+    lappend scale [expr {[spef_unit $inner_header $key] / [spef_unit $header $key]}]
+  }
+
+  set stream [open $out w]
+  foreach line $header {
+    if {[string match {\*DESIGN *} $line]} {
+      set line {*DESIGN "etdc_top"}
+    }
+    puts $stream $line
+  }
+  puts $stream ""
+  foreach lines $nets {
+    set net [spef_name $names [lindex [regexp -all -inline {\S+} [lindex $lines 0]] 1]]
+    set parts [list [net_parts $lines $names "" "" 0 $net {1.0 1.0}]]
+    set offset 0
+    foreach {kind pin direction} [conn_pins $lines $names] {
+      lassign [split $pin :] instance port
+      set port [string map {\\ {}} $port]
+      if {$kind eq "*I" && $instance in $::partitions && [dict exists $inner $port]} {
+        incr offset 1000000
+        lappend parts [net_parts [dict get $inner $port] $inner_names $instance/ $instance $offset $net $scale]
+      }
+    }
+
+    set conn {}
+    set caps [dict create]
+    set res {}
+    set total 0.0
+    foreach part $parts {
+      lassign $part part_conn part_caps part_res part_total
+      lappend conn {*}$part_conn
+      dict for {node value} $part_caps {
+        if {[dict exists $caps $node]} {
+          set value [expr {[dict get $caps $node] + $value}]
+        }
+        dict set caps $node $value
+      }
+      lappend res {*}$part_res
+      set total [expr {$total + $part_total}]
+    }
+
+    puts $stream "*D_NET $net $total\n*CONN"
+    foreach entry $conn {
+      puts $stream [join $entry]
+    }
+    puts $stream "*CAP"
+    set index 0
+    dict for {node value} $caps {
+      puts $stream "[incr index] $node $value"
+    }
+    puts $stream "*RES"
+    set index 0
+    foreach entry $res {
+      puts $stream "[incr index] [join $entry]"
+    }
+    puts $stream "*END\n"
+  }
+  close $stream
+}
+
+# ------------------------------------------------------------------------------
 # Driver
 # ------------------------------------------------------------------------------
 
@@ -239,6 +491,19 @@ foreach corner $corners {
   lappend inputs $spef(etdc_part,$corner) $spef(etdc_top,$corner)
 }
 require $inputs
+
+# Edge nets
+set joined {}
+foreach corner $corners {
+  set pair [list $spef(etdc_part,$corner) $spef(etdc_top,$corner)]
+  if {[dict exists $joined $pair]} {
+    file copy -force [dict get $joined $pair] $spef(edges,$corner)
+  } elseif {[catch {stitch_spef {*}$pair $spef(edges,$corner)} message]} {
+    puts "FLAT TIMING FAIL: nets across the partitions' edges at $corner: $message"
+    exit 1
+  }
+  dict set joined $pair $spef(edges,$corner)
+}
 
 # Modes and corners
 set sessions {}

@@ -203,12 +203,16 @@ def gather_views(options, notes):
     # Parasitics as extracted by sign-off, and the constraints of each mode
     for level in LEVELS:
         for corner, name in CORNERS.items():
-            spef = require(f"{signoff}/{level}/parasitics/{name}.spef",
+            spef = require(f"{signoff}/{RUNS[level]}/parasitics/{name}.spef",
                            newer_than=[f"{options.pnr}/{FOLDERS[level]}/final.def"])
             place(spef, f"{out}/{level}/spef/{level}_{name}.spef")
             check_spef(f"{out}/{level}/spef/{level}_{name}.spef", level)
         for mode in MODES:
             place(f"constraints/{level}.{mode}.sdc", f"{out}/{level}/sdc/{level}.{mode}.sdc", link=False)
+        # A metal-only change brings exceptions of its own, which every mode reads
+        changed = f"{options.pnr}/{FOLDERS[level]}/eco.sdc"
+        if FOLDERS[level] != level:
+            place(require(changed), f"{out}/{level}/sdc/{level}.eco.sdc", link=False)
 
 
 # ------------------------------------------------------------------------------

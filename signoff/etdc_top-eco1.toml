@@ -62,6 +62,31 @@ committed = "eco/base/etdc_top.digest"
 built     = "build/eco/digest/etdc_top_eco.digest"
 
 # ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# Each mode adds the change's own exceptions, which the plan writes by the
+# names of the spare cells that it takes: the paths from the full-frame count
+# to its next value and saturation flag take two cycles, because a count
+# follows the previous one by at least a frame of 256 cycles, which an RTL
+# assertion of the patched design checks in every run of the bench.
+[[mode]]
+name = "func"
+sdc  = ["constraints/etdc_top.func.sdc", "$pnr_dir/etdc_top_eco/eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/etdc_top.shift.sdc", "$pnr_dir/etdc_top_eco/eco.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/etdc_top.capture.sdc", "$pnr_dir/etdc_top_eco/eco.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/etdc_top.mbist.sdc", "$pnr_dir/etdc_top_eco/eco.sdc"]
+
+# ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
 

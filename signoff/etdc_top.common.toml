@@ -49,26 +49,6 @@ committed = "doc/pins/scan_chains.csv"
 built     = "build/handoff/pins/scan_chains.csv"
 
 # ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/etdc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/etdc_top.shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/etdc_top.capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/etdc_top.mbist.sdc"]
-
-# ------------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ------------------------------------------------------------------------------
 

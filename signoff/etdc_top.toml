@@ -19,3 +19,23 @@ gds   = "$pnr_dir/etdc_top/final.gds"
 # rules once on the top's release GDS.
 [decks]
 extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/etdc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/etdc_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/etdc_top.capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/etdc_top.mbist.sdc"]

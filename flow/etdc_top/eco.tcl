@@ -13,6 +13,7 @@ read_views $repair_corners
 read_db $::env(PNR_BASE)/final.odb
 set ::clock_tree_built 1
 read_constraints
+read_sdc $::env(PNR_ECO_SDC)
 apply_margins
 set_propagated_clock [all_clocks]
 

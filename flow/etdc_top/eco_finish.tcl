@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] .. lib common.tcl]
 load_stage eco_route $repair_corners
 set ::clock_tree_built 1
 read_constraints
+read_sdc $::env(PNR_ECO_SDC)
 apply_margins
 set_propagated_clock [all_clocks]
 

@@ -877,12 +877,15 @@ joins the parts of a chain that lie in different clock domains. Clock gates use
 ``sg13g2_slgcp_1`` with the test enable tied to ``scan_en``. The TAP is not on
 a chain. The chain lengths are given in the integration notes.
 
-The 9 flops of the full-frame count (section 4.8), the 8 count flops and the
-flag of the open frame, are spare cells joined by the metal-only change of
-release 1.2, and they are on no chain. Scan can neither load nor observe them,
-so the stuck-at faults of these flops and of the spare gates between them are
-not tested by scan. That is 9 of 24,213 flops (0.04 %). The snapshot flops of
-top-slice bits [31:24] were scan flops before the change and stay on their chains. The
+The 22 flops of the full-frame count (section 4.8) are spare cells joined by
+the metal-only change of release 1.2, and they are on no chain: the 8 count
+flops, the 8 flops of the next count, the saturation flag, the registered
+full flag and frame start, the flag of the open frame and the two copies of
+the decision to count. Scan can neither load nor observe them, so the
+stuck-at faults of these flops and of the spare gates between them are not
+tested by scan. That is 22 of 24,226 flops (0.09 %). The snapshot flops of
+top-slice bits [31:24] were scan flops before the change and stay on their
+chains. The
 function of the field is tested through the ring in simulation.
 
 ========
@@ -1558,21 +1561,40 @@ fill below Metal1 from the base's GDS and draws only metal fill again.
 12.2  Result
 ============
 
-The change adds 9 registers (the 8 count flops and the open frame's flag) and
-changes the D logic of the 8 snapshot flops of top-slice bits [31:24]. It uses
-44 spare cells in 9 groups, listed below by kind. The run record gives each
-cell with its place.
+The change adds 22 registers (section 7.3) and changes the D logic of the 8
+snapshot flops of top-slice bits [31:24]. It uses 86 spare cells in 21
+groups, listed below by kind. The run record gives each cell with its place.
 
-=================  ======  =====================================
+=================  ======  ===============================================
 Kind               Cells   Use
-=================  ======  =====================================
-sg13g2_dfrbpq_1    9       count flops and the open frame's flag
-sg13g2_mux2_1      9       snapshot loads and the count
-sg13g2_nor2_1      9       count and full detection
-sg13g2_nand2_1     6       count, rewritten from NOR and mux
-sg13g2_inv_1       11      count, rewritten from NOR and mux
-=================  ======  =====================================
+=================  ======  ===============================================
+sg13g2_dfrbpq_1    22      the registers of the count and its pipeline
+sg13g2_mux2_1      15      snapshot loads, count loads and logic
+sg13g2_nor2_1      14      logic of the count
+sg13g2_nand2_1     14      logic of the count, partly rewritten from NOR
+                           and mux
+sg13g2_inv_1       21      6 relay the FIFO's full flag across the die, the
+                           rest serve the logic
+=================  ======  ===============================================
 
-The snapshot flops of bits [31:24] existed in release 1.1 and held 0, and the
-ring's shift registers already load them on a capture, so no change reaches
-the ring domain. The new flops are on no scan chain (section 7.3).
+The FIFO's full flag is the top bit of its stored count, 2.4 mm from the ring
+slice. It reaches the count's pipeline through six spare inverters, each
+driving about 550 um of wire, so no spare cell drives a wire past the slew
+limit. The snapshot flops of bits [31:24] existed in release 1.1 and held 0,
+and the ring's shift registers already load them on a capture, so no change
+reaches the ring domain.
+
+12.3  Timing exceptions
+=======================
+
+The paths from the 8 count flops to the next count and to the saturation flag
+take two cycles (``set_multicycle_path -setup 2`` and ``-hold 1``). The count
+changes only at a count decision, and no decision can follow another within
+three cycles, because the open frame's flag is cleared by the decision and a
+new frame starts at least 256 cycles later. An RTL assertion checks that
+spacing in every run of the testbench. The next count is taken only by a
+decision, and the saturation flag changes a decision only where the frame
+condition holds, so what these registers hold while they settle is never
+used. The plan writes the exception by the names of the spare cells that hold
+these registers, and every mode of the sign-off and of the flat timing reads
+it after the mode's own constraints.

@@ -260,6 +260,7 @@ $(ECO_PLAN): scripts/eco_plan.py $(ECO_DIR)/spare_synth/etdc_top.v $(TOP_DIR)/fi
 	    $(foreach lef,$(KIT_LEFS) $(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,--lef $(lef)) \
 	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	    --expect 'u_full_frames\..*' --expect 'u_ring\.snapshot_q\[(2[4-9]|3[01])\].*' \
+	    --midway 'u_full_frames\.full_far_q.*' \
 	    --multicycle 'u_full_frames\.full_frames.*=u_full_frames\.(next_q|saturated_q).*' \
 	    --sdc $(ECO_TOP_DIR)/eco.sdc --plan $@ --report $(ECO_TOP_DIR)/reports/eco_plan.rpt
 

@@ -20,7 +20,7 @@ diff -ruN a/rtl/etdc_frame_ctrl.sv b/rtl/etdc_frame_ctrl.sv
 diff -ruN a/rtl/etdc_full_frames.sv b/rtl/etdc_full_frames.sv
 --- a/rtl/etdc_full_frames.sv
 +++ b/rtl/etdc_full_frames.sv
-@@ -0,0 +1,95 @@
+@@ -0,0 +1,101 @@
 +// =============================================================================
 +// etdc_full_frames.sv    Count of frames with a full output FIFO
 +// =============================================================================
@@ -40,11 +40,13 @@ diff -ruN a/rtl/etdc_full_frames.sv b/rtl/etdc_full_frames.sv
 +  // Full cycles
 +  // ---------------------------------------------------------------------------
 +
-+  // The FIFO lies across the die from the ring slice, so its full flag and
-+  // the frame start are registered on the way, both by the same one cycle so
-+  // that a full cycle stays paired with the start of its own cycle, and the
++  // The FIFO lies across the die from the ring slice, so its full flag is
++  // registered twice on the way and the frame start by the same two cycles,
++  // so that a full cycle stays paired with the start of its own cycle. The
 +  // decision to count is registered again before it reaches the count.
++  logic full_far_q;
 +  logic full_q;
++  logic start_far_q;
 +  logic start_q;
 +  logic count_q;
 +  logic count_high_q;
@@ -66,14 +68,18 @@ diff -ruN a/rtl/etdc_full_frames.sv b/rtl/etdc_full_frames.sv
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      full_q  <= 1'b0;
-+      start_q <= 1'b0;
-+      armed_q <= 1'b0;
++      full_far_q   <= 1'b0;
++      full_q       <= 1'b0;
++      start_far_q  <= 1'b0;
++      start_q      <= 1'b0;
++      armed_q      <= 1'b0;
 +      count_q      <= 1'b0;
 +      count_high_q <= 1'b0;
 +    end else begin
-+      full_q  <= fifo_full;
-+      start_q <= frame_start;
++      full_far_q   <= fifo_full;
++      full_q       <= full_far_q;
++      start_far_q  <= frame_start;
++      start_q      <= start_far_q;
 +      count_q      <= full_q && (start_q || armed_q) && !saturated_q;
 +      count_high_q <= full_q && (start_q || armed_q) && !saturated_q;
 +

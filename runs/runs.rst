@@ -45,6 +45,15 @@ R5     flat timing of 1.0       flat timing   +0.126    0         -0.051   -    
 R5-T   top, new clock muxes     routed        -0.037    -0.059    -        -        -     1,023,792   release_1_1.rst
 R6-P   partition, 1.1           whole run     +0.524    0         +0.099   -        0     519,321     release_1_1.rst
 R6-T   top, 1.1                 whole run     +0.343    0         +0.054   -        0     1,023,844   release_1_1.rst
+R7-B   rebuild of 1.1           routed        +0.533    0         +0.103   -        0     1,023,844   release_1_2.rst
+E1     change, signatures       routed        +0.533    0         +0.102   -        0     1,023,844   release_1_2.rst
+E2     change, proved nets      routed        -10.776   -         +0.102   -        0     1,023,844   release_1_2.rst
+E3     change, near the ring    routed        -5.830    -         +0.103   -        0     1,023,844   release_1_2.rst
+E4     change, relays           routed        -8.226    -         +0.103   -        0     1,023,844   release_1_2.rst
+E5     change, pipeline         routed        -0.756    -         +0.103   -        0     1,023,844   release_1_2.rst
+E6     change, two cycles       routed        +0.117    0         +0.103   -        0     1,023,844   release_1_2.rst
+E7     change, split decision   routed        +0.156    0         +0.103   -        0     1,023,844   release_1_2.rst
+R7-P   partition, release       whole run     +0.524    0         +0.099   -        0     519,321     release_1_2.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last
@@ -55,6 +64,10 @@ buffers. The cell area that the sign-off records leaves decap out and is
 smaller. S1 is the synthesis of the partition at four edge slots, and its area
 includes the four SRAMs. The overflow of P1 is the global route estimate after
 placement.
+
+Rows R7-B and E1 to E7 give the flow's own timing on its nominal extraction
+(slow corner for setup, fast for hold), as the change's record explains; the
+sign-off rows give the sign-off's.
 
 The areas of runs before R6 were measured on layouts rebuilt from each run's
 commit, and each rebuild was held to a figure of its record (cell count,

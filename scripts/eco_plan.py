@@ -371,6 +371,8 @@ def main():
     parser.add_argument("--stage-ns", type=float, default=0.4, help="estimated delay of a spare stage, ns")
     parser.add_argument("--wire-ns", type=float, default=6e-6, help="estimated delay of a stage by the square of its wire, ns/um2")
     parser.add_argument("--timing-steps", type=int, default=100000, help="moves of the timing annealing")
+    parser.add_argument("--midway", action="append", default=[],
+                        help="pattern of a register of the change that stands half way along a relay")
     parser.add_argument("--relay", type=float, default=600.0,
                         help="longest stretch of wire that a relay inverter drives, um")
     parser.add_argument("--region", type=float, default=400.0,
@@ -481,6 +483,19 @@ def make_plan(options):
             return (a[0] + math.copysign(walked, b[0] - a[0]), a[1])
         return (b[0], a[1] + math.copysign(walked - across, b[1] - a[1]))
 
+    context = {"midway": None}
+    midway_point = {}
+
+    def relay_chain(net, first, origin, end):
+        stretches = max(2, 2 * math.ceil(distance(origin, end) / (2 * options.relay)))
+        previous = first
+        for index in range(stretches):
+            step = net if index == stretches - 1 else f"{net}__relay{index}"
+            gates[step] = ("sg13g2_inv_1", {"A": previous}, f"relay {index + 1} of {net}")
+            relays[step] = along(origin, end, (index + 0.5) / stretches)
+            order.append(step)
+            previous = step
+
     def source(net):
         if net in gates or net in boundary:
             return
@@ -517,16 +532,14 @@ def make_plan(options):
             if start is None:
                 raise PlanError(f"no placed copy of {net}")
             origin = net_place_of(old, start, place)
-            stretches = max(2, 2 * math.ceil(distance(origin, home) / (2 * options.relay)))
+            end = home
+            if context["midway"]:
+                # A register that the RTL puts on the way stands half way.
+                end = along(origin, home, 0.5)
+                midway_point[context["midway"]] = end
             key = f"{net}__far"
             boundary[key] = [start]
-            previous = key
-            for index in range(stretches):
-                step = net if index == stretches - 1 else f"{net}__relay{index}"
-                gates[step] = ("sg13g2_inv_1", {"A": previous}, f"relay {index + 1} of {net}")
-                relays[step] = along(origin, home, (index + 0.5) / stretches)
-                order.append(step)
-                previous = step
+            relay_chain(net, key, origin, end)
             return
         if proved:
             boundary[net] = proved
@@ -535,6 +548,12 @@ def make_plan(options):
             raise PlanError(f"patched net {net} has no driver and no equal in the old netlist")
         name, pin = new.driver[net]
         master, pins = new.instances[name]
+        if name in added and name in midway_point:
+            # The far half of the way, from the register half way to the change
+            key = f"{net}__near"
+            boundary[key] = ["register:" + name]
+            relay_chain(net, key, midway_point[name], home)
+            return
         if name in added:
             boundary[net] = ["register:" + name]
             return
@@ -550,8 +569,13 @@ def make_plan(options):
             source(input_net)
         order.append(net)
 
-    for name in added + changed:
+    midway = [name for name in added if any(re.fullmatch(pattern, name) for pattern in options.midway)]
+    for name in midway + [n for n in added + changed if n not in midway]:
+        context["midway"] = name if name in midway else None
         source(new.instances[name][1]["D"])
+        if name in midway and name not in midway_point:
+            raise PlanError(f"{name} is to stand half way, but its input is no far net")
+    context["midway"] = None
     for name in added:
         for pin in ("CLK", "RESET_B"):
             net = new.instances[name][1][pin]
@@ -752,10 +776,11 @@ def make_plan(options):
     # that keeps the rules; those groups are kept out of the main choice.
     relay_spare = {}
     relay_groups = []
-    for step in sorted(relays):
-        point = relays[step]
+    fixed_points = [(step, relays[step], "sg13g2_inv_1") for step in sorted(relays)]
+    fixed_points += [("register:" + name, midway_point[name], "sg13g2_dfrbpq_1") for name in sorted(midway)]
+    for step, point, wanted in fixed_points:
         for g in sorted(groups, key=lambda g: (distance(centre[g], point), g)):
-            spare = next((n for n in sorted(groups[g]) if masters[n] == "sg13g2_inv_1"
+            spare = next((n for n in sorted(groups[g]) if masters[n] == wanted
                           and n not in relay_spare.values()), None)
             if spare is None:
                 continue
@@ -768,8 +793,8 @@ def make_plan(options):
             break
         else:
             raise PlanError(f"no spare inverter for {step}")
-    for step in relays:
-        demand["sg13g2_inv_1"] -= 1
+    for step, point, wanted in fixed_points:
+        demand[wanted] -= 1
 
     points_tried = [home] + [centre[g] for g in sorted(groups, key=lambda g: (
         abs(centre[g][0] - home[0]) + abs(centre[g][1] - home[1]), g))[:40]]

@@ -1,0 +1,105 @@
+.. ============================================================================
+.. release_1_2.rst    Release 1.2: the full-frame count as a metal-only change
+.. ============================================================================
+
+#############
+Release 1.2
+#############
+
+Release 1.2 adds the full-frame count (specification, section 4.8) to top
+slice bits [31:24] as a metal-only change of release 1.1's top. The partition
+is not touched. This record gives the runs that built the change, the failed
+attempts and their causes, and the sign-off of what ships.
+
+Run R7-B: base rebuilt
+======================
+
+Release 1.1's layouts were rebuilt from an empty build folder at commit
+``d4c5139``, whose layout inputs (RTL, constraints, flow scripts, synthesis
+script and make includes) equal those of release 1.1 (``e257de4``). Synthesis
+gave 25,350 cells at the top and 16,371 in the partition, as in release 1.1.
+The rebuilt top timed +0.533 ns setup and +0.103 ns hold on the flow's own
+extraction, and its spare reach was 85.8 um, as in release 1.1's record. The
+digests of both final layouts (every instance with master, place and
+orientation, fill included, with the die and rows) are committed under
+``eco/base/`` and are compared with every rebuild by the sign-off's
+``rebuilt`` check.
+
+Runs E1 to E7: the change
+=========================
+
+Each attempt synthesized the patched top in the spare groups' kinds, copied
+the cones of the new and changed registers onto spare cells, and routed the
+touched nets on the rebuilt base. The table gives the flow's own timing of
+each, on its nominal extraction at the slow corner.
+
+=====  ==================================================  =======  ========  ============
+Run    Plan                                                Cells    Groups    Setup (ns)
+=====  ==================================================  =======  ========  ============
+E1     nets of the base reused by a 256-pattern signature    44        9      +0.533
+E2     reused nets proved exact, wider patterns              74       25      -10.776
+E3     compact choice of groups, nets reused near the        67       14      -5.830
+       ring slice only
+E4     relay inverters from the FIFO's stored count          73       20      -8.226
+E5     full flag, frame start and count decision             76       21      -0.756
+       registered on the way
+E6     next count and saturation flag registered, two        85       21      +0.117
+       cycles from the count
+E7     count decision in two copies, one a half              86       21      +0.156
+=====  ==================================================  =======  ========  ============
+
+E1 matched every node of the new cones to a net of the base whose signature
+over 256 random patterns was equal. The FIFO's full detection, a NOR of ten
+free-count bits, is 0 on all but 1 in 1,024 uniform patterns, so its
+signature was all zeros and it was matched to a tie net. Its timing looked
+unchanged and the plan's own check agreed, but the sign-off's simulation of
+the final netlist failed ``saturation`` and ``tap_mbist`` with bits [31:24]
+reading 0 where 1, 103 and 255 were due::
+
+    fail final/test=saturation: ... ring read back bit 408 (top bit 24) is 0, expected 1
+
+From E2 on, a net is proposed by a signature of 2,048 patterns, a quarter of
+them with inputs at 1 in one of 16 draws and a quarter at 15 of 16, and taken
+only when it is proved equal over every input value (up to 24 inputs). The
+edited netlist is proved the same way at every added and changed register.
+
+E2 then needed 74 cells in 25 groups, spread over 1.7 mm, and reused nets of
+the base far from the change: one spare gate took a new load on a NOR4 1.6 mm
+away, whose slew rose to 7.75 ns. E3 reuses a net only within 400 um of the
+changed registers and chooses the groups round them; its worst path started
+at the FIFO's stored count, 2.4 mm away, whose flop then drove 0.449 pF. E4
+brought the full flag through six spare inverters, 0.8 ns a stretch, but the
+flag entered a chain of nine more stages spread over the west column of rows.
+
+The cause under all three is the spare grid. The change needs about 60
+two-input gates, and a group holds one NAND, one NOR and one mux, so it needs
+at least 15 groups. No two used groups may neighbour each other, and every
+cell must keep a whole group within 100 um, so the west column of rows beside
+the ring slice (229 um wide) holds at most two used groups in every 160 um of
+its height. No set of groups within 700 um of the ring slice holds the change
+(the plan's search found none). E5 to E7 therefore change the RTL's timing
+rather than its function: the full flag and the frame start are registered
+on the way, both by one cycle, the decision to count is registered, and the
+next count and saturation flag are registered from the count and timed over
+two cycles (specification, section 12.3). E6 met setup, but the one count
+decision drove the eight count bits' muxes across 1.6 mm, 0.34 pF against a
+limit of 0.30 pF. E7 keeps a copy of the decision for each half of the count.
+
+Run E7: what was changed
+========================
+
+The plan (``scripts/eco_plan.py``) found 22 registers added and 8 changed
+(``u_ring.snapshot_q[24]`` to ``[31]``), and no register of the base
+computing otherwise. It rewrote NOR and mux gates into other kinds until 15
+groups at least could hold them, and it placed the spares by annealing,
+first on wire length and then on an estimate of each path's delay. The layout stage then
+rewired 86 spares and 8 snapshot flops' D pins, created 86 nets, removed 22
+(tie nets whose spares were all taken and the old last net of each snapshot
+cone) and rerouted 151 nets, with no violation left by the router and none by
+the antenna check. Only metal and vias changed (Metal1 to Metal5 and Via1 to
+Via4). The cells used are listed below, as the plan's report gives them.
+
+.. literalinclude:: eco_cells.txt
+   :language: none
+
+RESULTS_PLACEHOLDER

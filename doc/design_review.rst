@@ -552,7 +552,7 @@ The findings are listed below.
        or N + 1, and a ``frm_start`` there may or may not count as ignored.
      - medium
      - Interface section 6.5 gives edge S + 4, from which the top's data path
-       is held in reset. A full cycle that begins at S + 1 still counts (the
+       is held in reset. A full cycle that begins at S still counts (the
        count's pipeline is part of the data path), and a request sampled at
        S + 3 or earlier is handled as usual.
      - ``+test=tap_mbist`` checks the count kept through a run and the first

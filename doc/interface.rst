@@ -363,7 +363,7 @@ is in reset or during a BIST run are not counted as ignored starts. The MBIST
 count is cleared by a TAP reset only, because a core reset is the condition
 that it records.
 
-A frame counts in the full-frame count once, three edges after the start of
+A frame counts in the full-frame count once, four edges after the start of
 its first core cycle that begins with 512 words in the FIFO (specification,
 section 4.8).
 Where a full cycle meets another event, the outcome is listed below.
@@ -386,7 +386,7 @@ a core reset                    the count and the open frame's flag go to 0 at
                                 cycle after the release, reads 0, and one taken
                                 before the fall keeps the old count
 a BIST run                      the count keeps its value; a full cycle that
-                                begins at edge S + 1 of the run still counts,
+                                begins at edge S of the run still counts,
                                 and from S + 4 the open frame is discarded
                                 with its flag, so the first frame after the
                                 run is counted afresh

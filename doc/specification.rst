@@ -543,13 +543,13 @@ run and the first accepted start that follows. The FIFO is empty in that time,
 because nothing is written before the first frame starts, so no full cycle
 can fall outside a frame.
 
-The count rises by one three edges after the start of the first full cycle of
+The count rises by one four edges after the start of the first full cycle of
 each frame, so a frame is counted as soon as it has been full and a capture
-during that frame already includes it. The FIFO lies across the die from the
-ring slice, so its full flag and the frame start are registered on the way,
-both by one cycle so that a full cycle stays paired with the start of its own
-cycle, and the decision to count is registered again before the count takes
-it. The next count and the saturation flag are registered from the count.
+during that frame already includes it. The FIFO lies 2.4 mm from the ring
+slice, so its full flag is registered twice on the way and the frame start by
+the same two cycles, so that a full cycle stays paired with the start of its
+own cycle, and the decision to count is registered again before the count
+takes it. The next count and the saturation flag are registered from the count.
 A count follows the previous one by at least a frame, so those two registers
 have settled long before they are used, and their paths from the count are
 timed over two cycles. Further full cycles of the same frame leave the count
@@ -568,8 +568,8 @@ reads 0. The snapshot registers are cleared by a ring reset only, so a
 snapshot taken before the fall keeps the count that it took. A BIST run holds
 the top's data path in reset from edge S + 4 of the run (interface
 specification, section 6.5). The registers of the count's pipeline are part
-of the data path, so the cycle that begins at S + 1 is the last full cycle
-that can count for the open frame, and its increment at S + 4 is kept. From
+of the data path, so the cycle that begins at S is the last full cycle that
+can count for the open frame, and its increment at S + 4 is kept. From
 S + 4 the FIFO is empty and the open frame is discarded.
 
 =====================
@@ -877,13 +877,13 @@ joins the parts of a chain that lie in different clock domains. Clock gates use
 ``sg13g2_slgcp_1`` with the test enable tied to ``scan_en``. The TAP is not on
 a chain. The chain lengths are given in the integration notes.
 
-The 22 flops of the full-frame count (section 4.8) are spare cells joined by
+The 24 flops of the full-frame count (section 4.8) are spare cells joined by
 the metal-only change of release 1.2, and they are on no chain: the 8 count
-flops, the 8 flops of the next count, the saturation flag, the registered
-full flag and frame start, the flag of the open frame and the two copies of
-the decision to count. Scan can neither load nor observe them, so the
-stuck-at faults of these flops and of the spare gates between them are not
-tested by scan. That is 22 of 24,226 flops (0.09 %). The snapshot flops of
+flops, the 8 flops of the next count, the saturation flag, two stages each of
+the full flag and the frame start, the flag of the open frame and the two
+copies of the decision to count. Scan can neither load nor observe them, so
+the stuck-at faults of these flops and of the spare gates between them are
+not tested by scan. That is 24 of 24,228 flops (0.10 %). The snapshot flops of
 top-slice bits [31:24] were scan flops before the change and stay on their
 chains. The
 function of the field is tested through the ring in simulation.
@@ -1561,26 +1561,27 @@ fill below Metal1 from the base's GDS and draws only metal fill again.
 12.2  Result
 ============
 
-The change adds 22 registers (section 7.3) and changes the D logic of the 8
-snapshot flops of top-slice bits [31:24]. It uses 86 spare cells in 21
+The change adds 24 registers (section 7.3) and changes the D logic of the 8
+snapshot flops of top-slice bits [31:24]. It uses 90 spare cells in 24
 groups, listed below by kind. The run record gives each cell with its place.
 
 =================  ======  ===============================================
 Kind               Cells   Use
 =================  ======  ===============================================
-sg13g2_dfrbpq_1    22      the registers of the count and its pipeline
+sg13g2_dfrbpq_1    24      the registers of the count and its pipeline
 sg13g2_mux2_1      15      snapshot loads, count loads and logic
 sg13g2_nor2_1      14      logic of the count
 sg13g2_nand2_1     14      logic of the count, partly rewritten from NOR
                            and mux
-sg13g2_inv_1       21      6 relay the FIFO's full flag across the die, the
+sg13g2_inv_1       23      8 relay the FIFO's full flag across the die, the
                            rest serve the logic
 =================  ======  ===============================================
 
 The FIFO's full flag is the top bit of its stored count, 2.4 mm from the ring
-slice. It reaches the count's pipeline through six spare inverters, each
-driving about 550 um of wire, so no spare cell drives a wire past the slew
-limit. The snapshot flops of bits [31:24] existed in release 1.1 and held 0,
+slice. It reaches the count's pipeline through eight spare inverters, four on
+each side of the register that stands half way, each driving about 350 um of
+wire, so no spare cell drives a wire past the slew limit and each half of the
+way fits a cycle. The snapshot flops of bits [31:24] existed in release 1.1 and held 0,
 and the ring's shift registers already load them on a capture, so no change
 reaches the ring domain.
 

@@ -25,8 +25,8 @@ orientation, fill included, with the die and rows) are committed under
 ``eco/base/`` and are compared with every rebuild by the sign-off's
 ``rebuilt`` check.
 
-Runs E1 to E7: the change
-=========================
+Runs E1 to E8: the change
+==========================
 
 Each attempt synthesized the patched top in the spare groups' kinds, copied
 the cones of the new and changed registers onto spare cells, and routed the
@@ -46,6 +46,7 @@ E5     full flag, frame start and count decision             76       21      -0
 E6     next count and saturation flag registered, two        85       21      +0.117
        cycles from the count
 E7     count decision in two copies, one a half              86       21      +0.156
+E8     the full flag registered half way across the die      90       24      +0.533
 =====  ==================================================  =======  ========  ============
 
 E1 matched every node of the new cones to a net of the base whose signature
@@ -77,29 +78,42 @@ at least 15 groups. No two used groups may neighbour each other, and every
 cell must keep a whole group within 100 um, so the west column of rows beside
 the ring slice (229 um wide) holds at most two used groups in every 160 um of
 its height. No set of groups within 700 um of the ring slice holds the change
-(the plan's search found none). E5 to E7 therefore change the RTL's timing
+(the plan's search found none). E5 to E8 therefore change the RTL's timing
 rather than its function: the full flag and the frame start are registered
 on the way, both by one cycle, the decision to count is registered, and the
 next count and saturation flag are registered from the count and timed over
 two cycles (specification, section 12.3). E6 met setup, but the one count
 decision drove the eight count bits' muxes across 1.6 mm, 0.34 pF against a
 limit of 0.30 pF. E7 keeps a copy of the decision for each half of the count.
+Its sign-off run (R7-T1, stopped) then read the slow corner with 1.12 times
+the nominal capacitance and missed setup by 0.615 ns on one endpoint, the
+relay from the FIFO's stored count to the first register of the pipeline::
 
-Run E7: what was changed
+    fail setup/func/slow_1p08V_125C: -0.61517 ns (at least 0),
+      u_out_fifo.stored_q[9]$_DFF_PP0_/Q to spare_75_0/D
+
+Its six stretches took 1.0 to 1.3 ns each there. E8 registers the flag a
+second time, and the plan puts that register half way along the relay, so
+each half has four inverters of about 350 um. The change's worst path then
+had 1.932 ns of setup slack on the nominal extraction (from the capture
+synchronizer to ``u_ring.snapshot_q[24]``), and the worst path of the top,
++0.533 ns, is the base's.
+
+Run E8: what was changed
 ========================
 
-The plan (``scripts/eco_plan.py``) found 22 registers added and 8 changed
+The plan (``scripts/eco_plan.py``) found 24 registers added and 8 changed
 (``u_ring.snapshot_q[24]`` to ``[31]``), and no register of the base
 computing otherwise. It rewrote NOR and mux gates into other kinds until 15
 groups at least could hold them, and it placed the spares by annealing,
 first on wire length and then on an estimate of each path's delay. The layout stage then
-rewired 86 spares and 8 snapshot flops' D pins, created 86 nets, removed 22
+rewired 90 spares and 8 snapshot flops' D pins, created 90 nets, removed 23
 (tie nets whose spares were all taken and the old last net of each snapshot
-cone) and rerouted 151 nets, with no violation left by the router and none by
+cone) and rerouted 159 nets, with no violation left by the router and none by
 the antenna check. Only metal and vias changed (Metal1 to Metal5 and Via1 to
 Via4). The cells used are listed below, as the plan's report gives them.
 
-.. literalinclude:: eco_cells.txt
-   :language: none
+.. include:: eco_cells.txt
+   :literal:
 
 RESULTS_PLACEHOLDER

@@ -262,6 +262,7 @@ $(ECO_PLAN): scripts/eco_plan.py $(ECO_DIR)/spare_synth/etdc_top.v $(TOP_DIR)/fi
 	    --expect 'u_full_frames\..*' --expect 'u_ring\.snapshot_q\[(2[4-9]|3[01])\].*' \
 	    --midway 'u_full_frames\.full_far_q.*' \
 	    --multicycle 'u_full_frames\.full_frames.*=u_full_frames\.(next_q|saturated_q).*' \
+	    --hold-free 'u_full_frames\.next_q.*=u_full_frames\.full_frames.*' \
 	    --sdc $(ECO_TOP_DIR)/eco.sdc --plan $@ --report $(ECO_TOP_DIR)/reports/eco_plan.rpt
 
 # The instances of the rebuilt base and of the changed top, against the

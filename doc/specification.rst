@@ -1596,6 +1596,16 @@ new frame starts at least 256 cycles later. An RTL assertion checks that
 spacing in every run of the testbench. The next count is taken only by a
 decision, and the saturation flag changes a decision only where the frame
 condition holds, so what these registers hold while they settle is never
-used. The plan writes the exception by the names of the spare cells that hold
+used.
+
+The hold check of the paths from the next count to the count is taken one
+cycle earlier (``set_multicycle_path -hold 1``). The next count changes only
+in the two cycles after the count has changed, and the count takes the next
+count only at a decision, which comes no sooner than four cycles after the
+previous one, so a change of the next count never reaches the count at the
+edge that launched it. The sign-off's fast corner with minimum RC had read
+this path of bit 2 at -0.047 ns of hold without the exception.
+
+The plan writes both exceptions by the names of the spare cells that hold
 these registers, and every mode of the sign-off and of the flat timing reads
-it after the mode's own constraints.
+them after the mode's own constraints.

@@ -382,6 +382,8 @@ def main():
                         help="pattern of a register that the change may add or alter; any other fails")
     parser.add_argument("--multicycle", action="append", default=[],
                         help="FROM=TO: patterns of registers whose paths take two cycles, with the RTL's reason")
+    parser.add_argument("--hold-free", action="append", default=[],
+                        help="FROM=TO: patterns of registers whose hold is checked a cycle earlier, with the RTL's reason")
     parser.add_argument("--sdc", help="timing exceptions of the change, by the spare cells' names")
     parser.add_argument("--plan", required=True, help="Tcl edits for the layout")
     parser.add_argument("--report", required=True)
@@ -1150,6 +1152,14 @@ def make_plan(options):
                 for check, cycles in (("setup", 2), ("hold", 1)):
                     channel.write(f"set_multicycle_path -{check} {cycles} -from [get_cells {{{' '.join(starts)}}}] "
                                   f"-to [get_cells {{{' '.join(ends)}}}]\n")
+            for item in options.hold_free:
+                source, target = item.split("=")
+                starts = sorted(cell_of[n] for n in cell_of if re.fullmatch(source, n))
+                ends = sorted(cell_of[n] for n in cell_of if re.fullmatch(target, n))
+                if not starts or not ends:
+                    raise PlanError(f"hold exception {item} matches no register of the change")
+                channel.write(f"set_multicycle_path -hold 1 -from [get_cells {{{' '.join(starts)}}}] "
+                              f"-to [get_cells {{{' '.join(ends)}}}]\n")
     with open(options.report, "w") as channel:
         channel.write("\n".join(report) + "\n")
         channel.write(f"spare groups used {len(chosen)}: {' '.join(str(g) for g in sorted(chosen))}\n")

@@ -24,6 +24,10 @@ from layout_def import LayoutError, cell_boxes, read_def, read_lef
 WORDS = 2048
 MASK = (1 << WORDS) - 1
 EXACT_INPUTS = 24
+
+# A clock leaf whose loads already spread further than this (um) takes no
+# new flop, for the clock's slew limit.
+CLOCK_SPREAD = 120.0
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI", "GCLK"}
 
 
@@ -1057,6 +1061,32 @@ def make_plan(options):
     def room(net):
         return len(old.loads.get(net, [])) + extra[net] < options.max_fanout
 
+    # Clock leaves are handed out most constrained flop first: each round the
+    # flop whose best leaf with room costs most takes it, so that no flop is
+    # left with only a far or spread-out leaf.
+    clock_of = {}
+    waiting = sorted(registers)
+    while waiting:
+        worst = None
+        for item in waiting:
+            pins = new.instances[registers[item]][1]
+            at = place[assignment[item]]
+            candidates = [(n, net_place_load(old, n, place)) for n in boundary[pins["CLK"]] if room(n)]
+            leaf = nearest_leaf(old, candidates, at, "CLK", place)
+            driver = net_place_of(old, leaf, place)
+            points = net_place_load(old, leaf, place)
+            spread = max(abs(x - driver[0]) + abs(y - driver[1]) for x, y in points)
+            cost = abs(driver[0] - at[0]) + abs(driver[1] - at[1]) + spread
+            if worst is None or cost > worst[0]:
+                worst = (cost, item, leaf)
+        cost, item, leaf = worst
+        if os.environ.get("ECO_PLAN_DEBUG"):
+            print("clock", item, assignment[item], leaf, round(cost, 1),
+                  len(boundary[new.instances[registers[item]][1]["CLK"]]))
+        clock_of[item] = leaf
+        extra[leaf] += 1
+        waiting.remove(item)
+
     edits = []
     used = []
     for item in sorted(movable, key=lambda i: assignment[i]):
@@ -1066,10 +1096,10 @@ def make_plan(options):
             name = registers[item]
             pins = new.instances[name][1]
             connections = {"D": driven_by(pins["D"], at)}
-            for pin in ("CLK", "RESET_B"):
-                candidates = [(n, net_place_load(old, n, place)) for n in boundary[pins[pin]] if room(n)]
-                connections[pin] = nearest_leaf(old, candidates, at, pin)
-                extra[connections[pin]] += 1
+            connections["CLK"] = clock_of[item]
+            candidates = [(n, net_place_load(old, n, place)) for n in boundary[pins["RESET_B"]] if room(n)]
+            connections["RESET_B"] = nearest_leaf(old, candidates, at, "RESET_B", place)
+            extra[connections["RESET_B"]] += 1
             connections["Q"] = new_net[item]
             role = name
         else:
@@ -1310,15 +1340,28 @@ def net_place_load(design, net, place):
     return points
 
 
-def nearest_leaf(design, candidates, at, pin):
-    """The equal net whose loads lie nearest; for a clock only nets that reach registers."""
+def nearest_leaf(design, candidates, at, pin, place):
+    """The equal net whose loads lie nearest; for a clock only nets that reach
+    registers, by the place of the clock buffer that drives them, since the
+    clock's slew limit leaves room for a short branch alone."""
     best = None
     for net, points in candidates:
         if not points:
             continue
-        if pin == "CLK" and not any(p == "CLK" for n, p in design.loads.get(net, [])):
-            continue
-        distance = min(abs(x - at[0]) + abs(y - at[1]) for x, y in points)
+        if pin == "CLK":
+            if not any(p == "CLK" for n, p in design.loads.get(net, [])):
+                continue
+            driver = net_place_of(design, net, place)
+            if driver is None:
+                continue
+            # The clock buffer's distance and the spread of its loads, which
+            # the new branch adds to
+            spread = max(abs(x - driver[0]) + abs(y - driver[1]) for x, y in points)
+            if spread > CLOCK_SPREAD:
+                continue
+            distance = abs(driver[0] - at[0]) + abs(driver[1] - at[1]) + spread
+        else:
+            distance = min(abs(x - at[0]) + abs(y - at[1]) for x, y in points)
         if best is None or distance < best[0]:
             best = (distance, net)
     if best is None:

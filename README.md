@@ -18,6 +18,19 @@ four partitions along the south edge, the keep-out for the TSV field between
 supply band along the north edge. The routed partition is in
 `doc/images/part_routed.png`.
 
+## Release 1.2, in progress
+
+Release 1.2 adds the full-frame count to top-slice bits [31:24] (specification,
+section 4.8) as a metal-only change of release 1.1's top, built by
+`make pnr-top-eco` from the patch in `eco/` and signed off by
+`signoff/etdc_top-eco1.toml`. It is not signed off yet. At this commit the
+partition's release run passed (SIGNOFF PASS, 31 checks, run R7-P), and the
+changed top passed every check of its sign-off that had run except the clock
+pin slew of new flops that take a clock leaf far from them (367 ps against
+150 ps at the typical corner, run E8); the plan's choice of clock leaves is
+being changed. The run record `runs/release_1_2.rst` gives the attempts so
+far. Release 1.1 below stays the signed-off release.
+
 ## Release 1.1
 
 Release 1.1 is commit `e257de4`, run R6 in a clone with an empty build folder.

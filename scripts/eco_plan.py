@@ -28,6 +28,9 @@ EXACT_INPUTS = 24
 # A clock leaf whose loads already spread further than this (um) takes no
 # new flop, for the clock's slew limit.
 CLOCK_SPREAD = 120.0
+
+# New flops a clock leaf takes at most, so that its slew stays near the tree's
+CLOCK_NEW_LOADS = 4
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI", "GCLK"}
 
 
@@ -858,9 +861,35 @@ def make_plan(options):
     def length_cost(length):
         return length * length + (100.0 * (length - options.wire) ** 2 if length > options.wire else 0.0)
 
+    # A new flop needs a leaf of the core clock near it with room for one more
+    # load; a spare flop far from any such leaf costs as a long wire does.
+    clock_nets = []
+    if registers:
+        first = next(iter(registers.values()))
+        for net in boundary[new.instances[first][1]["CLK"]]:
+            loads = old.loads.get(net, [])
+            driver = net_place_of(old, net, place)
+            points = net_place_load(old, net, place)
+            if driver is None or not points or len(loads) >= options.max_fanout \
+                    or not any(pin == "CLK" for name, pin in loads):
+                continue
+            spread = max(abs(x - driver[0]) + abs(y - driver[1]) for x, y in points)
+            if spread <= CLOCK_SPREAD:
+                clock_nets.append((driver, spread))
+    clock_cost = {}
+
+    def clock_reach(spare):
+        if spare not in clock_cost:
+            x, y = place[spare]
+            clock_cost[spare] = min((abs(d[0] - x) + abs(d[1] - y) + spread for d, spread in clock_nets),
+                                    default=1e6)
+        return clock_cost[spare]
+
     def wire(item, spare):
         x, y = place[spare]
         total = 0.0
+        if item in registers:
+            total += length_cost(max(0.0, clock_reach(spare) - 60.0)) * 10.0
         for point in fixed[item]:
             total += length_cost(abs(point[0] - x) + abs(point[1] - y))
         for copies in pulls[item]:
@@ -1071,7 +1100,8 @@ def make_plan(options):
         for item in waiting:
             pins = new.instances[registers[item]][1]
             at = place[assignment[item]]
-            candidates = [(n, net_place_load(old, n, place)) for n in boundary[pins["CLK"]] if room(n)]
+            candidates = [(n, net_place_load(old, n, place)) for n in boundary[pins["CLK"]]
+                          if room(n) and extra[n] < CLOCK_NEW_LOADS]
             leaf = nearest_leaf(old, candidates, at, "CLK", place)
             driver = net_place_of(old, leaf, place)
             points = net_place_load(old, leaf, place)

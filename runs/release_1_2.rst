@@ -47,6 +47,7 @@ E6     next count and saturation flag registered, two        85       21      +0
        cycles from the count
 E7     count decision in two copies, one a half              86       21      +0.156
 E8     the full flag registered half way across the die      90       24      +0.533
+E9     clock leaves chosen by reach and room                 90       24      +0.533
 =====  ==================================================  =======  ========  ============
 
 E1 matched every node of the new cones to a net of the base whose signature
@@ -99,7 +100,21 @@ had 1.932 ns of setup slack on the nominal extraction (from the capture
 synchronizer to ``u_ring.snapshot_q[24]``), and the worst path of the top,
 +0.533 ns, is the base's.
 
-Run E8: what was changed
+E8's sign-off run (R7-T2, stopped) passed slack and every other check that
+had run but two. Hold at the fast corner missed by 0.047 ns from the next
+count to the count (bit 2), a path that the RTL never uses at the edge that
+launches it; its hold check is now taken a cycle earlier, with the reason in
+the specification, section 12.3. The clock pin of one new flop had 367 ps of
+slew at the typical corner against 150 ps: the plan had given it the nearest
+clock buffer with room for a load, whose other loads lay 1.3 mm away. The
+clock tree's leaves hold eight loads each, the fanout limit, so few take one
+more. E9 weighs each spare flop's distance to a leaf with room in the
+placement, hands leaves out to the most constrained flop first, skips leaves
+whose loads spread over more than 120 um, and gives a leaf at most four new
+flops. The new flops' clock pins then read at most 0.125 ns of slew at the
+slow corner on the flow's extraction, where E8's far one read 0.241 ns.
+
+Run E9: what was changed
 ========================
 
 The plan (``scripts/eco_plan.py``) found 24 registers added and 8 changed
@@ -107,13 +122,57 @@ The plan (``scripts/eco_plan.py``) found 24 registers added and 8 changed
 computing otherwise. It rewrote NOR and mux gates into other kinds until 15
 groups at least could hold them, and it placed the spares by annealing,
 first on wire length and then on an estimate of each path's delay. The layout stage then
-rewired 90 spares and 8 snapshot flops' D pins, created 90 nets, removed 23
+rewired 90 spares and 8 snapshot flops' D pins, created 90 nets, removed 24
 (tie nets whose spares were all taken and the old last net of each snapshot
-cone) and rerouted 159 nets, with no violation left by the router and none by
+cone) and rerouted 156 nets, with no violation left by the router and none by
 the antenna check. Only metal and vias changed (Metal1 to Metal5 and Via1 to
 Via4). The cells used are listed below, as the plan's report gives them.
 
 .. include:: eco_cells.txt
    :literal:
 
-RESULTS_PLACEHOLDER
+Sign-off of what ships
+======================
+
+The partition's release run (R7-P) passed the release bars with the figures
+of release 1.1: SIGNOFF PASS, 31 checks, setup +0.524 ns, hold +0.099 ns,
+67.5 mW. The changed top's record run (R7-T) passed every check that had
+ended when this record was written: slack in every mode and corner, equiv,
+rtl, bench, gatesim, mutants, coverage, frozen, rebuilt, clocks, crossings,
+electrical, ir, power, routing, antenna and lvs. DRC, faults and the record
+were still running.
+
+The ``frozen`` check kept the base layers, pins, pin order and outline of the
+rebuilt base. The ``rebuilt`` check found the digests of the rebuilt base top,
+the rebuilt partition and the changed top equal to the committed digests of
+release 1.1's layouts. The XOR of every layer below Metal1 between the base's
+GDS and the changed one found no shape on any of the 11 layers present (Activ
+and its fill, GatPoly, Cont, pSD, NWell, the SRAM and boundary layers and the
+text layer)::
+
+    PASS base-xor: 11 layers, no shape
+
+The spare reach was 85.8 um before the change and 99.1 um after it, with 333
+of 357 groups whole and 24 used::
+
+    PASS spares: 333 of 357 groups whole, 24 used, every cell within 99.1 um of a whole group
+
+The own checks on the changed layout passed: flat timing in every mode
+(setup +0.335 ns between registers, hold +0.038 ns in shift mode at the fast
+corner, +0.020 ns at the ports), with 0 partly annotated drivers; scan shift
+through all 20 chains; the reset X simulation; the bench's memory-test run on
+the final netlists with the patched bench; both floorplan checks; the mouth
+tracks; decap and spare reach; and the XOR below Metal1.
+
+Not run for release 1.2
+=======================
+
+- The changed top at the release bars (``--release``), which needs the
+  record of R7-T.
+- ``make signoff`` from a clean checkout. The runs above were made in the
+  working build; the ``rebuilt`` digests show its base layouts equal to a
+  fresh rebuild of release 1.1's.
+- ``make handoff`` from the changed top.
+- The kit's extra DRC rules on the final GDS of 1.2: a run was started beside
+  R7-T and had not ended when this record was written. Earlier runs on
+  intermediate GDS files of the change were stopped when the change moved on.

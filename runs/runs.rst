@@ -54,6 +54,7 @@ E5     change, pipeline         routed        -0.756    -         +0.103   -    
 E6     change, two cycles       routed        +0.117    0         +0.103   -        0     1,023,844   release_1_2.rst
 E7     change, split decision   routed        +0.156    0         +0.103   -        0     1,023,844   release_1_2.rst
 E8     change, flag half way    routed        +0.533    0         +0.103   -        0     1,023,844   release_1_2.rst
+E9     change, clock leaves     routed        +0.533    0         +0.103   -        0     1,023,844   release_1_2.rst
 R7-P   partition, release       whole run     +0.524    0         +0.099   -        0     519,321     release_1_2.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 

@@ -12,87 +12,100 @@ specification, interface and integration notes are in `doc/`.
 
 <img src="doc/images/top_routed.png" alt="Top level, routed and filled" width="640">
 
-The picture shows the routed top of release 1.1: the west column of rows, the
+The picture shows the routed top of release 1.2: the west column of rows, the
 four partitions along the south edge, the keep-out for the TSV field between
 `u_part2` and `u_part3`, the north strip with the two FIFO SRAMs, and the
 supply band along the north edge. The routed partition is in
 `doc/images/part_routed.png`.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds the full-frame count to top-slice bits [31:24] (specification,
-section 4.8) as a metal-only change of release 1.1's top, built by
-`make pnr-top-eco` from the patch in `eco/` and signed off by
-`signoff/etdc_top-eco1.toml`. It is not signed off yet. At this commit the
-partition's release run passed (SIGNOFF PASS, 31 checks, run R7-P), and the
-changed top passed every check of its sign-off that had run except the clock
-pin slew of new flops that take a clock leaf far from them (367 ps against
-150 ps at the typical corner, run E8); the plan's choice of clock leaves is
-being changed. The run record `runs/release_1_2.rst` gives the attempts so
-far. Release 1.1 below stays the signed-off release.
+Release 1.2 is the change at commit `fa1c48a` and its record in the commits after it. It is release 1.1 with the full-frame count
+in top-slice bits [31:24]: the number of frames in which the output FIFO held
+all 512 words in at least one core cycle, 8 bits, saturating (specification,
+section 4.8; interface specification, section 5.2). The count was added as a
+metal-only change of release 1.1's top, as for a block whose base masks are
+fixed. The partition is release 1.1's, untouched.
 
-## Release 1.1
+The frozen RTL, testbench and scripts still build release 1.1. The change's
+RTL and bench are the patch `eco/full_frames.patch`, which make applies to a
+copy. `make pnr-top-eco` synthesizes the patched top in the spare groups'
+kinds, maps the cones of the new and changed registers onto spare cells of
+the routed base (`scripts/eco_plan.py`), rewires them and lets the router
+redraw only the touched nets (`flow/etdc_top/eco.tcl`), and writes a GDS whose
+fill below Metal1 is the base's. The change uses 90 spare cells in 24 groups
+and reroutes 156 nets; no cell is added, removed, moved or resized. The run
+record `runs/release_1_2.rst` gives the cells with their places and the nine
+attempts (E1 to E9) that led there.
 
-Release 1.1 is commit `e257de4`, run R6 in a clone with an empty build folder.
-The clone began at `04ca1d1` and built both layouts there. Commit `e257de4`
-changes the testbench alone (the scan shift bench no longer runs the SRAM
-models' new staging check), so the clone was moved to it with its build
-folder kept, and the sign-off runs that count were made there:
+The sign-off runs of release 1.2, in the working build of this session:
 
 | Level | Run | Verdict |
 |---|---|---|
-| `etdc_part` | record | SIGNOFF PASS, 30 checks |
-| `etdc_part` | release | SIGNOFF PASS, 31 checks (record 21 of 21) |
-| `etdc_top` | record | SIGNOFF PASS, 32 checks |
-| `etdc_top` | release | SIGNOFF PASS, 33 checks (faults 7 of 7, record 21 of 21) |
+| `etdc_part` | release (R7-P) | SIGNOFF PASS, 31 checks, the figures of release 1.1 |
+| `etdc_top-eco1` | record (R7-T) | every check that had ended passed (31: all but DRC, faults and record, which were still running at this commit) |
+| `etdc_top-eco1` | release | not run in this session |
 
-A first release run of the top, at `04ca1d1`, failed two checks: its faults
-check could not run the scan fault, whose clean run failed on the staging
-check that `e257de4` switches off in the scan bench, and its record check
-compared the layout with the figures of release 1.0. Run record R6 gives that
-pass and the memory shortage that stopped other runs of it. At `e257de4`
-the own checks of the final layouts passed 9 of 9 (flat timing, total IR,
-scan shift of both levels, reset X and the bench on the final netlists, the
-floorplan checks and the mouth tracks), and `make handoff` built 89 files
-(468.7 MB). **The design is signed off**: both levels end in SIGNOFF PASS at
-the release bars, `signoff/pending` is empty, and the own checks pass.
+In R7-T the changed top passed slack in every mode and corner (setup and
+hold, the change's exceptions included), equivalence with the resynthesized
+patched netlist and the RTL comparison, the bench and the simulation of the
+final netlist, mutants and coverage on the patched RTL, the `frozen` check
+(base layers, pins, pin order and outline kept), the `rebuilt` digests,
+clocks, crossings, electrical limits, IR, power, routing, antennas and LVS.
+The own checks on the changed layout that ran passed 10 of 10: flat timing in every
+mode (setup +0.335 ns between registers, hold +0.038 ns, ports +0.020 ns),
+scan shift through all 20 chains, the reset X simulation,
+the bench's memory-test run on the final netlists, both floorplan checks, the
+mouth tracks, decap and spare reach (99.1 um) and the XOR below Metal1.
+**Release 1.2 is not signed off**: the changed top has not been run at the
+release bars, no clean checkout has run `make signoff` for it, `make handoff`
+has not been rebuilt from it, and the kit's extra DRC rules have not ended on
+its GDS (a run on the final GDS was started beside the sign-off run). Release 1.1 stays the signed-off release.
 
-Release 1.0 (commit `dce1cc6`) had passed the sign-off at both levels, but
-flat timing across the levels missed. Run R5 found two causes: the flat check
-read a later revision of the kit's cell views than the flow and the sign-off
-read, and the top's tree builder had fed the ring clock mux 0.29 ns later than
-the core clock mux, so that in shift mode each partition's ring pin came up to
-0.46 ns after its core pin. The ring mux now takes `tck` from the core mux's
-net, and the top's repair on extracted wires keeps a margin of 0.6 ns for the
-sign-off's slow extraction. A new bench check of the queue's staging rule
-kills partition mutant 108.
+Open and weak points: the 24 new flops are on no scan chain (0.10 % of the
+flops, specification, section 7.3); the count rises four edges after a full
+cycle, since the FIFO lies 2.4 mm from the ring slice; the spare grid could
+not hold the change near the ring slice, so its cells spread over 1.6 mm of
+the west column and the north strip (run record, E2 to E5); mutants 3, 12 and
+29 of the patched RTL's draw survive within the bars (29 is argued equivalent
+with a proof on the queue, in the run record); the partition's own
+constraints load its outputs with 10 fF where the top's wire is about ten
+times that (flat timing covers the real load); the MBIST controller samples
+the asynchronously asserted core reset as data, so a start that meets the
+assertion may be flagged or not (a lint waiver gives the reason). The kit's
+own Liberty folder holds a later revision of the cell views (0.1.4) than the
+platform's copies that the flow and the sign-off read (0.1.3); with those views release 1.1 missed flat hold by up to 0.038 ns at `smp_data` of `u_part3` (shift, fast), and the run on 1.2 was started at this commit. A
+metal-only change can't add hold delay on those 256 ports: the next job that
+rebuilds the layout should repair the partition's sampler input paths for
+hold against the 0.1.4 views (a hold margin of 0.05 ns on `smp_data` at the
+fast corner), which is its first item.
 
-Closed since the first full pass: the top's outline is 2.50:1 within the
-outline goal; frame numbers, intensity records and trailers stay exact through
-readout stalls of up to 16,646,145 frames; the memory test can be seen to fail
-(stuck-at and coupling faults in the bench's SRAM models) and its release
-edges are checked to the cycle; the bank channel mouths are measured on the
-routed partition; every own check that judges a layout has a planted fault
-that the sign-off's faults check runs; flat timing passes in every mode; and
-`make handoff` builds the views for chip integration.
+Closed in this release: `make lint` passes with a waiver file and runs in
+`make test`, as does the lint of the patched RTL; the spare-reach check
+measures reach from whole, tied groups only; the base layouts' digests are
+committed and compared with every rebuild; an XOR of every layer below
+Metal1 between the base and the changed GDS is an own check with a planted
+fault; flat timing joins the nets that cross a partition's edge (1,502
+drivers were partly annotated, and the outside wire of the partitions' output
+nets was missing, up to 0.99 ns on one path); a directed case reaches a frame
+end in the cycle in which a pending record of 255 frames is written; the
+area column of the run table is filled for every run that reached placement
+but two whose layouts can't be rebuilt (PS1, T1).
 
-Open and weak points: mutants survive within the bars, top 3, 12 and 28 and
-partition 1, 92 and 95, of which top 3 and partition 1, 92 and 95 are argued
-equivalent and top 12 is explained in run record M2. A frame end in the cycle
-in which a pending record of 255 frames is written, and the bounds of a stall,
-are stated but reached by no run. The top's DRC with the kit's extra rules ended clean on the GDS of release 1.0 (run X1, 2 h 42 min), and no extra-rule run has ended on the GDS of release 1.1, which differs from it at the top in the clock mux wiring and the repairs after it. The kit's own Liberty folder holds
-a later revision of the cell views (0.1.4) than the platform's copies that the
-flow and the sign-off read (0.1.3). With those views the worst func path of
-release 1.0 read 0.19 ns slower, and flat timing of release 1.1 misses hold at
-the fast corner by up to 0.038 ns at the sampler ports and 0.010 ns between
-registers (run R5), while setup keeps +0.205 ns.
-The run records in `runs/` say what was run and what was not.
+## Release 1.1
+
+Release 1.1 is commit `e257de4`, run R6 in a clone with an empty build folder:
+the partition and the top ended in SIGNOFF PASS at their record runs (30 and
+32 checks) and at the release bars (31 and 33), and the own checks passed 9 of
+9. Its record is `runs/release_1_1.rst`. Release 1.2 keeps its partition and
+its top's layout below the metal layers.
 
 ## Targets
 
-Results come from run R6, the release runs of commit `e257de4` (`R6-P` for
-the partition, `R6-T` for the top, and the own checks of the same clone)
-unless the row names another run. Timing is at the slow corner (1.08 V, 125 C)
+Results come from run R7, release 1.2: the partition's release run `R7-P`,
+the changed top's record run `R7-T`, and the own checks on the same layouts.
+A row that names R6 is release 1.1's and holds for 1.2 because the change
+leaves it unchanged (the partition, the placement, the cell counts). Timing is at the slow corner (1.08 V, 125 C)
 for setup and the fast corner (1.32 V, -40 C) for hold, with 5% OCV and
 extracted parasitics.
 
@@ -105,7 +118,7 @@ extracted parasitics.
 | Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20; lines and branches 98.9% and 97.8% (partition) | R6-T, R6-P | met |
 | Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R6-P | met |
 | Setup and hold, top | met | +0.343 ns, +0.054 ns | R6-T | met |
-| Setup and hold, flat across levels | met in every mode | worst between registers +0.343 ns setup (func, slow) and +0.036 ns hold (shift, fast, capture request synchronizer of `u_part3`); at the ports +0.018 ns hold (`smp_data` of `u_part3`, shift, fast) | R6 flat timing | met |
+| Setup and hold, flat across levels | met in every mode | worst between registers +0.335 ns setup (func, slow) and +0.038 ns hold (shift, fast); at the ports +0.020 ns hold (shift, fast); every net across a partition edge annotated in full | R7 flat timing | met |
 | Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.645% VDD and 0.762% VSS top | R6-P, R6-T | met |
 | Static IR drop at 1.25 times that power | 2% across both levels | 0.947% VDD, 1.042% VSS | R6 total IR | met |
 | Power, workload window | reported | 67.5 mW a partition, 358.0 mW the top with its partitions | R6-P, R6-T | - |
@@ -114,13 +127,13 @@ extracted parasitics.
 | LVS | clean | clean at both levels | R6-P, R6-T | met |
 | Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's); most filled 800 um window within the kit's 75% | R6 | met |
 | Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.11% top, every square | R6 | met |
-| Spare cells | a group within 100 um of every cell | 90.5 um partition, 85.8 um top | R6 | met |
+| Spare cells | a group within 100 um of every cell | 90.5 um partition; top 99.1 um after the change used 24 groups (85.8 um before) | R6-P, R7 spare reach | met |
 | Port buffers | a buffer at each port | every port at both levels | R6 | met |
-| MBIST and TAP on final netlists | pass | pass, with a stuck-at and a coupling fault found in the macro that holds it | R6 | met |
-| Scan shift through all chains | every chain | 20 of 20 on final netlists | R6 | met |
+| MBIST and TAP on final netlists | pass | pass on the changed top's netlist with the patched bench (its memory-test run checks the full-frame count kept through the run) | R7 | met |
+| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the change's 24 flops are on no chain | R7 | met |
 | Partition size | about 16,000 cells | 16,371 synthesized, 15,818 logic cells placed | R6-P | met |
 | Top size | about 12,000 cells | 25,350 synthesized: the top holds the storage listed in the specification, section 10.1 (receive buffers, record FIFOs, photon counters and the output FIFO's wrappers) | R6-T | above the estimate, within the sign-off's 1.5 times the planned 24,000 |
-| Placed cells | about 76,000 | 157,984 placed, fill aside; 117,395 of logic, buffers and trees | R6 cell counts | see below |
+| Placed cells | about 76,000 | 157,984 placed, fill aside: 2.08 times the estimate, 81,984 over it. Logic, buffers and trees are 117,395 (1.54 times), for the top's storage of the specification, section 10.1, and the repair buffers; decap (28,945), spares (9,945) and antenna diodes (1,699) are the rest, which the estimate does not count | R6 cell counts (unchanged in 1.2) | above the estimate |
 | Outlines | partition about 1.6:1, top about 5:2; die goals 1,222,000 and 7,960,000 um2 | 878.40 x 1,391.04 um (1.58, 1,221,890 um2); 4,461.12 x 1,784.16 um (2.50, 7,959,352 um2) | R6 | met |
 | Keep-out | about a tenth of the die, between the third and fourth partitions | 589.44 x 1,391.04 um, 10.3% | R6 | met |
 | Bank channel mouths | under 60% of Metal3 and Metal5 tracks | 45.0% to 52.7% of both together, at most 59.7% on Metal3 alone | R6 mouth tracks | met |
@@ -178,22 +191,26 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's unit tests; sign-off's lock, design, bench, mutant and
-coverage checks at both levels; the four-state reset bench on the RTL; the
+It runs the model's unit tests; the lint of the RTL and of the patched RTL;
+sign-off's lock, design, bench, mutant and coverage checks at both levels (the
+top's on the patched RTL and bench); the four-state reset bench on the RTL; the
 partition flow through global placement with its constraint, macro and supply
 checks; the equivalence check of that netlist against the RTL; early sign-off
 at both levels; the floorplan check; and the scan shift bench on the stitched
 partition.
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command at both
-levels (the partition beside the top's layout) and then the project's own
+`make signoff` rebuilds both levels of release 1.1 to GDS, applies the
+metal-only change of release 1.2 to the top (`make pnr-top-eco`), writes the
+digests of the base layouts, runs the sign-off command on the partition and
+the changed top (`signoff/etdc_top-eco1.toml`) and then the project's own
 checks on the final layouts; `SIGNOFF_FLAGS=--record` writes the record, and
 `make release` then runs the release bars at both levels (the sign-off takes
 `--record` and `--release` only in runs of their own). `signoff run signoff/etdc_top-extra.toml --only drc` runs the
 kit's extra DRC rules on the top. Other targets: `make synth`, `make pnr-part`,
 `make pnr-part-views`, `make pnr-top`, `make handoff`, `make doc-pins`,
-`make cell-counts`, `make cases` (regenerates `tests/cases/` from `model/`)
-and `make lint`.
+`make cell-counts`, `make cases` (regenerates `tests/cases/` from `model/`),
+`make eco-src` (the patched copy of the RTL and bench in `build/eco/src`),
+`make lint`, `make lint-eco`, `make base-digests` and `make check-base-xor`.
 
 ## Contents
 
@@ -210,3 +227,5 @@ and `make lint`.
 | `doc/` | specification, interface, integration notes with their generated pin tables, design review |
 | `runs/` | run table and run records |
 | `tools/` | tool layer: synthesis script, make includes, tool notes |
+| `eco/` | the patch of release 1.2's change and the digests of release 1.1's base layouts |
+| `lint/` | lint waivers, each by rule, file and line |

@@ -164,6 +164,20 @@ through all 20 chains; the reset X simulation; the bench's memory-test run on
 the final netlists with the patched bench; both floorplan checks; the mouth
 tracks; decap and spare reach; and the XOR below Metal1.
 
+The flat timing with the kit's later cell views (0.1.4, ``FLAT_LIB_DIR`` at
+``libs.ref``) gave, on the same layouts::
+
+    func      slow        0.142      0.000      0.034      0.000 |      0.142      0.346      1.108      0.034
+    func      fast        2.095      0.000     -0.023     -2.123 |      2.095      0.070      2.399     -0.023
+    shift     slow        5.126      0.000      0.005      0.000 |     16.636      0.227      5.126      0.005
+    shift     fast        8.141      0.000     -0.037     -5.204 |     18.357     -0.010      8.141     -0.037  negative
+
+The hold misses are those of release 1.1 (0.038, 0.024 and 0.010 ns there),
+at the sampler ports of ``u_part3``. A metal-only change can't add delay on
+those 256 ports. The next job that rebuilds the layout should repair the
+partition's sampler input paths for hold against the 0.1.4 views, with a
+margin of 0.05 ns on ``smp_data`` at the fast corner.
+
 Not run for release 1.2
 =======================
 

@@ -74,7 +74,7 @@ times that (flat timing covers the real load); the MBIST controller samples
 the asynchronously asserted core reset as data, so a start that meets the
 assertion may be flagged or not (a lint waiver gives the reason). The kit's
 own Liberty folder holds a later revision of the cell views (0.1.4) than the
-platform's copies that the flow and the sign-off read (0.1.3); with those views release 1.1 missed flat hold by up to 0.038 ns at `smp_data` of `u_part3` (shift, fast), and the run on 1.2 was started at this commit. A
+platform's copies that the flow and the sign-off read (0.1.3); with those views the flat timing of 1.2 keeps setup (+0.142 ns) but misses hold at the fast corner by 0.037 ns at the `smp_data` ports of `u_part3` in shift mode, by 0.023 ns at the ports in func mode and by 0.010 ns between registers in shift mode (1.1: 0.038, 0.024 and 0.010 ns). A
 metal-only change can't add hold delay on those 256 ports: the next job that
 rebuilds the layout should repair the partition's sampler input paths for
 hold against the 0.1.4 views (a hold margin of 0.05 ns on `smp_data` at the

@@ -43,7 +43,7 @@ The sign-off runs of release 1.2, in the working build of this session:
 | Level | Run | Verdict |
 |---|---|---|
 | `etdc_part` | release (R7-P) | SIGNOFF PASS, 31 checks, the figures of release 1.1 |
-| `etdc_top-eco1` | record (R7-T) | every check that had ended passed but one goal: DRC (main rules) and levels passed as well, and `cells_removed` read 14 against its goal of 0, because the 14 tie cells whose spares were all taken lost their output nets and drop out of the netlist that the check reads (all 94,182 instances stay in the layout, as the digest shows); this is listed in `signoff/pending`. Faults and record were still running at this commit |
+| `etdc_top-eco1` | record (R7-T) | every check that had ended passed but one goal: DRC (main rules) and levels passed as well, and `cells_removed` read 14 against its goal of 0, although the start and final netlists and placements that the check writes hold the same 94,182 instances in the same places; the cause, perhaps the cells that the change leaves without an output net, is not yet traced, and the miss is listed in `signoff/pending`. Faults and record were still running at this commit |
 | `etdc_top-eco1` | release | not run in this session |
 
 In R7-T the changed top passed slack in every mode and corner (setup and

@@ -136,11 +136,21 @@ Sign-off of what ships
 
 The partition's release run (R7-P) passed the release bars with the figures
 of release 1.1: SIGNOFF PASS, 31 checks, setup +0.524 ns, hold +0.099 ns,
-67.5 mW. The changed top's record run (R7-T) passed every check that had
-ended when this record was written: slack in every mode and corner, equiv,
-rtl, bench, gatesim, mutants, coverage, frozen, rebuilt, clocks, crossings,
-electrical, ir, power, routing, antenna and lvs. DRC, faults and the record
-were still running.
+67.5 mW. The changed top's record run (R7-T) ended in SIGNOFF FAIL on one
+goal: 32 checks passed (slack in every mode and corner, equiv, rtl, bench,
+gatesim, mutants, coverage, frozen, rebuilt, clocks, crossings, electrical,
+ir, power, routing, antenna, lvs, DRC with the main rules, levels and faults
+9 of 9), with setup +0.335 ns, hold +0.063 ns and 358.4 mW. The frozen
+figures were 0 cells added, moved and resized and 220 nets rerouted, but
+``cells_removed`` read 14 against the goal of 0::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail cells_removed: 14 (at most 0)
+
+The start and final netlists and placements that the check writes hold the
+same 94,182 instances in the same places, so the count is not yet traced;
+it stands in the pending list. Total IR over both levels passed at 0.950 %
+(VDD) and 1.052 % (VSS) at 1.25 times the workload's power.
 
 The ``frozen`` check kept the base layers, pins, pin order and outline of the
 rebuilt base. The ``rebuilt`` check found the digests of the rebuilt base top,

@@ -56,6 +56,7 @@ E7     change, split decision   routed        +0.156    0         +0.103   -    
 E8     change, flag half way    routed        +0.533    0         +0.103   -        0     1,023,844   release_1_2.rst
 E9     change, clock leaves     routed        +0.533    0         +0.103   -        0     1,023,844   release_1_2.rst
 R7-P   partition, release       whole run     +0.524    0         +0.099   -        0     519,321     release_1_2.rst
+R7-T   changed top, record      whole run     +0.335    0         +0.063   -        0     1,023,844   release_1_2.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last

@@ -37,3 +37,23 @@ etdc_top,setup_slack_ns,0.343326
 etdc_top,synth_cells,25350
 etdc_top,timed_endpoints,82719
 etdc_top,wire_length_um,2.99732e+06
+etdc_top-eco1,bench_cycles,12277
+etdc_top-eco1,bench_fill_end_ns,2895.27
+etdc_top-eco1,bench_fill_start_ns,232.05
+etdc_top-eco1,bench_readout_events_per_cycle,2
+etdc_top-eco1,bench_single_partition_events_per_cycle,2
+etdc_top-eco1,bench_sparse_events_per_cycle,2
+etdc_top-eco1,cell_area_um2,925404
+etdc_top-eco1,core_area_um2,7.55407e+06
+etdc_top-eco1,die_area_um2,7.95935e+06
+etdc_top-eco1,excepted_endpoints,8346
+etdc_top-eco1,exceptions,55
+etdc_top-eco1,hold_slack_ns,0.062976
+etdc_top-eco1,max_delays_ns,57
+etdc_top-eco1,multicycles,3
+etdc_top-eco1,period_ns,7.14
+etdc_top-eco1,power_mw,358.362
+etdc_top-eco1,setup_slack_ns,0.335278
+etdc_top-eco1,synth_cells,25139
+etdc_top-eco1,timed_endpoints,82911
+etdc_top-eco1,wire_length_um,3.04316e+06

@@ -43,7 +43,7 @@ The sign-off runs of release 1.2, in the working build of this session:
 | Level | Run | Verdict |
 |---|---|---|
 | `etdc_part` | release (R7-P) | SIGNOFF PASS, 31 checks, the figures of release 1.1 |
-| `etdc_top-eco1` | record (R7-T) | every check that had ended passed but one goal: DRC (main rules) and levels passed as well, and `cells_removed` read 14 against its goal of 0, although the start and final netlists and placements that the check writes hold the same 94,182 instances in the same places; the cause, perhaps the cells that the change leaves without an output net, is not yet traced, and the miss is listed in `signoff/pending`. Faults and record were still running at this commit |
+| `etdc_top-eco1` | record (R7-T) | SIGNOFF FAIL on one goal alone: 32 checks passed (faults 9 of 9, DRC with the main rules, levels; setup +0.335 ns, hold +0.063 ns, 358.4 mW, 220 nets rerouted, no cell added, moved or resized), and `cells_removed` read 14 against its goal of 0, although the start and final netlists and placements that the check writes hold the same 94,182 instances in the same places; the cause, perhaps the cells that the change leaves without an output net, is not yet traced, and the miss is listed in `signoff/pending`. |
 | `etdc_top-eco1` | release | not run in this session |
 
 In R7-T the changed top passed slack in every mode and corner (setup and
@@ -52,7 +52,7 @@ patched netlist and the RTL comparison, the bench and the simulation of the
 final netlist, mutants and coverage on the patched RTL, the `frozen` check
 (base layers, pins, pin order and outline kept), the `rebuilt` digests,
 clocks, crossings, electrical limits, IR, power, routing, antennas and LVS.
-The own checks on the changed layout that ran passed 10 of 10: flat timing in every
+The own checks on the changed layout passed 11 of 11: total IR 0.950 % VDD and 1.052 % VSS at 1.25 times the workload's power, flat timing in every
 mode (setup +0.335 ns between registers, hold +0.038 ns, ports +0.020 ns),
 scan shift through all 20 chains, the reset X simulation,
 the bench's memory-test run on the final netlists, both floorplan checks, the

@@ -128,9 +128,10 @@ global_route -start_incremental
 source $::env(PNR_ECO_PLAN)
 
 # A net left with no load (a tie net whose spares were all taken, or the old
-# cone's last net) is removed with its wires, and its driver's output stays
-# open as a spare's does.
-set removed 0
+# cone's last net) keeps its driver and loses only its wires: a tie cell
+# whose output net were removed would be left with no connection at all,
+# which reads as a removed cell in a netlist comparison.
+set unloaded 0
 foreach name [dict keys $touched] {
   set net [$block_db findNet $name]
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -138,16 +139,7 @@ foreach name [dict keys $touched] {
   }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] == 0} {
-    foreach iterm [$net getITerms] {
-      eco_edit $iterm NULL
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    incr removed
+    incr unloaded
   }
 }
 
@@ -160,7 +152,7 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-puts "eco: [dict size $touched] nets rerouted, $created created, $removed removed"
+puts "eco: [dict size $touched] nets rerouted, $created created, $unloaded left with their driver only"
 
 # ------------------------------------------------------------------------------
 # Route

@@ -87,7 +87,18 @@ def check_netlist(path, level, partitions):
     if spares == 0 or scan == 0 or blocks != partitions:
         raise HandoffError(f"{path}: {spares} spare cells, {scan} scan flops, {blocks} partitions "
                            f"({partitions} expected)")
-    return f"{scan} scan flops, {spares} spare cells" + (f", {blocks} partition instances" if partitions else "")
+    # A spare gate or flop that a change has taken drives a net; the tie cells
+    # of each group always do, so they are counted apart.
+    gates = used = 0
+    for cell, body in re.findall(r"^\s*(sg13g2_\w+)\s+\\?spare_\S+\s*\((.*?)\);", text, re.M | re.S):
+        if cell.startswith("sg13g2_tie"):
+            continue
+        gates += 1
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        used += any(pins.get(pin, "").strip() for pin in ("Y", "Q", "X"))
+    return (f"{scan} scan flops, {spares} spare cells ({gates} gates and flops: {used} used, "
+            f"{gates - used} remaining; {spares - gates} tie cells)"
+            + (f", {blocks} partition instances" if partitions else ""))
 
 
 def check_liberty(path, level, corner):

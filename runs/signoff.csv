@@ -48,12 +48,12 @@ etdc_top-eco1,core_area_um2,7.55407e+06
 etdc_top-eco1,die_area_um2,7.95935e+06
 etdc_top-eco1,excepted_endpoints,8346
 etdc_top-eco1,exceptions,55
-etdc_top-eco1,hold_slack_ns,0.062976
+etdc_top-eco1,hold_slack_ns,0.063101
 etdc_top-eco1,max_delays_ns,57
 etdc_top-eco1,multicycles,3
 etdc_top-eco1,period_ns,7.14
 etdc_top-eco1,power_mw,358.362
-etdc_top-eco1,setup_slack_ns,0.335278
+etdc_top-eco1,setup_slack_ns,0.332077
 etdc_top-eco1,synth_cells,25139
 etdc_top-eco1,timed_endpoints,82911
-etdc_top-eco1,wire_length_um,3.04316e+06
+etdc_top-eco1,wire_length_um,3.04312e+06

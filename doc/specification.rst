@@ -1554,8 +1554,10 @@ simulated again, and every register's D pin and the clock and reset pins of
 the new flops must compute as in the patched netlist.
 
 The layout stage rewires the spares, removes the wires of every net whose
-pins changed, and lets the router draw those nets again. No instance is
-added, removed, moved or resized, filler cells included. The GDS takes the
+pins changed, and lets the router draw those nets again. A net left with no
+load, such as a tie net whose spares were all taken, stays on its driver, so
+no cell is left without a connection. No instance is added, removed, moved or
+resized, filler cells included. The GDS takes the
 fill below Metal1 from the base's GDS and draws only metal fill again.
 
 12.2  Result

@@ -122,43 +122,98 @@ The plan (``scripts/eco_plan.py``) found 24 registers added and 8 changed
 computing otherwise. It rewrote NOR and mux gates into other kinds until 15
 groups at least could hold them, and it placed the spares by annealing,
 first on wire length and then on an estimate of each path's delay. The layout stage then
-rewired 90 spares and 8 snapshot flops' D pins, created 90 nets, removed 24
-(tie nets whose spares were all taken and the old last net of each snapshot
-cone) and rerouted 156 nets, with no violation left by the router and none by
-the antenna check. Only metal and vias changed (Metal1 to Metal5 and Via1 to
-Via4). The cells used are listed below, as the plan's report gives them.
+rewired 90 spares and 8 snapshot flops' D pins, created 90 nets and rerouted
+180, with no violation left by the router and none by the antenna check.
+Twenty-four nets were left with no load: the tie nets whose spares were all
+taken and the old last net of each snapshot cone. Each keeps its driver and
+loses only its wires (run R8 below gives why). Only metal and vias changed
+(Metal1 to Metal5 and Via1 to Via4). The cells used are listed below, as the
+plan's report gives them.
 
 .. include:: eco_cells.txt
    :literal:
 
-Sign-off of what ships
-======================
+Run R7: the removed-cell count
+==============================
 
-The partition's release run (R7-P) passed the release bars with the figures
-of release 1.1: SIGNOFF PASS, 31 checks, setup +0.524 ns, hold +0.099 ns,
-67.5 mW. The changed top's record run (R7-T) ended in SIGNOFF FAIL on one
-goal: 32 checks passed (slack in every mode and corner, equiv, rtl, bench,
-gatesim, mutants, coverage, frozen, rebuilt, clocks, crossings, electrical,
-ir, power, routing, antenna, lvs, DRC with the main rules, levels and faults
-9 of 9), with setup +0.335 ns, hold +0.063 ns and 358.4 mW. The frozen
-figures were 0 cells added, moved and resized and 220 nets rerouted, but
-``cells_removed`` read 14 against the goal of 0::
+The first sign-off of what ships ran in the working build. The partition's
+release run (R7-P) passed the release bars with the figures of release 1.1:
+SIGNOFF PASS, 31 checks, setup +0.524 ns, hold +0.099 ns, 67.5 mW. The
+changed top's record run (R7-T) passed 32 checks and failed one goal::
 
     FAIL  goals        5 of 6 items passed, 0 s
             fail cells_removed: 14 (at most 0)
 
-The start and final netlists and placements that the check writes hold the
-same 94,182 instances in the same places, so the count is not yet traced;
-it stands in the pending list. Total IR over both levels passed at 0.950 %
-(VDD) and 1.052 % (VSS) at 1.25 times the workload's power.
+The start and final netlists and placements that the ``frozen`` check writes
+held the same 94,182 instances in the same places. The 14 were the tie cells
+of groups whose spares the change had all taken. The layout stage then
+removed each net left with no load, so these tie cells ended with no
+connection at all, and a cell with no connection is read as gone from the
+netlist, as a filler cell is. The stage now keeps such a net on its driver
+and removes only its wires. A ``frozen`` run on the changed layout then read
+0 cells removed and 218 nets rerouted.
+
+Run R8: release 1.2 from a clean checkout
+=========================================
+
+Release 1.2 was built and signed off in a clone of commit ``a362c56`` with an
+empty build folder, by ``make signoff SIGNOFF_FLAGS=--record``, followed by
+the release bars at both levels. The clone rebuilt both levels of release 1.1,
+resynthesized the patched top, planned and made the change, and wrote the
+GDS. The ``rebuilt`` check found the rebuilt base top, the rebuilt partition
+and the changed top equal to the committed digests of release 1.1's layouts,
+and the changed top's DEF and GDS were byte for byte those of the working
+build.
+
+=================  ==================  ================================================
+Level              Run                 Result
+=================  ==================  ================================================
+``etdc_part``      record (R8-P)       SIGNOFF PASS, 30 checks
+``etdc_part``      release bars        SIGNOFF PASS, 31 checks
+``etdc_top-eco1``  record (R8-T)       SIGNOFF PASS, 33 checks
+``etdc_top-eco1``  release bars        SIGNOFF PASS, 34 checks (faults 9 of 9)
+=================  ==================  ================================================
+
+The last lines of the two release-bar runs::
+
+    SIGNOFF PASS etdc_part: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS etdc_top-eco1: 34 passed
+
+The figures of the changed top's record run, with those of release 1.1's top
+(R6-T) beside them:
+
+=========================  ===============  ===============
+Figure                     R6-T (1.1)       R8-T (1.2)
+=========================  ===============  ===============
+setup slack                +0.343 ns        +0.332 ns
+hold slack                 +0.054 ns        +0.063 ns
+power, workload            358.0 mW         358.4 mW
+IR drop, VDD and VSS       0.645, 0.762 %   0.647, 0.770 %
+mutants, all and control   27/30, 20/20     27/30, 20/20
+cells added, removed       -                0, 0
+cells moved, resized       -                0, 0
+nets rerouted              -                218
+=========================  ===============  ===============
+
+::
+
+    PASS  frozen       4 of 4 items passed, 521 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3662 s
+    SIGNOFF PASS etdc_top-eco1: 33 passed; not applicable: record
+
+The surviving mutants of the patched RTL's draw are 3 (an MBIST address bit
+of ``u_part2`` in the ENTER state), 13 (the capture acknowledge toggle of
+``u_part3`` left unreset) and 29 (``entry1_valid_q[1]`` of ``u_part3`` stuck
+at 0), the survivors that the record of run M2 and of the frame-wrap runs
+give the reasons for.
 
 The ``frozen`` check kept the base layers, pins, pin order and outline of the
-rebuilt base. The ``rebuilt`` check found the digests of the rebuilt base top,
-the rebuilt partition and the changed top equal to the committed digests of
-release 1.1's layouts. The XOR of every layer below Metal1 between the base's
-GDS and the changed one found no shape on any of the 11 layers present (Activ
-and its fill, GatPoly, Cont, pSD, NWell, the SRAM and boundary layers and the
-text layer)::
+rebuilt base. The XOR of every layer below Metal1 between the base's GDS and
+the changed one found no shape on any of the 11 layers present (Activ and its
+fill, GatPoly, Cont, pSD, NWell, the SRAM and boundary layers and the text
+layer)::
 
     PASS base-xor: 11 layers, no shape
 
@@ -167,20 +222,47 @@ of 357 groups whole and 24 used::
 
     PASS spares: 333 of 357 groups whole, 24 used, every cell within 99.1 um of a whole group
 
-The own checks on the changed layout passed: flat timing in every mode
-(setup +0.335 ns between registers, hold +0.038 ns in shift mode at the fast
-corner, +0.020 ns at the ports), with 0 partly annotated drivers; scan shift
-through all 20 chains; the reset X simulation; the bench's memory-test run on
-the final netlists with the patched bench; both floorplan checks; the mouth
-tracks; decap and spare reach; and the XOR below Metal1.
+The own checks on the changed layout passed 11 of 11: scan shift through all
+20 chains, the reset X simulation, the bench's memory-test run on the final
+netlists with the patched bench, total IR, flat timing in every mode, both
+floorplan checks, the mouth tracks, decap and spare reach, and the XOR below
+Metal1. Flat timing joined both levels' final netlists and the sign-off's
+extraction at each corner, with no partly annotated driver::
+
+    mode      corner  setup WNS  setup TNS   hold WNS   hold TNS |  reg setup   reg hold port setup  port hold
+    func      slow        0.332      0.000      0.118      0.000 |      0.332      0.372      1.244      0.118
+    func      fast        2.130      0.000      0.033      0.000 |      2.130      0.099      2.486      0.033
+    shift     slow        5.210      0.000      0.090      0.000 |     16.738      0.294      5.210      0.090
+    shift     fast        8.204      0.000      0.020      0.000 |     18.432      0.038      8.204      0.020
+
+Total IR over both levels was 0.950 % (VDD) and 1.052 % (VSS) at 1.25 times
+the workload's power, against 2 %.
+
+Extra DRC rules (run X2)
+========================
+
+The kit's extra rules ran on the changed top's final GDS in the working build
+(``signoff run signoff/etdc_top-extra.toml --only drc``). That GDS has the
+SHA-256 ``da8d7258...f47f091``, the same bytes as the one of run R8. The run
+took 6,624 s (1 h 50 min) and ended clean, with the partition as a black box
+(its own GDS passes the main rules in its sign-off)::
+
+    PASS  drc          3 of 3 items passed, 6624 s
+            ran 862 KLayout rules, density; 0 violations
+
+It did not run alone on the machine: the clean-checkout build and sign-off of
+run R8 ran beside it for its whole length.
+
+Timing with the kit's later cell views
+======================================
 
 The flat timing with the kit's later cell views (0.1.4, ``FLAT_LIB_DIR`` at
-``libs.ref``) gave, on the same layouts::
+``libs.ref``) gave, on the layouts of run R8::
 
-    func      slow        0.142      0.000      0.034      0.000 |      0.142      0.346      1.108      0.034
+    func      slow        0.139      0.000      0.034      0.000 |      0.139      0.346      1.108      0.034
     func      fast        2.095      0.000     -0.023     -2.123 |      2.095      0.070      2.399     -0.023
-    shift     slow        5.126      0.000      0.005      0.000 |     16.636      0.227      5.126      0.005
-    shift     fast        8.141      0.000     -0.037     -5.204 |     18.357     -0.010      8.141     -0.037  negative
+    shift     slow        5.126      0.000      0.005      0.000 |     16.635      0.227      5.126      0.005
+    shift     fast        8.141      0.000     -0.037     -5.145 |     18.357     -0.010      8.141     -0.037  negative
 
 The hold misses are those of release 1.1 (0.038, 0.024 and 0.010 ns there),
 at the sampler ports of ``u_part3``. A metal-only change can't add delay on
@@ -188,15 +270,36 @@ those 256 ports. The next job that rebuilds the layout should repair the
 partition's sampler input paths for hold against the 0.1.4 views, with a
 margin of 0.05 ns on ``smp_data`` at the fast corner.
 
-Not run for release 1.2
-=======================
+Hand-off
+========
 
-- The changed top at the release bars (``--release``), which needs the
-  record of R7-T.
-- ``make signoff`` from a clean checkout. The runs above were made in the
-  working build; the ``rebuilt`` digests show its base layouts equal to a
-  fresh rebuild of release 1.1's.
-- ``make handoff`` from the changed top.
-- The kit's extra DRC rules on the final GDS of 1.2: a run was started beside
-  R7-T and had not ended when this record was written. Earlier runs on
-  intermediate GDS files of the change were stopped when the change moved on.
+``make handoff`` gathered the views of release 1.2 from the layouts and record
+runs of run R8, in the same build folder, at commit ``366a05d`` (which adds the
+hand-off's count of used spares and the record to ``a362c56``). It wrote 90
+files, 469.9 MB. The head of its manifest::
+
+    # sign-off of etdc_top: PASS
+    # sign-off of etdc_part: PASS
+    # etdc_top netlist: 8704 scan flops, 3213 spare cells (2499 gates and flops: 90 used, 2409 remaining; 714 tie cells), 4 partition instances
+    # etdc_top abstract: 1150 pins, keep-out obstructed on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+    # etdc_part netlist: 3875 scan flops, 1683 spare cells (1309 gates and flops: 0 used, 1309 remaining; 374 tie cells)
+         152561918  da8d72589a766e49b40f6f9560c6115e9f889e3a77d154d047094a68bf47f091  etdc_top/etdc_top.gds
+
+The most filled 800 um window of the changed top is 64.3 % of Metal5, against
+the kit's 75 %, and every layer of the level passes the density deck.
+
+Not run or open
+===============
+
+- The extra DRC rules ran beside the clean-checkout run, not alone on the
+  machine, and with the partition as a black box. The partition's GDS is
+  release 1.1's and was not run with the extra rules in this release.
+- The surviving mutants 3, 13 and 29 of the patched RTL's draw stay, with the
+  reasons of the earlier records. Mutant 3 acts only after a BIST run is
+  stopped in its ENTER state, which no test does (coverage lists those lines
+  of the MBIST controller as missed). By argument from the RTL, not by a
+  run, its address bit then reaches no output: the SRAMs take the BIST
+  address only with their memory enable, which is set in the march alone,
+  and the march clears the count before its first access. A bench case that
+  stops a run in ENTER would cover those lines; it was not added.
+- Flat hold with the kit's 0.1.4 cell views misses by up to 0.037 ns, as above.

@@ -57,6 +57,9 @@ E8     change, flag half way    routed        +0.533    0         +0.103   -    
 E9     change, clock leaves     routed        +0.533    0         +0.103   -        0     1,023,844   release_1_2.rst
 R7-P   partition, release       whole run     +0.524    0         +0.099   -        0     519,321     release_1_2.rst
 R7-T   changed top, record      whole run     +0.335    0         +0.063   -        0     1,023,844   release_1_2.rst
+R8-P   partition, 1.2, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_2.rst
+R8-T   changed top, 1.2, clone  whole run     +0.332    0         +0.063   -        0     1,023,844   release_1_2.rst
+X2     top extra DRC rules, 1.2 DRC           -         -         -        -        0     -           release_1_2.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last

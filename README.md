@@ -20,7 +20,7 @@ supply band along the north edge. The routed partition is in
 
 ## Release 1.2
 
-Release 1.2 is the change at commit `fa1c48a` and its record in the commits after it. It is release 1.1 with the full-frame count
+Release 1.2 is commit `a362c56`. It is release 1.1 with the full-frame count
 in top-slice bits [31:24]: the number of frames in which the output FIFO held
 all 512 words in at least one core cycle, 8 bits, saturating (specification,
 section 4.8; interface specification, section 5.2). The count was added as a
@@ -33,52 +33,64 @@ copy. `make pnr-top-eco` synthesizes the patched top in the spare groups'
 kinds, maps the cones of the new and changed registers onto spare cells of
 the routed base (`scripts/eco_plan.py`), rewires them and lets the router
 redraw only the touched nets (`flow/etdc_top/eco.tcl`), and writes a GDS whose
-fill below Metal1 is the base's. The change uses 90 spare cells in 24 groups
-and reroutes 156 nets; no cell is added, removed, moved or resized. The run
-record `runs/release_1_2.rst` gives the cells with their places and the nine
-attempts (E1 to E9) that led there.
+fill below Metal1 is the base's. The change uses 90 spare cells in 24 groups;
+no cell is added, removed, moved or resized, and the sign-off counts 218 nets
+rerouted. The run record `runs/release_1_2.rst` gives the cells with their
+places, the nine attempts (E1 to E9) that led there, and the runs below.
 
-The sign-off runs of release 1.2, in the working build of this session:
+A clone of `a362c56` with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record` and then the release bars at both levels (run R8):
 
-| Level | Run | Verdict |
+| Level | Record run | Release bars |
 |---|---|---|
-| `etdc_part` | release (R7-P) | SIGNOFF PASS, 31 checks, the figures of release 1.1 |
-| `etdc_top-eco1` | record (R7-T) | SIGNOFF FAIL on one goal alone: 32 checks passed (faults 9 of 9, DRC with the main rules, levels; setup +0.335 ns, hold +0.063 ns, 358.4 mW, 220 nets rerouted, no cell added, moved or resized), and `cells_removed` read 14 against its goal of 0, although the start and final netlists and placements that the check writes hold the same 94,182 instances in the same places; the cause, perhaps the cells that the change leaves without an output net, is not yet traced, and the miss is listed in `signoff/pending`. |
-| `etdc_top-eco1` | release | not run in this session |
+| `etdc_part` | SIGNOFF PASS, 30 checks (R8-P) | SIGNOFF PASS, 31 checks |
+| `etdc_top-eco1` | SIGNOFF PASS, 33 checks (R8-T) | SIGNOFF PASS, 34 checks |
 
-In R7-T the changed top passed slack in every mode and corner (setup and
-hold, the change's exceptions included), equivalence with the resynthesized
-patched netlist and the RTL comparison, the bench and the simulation of the
-final netlist, mutants and coverage on the patched RTL, the `frozen` check
-(base layers, pins, pin order and outline kept), the `rebuilt` digests,
-clocks, crossings, electrical limits, IR, power, routing, antennas and LVS.
-The own checks on the changed layout passed 11 of 11: total IR 0.950 % VDD and 1.052 % VSS at 1.25 times the workload's power, flat timing in every
-mode (setup +0.335 ns between registers, hold +0.038 ns, ports +0.020 ns),
-scan shift through all 20 chains, the reset X simulation,
-the bench's memory-test run on the final netlists, both floorplan checks, the
-mouth tracks, decap and spare reach (99.1 um) and the XOR below Metal1.
-**Release 1.2 is not signed off**: the changed top has not been run at the
-release bars, no clean checkout has run `make signoff` for it, `make handoff`
-has not been rebuilt from it, and the kit's extra DRC rules have not ended on
-its GDS (a run on the final GDS was started beside the sign-off run). Release 1.1 stays the signed-off release.
+The changed top passed slack in every mode and corner (setup +0.332 ns, hold
++0.063 ns, the change's exceptions included), equivalence with the
+resynthesized patched netlist and the RTL comparison, the bench and the
+simulation of the final netlist, mutants and coverage on the patched RTL, the
+`frozen` check (base layers, pins, pin order and outline kept; cells added,
+removed, moved and resized all 0), the `rebuilt` digests of release 1.1's
+layouts, clocks, crossings, electrical limits, IR, power (358.4 mW), routing,
+antennas, LVS, DRC with the main rules, levels and its faults. The own checks
+on the changed layout passed 11 of 11: total IR 0.950 % VDD and 1.052 % VSS at
+1.25 times the workload's power, flat timing in every mode (setup +0.332 ns
+between registers, hold +0.038 ns, ports +0.020 ns), scan shift through all
+20 chains, the reset X simulation, the bench's memory-test run on the final
+netlists, both floorplan checks, the mouth tracks, decap and spare reach
+(99.1 um after the change, 85.8 um before) and the XOR below Metal1 (no shape
+on any of 11 layers). The kit's extra DRC rules passed on the same GDS
+(862 rules, 0 violations, 1 h 50 min, run X2, the partition as a black box),
+though not alone on the machine: the clean-checkout run shared it. `make handoff` built the views of
+release 1.2 in the same build folder at `366a05d`, which changes only the
+hand-off's netlist summary and the record. **Release 1.2 is signed off**: the
+partition and the changed top ended in SIGNOFF PASS at the release bars, from
+a clean checkout, with the own checks passing.
 
 Open and weak points: the 24 new flops are on no scan chain (0.10 % of the
 flops, specification, section 7.3); the count rises four edges after a full
 cycle, since the FIFO lies 2.4 mm from the ring slice; the spare grid could
 not hold the change near the ring slice, so its cells spread over 1.6 mm of
-the west column and the north strip (run record, E2 to E5); mutants 3, 12 and
-29 of the patched RTL's draw survive within the bars (29 is argued equivalent
-with a proof on the queue, in the run record); the partition's own
+the west column and the north strip (run record, E2 to E5); mutants 3, 13 and
+29 of the patched RTL's draw survive within the bars (the reasons are in the
+records of runs M1 and M2 and of the frame-wrap runs; mutant 3 acts only in a
+BIST run stopped in its ENTER state, which no bench case makes, and coverage
+lists those lines as missed); the partition's own
 constraints load its outputs with 10 fF where the top's wire is about ten
 times that (flat timing covers the real load); the MBIST controller samples
 the asynchronously asserted core reset as data, so a start that meets the
 assertion may be flagged or not (a lint waiver gives the reason). The kit's
 own Liberty folder holds a later revision of the cell views (0.1.4) than the
-platform's copies that the flow and the sign-off read (0.1.3); with those views the flat timing of 1.2 keeps setup (+0.142 ns) but misses hold at the fast corner by 0.037 ns at the `smp_data` ports of `u_part3` in shift mode, by 0.023 ns at the ports in func mode and by 0.010 ns between registers in shift mode (1.1: 0.038, 0.024 and 0.010 ns). A
-metal-only change can't add hold delay on those 256 ports: the next job that
-rebuilds the layout should repair the partition's sampler input paths for
-hold against the 0.1.4 views (a hold margin of 0.05 ns on `smp_data` at the
-fast corner), which is its first item.
+platform's copies that the flow and the sign-off read (0.1.3). With those
+views the flat timing of 1.2 keeps setup (+0.139 ns) but misses hold at the
+fast corner by 0.037 ns at the `smp_data` ports of `u_part3` in shift mode,
+by 0.023 ns at the ports in func mode and by 0.010 ns between registers in
+shift mode (1.1: 0.038, 0.024 and 0.010 ns). A metal-only change can't add
+hold delay on those 256 ports: the next job that rebuilds the layout should
+repair the partition's sampler input paths for hold against the 0.1.4 views
+(a hold margin of 0.05 ns on `smp_data` at the fast corner), which is its
+first item.
 
 Closed in this release: `make lint` passes with a waiver file and runs in
 `make test`, as does the lint of the patched RTL; the spare-reach check
@@ -90,7 +102,8 @@ drivers were partly annotated, and the outside wire of the partitions' output
 nets was missing, up to 0.99 ns on one path); a directed case reaches a frame
 end in the cycle in which a pending record of 255 frames is written; the
 area column of the run table is filled for every run that reached placement
-but two whose layouts can't be rebuilt (PS1, T1).
+but two whose layouts can't be rebuilt (PS1, T1); the extra DRC rules, which
+had never ended on the top, ran to the end on the GDS of 1.2.
 
 ## Release 1.1
 
@@ -102,35 +115,36 @@ its top's layout below the metal layers.
 
 ## Targets
 
-Results come from run R7, release 1.2: the partition's release run `R7-P`,
-the changed top's record run `R7-T`, and the own checks on the same layouts.
-A row that names R6 is release 1.1's and holds for 1.2 because the change
-leaves it unchanged (the partition, the placement, the cell counts). Timing is at the slow corner (1.08 V, 125 C)
+Results come from run R8, release 1.2 from a clean checkout: the record runs
+`R8-P` and `R8-T`, the release bars at both levels, and the own checks on the
+same layouts. A row that names R6 is release 1.1's and holds for 1.2 because
+the change leaves it unchanged (the partition, the placement, the cell
+counts). Timing is at the slow corner (1.08 V, 125 C)
 for setup and the fast corner (1.32 V, -40 C) for hold, with 5% OCV and
 extracted parasitics.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS with the release bars, partition (31 checks) and top (33 checks) | R6-P, R6-T | met |
+| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS at the release bars from a clean checkout, partition (31 checks) and changed top (34 checks) | R8 | met |
 | Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R6-T bench `workload` | met |
 | Throughput, one saturated partition | two events a cycle | 2.000 | R6-T bench `burst` | met |
 | Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R6 bench | met |
-| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20; lines and branches 98.9% and 97.8% (partition) | R6-T, R6-P | met |
-| Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R6-P | met |
-| Setup and hold, top | met | +0.343 ns, +0.054 ns | R6-T | met |
-| Setup and hold, flat across levels | met in every mode | worst between registers +0.335 ns setup (func, slow) and +0.038 ns hold (shift, fast); at the ports +0.020 ns hold (shift, fast); every net across a partition edge annotated in full | R7 flat timing | met |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.645% VDD and 0.762% VSS top | R6-P, R6-T | met |
-| Static IR drop at 1.25 times that power | 2% across both levels | 0.947% VDD, 1.042% VSS | R6 total IR | met |
-| Power, workload window | reported | 67.5 mW a partition, 358.0 mW the top with its partitions | R6-P, R6-T | - |
-| Antennas | none | none at either level | R6 | met |
-| DRC | clean, no waiver | clean at both levels with the kit's main rules (the top's size takes those in a release); the top's release 1.0 GDS also clean with the extra rules | R6-P, R6-T, X1 | met |
-| LVS | clean | clean at both levels | R6-P, R6-T | met |
-| Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's); most filled 800 um window within the kit's 75% | R6 | met |
+| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20 on the patched RTL; partition 29 of 30 and 18 of 20; lines and branches 99.1% and 97.5% (top), 98.9% and 97.8% (partition) | R8-T, R8-P | met |
+| Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R8-P | met |
+| Setup and hold, top | met | +0.332 ns, +0.063 ns | R8-T | met |
+| Setup and hold, flat across levels | met in every mode | worst between registers +0.332 ns setup (func, slow) and +0.038 ns hold (shift, fast); at the ports +0.020 ns hold (shift, fast); every net across a partition edge annotated in full | R8 flat timing | met |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.647% VDD and 0.770% VSS top | R8-P, R8-T | met |
+| Static IR drop at 1.25 times that power | 2% across both levels | 0.950% VDD, 1.052% VSS | R8 total IR | met |
+| Power, workload window | reported | 67.5 mW a partition, 358.4 mW the top with its partitions | R8-P, R8-T | - |
+| Antennas | none | none at either level | R8 | met |
+| DRC | clean, no waiver | clean at both levels with the kit's main rules; the top's release 1.2 GDS also clean with the extra rules (862 rules, 1 h 50 min) | R8-P, R8-T, X2 | met |
+| LVS | clean | clean at both levels | R8-P, R8-T | met |
+| Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's); most filled 800 um window of the changed top 64.3% (Metal5), within the kit's 75% | R8 | met |
 | Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.11% top, every square | R6 | met |
-| Spare cells | a group within 100 um of every cell | 90.5 um partition; top 99.1 um after the change used 24 groups (85.8 um before) | R6-P, R7 spare reach | met |
+| Spare cells | a group within 100 um of every cell | 90.5 um partition; top 99.1 um after the change used 24 groups (85.8 um before) | R6-P, R8 spare reach | met |
 | Port buffers | a buffer at each port | every port at both levels | R6 | met |
-| MBIST and TAP on final netlists | pass | pass on the changed top's netlist with the patched bench (its memory-test run checks the full-frame count kept through the run) | R7 | met |
-| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the change's 24 flops are on no chain | R7 | met |
+| MBIST and TAP on final netlists | pass | pass on the changed top's netlist with the patched bench (its memory-test run checks the full-frame count kept through the run) | R8 | met |
+| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the change's 24 flops are on no chain | R8 | met |
 | Partition size | about 16,000 cells | 16,371 synthesized, 15,818 logic cells placed | R6-P | met |
 | Top size | about 12,000 cells | 25,350 synthesized: the top holds the storage listed in the specification, section 10.1 (receive buffers, record FIFOs, photon counters and the output FIFO's wrappers) | R6-T | above the estimate, within the sign-off's 1.5 times the planned 24,000 |
 | Placed cells | about 76,000 | 157,984 placed, fill aside: 2.08 times the estimate, 81,984 over it. Logic, buffers and trees are 117,395 (1.54 times), for the top's storage of the specification, section 10.1, and the repair buffers; decap (28,945), spares (9,945) and antenna diodes (1,699) are the rest, which the estimate does not count | R6 cell counts (unchanged in 1.2) | above the estimate |
@@ -170,7 +184,7 @@ view that chip integration receives into `build/handoff/`:
 
 | Level | Views |
 |---|---|
-| `etdc_top` | filled GDS merged with the partitions' and the SRAMs', LEF abstract with pins, keep-out and obstructions, Liberty at slow, typical and fast, Verilog netlist with scan, spare cells and partition instances, SPEF at each corner, SDC of each mode |
+| `etdc_top` | filled GDS merged with the partitions' and the SRAMs', LEF abstract with pins, keep-out and obstructions, Liberty at slow, typical and fast, Verilog netlist with scan, partition instances and the spare cells, those the change took and those left, SPEF at each corner, SDC of each mode |
 | `etdc_part` | LEF abstract, Liberty at three corners, GDS, netlist with its spare cells, SPEF at each corner, SDC of each mode |
 | reports | worst setup and hold paths of every mode at slow and fast for each level and flat, IR of each rail at the workload's power and at 1.25 times it with voltage maps, density of every layer with the least and most filled windows, decap share, spare reach, cell counts |
 | pins | pin orders of the sampler array and the readout, the outline with keep-out and taps, the scan chains |

@@ -238,8 +238,8 @@ extraction at each corner, with no partly annotated driver::
 Total IR over both levels was 0.950 % (VDD) and 1.052 % (VSS) at 1.25 times
 the workload's power, against 2 %.
 
-Extra DRC rules (run X2)
-========================
+Extra DRC rules (runs X2 and X3)
+================================
 
 The kit's extra rules ran on the changed top's final GDS in the working build
 (``signoff run signoff/etdc_top-extra.toml --only drc``). That GDS has the
@@ -251,7 +251,12 @@ took 6,624 s (1 h 50 min) and ended clean, with the partition as a black box
             ran 862 KLayout rules, density; 0 violations
 
 It did not run alone on the machine: the clean-checkout build and sign-off of
-run R8 ran beside it for its whole length.
+run R8 ran beside it for its whole length. The same check then ran alone on
+the machine in the build folder of run R8, on its GDS (run X3). It ended clean
+in 5,511 s (1 h 32 min), most of it in one single-threaded part of the deck::
+
+    PASS  drc          3 of 3 items passed, 5511 s
+            ran 862 KLayout rules, density; 0 violations
 
 Timing with the kit's later cell views
 ======================================
@@ -291,9 +296,8 @@ the kit's 75 %, and every layer of the level passes the density deck.
 Not run or open
 ===============
 
-- The extra DRC rules ran beside the clean-checkout run, not alone on the
-  machine, and with the partition as a black box. The partition's GDS is
-  release 1.1's and was not run with the extra rules in this release.
+- The extra DRC rules took the partition as a black box. The partition's GDS
+  is release 1.1's and was not run with the extra rules in this release.
 - The surviving mutants 3, 13 and 29 of the patched RTL's draw stay, with the
   reasons of the earlier records. Mutant 3 acts only after a BIST run is
   stopped in its ENTER state, which no test does (coverage lists those lines

@@ -60,6 +60,7 @@ R7-T   changed top, record      whole run     +0.335    0         +0.063   -    
 R8-P   partition, 1.2, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_2.rst
 R8-T   changed top, 1.2, clone  whole run     +0.332    0         +0.063   -        0     1,023,844   release_1_2.rst
 X2     top extra DRC rules, 1.2 DRC           -         -         -        -        0     -           release_1_2.rst
+X3     the same, alone          DRC           -         -         -        -        0     -           release_1_2.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last

@@ -61,8 +61,9 @@ between registers, hold +0.038 ns, ports +0.020 ns), scan shift through all
 netlists, both floorplan checks, the mouth tracks, decap and spare reach
 (99.1 um after the change, 85.8 um before) and the XOR below Metal1 (no shape
 on any of 11 layers). The kit's extra DRC rules passed on the same GDS
-(862 rules, 0 violations, 1 h 50 min, run X2, the partition as a black box),
-though not alone on the machine: the clean-checkout run shared it. `make handoff` built the views of
+(862 rules and density, 0 violations, the partition as a black box): alone on
+the machine in 1 h 32 min (run X3, in the clean-checkout build), and in
+1 h 50 min beside the clean-checkout run (X2). `make handoff` built the views of
 release 1.2 in the same build folder at `366a05d`, which changes only the
 hand-off's netlist summary and the record. **Release 1.2 is signed off**: the
 partition and the changed top ended in SIGNOFF PASS at the release bars, from
@@ -137,7 +138,7 @@ extracted parasitics.
 | Static IR drop at 1.25 times that power | 2% across both levels | 0.950% VDD, 1.052% VSS | R8 total IR | met |
 | Power, workload window | reported | 67.5 mW a partition, 358.4 mW the top with its partitions | R8-P, R8-T | - |
 | Antennas | none | none at either level | R8 | met |
-| DRC | clean, no waiver | clean at both levels with the kit's main rules; the top's release 1.2 GDS also clean with the extra rules (862 rules, 1 h 50 min) | R8-P, R8-T, X2 | met |
+| DRC | clean, no waiver | clean at both levels with the kit's main rules; the top's release 1.2 GDS also clean with the extra rules (862 rules, 1 h 32 min alone) | R8-P, R8-T, X3 | met |
 | LVS | clean | clean at both levels | R8-P, R8-T | met |
 | Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's); most filled 800 um window of the changed top 64.3% (Metal5), within the kit's 75% | R8 | met |
 | Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.11% top, every square | R6 | met |

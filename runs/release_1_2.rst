@@ -245,10 +245,11 @@ The kit's extra rules ran on the changed top's final GDS in the working build
 (``signoff run signoff/etdc_top-extra.toml --only drc``). That GDS has the
 SHA-256 ``da8d7258...f47f091``, the same bytes as the one of run R8. The run
 took 6,624 s (1 h 50 min) and ended clean, with the partition as a black box
-(its own GDS passes the main rules in its sign-off)::
+(its own GDS passes the main rules in its sign-off). Below are the check's
+summary line and, from its report, the deck item and the violation count::
 
     PASS  drc          3 of 3 items passed, 6624 s
-            ran 862 KLayout rules, density; 0 violations
+    deck: ran 862 KLayout rules, density (drc_violations 0)
 
 It did not run alone on the machine: the clean-checkout build and sign-off of
 run R8 ran beside it for its whole length. The same check then ran alone on
@@ -256,7 +257,7 @@ the machine in the build folder of run R8, on its GDS (run X3). It ended clean
 in 5,511 s (1 h 32 min), most of it in one single-threaded part of the deck::
 
     PASS  drc          3 of 3 items passed, 5511 s
-            ran 862 KLayout rules, density; 0 violations
+    deck: ran 862 KLayout rules, density (drc_violations 0)
 
 Timing with the kit's later cell views
 ======================================

@@ -7,8 +7,7 @@ CHECK_TIMEOUT       ?= 600
 
 SCAN_STAGE          ?= 6_detail_place
 SCAN_PART_NETLIST   ?= $(PNR_DIR)/etdc_part/$(SCAN_STAGE).v
-# At the final stage the top is the changed one that ships.
-SCAN_TOP_NETLIST    ?= $(if $(filter final,$(SCAN_STAGE)),$(ECO_TOP_DIR),$(PNR_DIR)/etdc_top)/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST    ?= $(PNR_DIR)/etdc_top/$(SCAN_STAGE).v
 SCAN_PART_CHAINS    ?= $(PNR_DIR)/etdc_part/reports/scan_chains.txt
 SCAN_TOP_CHAINS     ?= $(PNR_DIR)/etdc_top/reports/scan_chains.txt
 
@@ -66,10 +65,9 @@ xprop-netlist: | $(BUILD)
 # ------------------------------------------------------------------------------
 
 # The top's bench run that drives the TAP and a memory test in mid-traffic,
-# on the top netlist with the partition netlist in all four places. The
-# changed top runs the patched bench, which reads the patched cases.
+# on the top netlist with the partition netlist in all four places.
 BENCH_NETLIST_TEST ?= tap_mbist
-BENCH_NETLIST_TB   ?= $(ECO_SRC)/tb/etdc_tb.sv
+BENCH_NETLIST_TB   ?= tb/etdc_tb.sv
 
 .PHONY: bench-netlist
 
@@ -93,10 +91,9 @@ check-cells: | $(BUILD)
 	$(call cells_check,etdc_part,$(call sram_lefs,$(PART_SRAMS)),$(CHECKS_DIR)/cells/etdc_part)
 
 check-cells-top: | $(BUILD)
-	@$(call require,$(ECO_TOP_DIR)/final.def $(VIEWS_DIR)/etdc_part.lef)
+	@$(call require,$(TOP_DIR)/final.def $(VIEWS_DIR)/etdc_part.lef)
 	@mkdir -p $(CHECKS_DIR)/cells/etdc_top
-	$(call cells_check,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,$(CHECKS_DIR)/cells/etdc_top,\
-	  $(ECO_TOP_DIR))
+	$(call cells_check,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,$(CHECKS_DIR)/cells/etdc_top)
 
 check-floorplan-built: | $(BUILD)
 	@$(call require,$(CHECK_PART_DEF))

@@ -264,52 +264,6 @@ pnr-top: $(TOP_DIR)/final.gds $(TOP_DIR)/images/final.png $(TOP_DIR)/reports/fin
          $(TOP_DIR)/reports/final_cells.done
 
 # ------------------------------------------------------------------------------
-# Top after the metal-only change
-# ------------------------------------------------------------------------------
-
-ECO_TOP_DIR := $(PNR_DIR)/$(SHIP_TOP)
-ECO_PLAN    := $(ECO_TOP_DIR)/eco_plan.tcl
-ECO_SDC     := $(ECO_TOP_DIR)/eco.sdc
-
-# $(call eco_stage,STAGE,SCRIPT): a stage on the base's final database
-define eco_stage
-	@mkdir -p $(ECO_TOP_DIR)/logs
-	PNR_BLOCK=etdc_top PNR_RESULTS=$(ECO_TOP_DIR) PNR_BASE=$(TOP_DIR) PNR_NETLIST=$(PNR_TOP_NETLIST) \
-	PNR_SDC=$(PNR_TOP_SDC) PNR_PART_VIEWS=$(VIEWS_DIR) PNR_ECO_PLAN=$(ECO_PLAN) PNR_ECO_SDC=$(ECO_SDC) \
-	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_TOP_DIR)/logs/$(1).log $(2)
-endef
-
-$(ECO_TOP_DIR)/eco_route.odb: flow/etdc_top/eco.tcl $(ECO_PLAN) $(TOP_DIR)/final.odb
-	$(call eco_stage,eco,$<)
-
-$(ECO_TOP_DIR)/final.odb: flow/etdc_top/eco_finish.tcl $(ECO_TOP_DIR)/eco_route.odb
-	$(call eco_stage,eco_finish,$<)
-
-$(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v: $(ECO_TOP_DIR)/final.odb ;
-
-# Only metal is filled again. The fill below Metal1 is copied from the base's
-# GDS, so that those masks stay release 1.1's.
-$(ECO_TOP_DIR)/final.gds: scripts/stream_gds.py scripts/metal_fill.py $(ECO_TOP_DIR)/final.def \
-                          $(TOP_DIR)/final.gds $(PART_DIR)/final.gds
-	$(call pnr_stream,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,\
-	  $(PART_DIR)/final.gds $(call sram_gds,$(TOP_SRAMS)),-rd open_share=0.8 -rd front=$(TOP_DIR)/final.gds,,$(ECO_TOP_DIR))
-
-$(ECO_TOP_DIR)/images/final.png: flow/lib/picture.tcl $(ECO_TOP_DIR)/final.def
-	@mkdir -p $(ECO_TOP_DIR)/images
-	QT_QPA_PLATFORM=offscreen PNR_BLOCK=etdc_top PNR_RESULTS=$(ECO_TOP_DIR) PNR_STAGE=final \
-	PNR_PART_VIEWS=$(VIEWS_DIR) \
-	$(PNR_VIEWER) -threads $(PNR_THREADS) -no_splash -exit \
-	  -log $(ECO_TOP_DIR)/logs/picture_final.log flow/lib/picture.tcl
-
-$(ECO_TOP_DIR)/reports/final_cells.done: scripts/spare_reach.py scripts/decap_share.py scripts/layout_def.py \
-                                         $(ECO_TOP_DIR)/final.def
-	$(call pnr_cells,etdc_top,$(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,$(ECO_TOP_DIR))
-
-.PHONY: pnr-top-eco
-
-pnr-top-eco: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/images/final.png $(ECO_TOP_DIR)/reports/final_cells.done
-
-# ------------------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------------------
 
@@ -349,7 +303,7 @@ spef_corner_fast := fast_1p32V_m40C
 
 # $(call handoff_view,CORNER[,ENVIRONMENT])
 define handoff_view
-	PNR_BLOCK=etdc_top PNR_RESULTS=$(ECO_TOP_DIR) PNR_NETLIST=$(ECO_TOP_DIR)/final.v PNR_SDC=$(HANDOFF_TOP_SDC) \
+	PNR_BLOCK=etdc_top PNR_RESULTS=$(TOP_DIR) PNR_NETLIST=$(TOP_DIR)/final.v PNR_SDC=$(HANDOFF_TOP_SDC) \
 	PNR_PART_VIEWS=$(VIEWS_DIR) PNR_CORNER=$(1) PNR_SPEF=$(HANDOFF_TOP_SPEF)/$(spef_corner_$(1)).spef \
 	PNR_VIEWS_OUT=$(HANDOFF_DIR)/etdc_top $(2) \
 	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(HANDOFF_LOGS)/views_$(1).log \
@@ -361,7 +315,7 @@ endef
 
 handoff-views: | $(BUILD)
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/etdc_top
-	@for file in $(ECO_TOP_DIR)/final.odb $(VIEWS_DIR)/etdc_part.lef \
+	@for file in $(TOP_DIR)/final.odb $(VIEWS_DIR)/etdc_part.lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/etdc_part_$(corner).lib \
 	      $(HANDOFF_TOP_SPEF)/$(spef_corner_$(corner)).spef); do \
 	    test -s $$file || { echo "FAIL handoff: missing $$file"; exit 1; }; \

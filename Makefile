@@ -9,7 +9,7 @@ THREADS     ?= 4
 SEED        ?= 1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint lint-eco sim test \
+.PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
         signoff-function function-part function-top equiv-part early-part early-top \
         signoff signoff-part signoff-top scan-part-placed flat-timing ir-total mouth-tracks flat-timing-final \
         own-checks cell-counts flat-timing-built release FORCE
@@ -92,19 +92,12 @@ edge-slots: $(foreach slots,$(EDGE_SLOTS_VALUES),$(SYNTH_DIR)/edge_slots_$(slots
 # Tool commands and the physical flow
 # ------------------------------------------------------------------------------
 
-# Release 1.2 ships the top after its metal-only change, whose layout stands
-# beside the rebuilt base of release 1.1.
-SHIP_TOP    := etdc_top_eco
-SIGNOFF_TOP := etdc_top-eco1
-ECO_PATCH   := eco/full_frames.patch
-ECO_DIR     := $(BUILD)/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_DESIGN  := $(ECO_DIR)/design.json
-SPARE_KINDS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1
+SHIP_TOP    := etdc_top
+SIGNOFF_TOP := etdc_top
 
 # The router's stages, the partition's views and the floorplan check come
-# from this include: pnr-part-gpl, pnr-part, pnr-part-views, pnr-top,
-# pnr-top-eco and check-floorplan.
+# from this include: pnr-part-gpl, pnr-part, pnr-part-views, pnr-top and
+# check-floorplan.
 -include tools/pnr.mk
 
 layout: pnr-part pnr-part-views pnr-top
@@ -116,9 +109,6 @@ PNR_PART_GPL_DEF ?= $(PNR_DIR)/etdc_part/5_scan_stitch.def
 PNR_PART_GPL_V   ?= $(PNR_DIR)/etdc_part/5_scan_stitch.v
 
 include tools/tools.mk
-
-# Synthesis of the patched top for the metal-only change
-include tools/eco.mk
 
 # Scan shift and four-state reset simulations: scan-part, scan-top,
 # xprop-rtl and xprop-netlist.
@@ -159,14 +149,6 @@ lint_run = mkdir -p $(1) && \
 lint: | $(BUILD)
 	$(call lint_run,$(LINT_DIR),$(TOP_RTL))
 
-# The patched RTL of a change, with the same waivers. The file list is the
-# design's own, taken from the patched tree when it carries one.
-ECO_SRC_DESIGN ?= $(firstword $(wildcard $(ECO_SRC)/design.json) design.json)
-ECO_RTL        ?= $(addprefix $(ECO_SRC)/,$(call json_field,$(ECO_SRC_DESIGN),files))
-
-lint-eco: eco-src
-	$(call lint_run,$(LINT_DIR)/eco,$(ECO_RTL))
-
 # ------------------------------------------------------------------------------
 # Early sign-off
 # ------------------------------------------------------------------------------
@@ -178,9 +160,7 @@ signoff-function: function-part function-top
 function-part: | $(BUILD)
 	signoff run signoff/etdc_part.toml --only lock,design,bench,mutants,coverage
 
-# The top's bench, mutants and coverage run on the patched RTL and bench of
-# the change that ships.
-function-top: eco-src
+function-top: | $(BUILD)
 	signoff run signoff/$(SIGNOFF_TOP).toml --only lock,design,bench,mutants,coverage
 
 early-part: $(PNR_PART_GPL_DEF)
@@ -221,74 +201,25 @@ mouth-tracks: | $(BUILD)
 	    --limit $(MOUTH_LIMIT) --report $(MOUTH_REPORT) --nets $(MOUTH_REPORT:.rpt=_nets.txt)
 
 # ------------------------------------------------------------------------------
-# Metal-only change: patched sources and plan
+# Partition digest
 # ------------------------------------------------------------------------------
 
-# The change's RTL and testbench are a patch on a copy of the frozen sources,
-# whose test cases the patched model writes again. The design file that the
-# sign-off reads names the copy's files from the project's root.
-ECO_FROZEN  := design.json tests/test_model.py $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.py model/*.py)
+# The rebuilt partition's instances, masters, places and orientations, which
+# the top's sign-off compares with the committed digest of release 1.1's
+# partition
+DIGEST_DIR := $(BUILD)/digest
 
-.PHONY: eco-src eco-plan
-
-eco-src: $(ECO_DESIGN)
-
-$(ECO_DIR)/src.sha: FORCE | $(BUILD)
-	@$(call update_stamp,$(ECO_PATCH) $(ECO_FROZEN) scripts/eco_design.py,eco)
-
-$(ECO_DESIGN): $(ECO_DIR)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp tests/test_model.py $(ECO_SRC)/tests/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log
-	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --out $@
-
-# The plan maps the cones of the new and changed registers of the patched
-# netlist in the spare cells' kinds onto the base layout's spare groups.
-ECO_LIBS     = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $(foreach sram,$(TOP_SRAMS),$(KIT_PLATFORM)/lib/$(sram)_slow_1p08V_125C.lib) \
-               $(VIEWS_DIR)/etdc_part_slow.lib
-
-eco-plan: $(ECO_PLAN)
-
-$(ECO_PLAN): scripts/eco_plan.py $(ECO_DIR)/spare_synth/etdc_top.v $(TOP_DIR)/final.def
-	@mkdir -p $(ECO_TOP_DIR)/reports
-	python3 scripts/eco_plan.py --new $(ECO_DIR)/spare_synth/etdc_top.v \
-	    --old $(TOP_DIR)/final.v --def $(TOP_DIR)/final.def \
-	    $(foreach lef,$(KIT_LEFS) $(call sram_lefs,$(TOP_SRAMS)) $(VIEWS_DIR)/etdc_part.lef,--lef $(lef)) \
-	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
-	    --expect 'u_full_frames\..*' --expect 'u_ring\.snapshot_q\[(2[4-9]|3[01])\].*' \
-	    --midway 'u_full_frames\.full_far_q.*' \
-	    --multicycle 'u_full_frames\.full_frames.*=u_full_frames\.(next_q|saturated_q).*' \
-	    --hold-free 'u_full_frames\.next_q.*=u_full_frames\.full_frames.*' \
-	    --sdc $(ECO_TOP_DIR)/eco.sdc --plan $@ --report $(ECO_TOP_DIR)/reports/eco_plan.rpt
-
-# The instances of the rebuilt base and of the changed top, against the
-# committed digests of release 1.1's layouts
-BASE_DIGESTS := $(ECO_DIR)/digest
-
-.PHONY: base-digests check-base-xor
+.PHONY: base-digests
 
 base-digests: | $(BUILD)
-	@mkdir -p $(BASE_DIGESTS)
-	python3 scripts/base_digest.py --def $(PART_DIR)/final.def --level etdc_part --out $(BASE_DIGESTS)/etdc_part.digest
-	python3 scripts/base_digest.py --def $(TOP_DIR)/final.def --level etdc_top --out $(BASE_DIGESTS)/etdc_top.digest
-	python3 scripts/base_digest.py --def $(ECO_TOP_DIR)/final.def --level etdc_top \
-	    --out $(BASE_DIGESTS)/$(SHIP_TOP).digest --base eco/base/etdc_top.digest
-
-# Every layer below Metal1 of the changed top's GDS against the base's
-check-base-xor: | $(BUILD)
-	@mkdir -p $(CHECKS_DIR)/base_xor
-	$(PNR_LAYOUT) -zz -r scripts/base_xor.py -rd base=$(TOP_DIR)/final.gds -rd eco=$(ECO_TOP_DIR)/final.gds \
-	    -rd report=$(CHECKS_DIR)/base_xor/base_xor.rpt -rd threads=$(THREADS)
+	@mkdir -p $(DIGEST_DIR)
+	python3 scripts/base_digest.py --def $(PART_DIR)/final.def --level etdc_part --out $(DIGEST_DIR)/etdc_part.digest
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := model-test lint lint-eco function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
+TEST_STEPS := model-test lint reset-skew function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
               check-floorplan scan-part-placed
 
 # Every step runs, also after a failure, and the closing line counts them.
@@ -319,7 +250,7 @@ signoff: pnr-part pnr-part-views
 	@status=0; \
 	( signoff run signoff/etdc_part.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_part.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_part.status ) & \
-	$(MAKE) --no-print-directory pnr-top eco-synth pnr-top-eco pin-orders base-digests || status=1; \
+	$(MAKE) --no-print-directory pnr-top pin-orders base-digests || status=1; \
 	wait; cat $(BUILD)/signoff_part.log; \
 	test "$$(cat $(BUILD)/signoff_part.status)" = 0 || status=1; \
 	signoff run signoff/$(SIGNOFF_TOP).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -330,7 +261,7 @@ signoff: pnr-part pnr-part-views
 # level's netlist and its parasitics at each corner as the sign-off runs
 # exported them (maximum RC at slow, minimum at fast).
 FINAL_CHECKS := scan-part scan-top xprop-netlist bench-netlist flat-timing-final ir-total \
-                check-floorplan check-floorplan-top mouth-tracks check-cells-top check-base-xor
+                check-floorplan check-floorplan-top mouth-tracks check-cells-top
 
 SIGNOFF_DIR := $(BUILD)/signoff
 flat_spef    = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
@@ -343,7 +274,6 @@ flat-timing-final: | $(BUILD)
 	FLAT_ETDC_PART_SPEF_FAST=$(call flat_spef,etdc_part,fast_1p32V_m40C) \
 	FLAT_ETDC_TOP_SPEF_SLOW=$(call flat_spef,$(SIGNOFF_TOP),slow_1p08V_125C) \
 	FLAT_ETDC_TOP_SPEF_FAST=$(call flat_spef,$(SIGNOFF_TOP),fast_1p32V_m40C) \
-	FLAT_EXTRA_SDC=$(ECO_SDC) \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
 # Flat timing on the flow's own netlists and extraction, for the fault that
@@ -351,12 +281,11 @@ flat-timing-final: | $(BUILD)
 flat-timing-built: | $(BUILD)
 	FLAT_STAGE=final FLAT_JOBS=$(THREADS) \
 	FLAT_ETDC_PART_NETLIST=$(PNR_DIR)/etdc_part/final.v \
-	FLAT_ETDC_TOP_NETLIST=$(ECO_TOP_DIR)/final.v \
+	FLAT_ETDC_TOP_NETLIST=$(TOP_DIR)/final.v \
 	FLAT_ETDC_PART_SPEF_SLOW=$(PNR_DIR)/etdc_part/final.spef \
 	FLAT_ETDC_PART_SPEF_FAST=$(PNR_DIR)/etdc_part/final.spef \
-	FLAT_ETDC_TOP_SPEF_SLOW=$(ECO_TOP_DIR)/final.spef \
-	FLAT_ETDC_TOP_SPEF_FAST=$(ECO_TOP_DIR)/final.spef \
-	FLAT_EXTRA_SDC=$(ECO_SDC) \
+	FLAT_ETDC_TOP_SPEF_SLOW=$(TOP_DIR)/final.spef \
+	FLAT_ETDC_TOP_SPEF_FAST=$(TOP_DIR)/final.spef \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
 own-checks:
@@ -387,7 +316,7 @@ release:
 signoff-part: pnr-part
 	signoff run signoff/etdc_part.toml
 
-signoff-top: signoff-part pnr-top eco-synth pnr-top-eco pin-orders base-digests
+signoff-top: signoff-part pnr-top pin-orders base-digests
 	signoff run signoff/$(SIGNOFF_TOP).toml
 
 # ------------------------------------------------------------------------------
@@ -410,7 +339,7 @@ handoff: | $(BUILD)
 # The pin orders, outline and scan chains of the final layouts: pin-orders
 # builds the tables that the top's sign-off compares with the committed ones,
 # which doc-pins writes.
-PIN_ORDER   = python3 scripts/pin_order.py --def $(ECO_TOP_DIR)/final.def --part-lef $(VIEWS_DIR)/etdc_part.lef
+PIN_ORDER   = python3 scripts/pin_order.py --def $(TOP_DIR)/final.def --part-lef $(VIEWS_DIR)/etdc_part.lef
 CHAIN_TABLE = python3 scripts/chain_table.py --pnr $(PNR_DIR)
 
 pin-orders: | $(BUILD)

@@ -25,6 +25,7 @@
     "rtl/etdc_trailer.sv",
     "rtl/etdc_fifo_arb.sv",
     "rtl/etdc_out_fifo.sv",
+    "rtl/etdc_full_frames.sv",
     "rtl/etdc_readout.sv",
     "rtl/etdc_tap.sv",
     "rtl/etdc_mbist_ctrl.sv",

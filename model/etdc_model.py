@@ -381,6 +381,169 @@ def queue_place(position):
 
 
 # ------------------------------------------------------------------------------
+# Full-frame count
+# ------------------------------------------------------------------------------
+
+FIFO_WORDS     = 512
+FILL_STEPS     = 560     # stall steps in which one saturated partition fills an empty FIFO
+FILL_EARLIEST  = 480
+FILL_LEAD      = 60      # steps from the frame start to the stall
+FULL_AT_START  = 6
+LEVEL_MARGIN   = 16
+QUEUE_WORDS    = 1040    # queue and receive buffer of one partition
+DRAIN_STEPS    = 600 + FIFO_WORDS + 6 + PARTITIONS * QUEUE_WORDS
+FRAME_DRAIN    = FRAMING_WORDS + 16
+
+
+def full_frame_bounds(ready, reset, breaks, starts, kept):
+    """Lowest and highest full-frame count that the block can show at each step.
+
+    The count can't be followed cycle by cycle without the FIFO, so each frame
+    is classed from the stalls. The level grows by at most one word for each
+    step with ready low. The block has drained once ready has stayed high
+    without a saturated partition for long enough to read every word that the
+    queues, the FIFO and the framing of the frames since can hold. A frame is
+    full when a stall fills the FIFO inside it as below, or when it starts
+    while a filled FIFO is still stalled. A frame is never full when the bound
+    of the level stays below 512 words. Any other frame may or may not count,
+    and widens the bounds.
+
+    A stall fills the FIFO when the block has drained at the frame start, the
+    stall begins FILL_LEAD steps after it and lasts FILL_STEPS steps, one
+    partition keeps six events in every window of it, and no frame starts
+    before its end. No record of an earlier frame then slows the merge, and no
+    intensity record or trailer holds back the merged words just short of full.
+
+    ready, reset and starts hold one flag a step, breaks the steps at which a
+    memory test run hands back, and kept the four kept-event counts of a step.
+    """
+    length = len(ready)
+    breaks = set(breaks)
+    heavy = [max(counts) >= KEEP_SLOTS for counts in kept]
+
+    # Bound of the FIFO level, and drained steps
+    level = [0] * length
+    drained = [True] * length
+    bound = 0
+    calm = True
+    framed = 0
+    run_first = None
+    run_generated = 0
+    for s in range(length):
+        if reset[s] or s in breaks:
+            bound = 0
+            calm = True
+            framed = 0
+            run_first = None
+        if reset[s]:
+            continue
+        framed += starts[s]
+        if not ready[s] or heavy[s]:
+            if not ready[s]:
+                bound = min(bound + 1, FIFO_WORDS)
+            calm = False
+            run_first = None
+        else:
+            if run_first is None:
+                run_first = s
+                run_generated = 0
+            run_generated += sum(kept[s])
+            if not calm and s - run_first >= DRAIN_STEPS + FRAME_DRAIN * framed + run_generated:
+                bound = 0
+                calm = True
+                framed = 0
+        level[s] = bound
+        drained[s] = calm
+
+    # Frames and stalls, by segment
+    frames = []
+    current = None
+    for s in range(length):
+        if reset[s] or s in breaks:
+            if current is not None:
+                frames.append((current, s - 1))
+                current = None
+        if reset[s]:
+            continue
+        if starts[s]:
+            if current is not None:
+                frames.append((current, s - 1))
+            current = s
+    if current is not None:
+        frames.append((current, length - 1))
+    frame_of = {}
+    for first, last in frames:
+        frame_of[first] = last
+
+    def segment_clear(first, last):
+        return not any(reset[s] or s in breaks for s in range(first + 1, last + 1))
+
+    fills = []
+    s = 0
+    while s < length:
+        if ready[s] or reset[s]:
+            s += 1
+            continue
+        first = s
+        while s < length and not ready[s] and not reset[s]:
+            s += 1
+        last = s - 1
+        full_from = first + FILL_STEPS
+        if last < full_from:
+            continue
+        opened = [f for f, _ in frames if f <= first and frame_of[f] >= first]
+        if not opened:
+            continue
+        start = opened[0]
+        if (first - start == FILL_LEAD and frame_of[start] >= full_from
+                and segment_clear(start, last) and drained[start] and all(ready[start:first])
+                and any(all(kept[t][k] >= KEEP_SLOTS for t in range(first - 10, full_from + 1))
+                        for k in range(PARTITIONS))):
+            fills.append((start, first, last))
+
+    # Count windows: (first step the increment may show, last step it may be missing, sure)
+    windows = []
+    for first, last in frames:
+        window = None
+        for start, stall, stall_end in fills:
+            if start == first:
+                window = (stall + FILL_EARLIEST, stall + FILL_STEPS, True)
+            elif stall + FILL_STEPS < first <= stall_end - 4:
+                window = (first, first + FULL_AT_START, True)
+        if window is None:
+            top = max(level[max(first - 2, 0):min(last + 7, length)])
+            if top + LEVEL_MARGIN < FIFO_WORDS:
+                continue
+            window = (first, last + FULL_AT_START, False)
+        windows.append(window)
+
+    # Bounds per step, cleared by each core reset
+    epoch = [0] * length
+    for s in range(1, length):
+        epoch[s] = epoch[s - 1] + int(bool(reset[s]) and not reset[s - 1])
+    rises = [0] * (length + 1)
+    sures = [0] * (length + 1)
+    for first, end, certain in windows:
+        rises[first] += 1
+        if certain and end + 1 < length and epoch[end + 1] == epoch[first]:
+            sures[end + 1] += 1
+    low = [0] * length
+    high = [0] * length
+    sure = 0
+    seen = 0
+    for s in range(length):
+        if reset[s]:
+            sure = 0
+            seen = 0
+            continue
+        sure += sures[s]
+        seen += rises[s]
+        low[s] = min(sure, STATUS_MAX)
+        high[s] = min(seen, STATUS_MAX)
+    return low, high
+
+
+# ------------------------------------------------------------------------------
 # Whole block
 # ------------------------------------------------------------------------------
 

@@ -37,6 +37,7 @@ OP_FILL_START   = 0x06
 OP_HOLD_HIGH    = 0x07
 OP_RING_PASS    = 0x10
 OP_RING_UPDATE  = 0x11
+OP_RING_RELEASE = 0x12
 OP_TAP_CHECK    = 0x20
 OP_TAP_RESET    = 0x21
 OP_MBIST_RUN    = 0x22
@@ -69,6 +70,7 @@ NEED_COVERED    = 0x04
 NEED_OVERFLOW   = 0x08
 NEED_LONG       = 0x10
 NEED_SPLIT      = 0x20
+NEED_RUN_255    = 0x40
 
 # Measurements
 MEASURE_WORKLOAD = 0
@@ -136,6 +138,12 @@ def chain_image(top, slices):
 
 FULL_MASK   = (1 << RING_BITS) - 1
 STATUS_MASK = chain_image(0xFFFF, [((1 << 48) - 1) << 48] * 4)
+PART_STATUS = chain_image(0, [((1 << 48) - 1) << 48] * 4)
+
+# Bench clock edges in ps, for a capture timed to a core reset release
+CORE_PS       = 7140
+RING_FALL_PS  = 3300
+RING_PS       = 50000
 
 # ------------------------------------------------------------------------------
 # Channel shapes
@@ -180,6 +188,7 @@ class Run:
         self.quiet = []
         self.captures = []
         self.short_captures = set()
+        self.partial_captures = set()
         self.extend(8)
         for step in range(8):
             self.reset[step] = 1
@@ -297,12 +306,15 @@ class Run:
     # Ring and test access
     # --------------------------------------------------------------------------
 
-    def ring_pass(self, step, write_config, capture=False, flags=0):
+    def ring_pass(self, step, write_config, capture=False, flags=0, partial=False, code=OP_RING_PASS):
+        """partial leaves out the partition status, which a stall makes unknown."""
         write = RING.add(chain_image(0, [partition_slice(write_config, k) for k in range(4)]))
         if capture:
             flags |= PASS_CAPTURE | PASS_FILL_DROPS | PASS_FILL_MBIST
             self.captures.append(step)
-        self.op(step, OP_RING_PASS, (flags << 24) | (write & 0xFF))
+            if partial:
+                self.partial_captures.add(step)
+        self.op(step, code, (flags << 24) | (write & 0xFF))
         if flags & PASS_SHORT:
             self.short_captures.add(step)
             return step + int((96 + 12) * RING_STEPS) + 20
@@ -314,10 +326,30 @@ class Run:
         self.configure(step + 10, config)
         return step + 30
 
-    def ring_reset(self, step, write_config, capture=False, flags=0):
+    def ring_reset(self, step, write_config, capture=False, flags=0, partial=False):
         self.keep_dark(step - 6, step + 10)
         self.configure(step, m.Config())
-        return self.ring_pass(step, write_config, capture, PASS_RESET | flags)
+        return self.ring_pass(step, write_config, capture, PASS_RESET | flags, partial)
+
+    def release_capture(self, step, length):
+        """Core reset of about length steps whose release meets the core snapshot of a capture.
+
+        The capture is requested at step + 4. The reset is stretched until the third core edge
+        after its release, the first that may act, is the edge that takes the snapshot. The
+        partition status is left out, because the bench's drop tallies restart only at the release.
+        """
+        request = step + 4
+        fall = CORE_PS * (request + 1)
+        if (fall - RING_FALL_PS) % RING_PS == 0:
+            raise SystemExit(f"{self.name}: capture request at step {request} meets a ring edge")
+        ring_fall = RING_FALL_PS + RING_PS * max(0, (fall - RING_FALL_PS) // RING_PS + 1)
+        rise = ring_fall + RING_PS // 2
+        snapshot = (rise - CORE_PS // 2) // CORE_PS + 1 + 3
+        length = snapshot - 4 - step
+        if length < request - step + 2:
+            raise SystemExit(f"{self.name}: release capture at step {step} can't be aligned")
+        self.ring_pass(request, m.Config(), capture=True, partial=True, code=OP_RING_RELEASE)
+        return core_reset(self, step, length)
 
     def ring_reset_inside(self, step, write_config, flags):
         """Ring reset inside a capture or an update handshake, then a capture."""
@@ -399,6 +431,9 @@ class Run:
         steps = [m.Step(captured[s], self.request[s], self.reset[s]) for s in range(self.length)]
         results, segments = m.BlockModel().run(steps, configs, self.breaks)
         self.segments = segments
+        self.full_low, self.full_high = m.full_frame_bounds(
+            self.ready, self.reset, self.breaks, [int(r.first_of_frame) for r in results],
+            [[len(r.results[k].kept) for k in range(4)] for r in results])
         self.resolve_captures(results, configs)
 
         # Step line: [10:0] repeat count, [11] frm_start, [12] rdo_ready, [13] core reset, [14] first
@@ -439,7 +474,7 @@ class Run:
             resolved[step] = (RING.add(expected), RING.add(mask))
         ops = []
         for step, code, arg in self.ops:
-            if code == OP_RING_PASS and step in resolved:
+            if code in (OP_RING_PASS, OP_RING_RELEASE) and step in resolved:
                 expect, mask = resolved[step]
                 if expect > 255 or mask > 255:
                     raise SystemExit("ring table index past 255")
@@ -473,16 +508,36 @@ class Run:
             window += 1
         return control.ignored, control.forced
 
+    def full_frames_at(self, first, last):
+        """Full-frame count of a capture whose snapshot falls between two steps."""
+        bounds = {(self.full_low[s], self.full_high[s]) for s in range(first, last + 1)}
+        if len(bounds) != 1 or len(set(next(iter(bounds)))) != 1:
+            raise SystemExit(f"{self.name}: full-frame count {sorted(bounds)} not known between steps "
+                             f"{first} and {last}")
+        return next(iter(bounds))[0]
+
     def capture_image(self, step, results, configs):
-        early = self.status_at(step - 24, results)
+        # A capture requested in a core reset, or just before a memory test run hands back,
+        # takes its snapshot after it.
+        first = step - 24
+        for s in range(step - 24, step + 61):
+            if self.reset[s]:
+                first = s + 1
+            elif s in self.breaks:
+                first = s
+        early = self.status_at(first, results)
         late = self.status_at(step + 60, results)
-        if early[1:] != late[1:]:
+        partial = step in self.partial_captures
+        if early[3:] != late[3:] or (not partial and early[1:] != late[1:]):
             raise SystemExit(f"{self.name}: status moves around the capture at step {step}")
         known, overflow, closed, ignored, forced = late
+        full = self.full_frames_at(first, step + 60)
         config = configs[step + 40]
         slices = [partition_slice(config, k, overflow[k], 0, closed[k]) for k in range(4)]
-        expected = chain_image(ignored | (forced << 8), slices)
+        expected = chain_image(ignored | (forced << 8) | (full << 24), slices)
         mask = FULL_MASK if known else FULL_MASK & ~STATUS_MASK
+        if partial:
+            mask &= ~PART_STATUS
         if step in self.short_captures:
             mask &= (1 << 48) - 1
         return expected, mask
@@ -747,9 +802,90 @@ def run_saturation():
             run.saturate(step, k)
     for i in range(count):
         run.put(first + i * frame + 100, 24 + i % 8, pulses((9, 3)))
-    run.op(first, OP_REQUIRE, NEED_DROPS | NEED_OVERFLOW)
-    run.op(last + 40, OP_END, 6000)
+    run.op(first, OP_REQUIRE, NEED_DROPS | NEED_OVERFLOW | NEED_RUN_255)
+    end = full_frame_stalls(run, last)
+    run.op(end + 40, OP_END, 6000)
     return run
+
+
+def fill_stall(run, start, k, length):
+    """Saturated partition k from the frame start and a stall from FILL_LEAD steps after it."""
+    for step in range(start + 4, start + m.FILL_LEAD + length):
+        run.saturate(step, k)
+    run.stall(start + m.FILL_LEAD, length)
+    return start + m.FILL_LEAD + length
+
+
+def marked_frames(run, first, frame, count):
+    """Frames with one event each. The event word repeats only after 800 frames, so a late event is never
+    taken for one of a frame 32 earlier."""
+    for i in range(count):
+        run.start(first + i * frame)
+        run.put(first + i * frame + 20 + (7 * i) % 200, 24 + i % 8, pulses((9, 3)))
+    return first + count * frame
+
+
+# The readout resumes this many windows before the frame start that ends
+# partition 1's pending record of 255 frames. A trace of the queue showed the
+# record written in the cycle of that frame end for this offset.
+RECORD_LEAD = 37
+
+# Windows with ready high after a stall, enough for the queues to drain
+DRAIN_WAIT  = m.DRAIN_STEPS + 222
+
+
+def full_frame_stalls(run, base):
+    """Full-frame count: filled and unfilled frames, saturation, a core reset and a ring reset."""
+    # A frame whose stall fills the FIFO, then one whose shorter stall can't.
+    # Each starts once the queues have drained, the first from the saturated
+    # frames above.
+    a_full = base + 3500
+    run.start(a_full)
+    stall_end = fill_stall(run, a_full, 1, 641)
+    a_short = stall_end + DRAIN_WAIT
+    run.start(a_short)
+    for step in range(a_short + 4, a_short + 400):
+        run.saturate(step, 2)
+    run.stall(a_short + 50, 300)
+    run.ring_pass(a_short + 500, m.Config(), capture=True, partial=True)
+
+    # A stall of 257 frames: the count saturates, and partition 1 holds one
+    # record of 255 frames pending until the readout resumes. Overflow in the
+    # last two frames puts counts into both records that follow.
+    long_first = a_short + 400 + DRAIN_WAIT
+    run.start(long_first)
+    for step in range(long_first + 4, long_first + 700):
+        run.saturate(step, 1)
+    run.put(long_first + 800, 25, pulses((9, 3)))
+    first = long_first + 1024
+    frame = 256
+    starts = [first + i * frame for i in range(300)]
+    marked_frames(run, first, frame, 300)
+    resume = starts[256] - RECORD_LEAD
+    run.stall(long_first + m.FILL_LEAD, resume - long_first - m.FILL_LEAD)
+    for i in (254, 255):
+        run.saturate(starts[i] + 150, 1)
+    run.ring_pass(starts[100] + 120, m.Config(), capture=True, partial=True)
+    run.ring_pass(starts[255] + 20, m.Config(), capture=True, partial=True)
+
+    # Saturated count after the recovery, then a core reset in mid-traffic
+    # whose release meets a capture
+    settled = starts[-1] + 6000
+    run.start(settled)
+    run.ring_pass(settled + 100, m.Config(), capture=True, partial=True)
+    reset_at = settled + 3300
+    for step in range(settled + 3200, reset_at - 3):
+        run.saturate(step, 0)
+    after = run.release_capture(reset_at, 12)
+
+    # A filled frame, then a ring reset alone and a later capture
+    stall_end = fill_stall(run, after, 3, 641)
+    done = run.ring_reset(after + PASS_STEPS, m.Config(), capture=True, partial=True)
+    run.start(stall_end + DRAIN_WAIT)
+    done = run.ring_pass(max(done, stall_end + DRAIN_WAIT + 300) + 10, m.Config(), capture=True)
+    closing = done + 20
+    run.start(closing)
+    return closing
 
 
 # The readout resumes 41 windows before the frame start that closes the
@@ -1042,9 +1178,25 @@ def run_tap_mbist():
     run.start(begin + frame)
     begin = reset_ended_run(begin + frame + 150, OP_MBIST_LATE, late=1)
     run.start(begin + frame)
-
     run.clear_captures()
-    run.op(begin + frame + 50, OP_END, 6000)
+
+    # A full FIFO when a run starts: the count keeps its frame, and the first
+    # frame after the run counts again
+    filled = begin + frame
+    fill_stall(run, filled, 2, 1500)
+    run.ring_pass(filled + m.FILL_STEPS + 100, m.Config(), capture=True, partial=True)
+    request = filled + 1500
+    run.op(request, OP_MBIST_RUN, pause_quarter)
+    resume = request + 600
+    run.op(resume, OP_RESUME)
+    run.breaks.append(resume)
+    run.start(resume)
+    run.ring_pass(resume + 20, m.Config(), capture=True, partial=True)
+    stall_end = fill_stall(run, resume, 2, 641)
+    done = run.ring_pass(resume + 20 + PASS_STEPS, m.Config(), capture=True, partial=True)
+    closing = max(done, stall_end + DRAIN_WAIT) + 20
+    run.start(closing)
+    run.op(closing + 40, OP_END, 6000)
     return run
 
 

@@ -9,6 +9,7 @@ module etdc_frame_ctrl (
 
   input  logic       frm_start,
   output logic [3:0] part_frm_start,
+  output logic       frame_start,
 
   output logic [7:0] starts_ignored,
   output logic [7:0] frames_forced
@@ -80,6 +81,7 @@ module etdc_frame_ctrl (
   end
 
   assign part_frm_start = route_q;
+  assign frame_start    = start_q;
 
   // ---------------------------------------------------------------------------
   // Status counters

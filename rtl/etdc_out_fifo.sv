@@ -11,6 +11,7 @@ module etdc_out_fifo (
   input  logic        write,
   input  logic [63:0] write_data,
   output logic [9:0]  free,
+  output logic        full,
 
   // Read side
   output logic        head_valid,
@@ -68,6 +69,10 @@ module etdc_out_fifo (
   end
 
   assign free = free_q;
+
+  // The stored count never passes 512, so its top bit alone marks a full
+  // FIFO, the same cycles as a free count of 0.
+  assign full = stored_q[9];
 
   // ---------------------------------------------------------------------------
   // SRAM requests
@@ -231,5 +236,8 @@ module etdc_out_fifo (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     pop |-> head_valid);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    full == (free_q == 10'd0));
 
 endmodule

@@ -265,6 +265,7 @@ module etdc_top (
 
   logic [7:0] starts_ignored;
   logic [7:0] frames_forced;
+  logic       frame_start;
 
   etdc_frame_ctrl u_frame_ctrl (
     .clk            (core_tree),
@@ -272,6 +273,7 @@ module etdc_top (
     .status_rst_n   (core_rst_sync_n),
     .frm_start      (frm_start),
     .part_frm_start (part_frm_start),
+    .frame_start    (frame_start),
     .starts_ignored (starts_ignored),
     .frames_forced  (frames_forced)
   );
@@ -387,6 +389,7 @@ module etdc_top (
   logic        fifo_write;
   logic [63:0] fifo_write_data;
   logic [9:0]  fifo_free;
+  logic        fifo_full;
   logic        fifo_head_valid;
   logic [63:0] fifo_head_data;
   logic        fifo_pop;
@@ -419,6 +422,7 @@ module etdc_top (
     .write       (fifo_write),
     .write_data  (fifo_write_data),
     .free        (fifo_free),
+    .full        (fifo_full),
     .head_valid  (fifo_head_valid),
     .head_data   (fifo_head_data),
     .pop         (fifo_pop),
@@ -426,6 +430,18 @@ module etdc_top (
     .mbist_busy  (fifo_mbist_busy),
     .mbist_done  (fifo_mbist_done),
     .mbist_fail  (fifo_mbist_fail)
+  );
+
+  // Frames in which the FIFO was full, for the top slice
+  logic [7:0] full_frames;
+
+  etdc_full_frames u_full_frames (
+    .clk          (core_tree),
+    .rst_n        (data_rst_n),
+    .status_rst_n (core_rst_sync_n),
+    .fifo_full    (fifo_full),
+    .frame_start  (frame_start),
+    .full_frames  (full_frames)
   );
 
   etdc_readout u_readout (
@@ -494,7 +510,7 @@ module etdc_top (
     .ring_dout       (ring_chain[0]),
     .core_clk        (core_tree),
     .core_ring_rst_n (core_ring_rst_n),
-    .status          ({8'd0, mbist_ignored, frames_forced, starts_ignored}),
+    .status          ({full_frames, mbist_ignored, frames_forced, starts_ignored}),
     .config_core     ()
   );
 

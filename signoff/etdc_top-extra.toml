@@ -5,13 +5,13 @@
 include  = "signoff/etdc_top.common.toml"
 name     = "etdc_top-extra"
 patience = 6
-design   = "build/eco/design.json"
+design   = "design.json"
 
-# The GDS of release 1.2, after the metal-only change
+# The top's final GDS
 [files]
-synth = "build/eco/synth/etdc_top/etdc_top.v"
-def   = "$pnr_dir/etdc_top_eco/final.def"
-gds   = "$pnr_dir/etdc_top_eco/final.gds"
+synth = "$synth_dir/etdc_top/etdc_top.v"
+def   = "$pnr_dir/etdc_top/final.def"
+gds   = "$pnr_dir/etdc_top/final.gds"
 
 [decks]
 extra_rules = true
@@ -27,16 +27,16 @@ extra_rules = true
 # assertion of the patched design checks in every run of the bench.
 [[mode]]
 name = "func"
-sdc  = ["constraints/etdc_top.func.sdc", "$pnr_dir/etdc_top_eco/eco.sdc"]
+sdc  = ["constraints/etdc_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/etdc_top.shift.sdc", "$pnr_dir/etdc_top_eco/eco.sdc"]
+sdc  = ["constraints/etdc_top.shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/etdc_top.capture.sdc", "$pnr_dir/etdc_top_eco/eco.sdc"]
+sdc  = ["constraints/etdc_top.capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/etdc_top.mbist.sdc", "$pnr_dir/etdc_top_eco/eco.sdc"]
+sdc  = ["constraints/etdc_top.mbist.sdc"]

@@ -22,6 +22,8 @@ module etdc_tb;
   localparam int WRITE_EDGE   = 7;
   localparam int FIFO_WAIT    = 600;
 
+  localparam string CASE_DIR = "build/eco/src/tests/cases";
+
   localparam logic [31:0] IDCODE     = 32'h1E7D_C001;
   localparam logic [31:0] EMPTY_HALF = 32'h8000_0000;
   localparam logic [3:0]  IR_IDCODE  = 4'b0001;
@@ -38,6 +40,7 @@ module etdc_tb;
   localparam int OP_HOLD_HIGH    = 8'h07;
   localparam int OP_RING_PASS    = 8'h10;
   localparam int OP_RING_UPDATE  = 8'h11;
+  localparam int OP_RING_RELEASE = 8'h12;
   localparam int OP_TAP_CHECK    = 8'h20;
   localparam int OP_TAP_RESET    = 8'h21;
   localparam int OP_MBIST_RUN    = 8'h22;
@@ -62,7 +65,9 @@ module etdc_tb;
   localparam int NEED_OVERFLOW   = 8;
   localparam int NEED_LONG       = 16;
   localparam int NEED_SPLIT      = 32;
+  localparam int NEED_RUN_255    = 64;
   localparam int SPLIT_FRAMES    = 510;
+  localparam int RECORD_FRAMES   = 255;
 
   localparam int MEASURE_WORKLOAD = 0;
   localparam int MEASURE_SINGLE   = 1;
@@ -224,6 +229,7 @@ module etdc_tb;
   int          carry_recv [4];
   int          carry_ovf  [4];
   int          merged_run [4];
+  int          ended_run  [4];
   bit          stall_since_intensity;
   longint      last_stall_cycle;
 
@@ -260,6 +266,7 @@ module etdc_tb;
   int          resume_step;
   int          pause_quarter;
   longint      core_edges = 0;
+  longint      release_edge;
   longint      update_dr_edge;
   longint      pause_until;
   longint      fault_edge;
@@ -342,6 +349,7 @@ module etdc_tb;
       carry_recv[k]  = 0;
       carry_ovf[k]   = 0;
       merged_run[k]  = 0;
+      ended_run[k]   = 0;
       drop_tally[k]  = 0;
     end
   endfunction
@@ -626,11 +634,18 @@ module etdc_tb;
       drop_tally[k]  = sat(drop_tally[k] + rep_drop[k], 16'hFFFF);
       if (rep_merged[k])
         seen_mask |= NEED_MERGE;
+
+      // A record of 255 frames written at a frame end leaves that frame a record of its own
+      if (!rep_merged[k] && ended_run[k] == RECORD_FRAMES)
+        seen_mask |= NEED_RUN_255;
+      ended_run[k] = 0;
+
       // A merged run ends at the trailer that carries its counts
       merged_run[k] = rep_merged[k] ? merged_run[k] + 1 : 0;
       if (rep_merged[k] && (rep_drop[k] != 0 || rep_ovf[k] != 0)) begin
         if (merged_run[k] >= SPLIT_FRAMES)
           seen_mask |= NEED_SPLIT;
+        ended_run[k]  = merged_run[k];
         merged_run[k] = 0;
       end
       if (rep_drop[k] != 0)
@@ -752,11 +767,12 @@ module etdc_tb;
   // Ring access
   // ---------------------------------------------------------------------------
 
-  task automatic ring_pass(input logic [31:0] arg);
+  task automatic ring_pass(input logic [31:0] arg, input bit at_release = 1'b0);
     logic [RING_BITS-1:0] write_image;
     logic [RING_BITS-1:0] expect_image;
     logic [RING_BITS-1:0] mask_image;
     logic [RING_BITS-1:0] readback;
+    longint snapshot_edge;
     int flags;
     int bits;
     int mismatches;
@@ -806,9 +822,22 @@ module etdc_tb;
       if ((flags & PASS_FILL_MBIST) != 0)
         expect_image[384 + 16 +: 8] = mbist_ignored_tally[7:0];
       ring_capture = 1'b1;
+
+      // The request crosses in three core edges, and the third takes the snapshot.
+      @(posedge ring_clk);
+      snapshot_edge = core_edges + 3;
       @(negedge ring_clk);
       ring_capture = 1'b0;
       repeat (4) @(negedge ring_clk);
+
+      // Snapshot in the first cycles that act after a core reset
+      if (at_release) begin
+        $display("NOTE release capture: snapshot at core edge %0d, first edge after the core reset %0d",
+                 snapshot_edge, release_edge);
+        if (release_edge < 0 || snapshot_edge < release_edge || snapshot_edge > release_edge + 2)
+          error($sformatf("capture snapshot at core edge %0d misses the core reset release at edge %0d",
+                          snapshot_edge, release_edge));
+      end
     end
 
     for (int i = 0; i < bits; i++) begin
@@ -986,10 +1015,12 @@ module etdc_tb;
                       status));
   endtask
 
+  // The MBIST-starts-ignored count of the top slice is on the TAP reset as well
   task automatic tap_reset_pulse();
-    trst_n            = 1'b0;
-    tap_state         = TLR;
-    mbist_reset_ended = 1'b0;
+    trst_n              = 1'b0;
+    tap_state           = TLR;
+    mbist_reset_ended   = 1'b0;
+    mbist_ignored_tally = 0;
     repeat (2) @(negedge tck);
     trst_n = 1'b1;
     @(negedge tck);
@@ -1199,13 +1230,19 @@ module etdc_tb;
         first_drop_step = -1;
         fill_start_ns   = $realtime + period_ns / 2.0 + WRITE_EDGE * period_ns;
       end
-      OP_RING_PASS, OP_RING_UPDATE: begin
-        if (ring_busy)
+      OP_RING_PASS, OP_RING_RELEASE, OP_RING_UPDATE: begin
+        if (ring_busy) begin
           error("ring access while the previous one is still running");
-        else if (code == OP_RING_PASS)
+        end else if (code == OP_RING_PASS) begin
           fork ring_pass(arg); join_none
-        else
+        end else if (code == OP_RING_RELEASE) begin
+          if (!in_reset)
+            error("release capture issued outside a core reset");
+          release_edge = -1;
+          fork ring_pass(arg, 1'b1); join_none
+        end else begin
           fork ring_update_pulse(); join_none
+        end
         #0;
       end
       OP_TAP_CHECK, OP_TAP_RESET, OP_MBIST_RUN, OP_MBIST_ABORT, OP_MBIST_RESET, OP_MBIST_LATE, OP_MBIST_IGNORE: begin
@@ -1311,8 +1348,10 @@ module etdc_tb;
     reset_now  = line[13];
     if (reset_now && !in_reset)
       segment_live = 1'b0;
-    if (!reset_now && in_reset)
+    if (!reset_now && in_reset) begin
       start_segment();
+      release_edge = core_edges + 3;
+    end
     in_reset   = reset_now;
     core_rst_n = !reset_now;
     frm_start  = line[11];
@@ -1356,7 +1395,7 @@ module etdc_tb;
         error($sformatf("partition %0d ends with %0d events received of %0d kept in merged frames",
                         k, carry_recv[k], carry_kept[k]));
     if ((require_mask & ~seen_mask) != 0)
-      error($sformatf("run did not reach its purpose: needed %0h, seen %0h (1 drops, 2 merged records, 4 merged intensity, 8 overflow, 16 over 127 frames covered, 32 a merged run of 510 frames)",
+      error($sformatf("run did not reach its purpose: needed %0h, seen %0h (1 drops, 2 merged records, 4 merged intensity, 8 overflow, 16 over 127 frames covered, 32 a merged run of 510 frames, 64 a merged run of 255 frames before a frame of its own)",
                       require_mask, seen_mask));
     if (fill_armed) begin
       if (first_drop_step < 0 || first_drop_step >= MAX_STEPS) begin
@@ -1414,6 +1453,7 @@ module etdc_tb;
     mbist_finished      = 1'b0;
     mbist_aborting      = 1'b0;
     mbist_reset_ended   = 1'b0;
+    release_edge        = -1;
     verbose             = $test$plusargs("verbose");
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 10;
@@ -1441,12 +1481,12 @@ module etdc_tb;
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
     end
-    $readmemh("tests/cases/quarters.hex", quarter_table);
-    $readmemh("tests/cases/results.hex", result_table);
-    $readmemh("tests/cases/ring.hex", ring_table);
-    path = $sformatf("tests/cases/%s.steps.hex", test_name);
+    $readmemh({CASE_DIR, "/quarters.hex"}, quarter_table);
+    $readmemh({CASE_DIR, "/results.hex"}, result_table);
+    $readmemh({CASE_DIR, "/ring.hex"}, ring_table);
+    path = $sformatf("%s/%s.steps.hex", CASE_DIR, test_name);
     $readmemh(path, step_lines);
-    path = $sformatf("tests/cases/%s.ops.hex", test_name);
+    path = $sformatf("%s/%s.ops.hex", CASE_DIR, test_name);
     $readmemh(path, op_lines);
     line_index = -1;
     if (!next_line()) begin

@@ -330,3 +330,79 @@ def test_ideal_readout_pairs_events_per_partition():
     assert words[0] == m.event_word(first, second)
     assert words[1] == m.event_word(third)
     assert len(words) == 2 + m.FRAMING_WORDS
+
+
+# ------------------------------------------------------------------------------
+# Full-frame count
+# ------------------------------------------------------------------------------
+
+def stall_steps(length, reset_steps=4):
+    ready = [1] * length
+    reset = [1] * reset_steps + [0] * (length - reset_steps)
+    starts = [0] * length
+    kept = [[0] * 4 for _ in range(length)]
+    return ready, reset, starts, kept
+
+
+def fill(ready, starts, kept, first, stall, frame_length):
+    starts[first] = 1
+    for s in range(first + 4, first + m.FILL_LEAD + stall):
+        kept[s][1] = m.KEEP_SLOTS
+    for s in range(first + m.FILL_LEAD, first + m.FILL_LEAD + stall):
+        ready[s] = 0
+    starts[first + frame_length] = 1
+
+
+def test_full_frames_stay_zero_without_stalls():
+    ready, reset, starts, kept = stall_steps(3000)
+    starts[10] = starts[1000] = 1
+    for s in range(20, 900):
+        kept[s] = [6, 6, 6, 6]
+    low, high = m.full_frame_bounds(ready, reset, [], starts, kept)
+    assert set(low) == set(high) == {0}
+
+
+def test_full_frames_count_a_filled_frame_once():
+    ready, reset, starts, kept = stall_steps(8000)
+    fill(ready, starts, kept, 100, 700, 6800)
+    low, high = m.full_frame_bounds(ready, reset, [], starts, kept)
+    first = 100 + m.FILL_LEAD
+    assert (low[first + m.FILL_EARLIEST - 1], high[first + m.FILL_EARLIEST - 1]) == (0, 0)
+    assert (low[first + m.FILL_STEPS + 1], high[first + m.FILL_STEPS + 1]) == (1, 1)
+    assert (low[7999], high[7999]) == (1, 1)
+
+
+def test_full_frames_frame_before_the_drain_is_unknown():
+    ready, reset, starts, kept = stall_steps(4000)
+    fill(ready, starts, kept, 100, 700, 1500)
+    low, high = m.full_frame_bounds(ready, reset, [], starts, kept)
+    assert (low[3999], high[3999]) == (1, 2)
+
+
+def test_full_frames_short_stall_is_never_full():
+    ready, reset, starts, kept = stall_steps(2000)
+    fill(ready, starts, kept, 100, 300, 1000)
+    low, high = m.full_frame_bounds(ready, reset, [], starts, kept)
+    assert set(low) == set(high) == {0}
+
+
+def test_full_frames_stall_too_close_to_a_start_is_unknown():
+    ready, reset, starts, kept = stall_steps(2000)
+    fill(ready, starts, kept, 100, 700, 400)
+    low, high = m.full_frame_bounds(ready, reset, [], starts, kept)
+    assert low[1999] < high[1999]
+
+
+def test_full_frames_saturate_and_clear_at_a_core_reset_only():
+    length = 80000
+    ready, reset, starts, kept = stall_steps(length)
+    fill(ready, starts, kept, 100, 70000, 1100)
+    for s in range(1200, 70000, 256):
+        starts[s] = 1
+    low, high = m.full_frame_bounds(ready, reset, [70500], starts, kept)
+    assert (low[69000], high[69000]) == (255, 255)
+    assert (low[75000], high[75000]) == (255, 255)
+    for s in range(76000, 76010):
+        reset[s] = 1
+    low, high = m.full_frame_bounds(ready, reset, [70500], starts, kept)
+    assert (low[76010], high[76010]) == (0, 0)

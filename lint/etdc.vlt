@@ -26,10 +26,9 @@ lint_off -rule SYNCASYNCNET -file "*/rtl/etdc_part.sv" -lines 65
 // Core reset read as data
 // -----------------------------------------------------------------------------
 
-// The MBIST controller samples the synchronized core reset on the core clock
-// to flag starts written during a core reset. Its release is synchronous to
-// that clock and is timed as data, and a start that coincides with the
-// asynchronous assertion may be flagged or not.
+// The MBIST controller reads the synchronized core reset as data through a
+// two-flop synchronizer on the TAP reset, to flag starts written during a
+// core reset and to mark runs that a core reset ended.
 lint_off -rule SYNCASYNCNET -file "*/rtl/etdc_top.sv" -lines 70
 
 // -----------------------------------------------------------------------------
@@ -42,11 +41,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/etdc_top.sv" -lines 38
 
 // The top's ring slice carries status only, and its configuration output is
 // a constant 0 that is left open on purpose.
-lint_off -rule PINCONNECTEMPTY -file "*/rtl/etdc_top.sv" -lines 498
-
-// The same open output in the patched top of the metal-only change, where
-// the full-frame count moves it down
-lint_off -rule PINCONNECTEMPTY -file "*/eco/src/rtl/etdc_top.sv" -lines 514
+lint_off -rule PINCONNECTEMPTY -file "*/rtl/etdc_top.sv" -lines 514
 
 // -----------------------------------------------------------------------------
 // SRAM models

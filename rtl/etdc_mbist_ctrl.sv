@@ -48,6 +48,30 @@ module etdc_mbist_ctrl (
   );
 
   // ---------------------------------------------------------------------------
+  // Reset levels
+  // ---------------------------------------------------------------------------
+
+  // Each reset is asserted asynchronously, so flops of the other reset never
+  // read it directly: they could see its assertion at different edges. Each
+  // side reads the other's level through a synchronizer on its own reset.
+  logic core_held;
+  logic tap_held;
+
+  etdc_bit_sync u_core_level (
+    .clk   (clk),
+    .rst_n (tap_rst_n),
+    .d     (!rst_n),
+    .q     (core_held)
+  );
+
+  etdc_bit_sync u_tap_level (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (!tap_rst_n),
+    .q     (tap_held)
+  );
+
+  // ---------------------------------------------------------------------------
   // Starts during a core reset
   // ---------------------------------------------------------------------------
 
@@ -60,8 +84,8 @@ module etdc_mbist_ctrl (
       ignored_q     <= 1'b0;
       ignored_count <= 8'd0;
     end else if (request_core) begin
-      ignored_q <= !rst_n;
-      if (!rst_n && ignored_count != 8'hFF) begin
+      ignored_q <= core_held;
+      if (core_held && ignored_count != 8'hFF) begin
         ignored_count <= ignored_count + 8'd1;
       end
     end
@@ -135,11 +159,13 @@ module etdc_mbist_ctrl (
   logic        finished;
   logic        abort;
 
-  // A new run waits until every controller has dropped its done flag
+  // A new run waits until every controller has dropped its done flag. A
+  // request is not started while the synchronized core reset is still seen,
+  // because it is then counted as ignored.
   assign settled   = !run_q && path_active_q && !fifo_done && done_in_q == '0;
-  assign start_run = request_core && settled;
+  assign start_run = request_core && settled && !core_held;
   assign finished  = run_q && fifo_done && done_in_q == '1;
-  assign abort     = run_q && !tap_rst_n;
+  assign abort     = run_q && tap_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,7 +217,7 @@ module etdc_mbist_ctrl (
     if (!tap_rst_n) begin
       run_open_q    <= 1'b0;
       reset_ended_q <= 1'b0;
-    end else if (!rst_n) begin
+    end else if (core_held) begin
       run_open_q <= 1'b0;
       if (run_open_q) begin
         reset_ended_q <= 1'b1;

@@ -32,9 +32,10 @@ module etdc_out_fifo (
   // Pointers and counts
   // ---------------------------------------------------------------------------
 
-  // Word p lives in SRAM p[0] at address p[8:1]. A write goes to its SRAM at
-  // once; a read that meets it there waits a cycle, after which the two
-  // pointers sit on different SRAMs for as long as both run every cycle.
+  // Word p lives in SRAM p[0] at address p[8:1]. A read always takes its
+  // SRAM. A write that meets the read on the same SRAM is held for one cycle
+  // and then written, while the read has moved to the other SRAM or stopped,
+  // so at most one word is ever held.
   logic [8:0] write_ptr_q;
   logic [8:0] read_ptr_q;
   logic [9:0] free_q;
@@ -43,10 +44,19 @@ module etdc_out_fifo (
   logic [2:0] flight;
   logic       want_read;
   logic       ram_read;
+  logic       hold;
+  logic       write_now;
 
-  assign want_read = stored_q != 10'd0
+  logic        held_q;
+  logic [8:0]  held_ptr_q;
+  logic [63:0] held_data_q;
+
+  // The held word counts as stored, but it can't be read before it is written.
+  assign want_read = stored_q != {9'd0, held_q}
                   && ({1'b0, ahead_count_q} + {1'b0, flight}) < 4'(AHEAD_DEPTH);
-  assign ram_read  = want_read && !(write && write_ptr_q[0] == read_ptr_q[0]);
+  assign ram_read  = want_read;
+  assign hold      = write && ram_read && write_ptr_q[0] == read_ptr_q[0];
+  assign write_now = write && !hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,6 +64,7 @@ module etdc_out_fifo (
       read_ptr_q  <= 9'd0;
       free_q      <= WORDS;
       stored_q    <= 10'd0;
+      held_q      <= 1'b0;
     end else begin
       if (write) begin
         write_ptr_q <= write_ptr_q + 9'd1;
@@ -65,6 +76,14 @@ module etdc_out_fifo (
 
       free_q   <= free_q - {9'd0, write} + {9'd0, ram_read};
       stored_q <= stored_q + {9'd0, write} - {9'd0, ram_read};
+      held_q   <= hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      held_ptr_q  <= write_ptr_q;
+      held_data_q <= write_data;
     end
   end
 
@@ -78,6 +97,9 @@ module etdc_out_fifo (
   // SRAM requests
   // ---------------------------------------------------------------------------
 
+  logic [1:0]       read_on;
+  logic [1:0]       held_on;
+  logic [1:0]       write_on;
   logic [1:0]       men_q;
   logic [1:0]       wen_q;
   logic [1:0]       ren_q;
@@ -85,24 +107,35 @@ module etdc_out_fifo (
   logic [1:0][63:0] din_q;
   logic [1:0][63:0] dout;
 
+  for (genvar s = 0; s < 2; s++) begin : g_request
+    assign read_on[s]  = ram_read && read_ptr_q[0] == 1'(s);
+    assign held_on[s]  = held_q && held_ptr_q[0] == 1'(s);
+    assign write_on[s] = held_on[s] || (write_now && write_ptr_q[0] == 1'(s));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q <= 2'b00;
       wen_q <= 2'b00;
       ren_q <= 2'b00;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        men_q[s] <= (ram_read && read_ptr_q[0] == 1'(s)) || (write && write_ptr_q[0] == 1'(s));
-        wen_q[s] <= write && write_ptr_q[0] == 1'(s);
-        ren_q[s] <= ram_read && read_ptr_q[0] == 1'(s);
-      end
+      men_q <= read_on | write_on;
+      wen_q <= write_on;
+      ren_q <= read_on;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      addr_q[s] <= (ram_read && read_ptr_q[0] == 1'(s)) ? read_ptr_q[8:1] : write_ptr_q[8:1];
-      din_q[s]  <= write_data;
+      if (read_on[s]) begin
+        addr_q[s] <= read_ptr_q[8:1];
+      end else if (held_on[s]) begin
+        addr_q[s] <= held_ptr_q[8:1];
+      end else begin
+        addr_q[s] <= write_ptr_q[8:1];
+      end
+
+      din_q[s] <= held_on[s] ? held_data_q : write_data;
     end
   end
 
@@ -239,5 +272,15 @@ module etdc_out_fifo (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     full == (free_q == 10'd0));
+
+  // A held word always finds its SRAM free in the next cycle.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    held_q |-> !read_on[held_ptr_q[0]]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(write_on[0] && read_on[0]) && !(write_on[1] && read_on[1]));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    held_q && write_now |-> write_ptr_q[0] != held_ptr_q[0]);
 
 endmodule

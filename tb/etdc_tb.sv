@@ -22,7 +22,7 @@ module etdc_tb;
   localparam int WRITE_EDGE   = 7;
   localparam int FIFO_WAIT    = 600;
 
-  localparam string CASE_DIR = "build/eco/src/tests/cases";
+  localparam string CASE_DIR = "tests/cases";
 
   localparam logic [31:0] IDCODE     = 32'h1E7D_C001;
   localparam logic [31:0] EMPTY_HALF = 32'h8000_0000;
@@ -88,7 +88,7 @@ module etdc_tb;
   localparam int RELEASE_EDGE   = 2581;
 
   // Core edges of an aborted run, counted from the last one before trst_n falls
-  localparam int ABORT_RELEASE_EDGE = 11;
+  localparam int ABORT_RELEASE_EDGE = 13;
 
   // TAP controller states
   typedef enum int {

@@ -61,6 +61,22 @@ xprop-netlist: | $(BUILD)
 	    $(XPROP_PART_NETLIST) $(XPROP_TOP_NETLIST) tb/xprop/etdc_xprop_tb.sv,XPROP PASS)
 
 # ------------------------------------------------------------------------------
+# MBIST flags with a reset reaching one flop late
+# ------------------------------------------------------------------------------
+
+# Unit bench of the MBIST controller, which forces single flops and so runs
+# on the RTL only. RESET_SKEW_RTL and RESET_SKEW_FLAGS point it at another
+# copy of the controller.
+RESET_SKEW_RTL   ?= rtl/etdc_pulse_sync.sv rtl/etdc_bit_sync.sv rtl/etdc_mbist_ctrl.sv
+RESET_SKEW_FLAGS ?=
+
+.PHONY: reset-skew
+
+reset-skew: | $(BUILD)
+	@$(call simulate,$(CHECKS_DIR)/reset_skew,etdc_reset_skew_tb,$(RESET_SKEW_FLAGS) $(RESET_SKEW_RTL) \
+	    tb/reset_skew/etdc_skew_bist.sv tb/reset_skew/etdc_reset_skew_tb.sv,RESET SKEW PASS)
+
+# ------------------------------------------------------------------------------
 # Memory test and TAP on the netlists
 # ------------------------------------------------------------------------------
 

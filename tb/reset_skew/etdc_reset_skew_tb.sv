@@ -1,0 +1,462 @@
+// =============================================================================
+// etdc_reset_skew_tb.sv    MBIST flags when a reset reaches one flop late
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module etdc_reset_skew_tb;
+
+  localparam realtime CORE_PERIOD   = 7.14;
+  localparam realtime TCK_PERIOD    = 40.0;
+  localparam realtime RELEASE_AFTER = 1.0;
+  localparam int      MARCH_CYCLES  = 48;
+  localparam int      INTO_RUN      = 20;
+  localparam int      RESET_CYCLES  = 20;
+  localparam int      SETTLE_CYCLES = 40;
+  localparam int      WAIT_LIMIT    = 400;
+  localparam real     LEADS [4]     = '{0.9, 0.5, 0.2, 0.05};
+
+  logic            clk = 1'b0;
+  logic            tck = 1'b0;
+  logic            rst_n;
+  logic            tap_rst_n;
+  logic            tck_rst_n;
+  logic            request;
+  logic [22:0]     status;
+  logic            path_active;
+  logic [7:0]      ignored_count;
+  logic [3:0]      part_start;
+  logic [3:0]      part_done;
+  logic            fifo_start;
+  logic            fifo_busy;
+  logic            fifo_done;
+  logic [3:0]      part_busy;
+
+  always #(CORE_PERIOD / 2) clk = ~clk;
+  always #(TCK_PERIOD / 2)  tck = ~tck;
+
+  etdc_mbist_ctrl dut (
+    .tck           (tck),
+    .tck_rst_n     (tck_rst_n),
+    .request       (request),
+    .status        (status),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .tap_rst_n     (tap_rst_n),
+    .path_active   (path_active),
+    .ignored_count (ignored_count),
+    .part_start    (part_start),
+    .part_done     (part_done),
+    .part_fail     ('0),
+    .fifo_start    (fifo_start),
+    .fifo_busy     (fifo_busy),
+    .fifo_done     (fifo_done),
+    .fifo_fail     (2'b00)
+  );
+
+  // ===========================================================================
+  // Controller stand-ins
+  // ===========================================================================
+
+  for (genvar k = 0; k < 4; k++) begin : g_part
+    etdc_skew_bist #(.MARCH_CYCLES(MARCH_CYCLES)) u_bist (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .start (part_start[k]),
+      .busy  (part_busy[k]),
+      .done  (part_done[k])
+    );
+  end
+
+  etdc_skew_bist #(.MARCH_CYCLES(MARCH_CYCLES)) u_fifo_bist (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (fifo_start),
+    .busy  (fifo_busy),
+    .done  (fifo_done)
+  );
+
+  // ===========================================================================
+  // Errors
+  // ===========================================================================
+
+  int errors;
+  int runs;
+  int failed_runs;
+
+  function automatic void report_error(string trial, string text);
+    $display("ERROR %s: %s", trial, text);
+    errors++;
+  endfunction
+
+  // ===========================================================================
+  // Delayed flops
+  // ===========================================================================
+
+  typedef enum int {
+    NO_FLOP,
+    RUN,
+    ABORTED,
+    FINISHED,
+    RUN_OPEN,
+    RESET_ENDED,
+    IGNORED,
+    IGNORED_COUNT,
+    TAP_LEVEL,
+    CORE_LEVEL
+  } flop_t;
+
+  // A late flop is forced to its own value from the reset's fall until just
+  // after the edge. The released variable keeps that value until its next
+  // assignment, so the flop misses exactly that edge, as if the fall reached
+  // its D pin after it. Each case holds a flop only where its D before the
+  // fall equals its Q, so the hold is exact. A synchronizer is held whole,
+  // which equals holding its first stage while both stages agree.
+  logic       held_bit;
+  logic [7:0] held_count;
+  logic [1:0] held_stages;
+
+  function automatic string flop_name(flop_t flop);
+    case (flop)
+      RUN:           return "run_q";
+      ABORTED:       return "aborted_q";
+      FINISHED:      return "finished_q";
+      RUN_OPEN:      return "run_open_q";
+      RESET_ENDED:   return "reset_ended_q";
+      IGNORED:       return "ignored_q";
+      IGNORED_COUNT: return "ignored_count";
+      TAP_LEVEL:     return "u_tap_level first stage";
+      CORE_LEVEL:    return "u_core_level first stage";
+      default:       return "none";
+    endcase
+  endfunction
+
+  task automatic hold(flop_t flop);
+    case (flop)
+      RUN:           begin held_bit   = dut.run_q;         force dut.run_q         = held_bit;   end
+      ABORTED:       begin held_bit   = dut.aborted_q;     force dut.aborted_q     = held_bit;   end
+      FINISHED:      begin held_bit   = dut.finished_q;    force dut.finished_q    = held_bit;   end
+      RUN_OPEN:      begin held_bit   = dut.run_open_q;    force dut.run_open_q    = held_bit;   end
+      RESET_ENDED:   begin held_bit   = dut.reset_ended_q; force dut.reset_ended_q = held_bit;   end
+      IGNORED:       begin held_bit   = dut.ignored_q;     force dut.ignored_q     = held_bit;   end
+      IGNORED_COUNT: begin held_count = dut.ignored_count; force dut.ignored_count = held_count; end
+      // NO_LEVEL_SYNC builds for a controller without level synchronizers
+`ifndef NO_LEVEL_SYNC
+      TAP_LEVEL:     begin held_stages = dut.u_tap_level.stage_q;  force dut.u_tap_level.stage_q = held_stages;  end
+      CORE_LEVEL:    begin held_stages = dut.u_core_level.stage_q; force dut.u_core_level.stage_q = held_stages; end
+`endif
+      default: ;
+    endcase
+`ifndef NO_LEVEL_SYNC
+    if ((flop == TAP_LEVEL || flop == CORE_LEVEL) && held_stages[1] != held_stages[0]) begin
+      report_error(flop_name(flop), $sformatf("held while its stages read %b", held_stages));
+    end
+`endif
+  endtask
+
+  task automatic let_go(flop_t flop);
+    case (flop)
+      RUN:           release dut.run_q;
+      ABORTED:       release dut.aborted_q;
+      FINISHED:      release dut.finished_q;
+      RUN_OPEN:      release dut.run_open_q;
+      RESET_ENDED:   release dut.reset_ended_q;
+      IGNORED:       release dut.ignored_q;
+      IGNORED_COUNT: release dut.ignored_count;
+`ifndef NO_LEVEL_SYNC
+      TAP_LEVEL:     release dut.u_tap_level.stage_q;
+      CORE_LEVEL:    release dut.u_core_level.stage_q;
+`endif
+      default: ;
+    endcase
+  endtask
+
+  // Called at a rising edge: the reset falls LEAD of a cycle before the next
+  task automatic late_edge(bit tap_side, flop_t flop, real lead);
+    #((1.0 - lead) * CORE_PERIOD);
+    if (tap_side) begin
+      tap_rst_n = 1'b0;
+      tck_rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+    end
+    hold(flop);
+
+    @(posedge clk);
+    #(RELEASE_AFTER);
+    let_go(flop);
+  endtask
+
+  // ===========================================================================
+  // Sequencing
+  // ===========================================================================
+
+  // Resets leave as in the top: TAP first, then core, each at its own clock
+  task automatic reset_all();
+    tck_rst_n = 1'b0;
+    tap_rst_n = 1'b0;
+    rst_n     = 1'b0;
+    request   = 1'b0;
+    repeat (4) @(negedge tck);
+    tck_rst_n = 1'b1;
+    @(negedge clk);
+    tap_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+  endtask
+
+  // Returns as the request rises, which then falls a tck cycle later
+  task automatic pulse_request();
+    @(negedge tck);
+    request = 1'b1;
+    request <= #(TCK_PERIOD) 1'b0;
+  endtask
+
+  task automatic release_resets();
+    repeat (RESET_CYCLES) @(negedge clk);
+    @(negedge tck);
+    tck_rst_n = 1'b1;
+    @(negedge clk);
+    tap_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(negedge clk);
+    repeat (4) @(negedge tck);
+  endtask
+
+  // Request a run and stop in the middle of its march, at a rising edge
+  task automatic start_run(string trial, output bit started);
+    pulse_request();
+    started = 1'b0;
+    for (int cycle = 0; cycle < WAIT_LIMIT && !started; cycle++) begin
+      @(posedge clk);
+      started = dut.run_q;
+    end
+    if (!started) begin
+      report_error(trial, "the run did not start");
+      return;
+    end
+    repeat (INTO_RUN) @(posedge clk);
+  endtask
+
+  // Status fields as the TAP reads them
+  logic busy;
+  logic done;
+  logic ignored;
+  logic aborted;
+  logic reset_ended;
+
+  task automatic read_status();
+    @(posedge tck);
+    busy        = status[0];
+    done        = status[1];
+    ignored     = status[2];
+    aborted     = status[3];
+    reset_ended = status[22];
+  endtask
+
+  function automatic string status_text();
+    return $sformatf("busy %b done %b aborted %b reset ended %b start ignored %b",
+                     busy, done, aborted, reset_ended, ignored);
+  endfunction
+
+  function automatic void check_poll_ends(string trial);
+    if (busy === 1'b0 && done !== 1'b1 && aborted !== 1'b1 && reset_ended !== 1'b1 && ignored !== 1'b1) begin
+      report_error(trial, {"the poll never ends, ", status_text()});
+    end
+  endfunction
+
+  function automatic string trial_name(string name, flop_t flop, real lead);
+    return $sformatf("%s, late %s, fall %.2f ns before the edge", name, flop_name(flop), lead * CORE_PERIOD);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case 1: TAP reset during a run
+  // ---------------------------------------------------------------------------
+
+  task automatic abort_case(flop_t flop, real lead);
+    string trial = trial_name("abort", flop, lead);
+    bit    started;
+
+    reset_all();
+    start_run(trial, started);
+    if (!started) return;
+
+    late_edge(1'b1, flop, lead);
+    release_resets();
+    read_status();
+
+    if (busy !== 1'b0) report_error(trial, {"busy stays set after the abort, ", status_text()});
+    if (aborted !== 1'b1) report_error(trial, {"aborted reads 0 after the abort, ", status_text()});
+    if (done !== 1'b0) report_error(trial, {"done is set by an aborted run, ", status_text()});
+    check_poll_ends(trial);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case 2: core reset during a run
+  // ---------------------------------------------------------------------------
+
+  task automatic core_reset_case(flop_t flop, real lead);
+    string trial = trial_name("core reset", flop, lead);
+    bit    started;
+
+    reset_all();
+    start_run(trial, started);
+    if (!started) return;
+
+    late_edge(1'b0, flop, lead);
+    release_resets();
+    read_status();
+
+    if (busy !== 1'b0) report_error(trial, {"busy stays set after the core reset, ", status_text()});
+    if (reset_ended !== 1'b1) report_error(trial, {"reset ended reads 0 after a core reset during a run, ", status_text()});
+    check_poll_ends(trial);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case 3: request at the edge of a core reset
+  // ---------------------------------------------------------------------------
+
+  task automatic request_case(flop_t flop, real lead);
+    string      trial = trial_name("request at reset", flop, lead);
+    bit         arrived;
+    logic [7:0] count_before;
+    int         rise;
+
+    reset_all();
+    count_before = ignored_count;
+
+    // The request is sampled at the edge after the one that raises it
+    pulse_request();
+    arrived = 1'b0;
+    fork
+      begin
+        @(posedge dut.request_core);
+        arrived = 1'b1;
+      end
+      repeat (WAIT_LIMIT) @(posedge clk);
+    join_any
+    disable fork;
+    if (!arrived) begin
+      report_error(trial, "the request did not reach the core");
+      return;
+    end
+
+    late_edge(1'b0, flop, lead);
+    release_resets();
+    read_status();
+
+    rise = int'(ignored_count) - int'(count_before);
+    if (rise < 0 || rise > 1) begin
+      report_error(trial, $sformatf("the ignored count moved by %0d", rise));
+    end else if (ignored !== (rise == 1)) begin
+      report_error(trial, $sformatf("start ignored reads %b and the ignored count rose by %0d", ignored, rise));
+    end
+    check_poll_ends(trial);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Force check
+  // ---------------------------------------------------------------------------
+
+  // The emulation relies on a released variable keeping the forced value
+  // until its next assignment, so the simulator is checked for it first.
+  logic [3:0] tick_q;
+  logic [3:0] held_tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_q <= 4'd0;
+    end else begin
+      tick_q <= tick_q + 4'd1;
+    end
+  end
+
+  task automatic force_check();
+    @(posedge clk);
+    #(CORE_PERIOD / 2);
+    held_tick = tick_q;
+    force tick_q = held_tick;
+    @(posedge clk);
+    #(RELEASE_AFTER);
+    release tick_q;
+    if (tick_q !== held_tick) begin
+      report_error("force check", $sformatf("released flop reads %0d, held %0d", tick_q, held_tick));
+    end
+    @(posedge clk);
+    #(RELEASE_AFTER);
+    if (tick_q !== held_tick + 4'd1) begin
+      report_error("force check", $sformatf("flop reads %0d an edge after release, expected %0d", tick_q,
+                                            held_tick + 4'd1));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  flop_t abort_flops[$]   = '{NO_FLOP, RUN, ABORTED, FINISHED};
+  flop_t reset_flops[$]   = '{NO_FLOP, RUN_OPEN, RESET_ENDED};
+  flop_t request_flops[$] = '{NO_FLOP, IGNORED, IGNORED_COUNT};
+
+  task automatic run_case(string name, flop_t flops[$]);
+    int case_runs = 0;
+    int case_failed = 0;
+    int errors_before;
+
+    foreach (flops[f]) begin
+      foreach (LEADS[l]) begin
+        errors_before = errors;
+        case (name)
+          "abort":      abort_case(flops[f], LEADS[l]);
+          "core reset": core_reset_case(flops[f], LEADS[l]);
+          default:      request_case(flops[f], LEADS[l]);
+        endcase
+        case_runs++;
+        if (errors != errors_before) case_failed++;
+      end
+    end
+    $display("%s: %0d runs, %0d failed", name, case_runs, case_failed);
+    runs        += case_runs;
+    failed_runs += case_failed;
+  endtask
+
+  initial begin
+    $timeformat(-9, 2, " ns", 0);
+`ifndef NO_LEVEL_SYNC
+    abort_flops.push_back(TAP_LEVEL);
+    reset_flops.push_back(CORE_LEVEL);
+    request_flops.push_back(CORE_LEVEL);
+`endif
+
+    reset_all();
+    force_check();
+    if (errors) begin
+      $error("force and release do not hold a flop over an edge");
+      $display("RESET SKEW FAIL");
+      $finish;
+    end
+
+    run_case("abort", abort_flops);
+    run_case("core reset", reset_flops);
+    run_case("request at reset", request_flops);
+
+    if (errors) begin
+      $error("%0d errors in %0d of %0d runs", errors, failed_runs, runs);
+      $display("RESET SKEW FAIL");
+    end else begin
+      $display("RESET SKEW PASS: %0d runs", runs);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1ms;
+    $error("time-out");
+    $display("RESET SKEW FAIL");
+    $finish;
+  end
+
+endmodule

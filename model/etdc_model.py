@@ -388,6 +388,7 @@ FIFO_WORDS     = 512
 FILL_STEPS     = 560     # stall steps in which one saturated partition fills an empty FIFO
 FILL_EARLIEST  = 480
 FILL_LEAD      = 60      # steps from the frame start to the stall
+FILL_LATE      = 512     # fewest stall steps before a frame start that fill the FIFO in the frame that ends
 FULL_AT_START  = 6
 LEVEL_MARGIN   = 16
 QUEUE_WORDS    = 1040    # queue and receive buffer of one partition
@@ -413,6 +414,13 @@ def full_frame_bounds(ready, reset, breaks, starts, kept):
     partition keeps six events in every window of it, and no frame starts
     before its end. No record of an earlier frame then slows the merge, and no
     intensity record or trailer holds back the merged words just short of full.
+
+    A stall with the same lead in a frame opened earlier, which begins FILL_LATE
+    or more steps before the next frame start and lasts past it, fills the FIFO
+    by the last cycle of the frame that ends. A trace of the count showed the
+    first full cycle as that last cycle for a stall of exactly FILL_LATE steps.
+    The frame then counts, and so does the next one at its start, so the two
+    decisions can come on consecutive edges.
 
     ready, reset and starts hold one flag a step, breaks the steps at which a
     memory test run hands back, and kept the four kept-event counts of a step.
@@ -478,6 +486,9 @@ def full_frame_bounds(ready, reset, breaks, starts, kept):
     def segment_clear(first, last):
         return not any(reset[s] or s in breaks for s in range(first + 1, last + 1))
 
+    def saturated(first, last):
+        return any(all(kept[t][k] >= KEEP_SLOTS for t in range(first, last + 1)) for k in range(PARTITIONS))
+
     fills = []
     s = 0
     while s < length:
@@ -488,27 +499,31 @@ def full_frame_bounds(ready, reset, breaks, starts, kept):
         while s < length and not ready[s] and not reset[s]:
             s += 1
         last = s - 1
-        full_from = first + FILL_STEPS
-        if last < full_from:
-            continue
         opened = [f for f, _ in frames if f <= first and frame_of[f] >= first]
-        if not opened:
+        if not opened or first < FILL_LEAD:
             continue
         start = opened[0]
-        if (first - start == FILL_LEAD and frame_of[start] >= full_from
-                and segment_clear(start, last) and drained[start] and all(ready[start:first])
-                and any(all(kept[t][k] >= KEEP_SLOTS for t in range(first - 10, full_from + 1))
-                        for k in range(PARTITIONS))):
-            fills.append((start, first, last))
+        end = frame_of[start]
+        lead = first - FILL_LEAD
+        clear = segment_clear(lead, last) and drained[lead] and all(ready[lead:first])
+
+        # (frame, first step its increment may show, last step it may be missing, full from, stall end)
+        full_from = first + FILL_STEPS
+        if (start == lead and end >= full_from and last >= full_from and clear
+                and saturated(first - 10, full_from)):
+            fills.append((start, first + FILL_EARLIEST, full_from, full_from, last))
+        elif (start <= lead and end + 1 - first >= FILL_LATE and end + 1 <= last - 4 and clear
+                and saturated(first - 10, end)):
+            fills.append((start, first + FILL_EARLIEST, end + FULL_AT_START, end, last))
 
     # Count windows: (first step the increment may show, last step it may be missing, sure)
     windows = []
     for first, last in frames:
         window = None
-        for start, stall, stall_end in fills:
+        for start, earliest, latest, full_from, stall_end in fills:
             if start == first:
-                window = (stall + FILL_EARLIEST, stall + FILL_STEPS, True)
-            elif stall + FILL_STEPS < first <= stall_end - 4:
+                window = (earliest, latest, True)
+            elif full_from < first <= stall_end - 4:
                 window = (first, first + FULL_AT_START, True)
         if window is None:
             top = max(level[max(first - 2, 0):min(last + 7, length)])

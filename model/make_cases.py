@@ -35,6 +35,7 @@ OP_MEASURE_ON   = 0x04
 OP_MEASURE_OFF  = 0x05
 OP_FILL_START   = 0x06
 OP_HOLD_HIGH    = 0x07
+OP_GAPLESS      = 0x08
 OP_RING_PASS    = 0x10
 OP_RING_UPDATE  = 0x11
 OP_RING_RELEASE = 0x12
@@ -189,6 +190,7 @@ class Run:
         self.captures = []
         self.short_captures = set()
         self.partial_captures = set()
+        self.gapless_steps = []
         self.extend(8)
         for step in range(8):
             self.reset[step] = 1
@@ -256,6 +258,10 @@ class Run:
                 self.x[step][channel] = m.WORD_MASK if first <= step <= last else 0
         self.op(first + 1, OP_HOLD_HIGH, mask)
         self.op(last + 1, OP_HOLD_HIGH, 0)
+
+    def gapless(self, step):
+        """From step on, every ready cycle must give a word until the words owed then are read."""
+        self.gapless_steps.append(step)
 
     def op(self, step, code, arg=0):
         self.extend(step + 1)
@@ -435,6 +441,8 @@ class Run:
             self.ready, self.reset, self.breaks, [int(r.first_of_frame) for r in results],
             [[len(r.results[k].kept) for k in range(4)] for r in results])
         self.resolve_captures(results, configs)
+        for step in self.gapless_steps:
+            self.op(step, OP_GAPLESS, self.owed_words(step, results))
 
         # Step line: [10:0] repeat count, [11] frm_start, [12] rdo_ready, [13] core reset, [14] first
         # window of a frame, [15] window in a frame, then four quarter and four result indices.
@@ -481,6 +489,33 @@ class Run:
                 arg |= (expect << 8) | (mask << 16)
             ops.append((step, code, arg))
         self.ops = ops
+
+    def owed_words(self, step, results):
+        """Words that the readout owes in a row from step, after a stall that holds every earlier event.
+
+        A partition writes a word for each pair of its kept events, so half its
+        events, rounded down, are a floor on its words. A word is counted as
+        owed WORD_LATENCY cycles after the window of its second event.
+        """
+        first = step
+        while first > 0 and not self.reset[first - 1]:
+            first -= 1
+        events = [[0] * m.PARTITIONS]
+        for s in range(first, self.length):
+            counts = [len(result.kept) for result in results[s].results]
+            if s < step and any(counts) and (any(self.ready[s:step]) or s + WORD_LATENCY > step):
+                raise SystemExit(f"{self.name}: events of step {s} are not held by the stall before step {step}")
+            events.append([total + count for total, count in zip(events[-1], counts)])
+        if any(total // 2 > m.QUEUE_WORDS for total in events[step - first]):
+            raise SystemExit(f"{self.name}: a queue may drop words before step {step}")
+
+        owed = 0
+        while step + owed < self.length and self.ready[step + owed] and not self.reset[step + owed]:
+            due = max(step + owed - WORD_LATENCY, step - 1) - first + 1
+            if sum(total // 2 for total in events[due]) <= owed:
+                break
+            owed += 1
+        return owed
 
     def status_at(self, step, results):
         """Cumulative status of the segment holding step, and whether it is known."""
@@ -804,6 +839,7 @@ def run_saturation():
         run.put(first + i * frame + 100, 24 + i % 8, pulses((9, 3)))
     run.op(first, OP_REQUIRE, NEED_DROPS | NEED_OVERFLOW | NEED_RUN_255)
     end = full_frame_stalls(run, last)
+    end = adjacent_counts(run, end)
     run.op(end + 40, OP_END, 6000)
     return run
 
@@ -830,8 +866,15 @@ def marked_frames(run, first, frame, count):
 # record written in the cycle of that frame end for this offset.
 RECORD_LEAD = 37
 
+# Cycles from a window to the readout of its event word, 20 with an empty
+# FIFO in simulation, with margin
+WORD_LATENCY = 48
+
 # Windows with ready high after a stall, enough for the queues to drain
 DRAIN_WAIT  = m.DRAIN_STEPS + 222
+
+# Frames of the count's consecutive decisions
+ADJACENT_FRAME = 1200
 
 
 def full_frame_stalls(run, base):
@@ -883,6 +926,26 @@ def full_frame_stalls(run, base):
     done = run.ring_reset(after + PASS_STEPS, m.Config(), capture=True, partial=True)
     run.start(stall_end + DRAIN_WAIT)
     done = run.ring_pass(max(done, stall_end + DRAIN_WAIT + 300) + 10, m.Config(), capture=True)
+    closing = done + 20
+    run.start(closing)
+    return closing
+
+
+def adjacent_counts(run, first):
+    """Stalls that fill the FIFO in the last one, two and three cycles of a frame and last into the next."""
+    # Both frames count, so each capture reads two more than the one before,
+    # and the first pair of decisions falls on consecutive edges. Each frame
+    # that fills starts once the block has drained.
+    for early in range(3):
+        run.start(first)
+        end = first + ADJACENT_FRAME
+        stall = end - m.FILL_LATE - early
+        for step in range(stall - m.FILL_LEAD + 4, end):
+            run.saturate(step, 2)
+        run.stall(stall, end + 300 - stall)
+        run.start(end)
+        done = run.ring_pass(end + 400, m.Config(), capture=True, partial=True)
+        first = end + 300 + DRAIN_WAIT - 600
     closing = done + 20
     run.start(closing)
     return closing
@@ -952,7 +1015,22 @@ def run_backpressure():
     end = run.frames(begin, frame, 6)
     run.light(begin + 5, end - 4, 0.012)
     run.start(end)
-    run.op(end + 40, OP_END, 6000)
+
+    # A stall leaves 480 words of partition 0 waiting, then channel 0 has one
+    # edge a window, so the merge writes a word every second cycle. The
+    # readout must still give a word in every ready cycle until the words
+    # owed are read, some 900 cycles after the resume.
+    begin = core_reset(run, end + 300, 20)
+    run.start(begin + 2000)
+    run.start(begin + 2256)
+    for step in range(begin + 10, begin + 170):
+        run.saturate(step, 0)
+    run.stall(begin + 10, 860)
+    resume = begin + 870
+    for step in range(resume, resume + 1000):
+        run.put(step, 0, pulses((8, 4)))
+    run.gapless(resume)
+    run.op(begin + 2256 + 40, OP_END, 6000)
     return run
 
 

@@ -38,6 +38,7 @@ module etdc_tb;
   localparam int OP_MEASURE_OFF  = 8'h05;
   localparam int OP_FILL_START   = 8'h06;
   localparam int OP_HOLD_HIGH    = 8'h07;
+  localparam int OP_GAPLESS      = 8'h08;
   localparam int OP_RING_PASS    = 8'h10;
   localparam int OP_RING_UPDATE  = 8'h11;
   localparam int OP_RING_RELEASE = 8'h12;
@@ -232,6 +233,11 @@ module etdc_tb;
   int          ended_run  [4];
   bit          stall_since_intensity;
   longint      last_stall_cycle;
+
+  // words owed in a row after a stall
+  int          owed_words;
+  int          owed_left;
+  int          owed_misses;
 
   // tallies and requirements
   int          drop_tally [4];
@@ -714,11 +720,29 @@ module etdc_tb;
     endcase
   endfunction
 
+  // While the design owes words, every cycle after one with rdo_ready high must give one.
+  function automatic void check_owed();
+    if (owed_left == 0 || !ready_d1 || in_reset)
+      return;
+    if (rdo_valid) begin
+      owed_left--;
+      if (owed_left == 0 && owed_misses != 0)
+        $display("NOTE %0d ready cycles gave no word before the %0d owed words were read", owed_misses,
+                 owed_words);
+    end else begin
+      if (owed_misses == 0)
+        error($sformatf("no word in a ready cycle, with %0d of the %0d words owed after the stall unread",
+                        owed_left, owed_words));
+      owed_misses++;
+    end
+  endfunction
+
   function automatic void sample_readout();
     if (in_reset && rdo_valid)
       error("rdo_valid high during a core reset");
     if (rdo_valid && !ready_d1)
       error("rdo_valid high though rdo_ready was low in the cycle before");
+    check_owed();
     if (rdo_valid && !in_reset)
       check_word(rdo_data);
     if (paused && cycle >= quiet_from && rdo_valid)
@@ -1217,6 +1241,13 @@ module etdc_tb;
       OP_REQUIRE:     require_mask |= int'(arg);
       OP_NO_DROPS:    no_drops = 1'b1;
       OP_HOLD_HIGH:   held_mask = arg;
+      OP_GAPLESS: begin
+        owed_words  = int'(arg);
+        owed_left   = int'(arg);
+        owed_misses = 0;
+        if (owed_words == 0)
+          error("no words owed after the stall");
+      end
       OP_MEASURE_ON: begin
         measure_on[arg]       = 1'b1;
         measure_cycles[arg]   = 0;
@@ -1388,6 +1419,8 @@ module etdc_tb;
   endfunction
 
   function automatic void final_checks();
+    if (owed_left != 0)
+      error($sformatf("run ended with %0d of %0d owed words unread", owed_left, owed_words));
     if (op_index < MAX_OPS && op_lines[op_index] != 0)
       error($sformatf("op %02h at step %0d was never reached", op_lines[op_index][31:24], op_lines[op_index][23:0]));
     for (int k = 0; k < 4; k++)
@@ -1472,6 +1505,9 @@ module etdc_tb;
     etdc_sram_fault::kind = etdc_sram_fault::NONE;
     stall_since_intensity = 1'b0;
     last_stall_cycle      = -FIFO_WAIT;
+    owed_words            = 0;
+    owed_left             = 0;
+    owed_misses           = 0;
     for (int i = 0; i < 3; i++)
       measure_on[i] = 1'b0;
     start_segment();

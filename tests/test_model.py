@@ -406,3 +406,41 @@ def test_full_frames_saturate_and_clear_at_a_core_reset_only():
         reset[s] = 1
     low, high = m.full_frame_bounds(ready, reset, [70500], starts, kept)
     assert (low[76010], high[76010]) == (0, 0)
+
+
+def late_fill(ready, starts, kept, first, frame_length, before):
+    """A frame from first whose stall begins before steps ahead of the next start and ends 300 after it."""
+    end = first + frame_length
+    stall = end - before
+    starts[first] = starts[end] = 1
+    for s in range(stall - m.FILL_LEAD + 4, end):
+        kept[s][2] = m.KEEP_SLOTS
+    for s in range(stall, end + 300):
+        ready[s] = 0
+    return end
+
+
+def test_full_frames_late_fill_counts_both_frames():
+    for before in (m.FILL_LATE, m.FILL_LATE + 1, m.FILL_LATE + 2):
+        ready, reset, starts, kept = stall_steps(4000)
+        end = late_fill(ready, starts, kept, 100, 1200, before)
+        low, high = m.full_frame_bounds(ready, reset, [], starts, kept)
+        assert (low[end - before - 1], high[end - before - 1]) == (0, 0), before
+        assert (low[end + m.FULL_AT_START + 1], high[end + m.FULL_AT_START + 1]) == (2, 2), before
+        assert (low[3999], high[3999]) == (2, 2), before
+
+
+def test_full_frames_late_fill_one_step_short_is_unknown():
+    ready, reset, starts, kept = stall_steps(4000)
+    late_fill(ready, starts, kept, 100, 1200, m.FILL_LATE - 1)
+    low, high = m.full_frame_bounds(ready, reset, [], starts, kept)
+    assert (low[3999], high[3999]) == (0, 2)
+
+
+def test_full_frames_late_fill_needs_a_drained_block():
+    ready, reset, starts, kept = stall_steps(4000)
+    end = late_fill(ready, starts, kept, 100, 1200, m.FILL_LATE)
+    for s in range(200, 300):
+        ready[s] = 0
+    low, high = m.full_frame_bounds(ready, reset, [], starts, kept)
+    assert low[end + m.FULL_AT_START + 1] < high[end + m.FULL_AT_START + 1]

@@ -113,8 +113,9 @@ reason = "the last flop of each chain reaches scan_out, which the tester strobes
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n", "trst_n"]
+to     = ["u_core_reset.*", "u_core_ring_reset.*", "u_core_tap_reset.*", "u_ring_reset.*", "u_tck_reset.*"]
 modes  = ["func", "mbist"]
-reason = "outside pins, released through two-flop synchronizers in each domain"
+reason = "outside pins into the two-flop reset synchronizers of each domain, which release them"
 
 [[crossing]]
 scheme = "other"

@@ -253,8 +253,10 @@ frame before it resets the core or requests a run. The specification, section
 
 The sampler delivers one 1,024-bit word a cycle, synchronous to
 ``core_clk``. Each partition captures its 256 bits in ``smp_q`` at every edge
-and has no way to stall the sampler. Words that arrive during a core reset are
-not used, and the filter counts every sample before the release as 0.
+and has no way to stall the sampler. Words that arrive during a core reset or a
+BIST run are not used, and the filter counts their samples as 0. The word
+captured at the release edge is used whole, including the late phases that it
+carries for the window before it (specification, section 2.2).
 
 4.2  Frame start
 ================
@@ -276,7 +278,8 @@ single-cycle pulse on ``evt_credit`` for each word that leaves its receive
 buffer, and pulses may come in consecutive cycles. The partition holds 8
 credits after a core reset and at the end of a BIST run. There is no other flow
 control. A word is never sent without a credit, so the receive buffer never
-overflows, and an assertion at the top checks this.
+overflows, and an assertion at the top checks this. The edge at which a word
+leaves, counted from its window, is given in the specification, section 2.9.
 
 4.4  Photon counts
 ==================
@@ -293,6 +296,25 @@ controller, and a fall during a run aborts it. While ``mbist_start`` is high the
 partition holds its data path in reset. ``mbist_done`` is high from the end of
 a run until ``mbist_start`` falls, and ``mbist_fail`` is valid while
 ``mbist_done`` is high.
+
+The edges are counted from edge P, the first edge at which the partition's
+input register samples ``mbist_start`` high. ``pht_valid`` is 0 from edge
+P + 1, and ``mbist_done`` rises at edge P + 2,570 when ``mbist_start`` stays
+high. When ``mbist_start`` is first sampled low at edge L, the data path acts
+again at the edge listed below, and the sampler word captured at that edge is
+the first that it uses.
+
+===========================  ==============================================
+L                            Data path acts again at
+===========================  ==============================================
+P + 1 or P + 2               L + 3
+P + 3 to P + 2,564           L + 7
+P + 2,565 to P + 2,568       P + 2,571
+P + 2,569 or later           L + 2, the end of a complete run
+===========================  ==============================================
+
+The top drops ``mbist_start`` so that every partition acts again at the
+release edge of section 6.5.
 
 4.6  Readout
 ============
@@ -351,8 +373,9 @@ Bits     Field                 Meaning
 [7:0]    starts ignored        ``frm_start`` requests ignored because the open
                                frame was shorter than 256 windows, saturating
 [15:8]   frames forced         frames closed at 65,536 windows, saturating
-[23:16]  MBIST starts ignored  runs requested while the core was in reset,
-                               saturating
+[23:16]  MBIST starts ignored  runs requested while the core was in reset, at
+                               its release edge or at the edge after it
+                               (section 6.4), saturating
 [31:24]  full frames           frames in which the output FIFO held 512 words
                                in at least one core cycle, saturating
 =======  ====================  ================================================
@@ -376,6 +399,9 @@ cycle                           is counted at once; the frame that ends was
                                 counted only if it had a full cycle of its own
 a later full cycle of the same  no change
 frame
+a full cycle in the last cycle  both frames are counted, one edge apart, if
+of a frame and one in the       the frame that ends had not been full before
+first cycle of the next
 the count at 255                no change, the count stays at 255
 a capture whose snapshot is     the snapshot holds the count before the
 taken in the cycle of the       increment, and the next capture shows it
@@ -417,9 +443,13 @@ Bits     Field             Default   Meaning
 [47:40]  enable            8'hFF     channel i enabled at bit 40+i, read back
                                      from the core copy
 [63:48]  total overflow    0         overflow since the core reset or BIST
-                                     run, saturating
+                                     run, saturating, added per window: a
+                                     snapshot taken at edge T includes every
+                                     window up to the one captured at T - 7,
+                                     in the open frame as well
 [79:64]  total drops       0         drops since the core reset or BIST run,
-                                     saturating
+                                     saturating, added per window as total
+                                     overflow is
 [95:80]  records written   0         frame-end records written into the queue,
                                      full records included, wrapping
 =======  ================  ========  ============================================
@@ -535,14 +565,20 @@ Bits     Field           Meaning
                          released
 [1]      done            the last run finished, cleared by the next run or a
                          core reset
-[2]      start ignored   the last request came while the core was in reset
+[2]      start ignored   the last request reached the core while it was in
+                         reset, at the release edge or at the edge after it
+                         (section 6.4), cleared by a later request that
+                         reaches the core outside that time or by a TAP
+                         reset
 [3]      aborted         the last run was aborted by a TAP reset, cleared by
                          the next run or a core reset
 [19:4]   fail            bit 4+4k+b: bank b of partition k failed
 [20]     fail            FIFO SRAM 0 failed
 [21]     fail            FIFO SRAM 1 failed
-[22]     reset ended     the last run was ended by a core reset, cleared by
-                         the next run or a TAP reset
+[22]     reset ended     the last run was ended by a core reset, or the last
+                         request reached the core in the first two edges of
+                         a core reset (section 6.4), cleared by the next run
+                         or a TAP reset
 [23]                     0
 =======  ==============  ======================================================
 
@@ -559,46 +595,72 @@ A run is requested and read in these steps:
 
 1. Shift 1000 into the instruction register and pass Update-IR.
 2. Shift a 24-bit value with bit 0 = 1 into the data register and pass
-   Update-DR. The request crosses to the core clock.
-3. If the core is in reset, the request is ignored, start ignored is set and
-   the top's MBIST-starts-ignored count rises by one. Otherwise the top holds
-   its data path in reset, raises ``mbist_start`` to every partition and starts
+   Update-DR. The request crosses to the core clock and reaches the core at
+   edge S (section 6.5).
+3. If the core is in reset at S, or S is the release edge of a core reset or
+   the edge after it, the request is ignored, start ignored is set and the
+   top's MBIST-starts-ignored count rises by one. Otherwise the top holds its
+   data path in reset, raises ``mbist_start`` to every partition and starts
    its own controller, and busy reads 1.
 4. Each controller runs March C- on its macros. When all five are done, the
    top drops ``mbist_start``, and all levels release their data paths at one
    edge, the release edge of section 6.5.
-5. Poll the data register until busy is 0 and one of done, aborted or reset
-   ended is 1. If done is 1, read the fail bits. A run with its crossings
-   takes about 18.5 us, 463 ``tck`` cycles.
+5. Poll the data register until busy is 0 and one of done, start ignored,
+   aborted or reset ended is 1. If done is 1, read the fail bits. A run with
+   its crossings takes about 18.5 us, 463 ``tck`` cycles.
 
-After the run every level is empty as after a core reset, with no frame open,
-and the partitions hold 8 credits. A request that arrives while a run is in
-progress, or before the controllers of the previous run have dropped their
-done flags, is ignored without a flag.
+The flag that ends the poll tells how the request ended, as listed below.
 
-A ``trst_n`` reset during a run aborts it. The top drops ``mbist_start``, the
-data paths are released as at the end of a run, and aborted reads 1. Entering
-Test-Logic-Reset through ``tms`` alone does not abort a run.
+==============  ===============================================================
+Flag            The request
+==============  ===============================================================
+done            ran to its end, and the fail bits hold its result
+start ignored   reached the core during a core reset, at its release edge or at
+                the edge after it, and was not run
+aborted         was aborted by a ``trst_n`` reset during its run
+reset ended     was ended by a core reset during its run, or reached the core
+                in the first two edges of a core reset and was not run
+==============  ===============================================================
 
-A core reset during a run also ends it, and reset ended reads 1. For this bit
-a run lasts from edge S to edge S + 2,578 of section 6.5, the edge after done
-is set, so a core reset asserted between those two edges sets it. This
+A ``trst_n`` reset returns the TAP to Test-Logic-Reset, so after one the poll
+starts again at step 1. After the run every level is empty as after a core
+reset, with no frame open, and the partitions hold 8 credits. A request that
+reaches the core while a run is in progress, or before the controllers of the
+previous run have dropped their done flags (up to edge S + 2,583 of that run),
+is ignored without a flag, and the poll then ends with the flags of that run.
+
+A ``trst_n`` reset during a run aborts it, unless the run has already reached
+its end. The top drops ``mbist_start``, the data paths are released as at the
+end of a run, and aborted reads 1. Section 6.5 gives the falls that abort and
+the release edge after each. A ``trst_n`` reset that falls before edge S drops
+the request, so no run starts and no flag of that request is set, and the run
+must be requested again. Entering Test-Logic-Reset through ``tms`` alone does
+not abort a run.
+
+A core reset during a run also ends it, and reset ended reads 1. For this bit a
+run lasts from edge S - 2 to edge S + 2,578 of section 6.5, the edge after done
+is set, so a core reset that falls between those two edges sets it, at the
+third rising edge of ``core_clk`` after the fall. The controller reads the core
+reset through a synchronizer and sees it two edges after it falls
+(specification, section 6.5), so a request that reaches the core in those two
+edges is not run and reads as a run ended by the reset. This window also
 includes a reset in the cycles between the controllers' finish and done, and
 one in the cycle after done is set, which the TAP may never have seen. Busy,
-done, aborted and the fail bits are cleared with the core, and start ignored
-reads 0 because the request came before the reset. The run gives no result and
-must be requested again once the core has left reset. A core reset asserted
-after edge S + 2,578, after an abort or with no run requested leaves reset
-ended as it was.
+done, aborted and the fail bits are cleared with the core. Start ignored reads
+0 and the MBIST-starts-ignored count is unchanged, because the request reached
+the core before its flops saw the reset. The run gives no result and must be
+requested again once the core has left reset. A core reset that falls after
+edge S + 2,578, after an abort or with no run requested leaves reset ended as
+it was.
 
 6.5  Run timing
 ===============
 
-The request passes a two-flop synchronizer into the core domain, so a run
-starts at the third rising edge of ``core_clk`` after the rising edge of
-``tck`` that enters Update-DR. That edge is called S. From S on, a run takes
-the same number of core cycles whatever the traffic was. Its edges are listed
-below.
+The request passes a two-flop synchronizer into the core domain, so it reaches
+the core at the third rising edge of ``core_clk`` after the rising edge of
+``tck`` that enters Update-DR. That edge is called S, and a run that is
+started starts there. From S on, a run takes the same number of core cycles
+whatever the traffic was. Its edges are listed below.
 
 ===========  ==================================================================
 Edge         Event
@@ -610,8 +672,9 @@ S + 4        the top's data path is held in reset from here: a request sampled
 S + 8        every controller begins the march
 S + 2,572    every controller has finished
 S + 2,577    done is set, one edge after the fail bits
-S + 2,578    last edge at which a core reset sets reset ended
+S + 2,578    a core reset that falls before this edge sets reset ended
 S + 2,581    release edge: the data paths of every level act again
+S + 2,584    first edge at which a new request can start a run
 ===========  ==================================================================
 
 A frame start sampled at the release edge opens frame 0, with the word
@@ -620,10 +683,27 @@ A frame start sampled one edge earlier is ignored and not counted. In silicon
 the synchronizer can take one edge more, which moves S and every later edge
 together.
 
-A run aborted by a ``trst_n`` reset that falls between edges S + 8 and
-S + 2,560 has its release edge at the eleventh rising edge of ``core_clk``
-after the fall (in silicon possibly the twelfth, because ``trst_n`` is
-asynchronous), and frame starts around it are treated as above.
+A ``trst_n`` reset reaches the run through its synchronizer into the core
+domain and a second synchronizer on the core reset (specification, section
+6.5). The flag that a fall leaves and the release edge that follows are listed
+below by the last rising edge of ``core_clk`` before the fall. In silicon an
+edge counted from the fall can be one later, because ``trst_n`` is
+asynchronous, and each border between the rows can move by one edge with it.
+
+==================  ========  =================================================
+Fall after edge     Flag      Release edge
+==================  ========  =================================================
+S - 1 or earlier    none      no run, the request is dropped
+S to S + 2,561      aborted   13th rising edge after the fall, S + 13 to
+                              S + 2,574
+S + 2,562 to        aborted   S + 2,574
+S + 2,565
+S + 2,566 to        aborted   8th rising edge after the fall, S + 2,574 to
+S + 2,573                     S + 2,581
+S + 2,574 or later  done      S + 2,581, as for a complete run
+==================  ========  =================================================
+
+Frame starts around the release edge of an aborted run are treated as above.
 
 ==============================
 7  Resets as Seen at the Ports
@@ -637,16 +717,18 @@ Reset         During the reset                     First cycle after release
 ============  ===================================  ===============================
 core_rst_n    ``rdo_valid`` = 0, ``frm_start``     a ``frm_start`` request opens
               ignored, ``evt_credit`` ignored,     frame 0, ``rdo_ready`` is
-              partitions send nothing,             taken, an MBIST request is
-              ``pht_valid`` = 0, ring works,       accepted
-              MBIST requests ignored and counted,
-              a run in progress ends with reset
-              ended set
+              partitions send nothing,             taken, an MBIST request that
+              ``pht_valid`` = 0, ring works,       reaches the core in this
+              MBIST requests ignored and counted   cycle or the next is ignored
+              (except in the first two edges,      and counted, and one after
+              section 6.4), a run in progress      them is run
+              ends with reset ended set
 ring_rst_n    ring shift, update and capture       a shift, update or capture is
               ignored, ``ring_dout`` = 0, core     taken at the first ring edge
               uses the default configuration       after the synchronized release
 trst_n        TAP in Test-Logic-Reset, ``tdo_en``  the TAP leaves
-              = 0, a run in progress is aborted    Test-Logic-Reset on ``tms`` = 0
+              = 0, a run that has not reached its  Test-Logic-Reset on ``tms`` = 0
+              end is aborted (section 6.5)
 ============  ===================================  ===============================
 
 The release of each reset passes two synchronizer flops, so the first access
@@ -696,9 +778,14 @@ below.
      - The written record keeps the frames it held (at most 255), and the
        frame end starts a new record of one frame, which takes its two
        positions from the reserve.
+   * - A write to the output FIFO meets a read on the same SRAM.
+     - The read goes ahead. The write is held for one cycle and written in
+       the next (specification, section 4.6).
    * - An intensity record and merged words want the FIFO.
      - The intensity record goes first once the FIFO has room for its 17
-       words. While it waits, trailers and merged words wait too.
+       words. While it waits, trailers and merged words wait too, except in
+       the 16 cycles in which the counts of a closing frame are added into it
+       (specification, section 4.6).
    * - An intensity record and a trailer want the FIFO.
      - The one already being written finishes first. Otherwise the intensity
        record goes first.
@@ -713,8 +800,11 @@ below.
      - The capture or update is taken, and the shift is not.
    * - An MBIST request comes during a core reset.
      - It is ignored, start ignored is set and the MBIST count rises by one.
+       This holds up to the edge after the release edge. A request that
+       reaches the core in the first two edges of the reset is not run, and
+       reset ended is set instead (section 6.4).
    * - An MBIST request comes during a run.
-     - It is ignored without a flag.
+     - It is ignored without a flag, up to edge S + 2,583 of that run.
    * - Two frame starts come closer than 256 windows.
      - The second is ignored and counted. A ``frm_start`` held high is one
        request per cycle.

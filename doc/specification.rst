@@ -109,9 +109,12 @@ The filtered sample is the majority of three neighbouring deskewed samples:
     f(n, p) = majority(x(n, p-1), x(n, p), x(n, p+1))
 
 The filter continues across window edges, with x(n, -1) = x(n-1, 31) and
-x(n, 32) = x(n+1, 0). After a core reset all earlier samples count as 0.
-Deskew, filter and edge detection run in every cycle, inside or outside a
-frame, so the first window of a frame sees the window before it.
+x(n, 32) = x(n+1, 0). After a core reset or a BIST run, the samples of the
+words captured before the release edge R count as 0, and word R, the word
+captured at the release edge, is used whole, including the late phases that it
+carries for window R - 1. Deskew, filter and edge detection run in every
+cycle, inside or outside a frame, so the first window of a frame sees the
+window before it.
 
 2.3  Leading edges and popcount
 ===============================
@@ -211,6 +214,13 @@ and 8 cycles for an event held in the staging register (section 3.2). The
 frame-end record of a frame whose last window is n-1 is stored with window n at
 E7(n), 8 cycles after E0(n-1). The bound is 9 cycles, so one stage is in
 reserve for long wires. An RTL assertion checks the bound on every write.
+
+In an empty queue and with a credit held, the word that carries the events of
+window n leaves on the event port at E11(n), the edge from which
+``evt_valid`` is high for it. An event held in the staging register leaves
+with the first event of window n+1 at E12(n), and a frame-end record stored at
+E7(n) leaves at E11(n). A word that waits for its other half, for a credit or
+behind earlier words leaves later, in queue order.
 
 ==============
 3  Event Queue
@@ -481,10 +491,19 @@ frame's trailer in the readout.
 ================
 
 The output FIFO holds 512 words in two ``etdc_fifo_ram`` SRAMs (256 words of
-64 bits), with even words in one and odd words in the other. A word is written
-into its SRAM in the cycle in which it is granted, and a read that meets it on
-the same SRAM waits a cycle. A read-ahead of 6 words, outside the 512, lets the
-FIFO take one write and give one read every cycle.
+64 bits), with even words in one and odd words in the other. A read always
+takes its SRAM. A word is written into its SRAM in the cycle in which it is
+granted, unless the read is on the same SRAM in that cycle. Such a word is
+held in a one-word register and written in the next cycle, in which the read
+is on the other SRAM or no read is made, so at most one word is ever held and
+no read waits for a write. The held word counts among the 512 words, in the
+free and the stored count, but it can't be read before it is written.
+
+A read-ahead of 6 words, outside the 512 and counting the reads in flight,
+feeds the readout. A word granted at edge G into an empty FIFO is offered on
+the readout from edge G + 5 when ``rdo_ready`` is high, one edge later if it
+was held. Apart from that latency, the FIFO gives a word in every cycle in
+which ``rdo_ready`` is high while it holds one.
 
 The FIFO has one write a cycle, and its sources are served in this order:
 
@@ -495,7 +514,9 @@ The FIFO has one write a cycle, and its sources are served in this order:
 4. A merged word, when the FIFO has room for it.
 
 A waiting intensity record or trailer holds back every source below it, which
-reserves its room.
+reserves its room. An intensity record does not wait while the counts of a
+closing frame are added into it (16 cycles, section 4.4), so in those cycles
+the sources below it are served and can take its room.
 
 4.7  Readout
 ============
@@ -524,24 +545,36 @@ two events a cycle, not counting the cycles that carry framing words (section
 The full-frame count is the number of frames in which the output FIFO held all
 512 words in at least one core cycle. It is 8 bits wide, saturates at 255 and
 is read in bits [31:24] of the top slice of the ring (interface specification,
-section 5.2). It was added in release 1.2 as a metal-only change (section 12).
+section 5.2).
 
-A full cycle is a core cycle that begins with 512 words in the FIFO's SRAMs,
-which is a free count of 0. The free count is 512 less the words that have
-been written and whose read the read-ahead has not yet requested. A word
-leaves the count in the cycle in which its read is requested. The SRAM reads
-it two edges later, one edge before any write granted after the request can
-reach its position, so a freed position is never written before it is read.
-Room that a waiting or started record reserves (section 4.6) does not lower
-the free count. The read-ahead of 6 words holds the reads in flight as well,
-and it is outside the 512 words. A frame starts in the cycle in which the acceptance
-register (E1 of section 4.1) holds an accepted or forced start, and it lasts
-until the cycle before the next such start, or until a core reset or a BIST
-run discards it. A full cycle that falls in the cycle of a frame start belongs
-to the frame that starts there. No frame is open between a core reset or a BIST
-run and the first accepted start that follows. The FIFO is empty in that time,
-because nothing is written before the first frame starts, so no full cycle
-can fall outside a frame.
+A full cycle is a core cycle that begins with 512 words in the FIFO, which is a
+free count of 0. The free count is 512 less the words that have been granted
+and whose read the read-ahead has not yet requested, so a held word (section
+4.6) counts as stored. The FIFO's full flag is the top bit of its stored count.
+A word leaves the count in the cycle in which its read is requested. The SRAM
+reads it two edges later, before any write granted after the request can reach
+its position, so a freed position is never written before it is read. Room that
+a waiting or started record reserves (section 4.6) does not lower the free
+count. A frame starts in the cycle in which the acceptance register (E1 of
+section 4.1) holds an accepted or forced start, and it lasts until the cycle
+before the next such start, or until a core reset or a BIST run discards it. A
+full cycle that falls in the cycle of a frame start belongs to the frame that
+starts there. No frame is open between a core reset or a BIST run and the first
+accepted start that follows. The FIFO is empty in that time, because nothing is
+written before the first frame starts, so no full cycle can fall outside a
+frame.
+
+A readout stall fills the FIFO (section 10.9), and the frames of the stall are
+counted, except where the stall begins while an intensity record or a trailer
+waits for room. The read-ahead goes on reading until it holds 6 words, and if
+that leaves the record short of its room, the FIFO stops short of 512 words, at
+496 to 511 words behind an intensity record and at 508 to 511 behind a trailer.
+Behind a trailer it stays there for the whole stall, and the frames of the
+stall are not counted. Behind an intensity record it stays there only until the
+next frame closes. While the counts of that frame are added into the waiting
+record, merged words fill the FIFO (section 4.6), so the frame that has just
+started and every later frame of the stall are counted. If the read-ahead frees
+the room, the record is written and the FIFO fills as in any other stall.
 
 The count rises by one four edges after the start of the first full cycle of
 each frame, so a frame is counted as soon as it has been full and a capture
@@ -549,14 +582,16 @@ during that frame already includes it. The FIFO lies 2.4 mm from the ring
 slice, so its full flag is registered twice on the way and the frame start by
 the same two cycles, so that a full cycle stays paired with the start of its
 own cycle, and the decision to count is registered again before the count
-takes it. The next count and the saturation flag are registered from the count.
-A count follows the previous one by at least a frame, so those two registers
-have settled long before they are used, and their paths from the count are
-timed over two cycles. Further full cycles of the same frame leave the count
-unchanged. The register that records that the open frame has been counted is
-cleared by a core reset and by a BIST run, and the count itself is cleared by a
-core reset only and keeps its value through a BIST run and a ring reset, like
-the other counts of the top slice. At 255 the count stays at 255.
+takes it. Each decision adds one to the count as it stands, and at 255 the
+count stays at 255. The flag of the frame that ends and the start of the next
+frame are independent, so decisions can follow each other on consecutive
+edges. When a frame that has not yet been full is full in its last cycle and
+the next frame is full in its first cycle, both are counted, one edge apart.
+The count is a single-cycle path with no timing exception. Further full cycles
+of the same frame leave the count unchanged. The register that records whether
+the open frame has been counted is cleared by a core reset and by a BIST run,
+and the count itself is cleared by a core reset only and keeps its value
+through a BIST run and a ring reset, like the other counts of the top slice.
 
 A capture takes the count as it stands at the start of the core cycle in which
 the snapshot is taken (interface specification, section 5.4). An increment at
@@ -730,21 +765,26 @@ core_rst_n    Clears the data path of every level, the queues, the per-frame
               open afterwards. Every frame whose trailer has not left is
               discarded (section 5). Keeps the ring registers and their core
               copies. Ends a BIST run in progress and sets reset ended in
-              the MBIST data register.
+              the MBIST data register (interface specification, section
+              6.4).
 ring_rst_n    Returns the ring shift registers, the ring registers and their
               core copies to their defaults. The core copies are reset by the
               ring reset synchronized into the core domain. Traffic goes on
               with the default configuration. A capture or an update in
               flight is dropped (interface specification, section 5.5).
-trst_n        Returns the TAP to Test-Logic-Reset and aborts a running BIST.
-              The data paths are then released as at the end of a run, with
-              ``aborted`` set.
+trst_n        Returns the TAP to Test-Logic-Reset and aborts a BIST run that
+              has not finished (interface specification, section 6.5). The
+              data paths are then released as at the end of a run, with
+              ``aborted`` set. Clears start ignored, reset ended and the
+              MBIST-starts-ignored count.
 ============  ==============================================================
 
 No port accepts a transfer while the logic behind it is in reset. During a core
 reset ``rdo_valid`` is 0, ``frm_start`` is ignored and ``evt_credit`` is
-ignored. An MBIST start written while the core is in reset is ignored and
-flagged.
+ignored. An MBIST request that reaches the core while it is in reset, or at
+the release edge or the edge after it, is ignored and flagged, except one
+that reaches it in the first two edges of the reset, which reads as a run
+ended by the reset (interface specification, section 6.4).
 
 The registers that keep frame counts over long stalls are cleared by a core
 reset and by a BIST run, as listed below. Full records that wait at the reset
@@ -766,9 +806,10 @@ top        frame number of each partition  5       0
 6.5  Clock-domain crossings
 ===========================
 
-Every crossing uses a handshake whose two ends are reset by the same reset,
-synchronized into each domain. A reset of one side alone therefore can't make
-a toggle look like a request. The crossings are listed below.
+Every crossing between clocks uses a handshake whose two ends are reset by the
+same reset, synchronized into each domain. A reset of one side alone
+therefore can't make a toggle look like a request. The crossings are listed
+below.
 
 ==================  ===================  ==========================  ===========
 Crossing            From, to             Method                      Reset
@@ -784,6 +825,18 @@ MBIST status        core_clk, tck        two-flop synchronizers of   TAP
 A bus that crosses (configuration, snapshot) is held stable from before its
 load pulse until the next request, so it is taken as a bus without
 synchronizing each bit.
+
+The MBIST controller at the top has flops on the core reset and flops on the
+TAP reset, both in the ``core_clk`` domain. Each reset is asserted
+asynchronously, so the flops of one reset read the other only through a
+two-flop synchronizer on their own reset. The flops of a run read the TAP
+reset through ``u_tap_level``, on the core reset, and the flags that outlive a
+core reset (start ignored, reset ended, the MBIST-starts-ignored count) read
+the core reset through ``u_core_level``, on the TAP reset. All flops that act
+on an abort or on a core reset therefore see it at the same edge, and aborted
+and reset ended are set at the third rising edge of ``core_clk`` after
+``trst_n`` or ``core_rst_n`` falls. The interface specification, sections 6.4
+and 6.5, gives the edges of a run that follow from this.
 
 6.6  Clock trees
 ================
@@ -876,17 +929,6 @@ so that every flop of a chain holds one bit per shift cycle. A lockup latch
 joins the parts of a chain that lie in different clock domains. Clock gates use
 ``sg13g2_slgcp_1`` with the test enable tied to ``scan_en``. The TAP is not on
 a chain. The chain lengths are given in the integration notes.
-
-The 24 flops of the full-frame count (section 4.8) are spare cells joined by
-the metal-only change of release 1.2, and they are on no chain: the 8 count
-flops, the 8 flops of the next count, the saturation flag, two stages each of
-the full flag and the frame start, the flag of the open frame and the two
-copies of the decision to count. Scan can neither load nor observe them, so
-the stuck-at faults of these flops and of the spare gates between them are
-not tested by scan. That is 24 of 24,228 flops (0.10 %). The snapshot flops of
-top-slice bits [31:24] were scan flops before the change and stay on their
-chains. The
-function of the field is tested through the ring in simulation.
 
 ========
 8  Power
@@ -1396,8 +1438,10 @@ which the reader gets no bank, are covered by the same two words.
 The output FIFO depth is that of its two macros, 512 words or 1,024 events.
 It must exceed the 17 words that an intensity record reserves, and it does so
 by far, so an intensity record waits only while the readout is stalled. A
-readout stall fills the FIFO in 512 cycles at full rate (3.7 us), and the
-queues then absorb the events.
+readout stall that begins with the FIFO nearly empty fills it in 512 cycles at
+full rate (3.7 us), and the queues then absorb the events. A stall that begins
+while an intensity record or a trailer waits for room can stop the FIFO short
+of 512 words (section 4.8).
 
 10.10  Port budgets
 ===================
@@ -1518,96 +1562,3 @@ recover a frames-covered count above 127, so the last half of the intensity
 record now carries the exact count, and the backpressure run now reaches the
 cases listed above. The sign-off runs after commit ``8bf38a8`` are recorded
 in the run records, and runs SO3-P and SO3-T predate it.
-
-=========================================
-12  Metal-Only Change of Release 1.2
-=========================================
-
-Release 1.2 adds the full-frame count of section 4.8 to release 1.1 as a
-metal-only change, as for a block whose base masks are fixed. Only the top is
-changed. The partition, the instances of the top and every layer below Metal1
-stay as release 1.1 left them.
-
-12.1  Method
-============
-
-The RTL and testbench of release 1.1 stay as they are, so that the build still
-makes release 1.1's layouts, and the change is a patch that the build applies
-to a copy of them. The patched top is synthesized twice: at full size, which
-is the netlist that the changed layout is proved equal to, and with the kinds
-of the spare groups alone (flip-flop, NAND, NOR, inverter and mux), from which
-the change takes its logic.
-
-The registers whose next state differs between the patched netlist and the
-base layout's netlist are found by simulating both with the same 256 random
-patterns on every register output and input port. The cone of each such D
-pin is copied back from the patched netlist until a net that the base layout
-already carries with the same function is reached, so existing logic such as
-the capture grant and the FIFO's free count is reused. A NOR or a mux is then
-rewritten into NAND gates and inverters while that lowers the number of
-groups that the cells need. Each new cell goes to a spare of its kind, chosen
-by place. Two used groups are never neighbours on the spare grid, and a group
-is used only if every standard cell, the used spares included, keeps a whole
-group within 100 um. A new load goes only to a net that stays within the
-fanout limit of 8. Before any edit is made, the edited base netlist is
-simulated again, and every register's D pin and the clock and reset pins of
-the new flops must compute as in the patched netlist.
-
-The layout stage rewires the spares, removes the wires of every net whose
-pins changed, and lets the router draw those nets again. A net left with no
-load, such as a tie net whose spares were all taken, stays on its driver, so
-no cell is left without a connection. No instance is added, removed, moved or
-resized, filler cells included. The GDS takes the
-fill below Metal1 from the base's GDS and draws only metal fill again.
-
-12.2  Result
-============
-
-The change adds 24 registers (section 7.3) and changes the D logic of the 8
-snapshot flops of top-slice bits [31:24]. It uses 90 spare cells in 24
-groups, listed below by kind. The run record gives each cell with its place.
-
-=================  ======  ===============================================
-Kind               Cells   Use
-=================  ======  ===============================================
-sg13g2_dfrbpq_1    24      the registers of the count and its pipeline
-sg13g2_mux2_1      15      snapshot loads, count loads and logic
-sg13g2_nor2_1      14      logic of the count
-sg13g2_nand2_1     14      logic of the count, partly rewritten from NOR
-                           and mux
-sg13g2_inv_1       23      8 relay the FIFO's full flag across the die, the
-                           rest serve the logic
-=================  ======  ===============================================
-
-The FIFO's full flag is the top bit of its stored count, 2.4 mm from the ring
-slice. It reaches the count's pipeline through eight spare inverters, four on
-each side of the register that stands half way, each driving about 350 um of
-wire, so no spare cell drives a wire past the slew limit and each half of the
-way fits a cycle. The snapshot flops of bits [31:24] existed in release 1.1 and held 0,
-and the ring's shift registers already load them on a capture, so no change
-reaches the ring domain.
-
-12.3  Timing exceptions
-=======================
-
-The paths from the 8 count flops to the next count and to the saturation flag
-take two cycles (``set_multicycle_path -setup 2`` and ``-hold 1``). The count
-changes only at a count decision, and no decision can follow another within
-three cycles, because the open frame's flag is cleared by the decision and a
-new frame starts at least 256 cycles later. An RTL assertion checks that
-spacing in every run of the testbench. The next count is taken only by a
-decision, and the saturation flag changes a decision only where the frame
-condition holds, so what these registers hold while they settle is never
-used.
-
-The hold check of the paths from the next count to the count is taken one
-cycle earlier (``set_multicycle_path -hold 1``). The next count changes only
-in the two cycles after the count has changed, and the count takes the next
-count only at a decision, which comes no sooner than four cycles after the
-previous one, so a change of the next count never reaches the count at the
-edge that launched it. The sign-off's fast corner with minimum RC had read
-this path of bit 2 at -0.047 ns of hold without the exception.
-
-The plan writes both exceptions by the names of the spare cells that hold
-these registers, and every mode of the sign-off and of the flat timing reads
-them after the mode's own constraints.

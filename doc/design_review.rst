@@ -14,9 +14,11 @@ changes that the specification made to the reviewed plan, and read the RTL
 only to confirm a case. A fourth review worked the top's 5:2 outline, and a
 fifth the change to frame counting, both after RTL freeze. A sixth review
 worked the full-frame count of release 1.2 from the requirements, the
-specification and the change order alone, before its design began. Every finding below held. The specification and the
-interface specification carry the fix of each. Runs of the testbench are named
-by their ``+test=NAME`` argument.
+specification and the change order alone, before its design began. Every
+finding of those reviews held. Section 7 lists the faults found in release 1.2
+after it was signed off, and the fixes that the top's new layout carries. The
+specification and the interface specification carry the fix of each. Runs of
+the testbench are named by their ``+test=NAME`` argument.
 
 ================
 1  Plan Review
@@ -606,5 +608,80 @@ The findings are listed below.
      - Section 4.8 cited a section that did not exist, and the status section
        did not record the change.
      - low
-     - Section 12 records the change, and section 11 the runs that check it.
+     - Section 11 records the runs that check the change.
      - document review
+
+============================
+7  Faults of Release 1.2
+============================
+
+The faults found in release 1.2, and the fixes that the top's new layout
+carries, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - After an 860-cycle stall that left 474 words in the output FIFO, with
+       one merged word every second cycle, a read that met a write on the
+       same SRAM waited and was never made up. 2,570 of 6,000 ready cycles
+       gave no word while the FIFO held 459 words.
+     - high
+     - A read always takes its SRAM, and a write that meets it is held one
+       cycle and written while the read is on the other SRAM (specification,
+       section 4.6). At most one word is ever held.
+     - ``+test=backpressure`` requires a word in every ready cycle until the
+       words owed at the resume are read, and RTL assertions check that a
+       held word always finds its SRAM free
+   * - G2
+     - A frame full in its last cycle and the next frame full in its first
+       gave two count decisions on consecutive edges. The second loaded a
+       next count that had not seen the first, so the count rose by one, and
+       decisions two or three cycles apart tripped the spacing assertion.
+     - medium
+     - Each decision adds one to the count as it stands, saturating at 255,
+       at any spacing (specification, section 4.8).
+     - ``+test=saturation``, three stalls that make the FIFO full from one,
+       two and three cycles before a start, each reading the count two higher
+   * - G3
+     - The count's paths to its next value and saturation flag were timed
+       over two cycles, and the hold of the next count into the count one
+       cycle early, on the premise of G2. At two adjacent decisions that hold
+       path is a real race at the fast corner.
+     - medium
+     - The registers and both exceptions are gone. The count meets setup
+       and hold in one cycle in every mode and corner.
+     - the top's sign-off slack check and flat timing, with no exception on
+       the count
+   * - G4
+     - The MBIST controller read each asynchronously asserted reset as data
+       in flops of the other reset. A ``trst_n`` fall that reached the run
+       flag before a core edge and the aborted flag after it left busy,
+       done, aborted and reset ended all 0, and the poll never ended. A core
+       reset could lose reset ended the same way, and make the ignored flag
+       and count disagree.
+     - medium
+     - Each side reads the other reset's level through a two-flop
+       synchronizer on its own reset, so every flop sees it at one edge. An
+       abort releases at the 13th core edge after the fall (interface
+       specification, section 6.5), and the poll also ends on start ignored.
+     - ``make reset-skew`` holds one flop at a time across the edge of the
+       assertion; the sign-off's crossing check does not judge reset-domain
+       crossings
+   * - G5
+     - Six edges of the documents were open: the first window after a
+       release, the windows in the ring's totals, the flag left by a
+       ``trst_n`` fall at each edge of a run, BIST at the partition's pins,
+       the event port's edge, and the full-frame count behind a waiting
+       record.
+     - low
+     - The specification and the interface specification state each of
+       them, with the edges measured on the RTL.
+     - document review; the edges were measured in simulation
+

@@ -1562,3 +1562,10 @@ recover a frames-covered count above 127, so the last half of the intensity
 record now carries the exact count, and the backpressure run now reaches the
 cases listed above. The sign-off runs after commit ``8bf38a8`` are recorded
 in the run records, and runs SO3-P and SO3-T predate it.
+
+A third change followed from failing tests of release 1.2. The output FIFO
+gives its read priority on the SRAM (section 4.6), the full-frame count adds
+one at every decision at any spacing (section 4.8), and the MBIST controller
+reads each reset's asserted level through a synchronizer (interface
+specification, section 6.5). This change is at commit ``6267e6d``, and run R9
+signed off both levels with it.

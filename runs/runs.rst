@@ -61,6 +61,10 @@ R8-P   partition, 1.2, clone    whole run     +0.524    0         +0.099   -    
 R8-T   changed top, 1.2, clone  whole run     +0.332    0         +0.063   -        0     1,023,844   release_1_2.rst
 X2     top extra DRC rules, 1.2 DRC           -         -         -        -        0     -           release_1_2.rst
 X3     the same, alone          DRC           -         -         -        -        0     -           release_1_2.rst
+W1     top, new layout, 1.3     routed        +0.580    0         +0.077   -        0     1,032,606   release_1_3.rst
+R9-P   partition, 1.3, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_3.rst
+R9-T   top, 1.3, clone          whole run     +0.375    0         +0.086   -        0     1,032,606   release_1_3.rst
+X4     top extra DRC rules, 1.3 DRC           -         -         -        -        0     -           release_1_3.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last
@@ -72,7 +76,7 @@ smaller. S1 is the synthesis of the partition at four edge slots, and its area
 includes the four SRAMs. The overflow of P1 is the global route estimate after
 placement.
 
-Rows R7-B and E1 to E7 give the flow's own timing on its nominal extraction
+Rows R7-B, E1 to E7 and W1 give the flow's own timing on its nominal extraction
 (slow corner for setup, fast for hold), as the change's record explains; the
 sign-off rows give the sign-off's.
 

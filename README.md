@@ -12,168 +12,181 @@ specification, interface and integration notes are in `doc/`.
 
 <img src="doc/images/top_routed.png" alt="Top level, routed and filled" width="640">
 
-The picture shows the routed top of release 1.2: the west column of rows, the
+The picture shows the routed top of release 1.3: the west column of rows, the
 four partitions along the south edge, the keep-out for the TSV field between
 `u_part2` and `u_part3`, the north strip with the two FIFO SRAMs, and the
 supply band along the north edge. The routed partition is in
 `doc/images/part_routed.png`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `a362c56`. It is release 1.1 with the full-frame count
-in top-slice bits [31:24]: the number of frames in which the output FIFO held
-all 512 words in at least one core cycle, 8 bits, saturating (specification,
-section 4.8; interface specification, section 5.2). The count was added as a
-metal-only change of release 1.1's top, as for a block whose base masks are
-fixed. The partition is release 1.1's, untouched.
+Release 1.3 is commit `964b55b`. It lays the top out again from its RTL,
+which now holds the full-frame count of release 1.2 (top-slice bits [31:24],
+specification, section 4.8) and three fixes of release 1.2's top:
 
-The frozen RTL, testbench and scripts still build release 1.1. The change's
-RTL and bench are the patch `eco/full_frames.patch`, which make applies to a
-copy. `make pnr-top-eco` synthesizes the patched top in the spare groups'
-kinds, maps the cones of the new and changed registers onto spare cells of
-the routed base (`scripts/eco_plan.py`), rewires them and lets the router
-redraw only the touched nets (`flow/etdc_top/eco.tcl`), and writes a GDS whose
-fill below Metal1 is the base's. The change uses 90 spare cells in 24 groups;
-no cell is added, removed, moved or resized, and the sign-off counts 218 nets
-rerouted. The run record `runs/release_1_2.rst` gives the cells with their
-places, the nine attempts (E1 to E9) that led there, and the runs below.
+- The output FIFO gives its read priority on the SRAM, and a write that meets
+  it is held one cycle, so the readout gets a word in every ready cycle while
+  the FIFO holds one (section 4.6). In 1.2 a read lost to a write was never
+  made up, and after a stall the readout skipped up to half of its ready
+  cycles with hundreds of words stored.
+- The full-frame count adds one at every decision, at any spacing. In 1.2 two
+  frames counted on adjacent edges added one, and the count's timing
+  exceptions rested on a spacing that legal inputs break. The count now has no
+  exception and meets setup and hold in one cycle in every mode and corner.
+- The MBIST controller reads each reset's asserted level through a two-flop
+  synchronizer on the other reset, so aborted and reset ended can't be lost
+  and the ignored flag and count agree. An abort now releases the data paths
+  at the 13th core edge after the `trst_n` fall (interface specification,
+  section 6.5).
 
-A clone of `a362c56` with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--record` and then the release bars at both levels (run R8):
+Each fix has a test that fails on release 1.2's RTL and passes on 1.3's: the
+end of the bench's `backpressure` run (a word in every ready cycle after a
+stall), the end of its `saturation` run (two frames counted one to three
+cycles apart) and `make reset-skew` (a unit bench of the MBIST controller that
+makes one flop see a reset an edge late). The run record `runs/release_1_3.rst`
+gives the failing lines, the fixes and the runs; the design review lists the
+faults as G1 to G5.
+
+The partition is release 1.1's: rebuilt from the same RTL and scripts, its
+instances, masters and places equal the committed digest of release 1.1's
+partition, which the top's `rebuilt` check compares. The scripts and patch of
+release 1.2's metal-only change stay in the tree outside the build and CI
+(`eco/full_frames.patch`, `tools/eco.mk`, `scripts/eco_plan.py`,
+`flow/etdc_top/eco.tcl`, `signoff/etdc_top-eco1.toml`) and run at commit
+`a362c56`.
+
+A clone of `964b55b` with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record` and then the release bars at both levels (run R9):
 
 | Level | Record run | Release bars |
 |---|---|---|
-| `etdc_part` | SIGNOFF PASS, 30 checks (R8-P) | SIGNOFF PASS, 31 checks |
-| `etdc_top-eco1` | SIGNOFF PASS, 33 checks (R8-T) | SIGNOFF PASS, 34 checks |
+| `etdc_part` | SIGNOFF PASS, 30 checks (R9-P) | SIGNOFF PASS, 31 checks |
+| `etdc_top` | SIGNOFF PASS, 32 checks (R9-T) | SIGNOFF PASS, 33 checks |
 
-The changed top passed slack in every mode and corner (setup +0.332 ns, hold
-+0.063 ns, the change's exceptions included), equivalence with the
-resynthesized patched netlist and the RTL comparison, the bench and the
-simulation of the final netlist, mutants and coverage on the patched RTL, the
-`frozen` check (base layers, pins, pin order and outline kept; cells added,
-removed, moved and resized all 0), the `rebuilt` digests of release 1.1's
-layouts, clocks, crossings, electrical limits, IR, power (358.4 mW), routing,
-antennas, LVS, DRC with the main rules, levels and its faults. The own checks
-on the changed layout passed 11 of 11: total IR 0.950 % VDD and 1.052 % VSS at
-1.25 times the workload's power, flat timing in every mode (setup +0.332 ns
-between registers, hold +0.038 ns, ports +0.020 ns), scan shift through all
-20 chains, the reset X simulation, the bench's memory-test run on the final
-netlists, both floorplan checks, the mouth tracks, decap and spare reach
-(99.1 um after the change, 85.8 um before) and the XOR below Metal1 (no shape
-on any of 11 layers). The kit's extra DRC rules passed on the same GDS
-(862 rules and density, 0 violations, the partition as a black box): alone on
-the machine in 1 h 32 min (run X3, in the clean-checkout build), and in
-1 h 50 min beside the clean-checkout run (X2). `make handoff` built the views of
-release 1.2 in the same build folder at `366a05d`, which changes only the
-hand-off's netlist summary and the record. **Release 1.2 is signed off**: the
-partition and the changed top ended in SIGNOFF PASS at the release bars, from
-a clean checkout, with the own checks passing.
+The top passed slack in every mode and corner with no exception on the count
+(setup +0.375 ns, hold +0.086 ns), equivalence with its synthesized netlist
+and the RTL comparison, the bench and the simulation of the final netlist,
+mutants (26 of 30, 20 of 20 in control logic) and coverage, the `rebuilt`
+digest of release 1.1's partition and the pin tables, clocks, crossings,
+electrical limits, IR, power (358.6 mW), routing, antennas, LVS, DRC with the
+main rules, levels and its faults. The own checks on the same layouts passed
+10 of 10: scan shift through all 20 chains, the reset X simulation, the
+bench's memory-test run on the final netlists, flat timing in every mode
+(setup +0.375 ns between registers, hold +0.014 ns, ports +0.037 ns), total IR
+1.027 % VDD and 1.090 % VSS at 1.25 times the workload's power, both floorplan
+checks, the mouth tracks, decap and spare reach. `make handoff` built 89 files
+in the same clone. **Release 1.3 is signed off**: the partition and the top
+ended in SIGNOFF PASS at the release bars, from a clean checkout, with the own
+checks passing. The kit's extra DRC rules also passed on the top's GDS of 1.3
+(862 rules and density, 0 violations, the partition as a black box, 2,795 s in
+the working build, whose GDS is byte-identical, run X4).
 
-Open and weak points: the 24 new flops are on no scan chain (0.10 % of the
-flops, specification, section 7.3); the count rises four edges after a full
-cycle, since the FIFO lies 2.4 mm from the ring slice; the spare grid could
-not hold the change near the ring slice, so its cells spread over 1.6 mm of
-the west column and the north strip (run record, E2 to E5); mutants 3, 13 and
-29 of the patched RTL's draw survive within the bars (the reasons are in the
-records of runs M1 and M2 and of the frame-wrap runs; mutant 3 acts only in a
-BIST run stopped in its ENTER state, which no bench case makes, and coverage
-lists those lines as missed); the partition's own
-constraints load its outputs with 10 fF where the top's wire is about ten
-times that (flat timing covers the real load); the MBIST controller samples
-the asynchronously asserted core reset as data, so a start that meets the
-assertion may be flagged or not (a lint waiver gives the reason). The kit's
-own Liberty folder holds a later revision of the cell views (0.1.4) than the
-platform's copies that the flow and the sign-off read (0.1.3). With those
-views the flat timing of 1.2 keeps setup (+0.139 ns) but misses hold at the
-fast corner by 0.037 ns at the `smp_data` ports of `u_part3` in shift mode,
-by 0.023 ns at the ports in func mode and by 0.010 ns between registers in
-shift mode (1.1: 0.038, 0.024 and 0.010 ns). A metal-only change can't add
-hold delay on those 256 ports: the next job that rebuilds the layout should
-repair the partition's sampler input paths for hold against the 0.1.4 views
-(a hold margin of 0.05 ns on `smp_data` at the fast corner), which is its
-first item.
+Open and weak points:
 
-Closed in this release: `make lint` passes with a waiver file and runs in
-`make test`, as does the lint of the patched RTL; the spare-reach check
-measures reach from whole, tied groups only; the base layouts' digests are
-committed and compared with every rebuild; an XOR of every layer below
-Metal1 between the base and the changed GDS is an own check with a planted
-fault; flat timing joins the nets that cross a partition's edge (1,502
-drivers were partly annotated, and the outside wire of the partitions' output
-nets was missing, up to 0.99 ns on one path); a directed case reaches a frame
-end in the cycle in which a pending record of 255 frames is written; the
-area column of the run table is filled for every run that reached placement
-but two whose layouts can't be rebuilt (PS1, T1); the extra DRC rules, which
-had never ended on the top, ran to the end on the GDS of 1.2.
+- The sign-off's crossing check does not judge reset-domain crossings (its
+  help says so), so the MBIST fix rests on `make reset-skew`, which makes one
+  flop miss one edge and models no metastable value.
+- Mutants 3, 11, 16 and 29 survive, 26 of 30, at the bar. Mutant 3 acts only
+  in a BIST run stopped in its ENTER state, which no bench case makes, and
+  coverage lists those lines as missed. Mutant 16 leaves the count's first
+  frame-start register unreset, which reaches no output because the FIFO is
+  empty until the first start; the others are argued in the records of runs
+  M1 and M2 and of the frame-wrap runs.
+- The kit's own Liberty folder holds a later revision of the cell views
+  (0.1.4) than the platform's copies that the flow and the sign-off read
+  (0.1.3). With those views the flat timing of 1.3 keeps setup (+0.230 ns)
+  and misses hold at the fast corner by 0.035 ns inside `u_part2` (ring
+  capture toggle into its synchronizer) and by 0.026 ns at `smp_data` ports
+  of `u_part0` in shift mode, and by 0.010 ns at the ports in func mode. These
+  are the partition's paths. The next layout of the partition should repair
+  them against the 0.1.4 views with 0.05 ns of margin.
+- Flat hold between registers in shift mode at the fast corner is +0.014 ns.
+- An intensity record that waits for room does not hold back merged words in
+  the 16 cycles in which a closing frame's counts are added into it, so a
+  stall that begins behind it is counted (specification, section 4.8).
+- The bench's full-frame check rests on a stall start traced from the RTL
+  (512 steps before the next start), and the FIFO check stops about 25 cycles
+  before the FIFO is empty.
+- The count rises four edges after a full cycle; the partition's own
+  constraints load its outputs with 10 fF where the top's wire is about ten
+  times that (flat timing covers the real load).
+
+## Release 1.2
+
+Release 1.2 is commit `a362c56`: release 1.1 with the full-frame count joined
+in as a metal-only change of the top on 90 spare cells, signed off at the
+release bars from a clean checkout (run R8, record `runs/release_1_2.rst`).
+Its FIFO read priority, count spacing, count exceptions and MBIST reset
+handling are the faults that release 1.3 mends.
 
 ## Release 1.1
 
 Release 1.1 is commit `e257de4`, run R6 in a clone with an empty build folder:
 the partition and the top ended in SIGNOFF PASS at their record runs (30 and
 32 checks) and at the release bars (31 and 33), and the own checks passed 9 of
-9. Its record is `runs/release_1_1.rst`. Release 1.2 keeps its partition and
-its top's layout below the metal layers.
+9. Its record is `runs/release_1_1.rst`. Release 1.3 keeps its partition.
 
 ## Targets
 
-Results come from run R8, release 1.2 from a clean checkout: the record runs
-`R8-P` and `R8-T`, the release bars at both levels, and the own checks on the
-same layouts. A row that names R6 is release 1.1's and holds for 1.2 because
-the change leaves it unchanged (the partition, the placement, the cell
-counts). Timing is at the slow corner (1.08 V, 125 C)
+Results come from run R9, a clone of commit `964b55b` with an empty build
+folder: `make signoff SIGNOFF_FLAGS=--record` (record runs `R9-P` and `R9-T`
+and the own checks), the release bars at both levels and `make cell-counts`,
+all on the same layouts. A row that names R6 is release 1.1's partition, which
+release 1.3 rebuilds unchanged. Timing is at the slow corner (1.08 V, 125 C)
 for setup and the fast corner (1.32 V, -40 C) for hold, with 5% OCV and
 extracted parasitics.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS at the release bars from a clean checkout, partition (31 checks) and changed top (34 checks) | R8 | met |
-| Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R6-T bench `workload` | met |
-| Throughput, one saturated partition | two events a cycle | 2.000 | R6-T bench `burst` | met |
-| Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R6 bench | met |
-| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20 on the patched RTL; partition 29 of 30 and 18 of 20; lines and branches 99.1% and 97.5% (top), 98.9% and 97.8% (partition) | R8-T, R8-P | met |
-| Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R8-P | met |
-| Setup and hold, top | met | +0.332 ns, +0.063 ns | R8-T | met |
-| Setup and hold, flat across levels | met in every mode | worst between registers +0.332 ns setup (func, slow) and +0.038 ns hold (shift, fast); at the ports +0.020 ns hold (shift, fast); every net across a partition edge annotated in full | R8 flat timing | met |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.647% VDD and 0.770% VSS top | R8-P, R8-T | met |
-| Static IR drop at 1.25 times that power | 2% across both levels | 0.950% VDD, 1.052% VSS | R8 total IR | met |
-| Power, workload window | reported | 67.5 mW a partition, 358.4 mW the top with its partitions | R8-P, R8-T | - |
-| Antennas | none | none at either level | R8 | met |
-| DRC | clean, no waiver | clean at both levels with the kit's main rules; the top's release 1.2 GDS also clean with the extra rules (862 rules, 1 h 32 min alone) | R8-P, R8-T, X3 | met |
-| LVS | clean | clean at both levels | R8-P, R8-T | met |
-| Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's); most filled 800 um window of the changed top 64.3% (Metal5), within the kit's 75% | R8 | met |
-| Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.11% top, every square | R6 | met |
-| Spare cells | a group within 100 um of every cell | 90.5 um partition; top 99.1 um after the change used 24 groups (85.8 um before) | R6-P, R8 spare reach | met |
-| Port buffers | a buffer at each port | every port at both levels | R6 | met |
-| MBIST and TAP on final netlists | pass | pass on the changed top's netlist with the patched bench (its memory-test run checks the full-frame count kept through the run) | R8 | met |
-| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the change's 24 flops are on no chain | R8 | met |
-| Partition size | about 16,000 cells | 16,371 synthesized, 15,818 logic cells placed | R6-P | met |
-| Top size | about 12,000 cells | 25,350 synthesized: the top holds the storage listed in the specification, section 10.1 (receive buffers, record FIFOs, photon counters and the output FIFO's wrappers) | R6-T | above the estimate, within the sign-off's 1.5 times the planned 24,000 |
-| Placed cells | about 76,000 | 157,984 placed, fill aside: 2.08 times the estimate, 81,984 over it. Logic, buffers and trees are 117,395 (1.54 times), for the top's storage of the specification, section 10.1, and the repair buffers; decap (28,945), spares (9,945) and antenna diodes (1,699) are the rest, which the estimate does not count | R6 cell counts (unchanged in 1.2) | above the estimate |
-| Outlines | partition about 1.6:1, top about 5:2; die goals 1,222,000 and 7,960,000 um2 | 878.40 x 1,391.04 um (1.58, 1,221,890 um2); 4,461.12 x 1,784.16 um (2.50, 7,959,352 um2) | R6 | met |
-| Keep-out | about a tenth of the die, between the third and fourth partitions | 589.44 x 1,391.04 um, 10.3% | R6 | met |
-| Bank channel mouths | under 60% of Metal3 and Metal5 tracks | 45.0% to 52.7% of both together, at most 59.7% on Metal3 alone | R6 mouth tracks | met |
+| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS at the release bars from a clean checkout, partition (31 checks) and top (33 checks) | R9 | met |
+| Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R9-T bench `workload` | met |
+| Throughput, one saturated partition | two events a cycle | 2.000 | R9-T bench `burst` | met |
+| A word in every ready cycle while the FIFO holds one | every ready cycle | no ready cycle without a word until the 912 words owed after an 860-cycle stall are read | R9-T bench `backpressure` | met |
+| Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R9 bench | met |
+| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 26 of 30 and 20 of 20; partition 29 of 30 and 18 of 20; lines and branches 98.9% and 97.4% (top), 98.6% and 97.3% (partition) | R9-T, R9-P | met |
+| Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R9-P | met |
+| Setup and hold, top | met in every mode, no exception on the count | +0.375 ns, +0.086 ns | R9-T | met |
+| Setup and hold, flat across levels | met in every mode | worst between registers +0.375 ns setup (func, slow) and +0.014 ns hold (shift, fast); at the ports +0.037 ns hold (shift, fast); every net across a partition edge annotated in full | R9 flat timing | met |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.709% VDD and 0.801% VSS top | R9-P, R9-T | met |
+| Static IR drop at 1.25 times that power | 2% across both levels | 1.027% VDD, 1.090% VSS | R9 total IR | met |
+| Power, workload window | reported | 67.5 mW a partition, 358.6 mW the top with its partitions | R9-P, R9-T | - |
+| Antennas | none | none at either level | R9 | met |
+| DRC | clean, no waiver | clean at both levels with the kit's main rules; the partition also with the extra rules; the top's 1.3 GDS also clean with the extra rules (862 rules and density, 0 violations) | R9-P, R9-T, X4 | met |
+| LVS | clean | clean at both levels | R9-P, R9-T | met |
+| Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's) | R9 | met |
+| Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.10% top, every square | R9 | met |
+| Spare cells | a group within 100 um of every cell | 90.5 um partition, 85.4 um top, every group whole | R9 | met |
+| Port buffers | a buffer at each port | every port at both levels | R9 | met |
+| MBIST and TAP on final netlists | pass | pass on the final netlists (`tap_mbist`, abort at the 13th core edge) | R9 | met |
+| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the top's 4 chains hold 2,199 flops each, every flop of the top | R9 | met |
+| Partition size | about 16,000 cells | 16,371 synthesized, 15,818 logic cells placed | R9-P | met |
+| Top size | about 12,000 cells | 25,890 synthesized: the top holds the storage listed in the specification, section 10.1 (receive buffers, record FIFOs, photon counters and the output FIFO's wrappers) | R9-T | above the estimate, within the sign-off's 1.5 times the planned 24,000 |
+| Placed cells | about 76,000 | 159,008 placed, fill aside: 2.09 times the estimate. Logic, buffers and trees are 118,392 (1.56 times), for the top's storage of the specification, section 10.1, and the repair buffers; decap (28,973), spares (9,945) and antenna diodes (1,698) are the rest, which the estimate does not count | R9 cell counts | above the estimate |
+| Outlines | partition about 1.6:1, top about 5:2; die goals 1,222,000 and 7,960,000 um2 | 878.40 x 1,391.04 um (1.58, 1,221,890 um2); 4,461.12 x 1,784.16 um (2.50, 7,959,352 um2) | R9 | met |
+| Keep-out | about a tenth of the die, between the third and fourth partitions | 589.44 x 1,391.04 um, 10.3% | R9 | met |
+| Bank channel mouths | under 60% of Metal3 and Metal5 tracks | at most 52.7% of both together (channel 3) | R9 mouth tracks | met |
 | Stall bound | frame numbers and trailers exact through long stalls | exact up to 16,646,145 frames (30.4 s at the shortest frame) | FW1, FW2 | met, bound stated |
 
 ## Size
 
 The placed standard cells of the release layouts are counted by kind below
-(`make cell-counts`, run R6). The requirements estimate about 76,000 placed
-cells. The four partitions and the top carry 117,395 cells of logic, buffers
-and trees, 1.54 times that, and the top alone about twice its estimate of
+(`make cell-counts`, run R9). The requirements estimate about 76,000 placed
+cells. The four partitions and the top carry 118,392 cells of logic, buffers
+and trees, 1.56 times that, and the top alone about twice its estimate of
 12,000, for the storage that the specification lists in section 10.1.
 
 | Kind | Partition | 4 partitions | Top | All |
 |---|---|---|---|---|
-| logic | 16,460 | 65,840 | 23,808 | 89,648 |
-| buffers | 2,856 | 11,424 | 5,956 | 17,380 |
-| clock tree | 849 | 3,396 | 1,393 | 4,789 |
-| reset and scan-enable trees | 549 | 2,196 | 3,382 | 5,578 |
-| antenna diodes | 273 | 1,092 | 607 | 1,699 |
+| logic | 16,460 | 65,840 | 24,311 | 90,151 |
+| buffers | 2,856 | 11,424 | 6,211 | 17,635 |
+| clock tree | 849 | 3,396 | 1,403 | 4,799 |
+| reset and scan-enable trees | 549 | 2,196 | 3,611 | 5,807 |
+| antenna diodes | 273 | 1,092 | 606 | 1,698 |
 | spares | 1,683 | 6,732 | 3,213 | 9,945 |
-| decap | 5,125 | 20,500 | 8,445 | 28,945 |
-| fill | 39,056 | 156,224 | 47,372 | 203,596 |
+| decap | 5,125 | 20,500 | 8,473 | 28,973 |
+| fill | 39,056 | 156,224 | 46,047 | 202,271 |
 | taps | 0 | 0 | 0 | 0 |
-| all but fill | 27,795 | 111,180 | 46,804 | 157,984 |
+| all but fill | 27,795 | 111,180 | 47,828 | 159,008 |
 
 The kit's cells carry their own substrate and well ties, so the rows hold no
 tap cells.
@@ -185,7 +198,7 @@ view that chip integration receives into `build/handoff/`:
 
 | Level | Views |
 |---|---|
-| `etdc_top` | filled GDS merged with the partitions' and the SRAMs', LEF abstract with pins, keep-out and obstructions, Liberty at slow, typical and fast, Verilog netlist with scan, partition instances and the spare cells, those the change took and those left, SPEF at each corner, SDC of each mode |
+| `etdc_top` | filled GDS merged with the partitions' and the SRAMs', LEF abstract with pins, keep-out and obstructions, Liberty at slow, typical and fast, Verilog netlist with scan, partition instances and the spare cells, SPEF at each corner, SDC of each mode |
 | `etdc_part` | LEF abstract, Liberty at three corners, GDS, netlist with its spare cells, SPEF at each corner, SDC of each mode |
 | reports | worst setup and hold paths of every mode at slow and fast for each level and flat, IR of each rail at the workload's power and at 1.25 times it with voltage maps, density of every layer with the least and most filled windows, decap share, spare reach, cell counts |
 | pins | pin orders of the sampler array and the readout, the outline with keep-out and taps, the scan chains |
@@ -206,33 +219,30 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's unit tests; the lint of the RTL and of the patched RTL;
-sign-off's lock, design, bench, mutant and coverage checks at both levels (the
-top's on the patched RTL and bench); the four-state reset bench on the RTL; the
+It runs the model's unit tests; the lint of the RTL; the MBIST controller's
+reset-skew unit bench; sign-off's lock, design, bench, mutant and coverage
+checks at both levels; the four-state reset bench on the RTL; the
 partition flow through global placement with its constraint, macro and supply
 checks; the equivalence check of that netlist against the RTL; early sign-off
 at both levels; the floorplan check; and the scan shift bench on the stitched
 partition.
 
-`make signoff` rebuilds both levels of release 1.1 to GDS, applies the
-metal-only change of release 1.2 to the top (`make pnr-top-eco`), writes the
-digests of the base layouts, runs the sign-off command on the partition and
-the changed top (`signoff/etdc_top-eco1.toml`) and then the project's own
-checks on the final layouts; `SIGNOFF_FLAGS=--record` writes the record, and
+`make signoff` rebuilds both levels to GDS, writes the partition's digest,
+runs the sign-off command on the partition and the top and then the project's
+own checks on the final layouts; `SIGNOFF_FLAGS=--record` writes the record, and
 `make release` then runs the release bars at both levels (the sign-off takes
 `--record` and `--release` only in runs of their own). `signoff run signoff/etdc_top-extra.toml --only drc` runs the
 kit's extra DRC rules on the top. Other targets: `make synth`, `make pnr-part`,
 `make pnr-part-views`, `make pnr-top`, `make handoff`, `make doc-pins`,
 `make cell-counts`, `make cases` (regenerates `tests/cases/` from `model/`),
-`make eco-src` (the patched copy of the RTL and bench in `build/eco/src`),
-`make lint`, `make lint-eco`, `make base-digests` and `make check-base-xor`.
+`make lint`, `make reset-skew` and `make base-digests`.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench, SRAM models with fault injection, scan shift and reset benches |
+| `tb/` | self-checking top-level testbench, SRAM models with fault injection, scan shift, reset and reset-skew benches |
 | `model/` | Python reference model and the test-case generator |
 | `tests/` | model unit tests, generated cases and the planted faults of the own checks |
 | `constraints/` | SDC for each mode and level |
@@ -242,5 +252,5 @@ kit's extra DRC rules on the top. Other targets: `make synth`, `make pnr-part`,
 | `doc/` | specification, interface, integration notes with their generated pin tables, design review |
 | `runs/` | run table and run records |
 | `tools/` | tool layer: synthesis script, make includes, tool notes |
-| `eco/` | the patch of release 1.2's change and the digests of release 1.1's base layouts |
+| `eco/` | the patch of release 1.2's metal-only change (run at `a362c56`) and the digests of release 1.1's layouts, of which the partition's is compared |
 | `lint/` | lint waivers, each by rule, file and line |

@@ -154,7 +154,9 @@ module etdc_mbist_ctrl (
   logic        aborted_q;
   logic [17:0] fail_q;
   logic        finished_q;
+  logic        start_q;
   logic        settled;
+  logic        accept;
   logic        start_run;
   logic        finished;
   logic        abort;
@@ -162,10 +164,24 @@ module etdc_mbist_ctrl (
   // A new run waits until every controller has dropped its done flag. A
   // request is not started while the synchronized core reset is still seen,
   // because it is then counted as ignored.
-  assign settled   = !run_q && path_active_q && !fifo_done && done_in_q == '0;
-  assign start_run = request_core && settled && !core_held;
-  assign finished  = run_q && fifo_done && done_in_q == '1;
-  assign abort     = run_q && tap_held;
+  assign settled  = !run_q && path_active_q && !fifo_done && done_in_q == '0;
+  assign accept   = request_core && settled && !core_held;
+  assign finished = run_q && fifo_done && done_in_q == '1;
+  assign abort    = run_q && tap_held;
+
+  // The request and the core reset's level come from flops that the TAP reset
+  // clears at once. Only this flop, on the core reset, reads them, so every
+  // flop of the run takes the start from it at the same edge, one edge after
+  // the request reaches the core.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= accept;
+    end
+  end
+
+  assign start_run = start_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,9 +223,11 @@ module etdc_mbist_ctrl (
   // ---------------------------------------------------------------------------
 
   // A core reset clears the run and every flag above, so a flag on the TAP
-  // reset marks a run from its start until done is set. It outlives the core
-  // reset and marks the run as ended without a result. The next run that
-  // starts and a TAP reset clear the mark.
+  // reset marks a run from the edge that accepts its request until done is
+  // set. It outlives the core reset and marks the run as ended without a
+  // result, also when the reset clears the start before the run begins. The
+  // next request that is accepted and a TAP reset clear the mark. Done of the
+  // previous run is still set at the edge at which the run starts.
   logic run_open_q;
   logic reset_ended_q;
 
@@ -222,10 +240,10 @@ module etdc_mbist_ctrl (
       if (run_open_q) begin
         reset_ended_q <= 1'b1;
       end
-    end else if (start_run) begin
+    end else if (accept) begin
       run_open_q    <= 1'b1;
       reset_ended_q <= 1'b0;
-    end else if (done_q) begin
+    end else if (done_q && !start_q) begin
       run_open_q <= 1'b0;
     end
   end

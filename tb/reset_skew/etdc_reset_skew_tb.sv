@@ -15,6 +15,13 @@ module etdc_reset_skew_tb;
   localparam int      SETTLE_CYCLES = 40;
   localparam int      WAIT_LIMIT    = 400;
   localparam real     LEADS [4]     = '{0.9, 0.5, 0.2, 0.05};
+  localparam realtime LAGS_NS [2]   = '{0.05, 0.36};
+  localparam realtime HOLD_BEFORE   = 0.2;
+
+  // Fail bits of a first run, to tell them from those of a later one
+  localparam logic [3:0][3:0] FIRST_PART_FAIL = 16'hA5C3;
+  localparam logic [1:0]      FIRST_FIFO_FAIL = 2'b10;
+  localparam logic [17:0]     FIRST_FAIL      = {FIRST_FIFO_FAIL, FIRST_PART_FAIL};
 
   logic            clk = 1'b0;
   logic            tck = 1'b0;
@@ -31,6 +38,8 @@ module etdc_reset_skew_tb;
   logic            fifo_busy;
   logic            fifo_done;
   logic [3:0]      part_busy;
+  logic [3:0][3:0] part_fail = '0;
+  logic [1:0]      fifo_fail = 2'b00;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
   always #(TCK_PERIOD / 2)  tck = ~tck;
@@ -47,11 +56,11 @@ module etdc_reset_skew_tb;
     .ignored_count (ignored_count),
     .part_start    (part_start),
     .part_done     (part_done),
-    .part_fail     ('0),
+    .part_fail     (part_fail),
     .fifo_start    (fifo_start),
     .fifo_busy     (fifo_busy),
     .fifo_done     (fifo_done),
-    .fifo_fail     (2'b00)
+    .fifo_fail     (fifo_fail)
   );
 
   // ===========================================================================
@@ -103,7 +112,10 @@ module etdc_reset_skew_tb;
     IGNORED,
     IGNORED_COUNT,
     TAP_LEVEL,
-    CORE_LEVEL
+    CORE_LEVEL,
+    DONE,
+    FAIL,
+    START
   } flop_t;
 
   // A late flop is forced to its own value from the reset's fall until just
@@ -112,9 +124,10 @@ module etdc_reset_skew_tb;
   // its D pin after it. Each case holds a flop only where its D before the
   // fall equals its Q, so the hold is exact. A synchronizer is held whole,
   // which equals holding its first stage while both stages agree.
-  logic       held_bit;
-  logic [7:0] held_count;
-  logic [1:0] held_stages;
+  logic        held_bit;
+  logic [7:0]  held_count;
+  logic [1:0]  held_stages;
+  logic [17:0] held_fail;
 
   function automatic string flop_name(flop_t flop);
     case (flop)
@@ -127,6 +140,9 @@ module etdc_reset_skew_tb;
       IGNORED_COUNT: return "ignored_count";
       TAP_LEVEL:     return "u_tap_level first stage";
       CORE_LEVEL:    return "u_core_level first stage";
+      DONE:          return "done_q";
+      FAIL:          return "fail_q";
+      START:         return "start_q";
       default:       return "none";
     endcase
   endfunction
@@ -140,6 +156,12 @@ module etdc_reset_skew_tb;
       RESET_ENDED:   begin held_bit   = dut.reset_ended_q; force dut.reset_ended_q = held_bit;   end
       IGNORED:       begin held_bit   = dut.ignored_q;     force dut.ignored_q     = held_bit;   end
       IGNORED_COUNT: begin held_count = dut.ignored_count; force dut.ignored_count = held_count; end
+      DONE:          begin held_bit   = dut.done_q;        force dut.done_q        = held_bit;   end
+      FAIL:          begin held_fail  = dut.fail_q;        force dut.fail_q        = held_fail;  end
+      // NO_START_REG builds for a controller whose run flops read the request
+`ifndef NO_START_REG
+      START:         begin held_bit   = dut.start_q;       force dut.start_q       = held_bit;   end
+`endif
       // NO_LEVEL_SYNC builds for a controller without level synchronizers
 `ifndef NO_LEVEL_SYNC
       TAP_LEVEL:     begin held_stages = dut.u_tap_level.stage_q;  force dut.u_tap_level.stage_q = held_stages;  end
@@ -163,6 +185,11 @@ module etdc_reset_skew_tb;
       RESET_ENDED:   release dut.reset_ended_q;
       IGNORED:       release dut.ignored_q;
       IGNORED_COUNT: release dut.ignored_count;
+      DONE:          release dut.done_q;
+      FAIL:          release dut.fail_q;
+`ifndef NO_START_REG
+      START:         release dut.start_q;
+`endif
 `ifndef NO_LEVEL_SYNC
       TAP_LEVEL:     release dut.u_tap_level.stage_q;
       CORE_LEVEL:    release dut.u_core_level.stage_q;
@@ -184,6 +211,26 @@ module etdc_reset_skew_tb;
 
     @(posedge clk);
     #(RELEASE_AFTER);
+    let_go(flop);
+  endtask
+
+  // Called at a rising edge: the reset falls LAG of a cycle after the next
+  // edge, and the flop is held across that edge. It then misses the value
+  // that the other flops take at that edge, as if the fall had reached its D
+  // pin before the edge. A flop is held only where its D without the request
+  // equals its Q, so the hold is exact.
+  task automatic early_edge(bit tap_side, flop_t flop, real lag);
+    #(CORE_PERIOD - HOLD_BEFORE);
+    hold(flop);
+    @(posedge clk);
+    #(lag * CORE_PERIOD);
+    if (tap_side) begin
+      tap_rst_n = 1'b0;
+      tck_rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+    end
+    #(RELEASE_AFTER - lag * CORE_PERIOD);
     let_go(flop);
   endtask
 
@@ -271,6 +318,29 @@ module etdc_reset_skew_tb;
     return $sformatf("%s, late %s, fall %.2f ns before the edge", name, flop_name(flop), lead * CORE_PERIOD);
   endfunction
 
+  // A complete run that ends with done and fail bits of its own, so that a
+  // later run starts with done set
+  task automatic first_run(string trial, output bit finished);
+    bit started;
+    finished = 1'b0;
+    part_fail = FIRST_PART_FAIL;
+    fifo_fail = FIRST_FIFO_FAIL;
+    start_run(trial, started);
+    if (!started) return;
+    for (int poll = 0; poll < WAIT_LIMIT && !finished; poll++) begin
+      read_status();
+      finished = busy === 1'b0 && done === 1'b1;
+    end
+    part_fail = '0;
+    fifo_fail = 2'b00;
+    if (!finished) begin
+      report_error(trial, {"the first run did not end with done, ", status_text()});
+    end else if (aborted !== 1'b0 || status[21:4] !== FIRST_FAIL) begin
+      report_error(trial, $sformatf("the first run reads %s, fail %h", status_text(), status[21:4]));
+      finished = 1'b0;
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Case 1: TAP reset during a run
   // ---------------------------------------------------------------------------
@@ -297,11 +367,18 @@ module etdc_reset_skew_tb;
   // Case 2: core reset during a run
   // ---------------------------------------------------------------------------
 
-  task automatic core_reset_case(flop_t flop, real lead);
-    string trial = trial_name("core reset", flop, lead);
+  // AFTER_DONE runs a complete run first, so that done is set when the run
+  // that the core reset ends starts.
+  task automatic core_reset_case(flop_t flop, real lead, bit after_done);
+    string trial = trial_name(after_done ? "core reset after a complete run" : "core reset", flop, lead);
     bit    started;
+    bit    finished;
 
     reset_all();
+    if (after_done) begin
+      first_run(trial, finished);
+      if (!finished) return;
+    end
     start_run(trial, started);
     if (!started) return;
 
@@ -318,12 +395,20 @@ module etdc_reset_skew_tb;
   // Case 3: request at the edge of a core reset
   // ---------------------------------------------------------------------------
 
+  // A positive LEAD is a fall before the edge at which the request reaches
+  // the core, a negative one a fall after it.
   task automatic request_case(flop_t flop, real lead);
-    string      trial = trial_name("request at reset", flop, lead);
+    string      trial;
     bit         arrived;
     logic [7:0] count_before;
     int         rise;
 
+    if (lead > 0.0) begin
+      trial = trial_name("request at reset", flop, lead);
+    end else begin
+      trial = $sformatf("request at reset, late %s, fall %.2f ns after the edge", flop_name(flop),
+                        -lead * CORE_PERIOD);
+    end
     reset_all();
     count_before = ignored_count;
 
@@ -343,7 +428,11 @@ module etdc_reset_skew_tb;
       return;
     end
 
-    late_edge(1'b0, flop, lead);
+    if (lead > 0.0) begin
+      late_edge(1'b0, flop, lead);
+    end else begin
+      early_edge(1'b0, flop, -lead);
+    end
     release_resets();
     read_status();
 
@@ -354,6 +443,70 @@ module etdc_reset_skew_tb;
       report_error(trial, $sformatf("start ignored reads %b and the ignored count rose by %0d", ignored, rise));
     end
     check_poll_ends(trial);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case 4: TAP reset at the edge at which a second request reaches the core
+  // ---------------------------------------------------------------------------
+
+  // A first run ends with done and fail bits of its own. A second request
+  // reaches the core at edge S, the first edge at which the request's
+  // destination is high, and trst_n falls just before or just after S. The
+  // interface specification, section 6.5, allows two outcomes: no run, with
+  // done and the first run's fail bits, or an aborted run with done 0.
+  task automatic tap_request_case(flop_t flop, real offset);
+    string trial;
+    bit    arrived;
+    bit    finished;
+
+    if (offset < 0.0) begin
+      trial = trial_name("TAP reset at a request", flop, -offset);
+    end else begin
+      trial = $sformatf("TAP reset at a request, early %s, fall %.2f ns after the edge", flop_name(flop),
+                        offset * CORE_PERIOD);
+    end
+
+    reset_all();
+    first_run(trial, finished);
+    if (!finished) return;
+
+    pulse_request();
+    arrived = 1'b0;
+    fork
+      begin
+        @(posedge dut.request_core);
+        arrived = 1'b1;
+      end
+      repeat (WAIT_LIMIT) @(posedge clk);
+    join_any
+    disable fork;
+    if (!arrived) begin
+      report_error(trial, "the second request did not reach the core");
+      return;
+    end
+
+    if (offset < 0.0) begin
+      late_edge(1'b1, flop, -offset);
+    end else begin
+      early_edge(1'b1, flop, offset);
+    end
+    release_resets();
+    read_status();
+
+    if (busy !== 1'b0) begin
+      report_error(trial, {"busy stays set after the TAP reset, ", status_text()});
+    end else if (done === 1'b1 && aborted === 1'b0) begin
+      if (status[21:4] !== FIRST_FAIL) begin
+        report_error(trial, $sformatf("no run, but the fail bits read %h, the first run's %h", status[21:4],
+                                      FIRST_FAIL));
+      end
+    end else if (!(done === 1'b0 && aborted === 1'b1)) begin
+      report_error(trial, {"neither no run (done, aborted 0) nor an aborted run (aborted, done 0), ",
+                           status_text()});
+    end
+    if (reset_ended !== 1'b0 || ignored !== 1'b0) begin
+      report_error(trial, {"a flag that the TAP reset clears is set, ", status_text()});
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -399,6 +552,7 @@ module etdc_reset_skew_tb;
   flop_t abort_flops[$]   = '{NO_FLOP, RUN, ABORTED, FINISHED};
   flop_t reset_flops[$]   = '{NO_FLOP, RUN_OPEN, RESET_ENDED};
   flop_t request_flops[$] = '{NO_FLOP, IGNORED, IGNORED_COUNT};
+  flop_t tap_request_flops[$] = '{NO_FLOP, DONE, RUN, ABORTED, FAIL};
 
   task automatic run_case(string name, flop_t flops[$]);
     int case_runs = 0;
@@ -410,11 +564,34 @@ module etdc_reset_skew_tb;
         errors_before = errors;
         case (name)
           "abort":      abort_case(flops[f], LEADS[l]);
-          "core reset": core_reset_case(flops[f], LEADS[l]);
+          "core reset": core_reset_case(flops[f], LEADS[l], 1'b0);
+          "core reset after a complete run": core_reset_case(flops[f], LEADS[l], 1'b1);
+          "TAP reset at a request": tap_request_case(flops[f], -LEADS[l]);
           default:      request_case(flops[f], LEADS[l]);
         endcase
         case_runs++;
         if (errors != errors_before) case_failed++;
+      end
+      // Falls just after the edge, with no flop held
+      if (flops[f] == NO_FLOP && (name == "request at reset" || name == "TAP reset at a request")) begin
+        foreach (LAGS_NS[l]) begin
+          errors_before = errors;
+          if (name == "TAP reset at a request") begin
+            tap_request_case(flops[f], LAGS_NS[l] / CORE_PERIOD);
+          end else begin
+            request_case(flops[f], -LAGS_NS[l] / CORE_PERIOD);
+          end
+          case_runs++;
+          if (errors != errors_before) case_failed++;
+        end
+      end
+      if (name == "TAP reset at a request" && flops[f] != NO_FLOP) begin
+        foreach (LAGS_NS[l]) begin
+          errors_before = errors;
+          tap_request_case(flops[f], LAGS_NS[l] / CORE_PERIOD);
+          case_runs++;
+          if (errors != errors_before) case_failed++;
+        end
       end
     end
     $display("%s: %0d runs, %0d failed", name, case_runs, case_failed);
@@ -429,6 +606,9 @@ module etdc_reset_skew_tb;
     reset_flops.push_back(CORE_LEVEL);
     request_flops.push_back(CORE_LEVEL);
 `endif
+`ifndef NO_START_REG
+    tap_request_flops.push_back(START);
+`endif
 
     reset_all();
     force_check();
@@ -440,7 +620,9 @@ module etdc_reset_skew_tb;
 
     run_case("abort", abort_flops);
     run_case("core reset", reset_flops);
+    run_case("core reset after a complete run", reset_flops);
     run_case("request at reset", request_flops);
+    run_case("TAP reset at a request", tap_request_flops);
 
     if (errors) begin
       $error("%0d errors in %0d of %0d runs", errors, failed_runs, runs);

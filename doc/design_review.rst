@@ -685,3 +685,37 @@ carries, are listed below.
        them, with the edges measured on the RTL.
      - document review; the edges were measured in simulation
 
+
+============================
+8  Faults of Release 1.3
+============================
+
+The fault found in release 1.3, and the fix that the top's new layout
+carries, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The flops of a run (run, done, aborted, fail bits) read the MBIST
+       request and the synchronized core-reset level from flops that the TAP
+       reset clears at once. A ``trst_n`` fall just before the edge at which
+       a second request reached the core could reach done before that edge
+       and the run flag after it, so the run started with done still set and
+       its abort left done and aborted both set. With the run flag first,
+       done and the fail bits were cleared and no run started, so the poll
+       never ended.
+     - medium
+     - One register on the core reset takes the request and the level, and
+       every flop of the run takes the start from it one edge later, so a
+       fall either drops the request or aborts the run (interface
+       specification, sections 6.4 and 6.5).
+     - ``make reset-skew`` makes each of those flops and the new register
+       miss the request's edge, after a complete run with fail bits of its
+       own

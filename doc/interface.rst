@@ -596,12 +596,13 @@ A run is requested and read in these steps:
 1. Shift 1000 into the instruction register and pass Update-IR.
 2. Shift a 24-bit value with bit 0 = 1 into the data register and pass
    Update-DR. The request crosses to the core clock and reaches the core at
-   edge S (section 6.5).
-3. If the core is in reset at S, or S is the release edge of a core reset or
-   the edge after it, the request is ignored, start ignored is set and the
-   top's MBIST-starts-ignored count rises by one. Otherwise the top holds its
-   data path in reset, raises ``mbist_start`` to every partition and starts
-   its own controller, and busy reads 1.
+   edge S - 1 (section 6.5).
+3. If the core is in reset at S - 1, or S - 1 is the release edge of a core
+   reset or the edge after it, the request is ignored, start ignored is set
+   and the top's MBIST-starts-ignored count rises by one. Otherwise the run
+   starts at edge S: the top holds its data path in reset, raises
+   ``mbist_start`` to every partition and starts its own controller, and busy
+   reads 1.
 4. Each controller runs March C- on its macros. When all five are done, the
    top drops ``mbist_start``, and all levels release their data paths at one
    edge, the release edge of section 6.5.
@@ -632,13 +633,13 @@ is ignored without a flag, and the poll then ends with the flags of that run.
 A ``trst_n`` reset during a run aborts it, unless the run has already reached
 its end. The top drops ``mbist_start``, the data paths are released as at the
 end of a run, and aborted reads 1. Section 6.5 gives the falls that abort and
-the release edge after each. A ``trst_n`` reset that falls before edge S drops
-the request, so no run starts and no flag of that request is set, and the run
-must be requested again. Entering Test-Logic-Reset through ``tms`` alone does
+the release edge after each. A ``trst_n`` reset that falls before edge S - 1
+drops the request, so no run starts and no flag of that request is set, and
+the run must be requested again. Entering Test-Logic-Reset through ``tms`` alone does
 not abort a run.
 
 A core reset during a run also ends it, and reset ended reads 1. For this bit a
-run lasts from edge S - 2 to edge S + 2,578 of section 6.5, the edge after done
+run lasts from edge S - 3 to edge S + 2,578 of section 6.5, the edge after done
 is set, so a core reset that falls between those two edges sets it, at the
 third rising edge of ``core_clk`` after the fall. The controller reads the core
 reset through a synchronizer and sees it two edges after it falls
@@ -658,13 +659,16 @@ it was.
 
 The request passes a two-flop synchronizer into the core domain, so it reaches
 the core at the third rising edge of ``core_clk`` after the rising edge of
-``tck`` that enters Update-DR. That edge is called S, and a run that is
-started starts there. From S on, a run takes the same number of core cycles
-whatever the traffic was. Its edges are listed below.
+``tck`` that enters Update-DR, where it is accepted or ignored. That edge is
+called S - 1, and a run that is accepted starts at the next edge, S. From S
+on, a run takes the same number of core cycles whatever the traffic was. Its
+edges are listed below.
 
 ===========  ==================================================================
 Edge         Event
 ===========  ==================================================================
+S - 1        the request reaches the core and is accepted or ignored
+             (section 6.4)
 S            the run starts
 S + 4        the top's data path is held in reset from here: a request sampled
              at S + 3 or earlier is handled as usual, and later ones are ignored
@@ -674,7 +678,8 @@ S + 2,572    every controller has finished
 S + 2,577    done is set, one edge after the fail bits
 S + 2,578    a core reset that falls before this edge sets reset ended
 S + 2,581    release edge: the data paths of every level act again
-S + 2,584    first edge at which a new request can start a run
+S + 2,584    first edge at which a new request that reaches the core is
+             accepted, to start its run at the next edge
 ===========  ==================================================================
 
 A frame start sampled at the release edge opens frame 0, with the word
@@ -693,7 +698,8 @@ asynchronous, and each border between the rows can move by one edge with it.
 ==================  ========  =================================================
 Fall after edge     Flag      Release edge
 ==================  ========  =================================================
-S - 1 or earlier    none      no run, the request is dropped
+S - 2 or earlier    none      no run, the request is dropped
+S - 1               aborted   S + 8, the 9th rising edge after the fall
 S to S + 2,561      aborted   13th rising edge after the fall, S + 13 to
                               S + 2,574
 S + 2,562 to        aborted   S + 2,574

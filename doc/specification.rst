@@ -828,15 +828,25 @@ synchronizing each bit.
 
 The MBIST controller at the top has flops on the core reset and flops on the
 TAP reset, both in the ``core_clk`` domain. Each reset is asserted
-asynchronously, so the flops of one reset read the other only through a
-two-flop synchronizer on their own reset. The flops of a run read the TAP
-reset through ``u_tap_level``, on the core reset, and the flags that outlive a
-core reset (start ignored, reset ended, the MBIST-starts-ignored count) read
-the core reset through ``u_core_level``, on the TAP reset. All flops that act
-on an abort or on a core reset therefore see it at the same edge, and aborted
-and reset ended are set at the third rising edge of ``core_clk`` after
-``trst_n`` or ``core_rst_n`` falls. The interface specification, sections 6.4
-and 6.5, gives the edges of a run that follow from this.
+asynchronously and clears its flops at once, so a value that a flop of one
+reset takes from a flop of the other can change at any point of a cycle. Where
+several flops must act on such a value at one edge, a single register on their
+own reset reads it, and they read that register. The request leaves its
+synchronizer on the TAP reset, and the core reset's level leaves
+``u_core_level`` on the TAP reset too. The flops of a run (run, done, aborted,
+the fail bits) therefore take the request, with the level that decides it,
+from ``start_q``, and the TAP reset from ``u_tap_level``, both on the core
+reset. The flags that outlive a core reset (start ignored, reset ended, the
+MBIST-starts-ignored count) read the core reset through ``u_core_level``. All
+flops that act on an abort, on a core reset or on a start therefore see it at
+the same edge. A run starts one edge after its request reaches the core, a
+``trst_n`` fall before the end of a run either drops its request or aborts it,
+and aborted and reset ended are set at the third rising edge of ``core_clk``
+after ``trst_n`` or ``core_rst_n`` falls. The mark of an open run, on the TAP
+reset, also reads the run's done and start flops, which a core reset clears,
+so a core reset that falls close to an edge can move the border of reset ended
+by one edge. The interface specification, sections 6.4 and 6.5, gives the
+edges of a run that follow from this.
 
 6.6  Clock trees
 ================

@@ -91,6 +91,9 @@ set reset_pins             {RESET_B SET_B}
 set tree_least_loads       32
 set tree_leaf_buffer       sg13g2_buf_8
 set tree_branch_buffer     sg13g2_buf_16
+# Repeaters on the tree's branches across the die, whose loads can lie
+# 3 mm from their driver
+set tree_repeat_distance   400.0
 set repair_corners         {slow fast}
 set hold_margin            0.1
 # In shift mode tck clocks both ends of a crossing, and the ring's capture
@@ -120,6 +123,9 @@ set spare_tie_fanout    8
 set decap_cells         {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share         0.07
 set decap_square        100.0
+# Rows that cover a tenth of a square count it, as in the decap check
+set decap_every_square  1
+set decap_least_rows    0.1
 set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ------------------------------------------------------------------------------

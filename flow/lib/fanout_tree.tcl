@@ -84,6 +84,7 @@ proc build_fanout_tree {net limit leaf_buffer branch_buffer} {
   set level 0
   set added 0
   set built {}
+  set branches {}
   set limit_now $limit
   while {[llength [buffer_loads $net]] > 1} {
     # The last level is one buffer at the centre of the rest, so that the
@@ -112,15 +113,60 @@ proc build_fanout_tree {net limit leaf_buffer branch_buffer} {
       [$buffer findITerm X] connect $branch
       [$buffer findITerm A] connect $net
       lappend built $buffer $branch
+      lappend branches $branch
       incr index
       incr added
     }
     incr level
   }
+  set repeaters 0
+  if {[info exists ::tree_repeat_distance]} {
+    set repeated [repeat_branches $branches [dbu $::tree_repeat_distance] $branch_buffer]
+    set repeaters [expr {[llength $repeated] / 2}]
+    lappend built {*}$repeated
+  }
   foreach object $built {
     $object setDoNotTouch 1
   }
-  puts "fanout tree on [$net getName]: [llength $names] buffers out, $added in, $level levels"
+  puts "fanout tree on [$net getName]: [llength $names] buffers out, $added in, $level levels, $repeaters repeaters"
+}
+
+# The sign-off's extraction gives the lower metals about three times the
+# resistance that the flow's own does, so a branch that crosses a large die
+# takes a nanosecond. Each load farther than DISTANCE from its driver gets
+# its own string of repeaters, evenly spaced on the line between them.
+proc repeat_branches {nets distance master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set created {}
+  foreach net $nets {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x0 y0
+    set index 0
+    foreach iterm [buffer_loads $net] {
+      lassign [[$iterm getInst] getLocation] x1 y1
+      set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $distance)}]
+      if {$count == 0} {
+        continue
+      }
+      $iterm disconnect
+      set feed $net
+      for {set step 1} {$step <= $count} {incr step} {
+        set stem "[$net getName]_repeat${index}_$step"
+        set buffer [odb::dbInst_create $block $master $stem]
+        $buffer setLocation [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}] \
+                            [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block ${stem}_net]
+        [$buffer findITerm X] connect $feed
+        lappend created $buffer $feed
+      }
+      $iterm connect $feed
+      incr index
+    }
+  }
+  return $created
 }
 
 # Roots of the nets into asynchronous set and reset pins with many loads

@@ -187,6 +187,72 @@ foreach region [$block_db getRegions] {
     }
   }
 }
+
+# A square that placement packed full has no gap for decap. Where every
+# square of rows must hold some, such a square gets one decap at its centre,
+# fixed there, and the cells around it are legalized. The squares count from
+# the die's corner, as in the decap check.
+if {[info exists decap_every_square]} {
+  set die [$block_db getDieArea]
+  set master [[ord::get_db] findMaster [lindex $decap_cells end]]
+  set die_rows [dict create]
+  foreach box $rows {
+    lassign $box x0 y0 x1 y1
+    for {set sx [expr {($x0 - [$die xMin]) / $square}]} {[$die xMin] + $sx * $square < $x1} {incr sx} {
+      set left  [expr {max($x0, [$die xMin] + $sx * $square)}]
+      set right [expr {min($x1, [$die xMin] + ($sx + 1) * $square)}]
+      set sy [expr {(($y0 + $y1) / 2 - [$die yMin]) / $square}]
+      dict incr die_rows "$sx $sy" [expr {($right - $left) * ($y1 - $y0)}]
+    }
+  }
+  set covered [dict create]
+  foreach inst [$block_db getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict set covered "[expr {(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / $square}] [expr {(([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $square}]" 1
+    }
+  }
+  set added 0
+  dict for {key area} $die_rows {
+    if {$area < $decap_least_rows * $square * $square || [dict exists $covered $key]} {
+      continue
+    }
+    lassign $key sx sy
+    set cx [expr {[$die xMin] + $sx * $square + $square / 2}]
+    set cy [expr {[$die yMin] + $sy * $square + $square / 2}]
+    set best ""
+    foreach row [$block_db getRows] {
+      set box [$row getBBox]
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      set left   [expr {max([$box xMin], [$die xMin] + $sx * $square)}]
+      set right  [expr {min([$box xMax], [$die xMin] + ($sx + 1) * $square) - [$master getWidth]}]
+      if {$right < $left || $middle < [$die yMin] + $sy * $square || $middle >= [$die yMin] + ($sy + 1) * $square} {
+        continue
+      }
+      set x [expr {min(max($cx, $left), $right)}]
+      set distance [expr {abs($middle - $cy) + abs($x - $cx)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $row $x]
+      }
+    }
+    if {$best eq ""} {
+      puts "decap: no row in square $key has room for a decap"
+      continue
+    }
+    lassign $best distance row x
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set inst [odb::dbInst_create $block_db $master DECAP_square_${sx}_$sy]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + ($x - [$box xMin] + $site - 1) / $site * $site}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    incr added
+  }
+  puts "decap: $added squares without a gap got one decap"
+  if {$added > 0} {
+    detailed_placement
+  }
+}
 connect_supplies
 
 # ------------------------------------------------------------------------------

@@ -867,6 +867,14 @@ The one clock gate (``etdc_clock_gate``) is on the record buffer of the top's
 photon counters, which loads at most once a frame. Its test enable is
 ``scan_en``.
 
+The synchronized resets with many loads and ``scan_en`` are distributed by
+buffer trees of their own, with at most 8 loads a buffer, which later repairs
+leave alone. At the top a load can lie 3 mm from its tree buffer, and the
+sign-off's extraction gives the lower metals about three times the
+resistance of the flow's own, so every tree load farther than 400 um from its
+driver is reached through a string of repeaters. Without them the data-path
+reset missed recovery by 0.077 ns at the slow corner.
+
 In the first partition clock tree (not signed off) the core tree has 8 to 9
 stages, 1.49 to 1.59 ns of insertion and 104 ps of skew, and the ring tree 1.04
 to 1.07 ns of insertion.

@@ -65,6 +65,13 @@ W1     top, new layout, 1.3     routed        +0.580    0         +0.077   -    
 R9-P   partition, 1.3, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_3.rst
 R9-T   top, 1.3, clone          whole run     +0.375    0         +0.086   -        0     1,032,606   release_1_3.rst
 X4     top extra DRC rules, 1.3 DRC           -         -         -        -        0     -           release_1_3.rst
+W2     top, 1.4, first layout   routed        +0.610    0         +0.038   -        0     1,033,892   release_1_4.rst
+R10-P  partition, 1.4, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_4.rst
+R10-T  top, first layout, clone slack         -0.077    -0.331    -        -        -     1,033,892   release_1_4.rst
+W3     top, 1.4, repeaters      routed        +0.623    0         +0.060   -        0     1,042,841   release_1_4.rst
+R11-P  partition, 1.4, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_4.rst
+R11-T  top, 1.4, clone          whole run     +0.313    0         +0.116   -        0     1,042,841   release_1_4.rst
+X5     top extra DRC rules, 1.4 DRC           -         -         -        -        0     -           release_1_4.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last
@@ -76,9 +83,11 @@ smaller. S1 is the synthesis of the partition at four edge slots, and its area
 includes the four SRAMs. The overflow of P1 is the global route estimate after
 placement.
 
-Rows R7-B, E1 to E7 and W1 give the flow's own timing on its nominal extraction
+Rows R7-B, E1 to E7, W1, W2 and W3 give the flow's own timing on its nominal extraction
 (slow corner for setup, fast for hold), as the change's record explains; the
-sign-off rows give the sign-off's.
+sign-off rows give the sign-off's. R10-T is the first layout of release
+1.4, whose record run was stopped in its DRC check; its WNS and TNS are the
+recovery miss of its slack check.
 
 The areas of runs before R6 were measured on layouts rebuilt from each run's
 commit, and each rebuild was held to a figure of its record (cell count,

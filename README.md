@@ -12,40 +12,44 @@ specification, interface and integration notes are in `doc/`.
 
 <img src="doc/images/top_routed.png" alt="Top level, routed and filled" width="640">
 
-The picture shows the routed top of release 1.3: the west column of rows, the
+The picture shows the routed top of release 1.4: the west column of rows, the
 four partitions along the south edge, the keep-out for the TSV field between
 `u_part2` and `u_part3`, the north strip with the two FIFO SRAMs, and the
 supply band along the north edge. The routed partition is in
 `doc/images/part_routed.png`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `964b55b`. It lays the top out again from its RTL,
-which now holds the full-frame count of release 1.2 (top-slice bits [31:24],
-specification, section 4.8) and three fixes of release 1.2's top:
+Release 1.4 is commit `9ee37f5`; the commits after it change documents and
+records only. It mends one fault of release 1.3's MBIST controller and lays
+the top out again from its RTL.
 
-- The output FIFO gives its read priority on the SRAM, and a write that meets
-  it is held one cycle, so the readout gets a word in every ready cycle while
-  the FIFO holds one (section 4.6). In 1.2 a read lost to a write was never
-  made up, and after a stall the readout skipped up to half of its ready
-  cycles with hundreds of words stored.
-- The full-frame count adds one at every decision, at any spacing. In 1.2 two
-  frames counted on adjacent edges added one, and the count's timing
-  exceptions rested on a spacing that legal inputs break. The count now has no
-  exception and meets setup and hold in one cycle in every mode and corner.
-- The MBIST controller reads each reset's asserted level through a two-flop
-  synchronizer on the other reset, so aborted and reset ended can't be lost
-  and the ignored flag and count agree. An abort now releases the data paths
-  at the 13th core edge after the `trst_n` fall (interface specification,
-  section 6.5).
+- The flops of a run (run, done, aborted and the fail bits) took the request
+  and the synchronized core-reset level straight from flops that the TAP
+  reset clears at once. A `trst_n` fall just before the edge at which a
+  request reached the core could reach them on either side of that edge, and
+  leave done and aborted both set, or clear done with no run and no flag.
+  One register on the core reset (`start_q`) now reads the request and the
+  level, and the run's flops take the start from it one edge later. A fall
+  then either drops the request or aborts the run. The run starts at the
+  fourth core edge after Update-DR, one later than before, and every edge
+  counted from the start is unchanged (interface specification, sections 6.4
+  and 6.5).
 
-Each fix has a test that fails on release 1.2's RTL and passes on 1.3's: the
-end of the bench's `backpressure` run (a word in every ready cycle after a
-stall), the end of its `saturation` run (two frames counted one to three
-cycles apart) and `make reset-skew` (a unit bench of the MBIST controller that
-makes one flop see a reset an edge late). The run record `runs/release_1_3.rst`
-gives the failing lines, the fixes and the runs; the design review lists the
-faults as G1 to G5.
+`make reset-skew` has a case for it that fails on release 1.3's controller (4
+of 100 runs, done and aborted both set, or no flag) and passes on 1.4's (106
+of 106). The design review lists the fault as H1, and the run record
+`runs/release_1_4.rst` gives the failing lines, the edges before and after,
+and the runs.
+
+The first layout of the fixed top missed recovery at the slow corner by
+0.077 ns on the data-path reset and left three 100 um squares of rows
+without decap (run R10). The sign-off's extraction gives the lower metals
+about three times the resistance of the flow's own, so the reset tree's
+branches across the die took about 1.1 ns each. The top's reset and
+scan-enable trees now take repeaters on every load farther than 400 um from
+its driver, and a square of rows that placement packed full gets one decap
+at its middle (specification, section 6.6).
 
 The partition is release 1.1's: rebuilt from the same RTL and scripts, its
 instances, masters and places equal the committed digest of release 1.1's
@@ -55,52 +59,62 @@ release 1.2's metal-only change stay in the tree outside the build and CI
 `flow/etdc_top/eco.tcl`, `signoff/etdc_top-eco1.toml`) and run at commit
 `a362c56`.
 
-A clone of `964b55b` with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--record` and then the release bars at both levels (run R9):
+A clone of `9ee37f5` with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record` and the release bars at both levels, each run in a
+folder of its own, on the same layouts (run R11):
 
 | Level | Record run | Release bars |
 |---|---|---|
-| `etdc_part` | SIGNOFF PASS, 30 checks (R9-P) | SIGNOFF PASS, 31 checks |
-| `etdc_top` | SIGNOFF PASS, 32 checks (R9-T) | SIGNOFF PASS, 33 checks |
+| `etdc_part` | SIGNOFF PASS, 30 checks (R11-P) | SIGNOFF PASS, 31 checks |
+| `etdc_top` | SIGNOFF PASS, 32 checks (R11-T) | SIGNOFF PASS, 33 checks |
 
-The top passed slack in every mode and corner with no exception on the count
-(setup +0.375 ns, hold +0.086 ns), equivalence with its synthesized netlist
-and the RTL comparison, the bench and the simulation of the final netlist,
-mutants (26 of 30, 20 of 20 in control logic) and coverage, the `rebuilt`
-digest of release 1.1's partition and the pin tables, clocks, crossings,
-electrical limits, IR, power (358.6 mW), routing, antennas, LVS, DRC with the
-main rules, levels and its faults. The own checks on the same layouts passed
-10 of 10: scan shift through all 20 chains, the reset X simulation, the
-bench's memory-test run on the final netlists, flat timing in every mode
-(setup +0.375 ns between registers, hold +0.014 ns, ports +0.037 ns), total IR
-1.027 % VDD and 1.090 % VSS at 1.25 times the workload's power, both floorplan
-checks, the mouth tracks, decap and spare reach. `make handoff` built 89 files
-in the same clone. **Release 1.3 is signed off**: the partition and the top
-ended in SIGNOFF PASS at the release bars, from a clean checkout, with the own
-checks passing. The kit's extra DRC rules also passed on the top's GDS of 1.3
-(862 rules and density, 0 violations, the partition as a black box, 2,795 s in
-the working build, whose GDS is byte-identical, run X4).
+The top passed slack in every mode and corner (setup +0.313 ns, on the
+data-path reset's recovery, hold +0.116 ns), equivalence with its synthesized
+netlist and the RTL comparison, the bench and the simulation of the final
+netlist, mutants (27 of 30, 20 of 20 in control logic) and coverage, the
+`rebuilt` digest of release 1.1's partition and the pin tables, clocks,
+crossings, electrical limits, IR, power (358.8 mW), routing, antennas, LVS,
+DRC with the main rules, levels and its faults. The own checks on the same
+layouts passed 10 of 10: scan shift through all 20 chains, the reset X
+simulation, the bench's memory-test run on the final netlists, flat timing in
+every mode (setup +0.313 ns between registers, hold +0.099 ns, ports
++0.054 ns), total IR 0.957 % VDD and 1.035 % VSS at 1.25 times the workload's
+power, both floorplan checks, the mouth tracks, decap and spare reach.
+`make handoff` built 89 files in the same clone. **Release 1.4 is
+signed off**: the partition and the top ended in SIGNOFF PASS at the release
+bars, from a clean checkout, with the own checks passing. The kit's extra DRC
+rules also passed on the top's GDS of 1.4 (862 rules and density, 0
+violations, the partition as a black box judged by its own run, 2,378 s in
+R11's clone, run X5).
 
 Open and weak points:
 
 - The sign-off's crossing check does not judge reset-domain crossings (its
-  help says so), so the MBIST fix rests on `make reset-skew`, which makes one
+  help says so), so the MBIST fixes rest on `make reset-skew`, which makes one
   flop miss one edge and models no metastable value.
-- Mutants 3, 11, 16 and 29 survive, 26 of 30, at the bar. Mutant 3 acts only
-  in a BIST run stopped in its ENTER state, which no bench case makes, and
+- A ring capture whose snapshot edge meets a `trst_n` fall can take some bits
+  of the MBIST-starts-ignored count before the TAP reset clears it and others
+  after, and the same holds for the status counts of both levels and a core
+  reset. No flop of the run or the MBIST flags reads the snapshot.
+- Mutants 3, 11 and 16 survive, 27 of 30, at the bar. Mutant 3 acts only in
+  a BIST run stopped in its ENTER state, which no bench case makes, and
   coverage lists those lines as missed. Mutant 16 leaves the count's first
   frame-start register unreset, which reaches no output because the FIFO is
-  empty until the first start; the others are argued in the records of runs
-  M1 and M2 and of the frame-wrap runs.
+  empty until the first start; mutant 11 is argued in the records of runs M1
+  and M2.
 - The kit's own Liberty folder holds a later revision of the cell views
   (0.1.4) than the platform's copies that the flow and the sign-off read
-  (0.1.3). With those views the flat timing of 1.3 keeps setup (+0.230 ns)
-  and misses hold at the fast corner by 0.035 ns inside `u_part2` (ring
-  capture toggle into its synchronizer) and by 0.026 ns at `smp_data` ports
-  of `u_part0` in shift mode, and by 0.010 ns at the ports in func mode. These
-  are the partition's paths. The next layout of the partition should repair
-  them against the 0.1.4 views with 0.05 ns of margin.
-- Flat hold between registers in shift mode at the fast corner is +0.014 ns.
+  (0.1.3). With those views the flat timing of 1.4, on R11's netlists and
+  parasitics, keeps setup (+0.221 ns) and hold between registers
+  (+0.051 ns), and misses hold at the fast corner in shift mode by 0.004 ns
+  from the port `scan_in[8]` into the first flop of a chain in `u_part1`.
+  Release 1.3 missed by up to 0.035 ns there. These are the partition's
+  input paths, which its next layout should repair against the 0.1.4 views
+  with 0.05 ns of margin.
+- The flow's own extraction reads the lower metals' resistance about three
+  times lower than the sign-off's. The flow's timing of long nets is
+  therefore optimistic, and the top's flow read its worst recovery path
+  1.1 ns better than the sign-off did before the repeaters.
 - An intensity record that waits for room does not hold back merged words in
   the 16 cycles in which a closing frame's counts are added into it, so a
   stall that begins behind it is counted (specification, section 4.8).
@@ -110,6 +124,14 @@ Open and weak points:
 - The count rises four edges after a full cycle; the partition's own
   constraints load its outputs with 10 fF where the top's wire is about ten
   times that (flat timing covers the real load).
+
+## Release 1.3
+
+Release 1.3 is commit `964b55b`: the top laid out again from its RTL with the
+full-frame count and three fixes of release 1.2 (FIFO read priority, the
+count at any spacing, the MBIST reset synchronizers), signed off at the
+release bars from a clean checkout (run R9, record `runs/release_1_3.rst`).
+Its MBIST start path is the fault that release 1.4 mends.
 
 ## Release 1.2
 
@@ -124,69 +146,69 @@ handling are the faults that release 1.3 mends.
 Release 1.1 is commit `e257de4`, run R6 in a clone with an empty build folder:
 the partition and the top ended in SIGNOFF PASS at their record runs (30 and
 32 checks) and at the release bars (31 and 33), and the own checks passed 9 of
-9. Its record is `runs/release_1_1.rst`. Release 1.3 keeps its partition.
+9. Its record is `runs/release_1_1.rst`. Release 1.4 keeps its partition.
 
 ## Targets
 
-Results come from run R9, a clone of commit `964b55b` with an empty build
-folder: `make signoff SIGNOFF_FLAGS=--record` (record runs `R9-P` and `R9-T`
-and the own checks), the release bars at both levels and `make cell-counts`,
-all on the same layouts. A row that names R6 is release 1.1's partition, which
-release 1.3 rebuilds unchanged. Timing is at the slow corner (1.08 V, 125 C)
+Results come from run R11, a clone of commit `9ee37f5` with an empty build
+folder: `make signoff SIGNOFF_FLAGS=--record` (record runs `R11-P` and
+`R11-T` and the own checks), the release bars at both levels and `make
+cell-counts`, all on the same layouts. The partition is release 1.1's, which
+release 1.4 rebuilds unchanged. Timing is at the slow corner (1.08 V, 125 C)
 for setup and the fast corner (1.32 V, -40 C) for hold, with 5% OCV and
 extracted parasitics.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS at the release bars from a clean checkout, partition (31 checks) and top (33 checks) | R9 | met |
-| Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R9-T bench `workload` | met |
-| Throughput, one saturated partition | two events a cycle | 2.000 | R9-T bench `burst` | met |
-| A word in every ready cycle while the FIFO holds one | every ready cycle | no ready cycle without a word until the 912 words owed after an 860-cycle stall are read | R9-T bench `backpressure` | met |
-| Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R9 bench | met |
-| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 26 of 30 and 20 of 20; partition 29 of 30 and 18 of 20; lines and branches 98.9% and 97.4% (top), 98.6% and 97.3% (partition) | R9-T, R9-P | met |
-| Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R9-P | met |
-| Setup and hold, top | met in every mode, no exception on the count | +0.375 ns, +0.086 ns | R9-T | met |
-| Setup and hold, flat across levels | met in every mode | worst between registers +0.375 ns setup (func, slow) and +0.014 ns hold (shift, fast); at the ports +0.037 ns hold (shift, fast); every net across a partition edge annotated in full | R9 flat timing | met |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.709% VDD and 0.801% VSS top | R9-P, R9-T | met |
-| Static IR drop at 1.25 times that power | 2% across both levels | 1.027% VDD, 1.090% VSS | R9 total IR | met |
-| Power, workload window | reported | 67.5 mW a partition, 358.6 mW the top with its partitions | R9-P, R9-T | - |
-| Antennas | none | none at either level | R9 | met |
-| DRC | clean, no waiver | clean at both levels with the kit's main rules; the partition also with the extra rules; the top's 1.3 GDS also clean with the extra rules (862 rules and density, 0 violations) | R9-P, R9-T, X4 | met |
-| LVS | clean | clean at both levels | R9-P, R9-T | met |
-| Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's) | R9 | met |
-| Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.10% top, every square | R9 | met |
-| Spare cells | a group within 100 um of every cell | 90.5 um partition, 85.4 um top, every group whole | R9 | met |
-| Port buffers | a buffer at each port | every port at both levels | R9 | met |
-| MBIST and TAP on final netlists | pass | pass on the final netlists (`tap_mbist`, abort at the 13th core edge) | R9 | met |
-| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the top's 4 chains hold 2,199 flops each, every flop of the top | R9 | met |
-| Partition size | about 16,000 cells | 16,371 synthesized, 15,818 logic cells placed | R9-P | met |
-| Top size | about 12,000 cells | 25,890 synthesized: the top holds the storage listed in the specification, section 10.1 (receive buffers, record FIFOs, photon counters and the output FIFO's wrappers) | R9-T | above the estimate, within the sign-off's 1.5 times the planned 24,000 |
-| Placed cells | about 76,000 | 159,008 placed, fill aside: 2.09 times the estimate. Logic, buffers and trees are 118,392 (1.56 times), for the top's storage of the specification, section 10.1, and the repair buffers; decap (28,973), spares (9,945) and antenna diodes (1,698) are the rest, which the estimate does not count | R9 cell counts | above the estimate |
-| Outlines | partition about 1.6:1, top about 5:2; die goals 1,222,000 and 7,960,000 um2 | 878.40 x 1,391.04 um (1.58, 1,221,890 um2); 4,461.12 x 1,784.16 um (2.50, 7,959,352 um2) | R9 | met |
-| Keep-out | about a tenth of the die, between the third and fourth partitions | 589.44 x 1,391.04 um, 10.3% | R9 | met |
-| Bank channel mouths | under 60% of Metal3 and Metal5 tracks | at most 52.7% of both together (channel 3) | R9 mouth tracks | met |
+| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS at the release bars from a clean checkout, partition (31 checks) and top (33 checks) | R11 | met |
+| Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R11-T bench `workload` | met |
+| Throughput, one saturated partition | two events a cycle | 2.000 | R11-T bench `burst` | met |
+| A word in every ready cycle while the FIFO holds one | every ready cycle | no ready cycle without a word until the 912 words owed after an 860-cycle stall are read | R11-T bench `backpressure` | met |
+| Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R11 bench | met |
+| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20; lines and branches 98.9% and 97.4% (top), 98.6% and 97.3% (partition) | R11-T, R11-P | met |
+| Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R11-P | met |
+| Setup and hold, top | met in every mode, no exception on the count | +0.313 ns, +0.116 ns | R11-T | met |
+| Setup and hold, flat across levels | met in every mode | worst between registers +0.313 ns setup (func, slow) and +0.099 ns hold (fast); at the ports +0.054 ns hold (shift, fast); every net across a partition edge annotated in full | R11 flat timing | met |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.653% VDD and 0.757% VSS top | R11-P, R11-T | met |
+| Static IR drop at 1.25 times that power | 2% across both levels | 0.957% VDD, 1.035% VSS | R11 total IR | met |
+| Power, workload window | reported | 67.5 mW a partition, 358.8 mW the top with its partitions | R11-P, R11-T | - |
+| Antennas | none | none at either level | R11 | met |
+| DRC | clean, no waiver | clean at both levels with the kit's main rules; the partition also with the extra rules; the top's 1.4 GDS also clean with the extra rules (862 rules and density, 0 violations) | R11-P, R11-T, X5 | met |
+| LVS | clean | clean at both levels | R11-P, R11-T | met |
+| Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's) | R11 | met |
+| Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.05% top, every square | R11 | met |
+| Spare cells | a group within 100 um of every cell | 90.5 um partition, 87.1 um top, every group whole | R11 | met |
+| Port buffers | a buffer at each port | every port at both levels | R11 | met |
+| MBIST and TAP on final netlists | pass | pass on the final netlists (`tap_mbist`, run start at the fourth core edge after Update-DR, abort at the 13th core edge) | R11 | met |
+| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the top's 4 chains hold 2,199, 2,199, 2,199 and 2,200 flops, every flop of the top | R11 | met |
+| Partition size | about 16,000 cells | 16,371 synthesized, 15,818 logic cells placed | R11-P | met |
+| Top size | about 12,000 cells | 25,444 synthesized: the top holds the storage listed in the specification, section 10.1 (receive buffers, record FIFOs, photon counters and the output FIFO's wrappers) | R11-T | above the estimate, within the sign-off's 1.5 times the planned 24,000 |
+| Placed cells | about 76,000 | 158,181 placed, fill aside: 2.08 times the estimate. Logic, buffers and trees are 117,576 (1.55 times), for the top's storage of the specification, section 10.1, and the repair buffers; decap (28,964), spares (9,945) and antenna diodes (1,696) are the rest, which the estimate does not count | R11 cell counts | above the estimate |
+| Outlines | partition about 1.6:1, top about 5:2; die goals 1,222,000 and 7,960,000 um2 | 878.40 x 1,391.04 um (1.58, 1,221,890 um2); 4,461.12 x 1,784.16 um (2.50, 7,959,352 um2) | R11 | met |
+| Keep-out | about a tenth of the die, between the third and fourth partitions | 589.44 x 1,391.04 um, 10.3% | R11 | met |
+| Bank channel mouths | under 60% of Metal3 and Metal5 tracks | at most 52.7% of both together (channel 3) | R11 mouth tracks | met |
 | Stall bound | frame numbers and trailers exact through long stalls | exact up to 16,646,145 frames (30.4 s at the shortest frame) | FW1, FW2 | met, bound stated |
 
 ## Size
 
 The placed standard cells of the release layouts are counted by kind below
-(`make cell-counts`, run R9). The requirements estimate about 76,000 placed
-cells. The four partitions and the top carry 118,392 cells of logic, buffers
-and trees, 1.56 times that, and the top alone about twice its estimate of
+(`make cell-counts`, run R11). The requirements estimate about 76,000 placed
+cells. The four partitions and the top carry 117,576 cells of logic, buffers
+and trees, 1.55 times that, and the top alone about twice its estimate of
 12,000, for the storage that the specification lists in section 10.1.
 
 | Kind | Partition | 4 partitions | Top | All |
 |---|---|---|---|---|
-| logic | 16,460 | 65,840 | 24,311 | 90,151 |
-| buffers | 2,856 | 11,424 | 6,211 | 17,635 |
-| clock tree | 849 | 3,396 | 1,403 | 4,799 |
-| reset and scan-enable trees | 549 | 2,196 | 3,611 | 5,807 |
-| antenna diodes | 273 | 1,092 | 606 | 1,698 |
+| logic | 16,460 | 65,840 | 24,018 | 89,858 |
+| buffers | 2,856 | 11,424 | 5,656 | 17,080 |
+| clock tree | 849 | 3,396 | 1,410 | 4,806 |
+| reset and scan-enable trees | 549 | 2,196 | 3,636 | 5,832 |
+| antenna diodes | 273 | 1,092 | 604 | 1,696 |
 | spares | 1,683 | 6,732 | 3,213 | 9,945 |
-| decap | 5,125 | 20,500 | 8,473 | 28,973 |
-| fill | 39,056 | 156,224 | 46,047 | 202,271 |
+| decap | 5,125 | 20,500 | 8,464 | 28,964 |
+| fill | 39,056 | 156,224 | 45,705 | 201,929 |
 | taps | 0 | 0 | 0 | 0 |
-| all but fill | 27,795 | 111,180 | 47,828 | 159,008 |
+| all but fill | 27,795 | 111,180 | 47,001 | 158,181 |
 
 The kit's cells carry their own substrate and well ties, so the rows hold no
 tap cells.

@@ -47,6 +47,18 @@ module etdc_mbist_ctrl (
     .dst_pulse (request_core)
   );
 
+  // The pulse is the difference of two synchronizer flops, which a TAP reset
+  // can clear one at a time. The core side reads this one flop instead.
+  logic request_q;
+
+  always_ff @(posedge clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= request_core;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Reset levels
   // ---------------------------------------------------------------------------
@@ -71,6 +83,22 @@ module etdc_mbist_ctrl (
     .q     (tap_held)
   );
 
+  // Core-side copy of the release of core_held, so that the start reads no
+  // flop of the TAP reset but the request. Both leave the reset on the same
+  // edge because the core reset is released synchronously.
+  logic [1:0] core_free_q;
+  logic       core_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_free_q <= 2'b00;
+    end else begin
+      core_free_q <= {core_free_q[0], 1'b1};
+    end
+  end
+
+  assign core_free = core_free_q[1];
+
   // ---------------------------------------------------------------------------
   // Starts during a core reset
   // ---------------------------------------------------------------------------
@@ -83,7 +111,7 @@ module etdc_mbist_ctrl (
     if (!tap_rst_n) begin
       ignored_q     <= 1'b0;
       ignored_count <= 8'd0;
-    end else if (request_core) begin
+    end else if (request_q) begin
       ignored_q <= core_held;
       if (core_held && ignored_count != 8'hFF) begin
         ignored_count <= ignored_count + 8'd1;
@@ -165,14 +193,13 @@ module etdc_mbist_ctrl (
   // request is not started while the synchronized core reset is still seen,
   // because it is then counted as ignored.
   assign settled  = !run_q && path_active_q && !fifo_done && done_in_q == '0;
-  assign accept   = request_core && settled && !core_held;
+  assign accept   = request_q && settled && core_free;
   assign finished = run_q && fifo_done && done_in_q == '1;
   assign abort    = run_q && tap_held;
 
-  // The request and the core reset's level come from flops that the TAP reset
-  // clears at once. Only this flop, on the core reset, reads them, so every
-  // flop of the run takes the start from it at the same edge, one edge after
-  // the request reaches the core.
+  // The request comes from a flop that the TAP reset clears. Only this flop,
+  // on the core reset, reads it, so every flop of the run takes the start from
+  // it at the same edge, one edge after the request reaches the core.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
@@ -222,12 +249,25 @@ module etdc_mbist_ctrl (
   // Runs ended by a core reset
   // ---------------------------------------------------------------------------
 
+  // The mark below reads the core through this one flop. It is 1 for a cycle
+  // when a request is turned away with no run in progress, and in the cycle
+  // after done is set.
+  logic close_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_q <= 1'b0;
+    end else begin
+      close_q <= (request_q && core_free && !settled && !run_q) || (finished_q && !start_run);
+    end
+  end
+
   // A core reset clears the run and every flag above, so a flag on the TAP
-  // reset marks a run from the edge that accepts its request until done is
-  // set. It outlives the core reset and marks the run as ended without a
-  // result, also when the reset clears the start before the run begins. The
-  // next request that is accepted and a TAP reset clear the mark. Done of the
-  // previous run is still set at the edge at which the run starts.
+  // reset marks a run from the edge at which its request reaches the core
+  // until done is set. It outlives the core reset and marks the run as ended
+  // without a result, also when the reset clears the start before the run
+  // begins. Done, a TAP reset and a request that the core turns away between
+  // runs clear the mark.
   logic run_open_q;
   logic reset_ended_q;
 
@@ -240,10 +280,10 @@ module etdc_mbist_ctrl (
       if (run_open_q) begin
         reset_ended_q <= 1'b1;
       end
-    end else if (accept) begin
+    end else if (request_q) begin
       run_open_q    <= 1'b1;
       reset_ended_q <= 1'b0;
-    end else if (done_q && !start_q) begin
+    end else if (close_q) begin
       run_open_q <= 1'b0;
     end
   end

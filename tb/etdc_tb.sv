@@ -83,7 +83,7 @@ module etdc_tb;
   localparam int FIRST_FAIL     = 4;
 
   // Core edges of a memory test run, counted from the edge at which it starts
-  localparam int RUN_START_EDGE = 4;
+  localparam int RUN_START_EDGE = 5;
   localparam int MARCH_EDGE     = 8;
   localparam int DONE_EDGE      = 2577;
   localparam int RELEASE_EDGE   = 2581;

@@ -17,6 +17,7 @@ module etdc_reset_skew_tb;
   localparam real     LEADS [4]     = '{0.9, 0.5, 0.2, 0.05};
   localparam realtime LAGS_NS [2]   = '{0.05, 0.36};
   localparam realtime HOLD_BEFORE   = 0.2;
+  localparam realtime CLEAR_AFTER   = 0.3;
 
   // Fail bits of a first run, to tell them from those of a later one
   localparam logic [3:0][3:0] FIRST_PART_FAIL = 16'hA5C3;
@@ -40,6 +41,15 @@ module etdc_reset_skew_tb;
   logic [3:0]      part_busy;
   logic [3:0][3:0] part_fail = '0;
   logic [1:0]      fifo_fail = 2'b00;
+
+  // The edge at which a request reaches the core is the one after this
+  // signal rises. NO_REQUEST_REG builds for a controller whose core side
+  // reads the synchronizer's pulse.
+`ifdef NO_REQUEST_REG
+  wire request_arrives = dut.request_core;
+`else
+  wire request_arrives = dut.request_q;
+`endif
 
   always #(CORE_PERIOD / 2) clk = ~clk;
   always #(TCK_PERIOD / 2)  tck = ~tck;
@@ -115,7 +125,9 @@ module etdc_reset_skew_tb;
     CORE_LEVEL,
     DONE,
     FAIL,
-    START
+    START,
+    REQUEST_LAST,
+    REQUEST_MIDDLE
   } flop_t;
 
   // A late flop is forced to its own value from the reset's fall until just
@@ -143,6 +155,8 @@ module etdc_reset_skew_tb;
       DONE:          return "done_q";
       FAIL:          return "fail_q";
       START:         return "start_q";
+      REQUEST_LAST:  return "u_request last stage";
+      REQUEST_MIDDLE: return "u_request middle stage";
       default:       return "none";
     endcase
   endfunction
@@ -232,6 +246,52 @@ module etdc_reset_skew_tb;
     end
     #(RELEASE_AFTER - lag * CORE_PERIOD);
     let_go(flop);
+  endtask
+
+  // Called at a rising edge: the reset falls LEAD of a cycle before the next
+  // edge and reaches one of the flops that it clears only CLEAR_AFTER after
+  // that edge. The flop keeps its value across the edge and is then cleared.
+  // It is used where the flop's D at that edge equals its Q, so the hold is
+  // exact. For a synchronizer stage the other stages are cleared at the fall.
+  logic [2:0] late_stages;
+
+  task automatic late_clear(bit tap_side, flop_t flop, real lead);
+    #((1.0 - lead) * CORE_PERIOD);
+    if (tap_side) begin
+      tap_rst_n = 1'b0;
+      tck_rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+    end
+    case (flop)
+      DONE: begin held_bit = dut.done_q; force dut.done_q = held_bit; end
+      FAIL: begin held_fail = dut.fail_q; force dut.fail_q = held_fail; end
+      REQUEST_LAST: begin
+        late_stages = {dut.u_request.stage_q[2], 2'b00};
+        force dut.u_request.stage_q = late_stages;
+      end
+      REQUEST_MIDDLE: begin
+        late_stages = {1'b0, dut.u_request.stage_q[1], 1'b0};
+        force dut.u_request.stage_q = late_stages;
+      end
+      default: ;
+    endcase
+
+    @(posedge clk);
+    #(CLEAR_AFTER);
+    case (flop)
+      DONE: force dut.done_q = 1'b0;
+      FAIL: force dut.fail_q = '0;
+      REQUEST_LAST, REQUEST_MIDDLE: force dut.u_request.stage_q = 3'b000;
+      default: ;
+    endcase
+    #(RELEASE_AFTER - CLEAR_AFTER);
+    case (flop)
+      DONE: release dut.done_q;
+      FAIL: release dut.fail_q;
+      REQUEST_LAST, REQUEST_MIDDLE: release dut.u_request.stage_q;
+      default: ;
+    endcase
   endtask
 
   // ===========================================================================
@@ -417,7 +477,7 @@ module etdc_reset_skew_tb;
     arrived = 1'b0;
     fork
       begin
-        @(posedge dut.request_core);
+        @(posedge request_arrives);
         arrived = 1'b1;
       end
       repeat (WAIT_LIMIT) @(posedge clk);
@@ -474,7 +534,7 @@ module etdc_reset_skew_tb;
     arrived = 1'b0;
     fork
       begin
-        @(posedge dut.request_core);
+        @(posedge request_arrives);
         arrived = 1'b1;
       end
       repeat (WAIT_LIMIT) @(posedge clk);
@@ -507,6 +567,166 @@ module etdc_reset_skew_tb;
     if (reset_ended !== 1'b0 || ignored !== 1'b0) begin
       report_error(trial, {"a flag that the TAP reset clears is set, ", status_text()});
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case 5: core reset at the start of a run that follows a complete run
+  // ---------------------------------------------------------------------------
+
+  // A first run ends with done. A second request reaches the core at edge
+  // S - 1 and starts its run at S, and the core reset falls LEAD of a cycle
+  // before S - 1 or S (BEFORE_START). The fall lies inside the run's span for
+  // reset ended in the interface specification, section 6.4, one edge either
+  // way included.
+  task automatic core_start_case(flop_t flop, real lead, bit before_start);
+    string trial;
+    bit    arrived;
+    bit    finished;
+
+    trial = $sformatf("core reset at a start, late %s, fall %.2f ns before edge %s", flop_name(flop),
+                      lead * CORE_PERIOD, before_start ? "S" : "S - 1");
+    reset_all();
+    first_run(trial, finished);
+    if (!finished) return;
+
+    pulse_request();
+    arrived = 1'b0;
+    fork
+      begin
+        @(posedge request_arrives);
+        arrived = 1'b1;
+      end
+      repeat (WAIT_LIMIT) @(posedge clk);
+    join_any
+    disable fork;
+    if (!arrived) begin
+      report_error(trial, "the second request did not reach the core");
+      return;
+    end
+    if (before_start) begin
+      @(posedge clk);
+    end
+
+    late_clear(1'b0, flop, lead);
+    release_resets();
+    read_status();
+
+    if (busy !== 1'b0) report_error(trial, {"busy stays set after the core reset, ", status_text()});
+    if (reset_ended !== 1'b1) begin
+      report_error(trial, {"reset ended reads 0 after a core reset at the start of a run, ", status_text()});
+    end
+    if (ignored !== 1'b0) report_error(trial, {"start ignored is set, ", status_text()});
+    check_poll_ends(trial);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case 6: TAP reset with no run requested
+  // ---------------------------------------------------------------------------
+
+  // A first run ends with done, which leaves the request synchronizer's stages
+  // at 1. A TAP reset then falls with no request in flight, and one stage
+  // takes the fall an edge later than the others. No run may start, so the
+  // data path must stay free and the poll must read the first run's result.
+  bit start_seen;
+  bit path_held_seen;
+  bit watch_starts;
+
+  always @(posedge clk) begin
+    if (watch_starts) begin
+      if (part_start != '0 || fifo_start) start_seen = 1'b1;
+      if (!path_active) path_held_seen = 1'b1;
+    end
+  end
+
+  task automatic tap_idle_case(flop_t flop, real lead);
+    string trial = trial_name("TAP reset with no request", flop, lead);
+    bit    finished;
+
+    reset_all();
+    first_run(trial, finished);
+    if (!finished) return;
+
+    repeat (SETTLE_CYCLES) @(posedge clk);
+    start_seen     = 1'b0;
+    path_held_seen = 1'b0;
+    watch_starts   = 1'b1;
+    late_clear(1'b1, flop, lead);
+    release_resets();
+    read_status();
+    watch_starts = 1'b0;
+
+    if (start_seen) report_error(trial, "a run started with no request");
+    if (path_held_seen) report_error(trial, "the data path was held with no request");
+    if (busy !== 1'b0 || done !== 1'b1 || aborted !== 1'b0) begin
+      report_error(trial, {"the first run's result is not kept, ", status_text()});
+    end else if (status[21:4] !== FIRST_FAIL) begin
+      report_error(trial, $sformatf("the fail bits read %h, the first run's %h", status[21:4], FIRST_FAIL));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case 7: requests that the core turns away
+  // ---------------------------------------------------------------------------
+
+  // The request is placed on the core side for exactly one edge, which stands
+  // in for the crossing. A request during a run must leave the run marked, and
+  // one between done and the controllers' release must leave no mark, so a
+  // later core reset reads reset ended only in the first case.
+  task automatic core_request();
+`ifdef NO_REQUEST_REG
+    force dut.request_core = 1'b1;
+    @(posedge clk);
+    #(CLEAR_AFTER);
+    force dut.request_core = 1'b0;
+    #(RELEASE_AFTER - CLEAR_AFTER);
+    release dut.request_core;
+`else
+    force dut.request_q = 1'b1;
+    @(posedge clk);
+    #(CLEAR_AFTER);
+    force dut.request_q = 1'b0;
+    #(RELEASE_AFTER - CLEAR_AFTER);
+    release dut.request_q;
+`endif
+  endtask
+
+  task automatic turned_away_case(bit during_run);
+    string trial = during_run ? "request turned away during a run" : "request turned away after done";
+    bit    started;
+
+    reset_all();
+    if (during_run) begin
+      start_run(trial, started);
+      if (!started) return;
+      #(RELEASE_AFTER);
+      core_request();
+      repeat (INTO_RUN) @(posedge clk);
+    end else begin
+      start_run(trial, started);
+      if (!started) return;
+      @(posedge dut.done_q);
+      #(RELEASE_AFTER);
+      if (dut.run_q !== 1'b0 || dut.settled !== 1'b0) begin
+        report_error(trial, "the request does not meet the edges between done and the release");
+      end
+      core_request();
+      repeat (SETTLE_CYCLES) @(posedge clk);
+      if (dut.run_q !== 1'b0) report_error(trial, "a run started after done");
+    end
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    release_resets();
+    read_status();
+
+    if (busy !== 1'b0) report_error(trial, {"busy stays set after the core reset, ", status_text()});
+    if (during_run && reset_ended !== 1'b1) begin
+      report_error(trial, {"reset ended reads 0 after a core reset during the run, ", status_text()});
+    end
+    if (!during_run && reset_ended !== 1'b0) begin
+      report_error(trial, {"reset ended is set with no run open, ", status_text()});
+    end
+    if (ignored !== 1'b0) report_error(trial, {"start ignored is set, ", status_text()});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -553,6 +773,11 @@ module etdc_reset_skew_tb;
   flop_t reset_flops[$]   = '{NO_FLOP, RUN_OPEN, RESET_ENDED};
   flop_t request_flops[$] = '{NO_FLOP, IGNORED, IGNORED_COUNT};
   flop_t tap_request_flops[$] = '{NO_FLOP, DONE, RUN, ABORTED, FAIL};
+  flop_t core_start_flops[$]  = '{NO_FLOP, DONE, FAIL};
+  flop_t tap_idle_flops[$]    = '{NO_FLOP, REQUEST_LAST, REQUEST_MIDDLE};
+  bit    turned_away[2]       = '{1'b1, 1'b0};
+  int    failed_before;
+  int    errors_before;
 
   task automatic run_case(string name, flop_t flops[$]);
     int case_runs = 0;
@@ -567,6 +792,9 @@ module etdc_reset_skew_tb;
           "core reset": core_reset_case(flops[f], LEADS[l], 1'b0);
           "core reset after a complete run": core_reset_case(flops[f], LEADS[l], 1'b1);
           "TAP reset at a request": tap_request_case(flops[f], -LEADS[l]);
+          "core reset at a second request": core_start_case(flops[f], LEADS[l], 1'b0);
+          "core reset at a start": core_start_case(flops[f], LEADS[l], 1'b1);
+          "TAP reset with no request": tap_idle_case(flops[f], LEADS[l]);
           default:      request_case(flops[f], LEADS[l]);
         endcase
         case_runs++;
@@ -623,6 +851,18 @@ module etdc_reset_skew_tb;
     run_case("core reset after a complete run", reset_flops);
     run_case("request at reset", request_flops);
     run_case("TAP reset at a request", tap_request_flops);
+    run_case("core reset at a second request", core_start_flops);
+    run_case("core reset at a start", core_start_flops);
+    run_case("TAP reset with no request", tap_idle_flops);
+
+    failed_before = failed_runs;
+    foreach (turned_away[t]) begin
+      errors_before = errors;
+      turned_away_case(turned_away[t]);
+      runs++;
+      if (errors != errors_before) failed_runs++;
+    end
+    $display("requests turned away: %0d runs, %0d failed", turned_away.size(), failed_runs - failed_before);
 
     if (errors) begin
       $error("%0d errors in %0d of %0d runs", errors, failed_runs, runs);

@@ -10,7 +10,7 @@ SEED        ?= 1
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
-        signoff-function function-part function-top equiv-part early-part early-top \
+        reset-reads signoff-function function-part function-top equiv-part early-part early-top \
         signoff signoff-part signoff-top scan-part-placed flat-timing ir-total mouth-tracks flat-timing-final \
         own-checks cell-counts flat-timing-built release FORCE
 
@@ -150,6 +150,23 @@ lint: | $(BUILD)
 	$(call lint_run,$(LINT_DIR),$(TOP_RTL))
 
 # ------------------------------------------------------------------------------
+# Reads across resets
+# ------------------------------------------------------------------------------
+
+# Registers that take two or more flops of a reset that does not clear them,
+# on the flattened RTL. RESET_READS_RTL points the check at other sources.
+RESET_READS_DIR := $(BUILD)/reset_reads
+RESET_READS_RTL ?= $(TOP_RTL)
+
+reset-reads: | $(BUILD)
+	@mkdir -p $(RESET_READS_DIR)
+	TMPDIR=/tmp yosys -q -l $(RESET_READS_DIR)/yosys.log -p "read_liberty -lib $(CELL_LIB) $(SRAM_LIBS); \
+	    read_slang --ignore-assertions -DFUNCTIONAL --top etdc_top $(RESET_READS_RTL); \
+	    hierarchy -top etdc_top; proc; flatten; opt_clean; write_json $(RESET_READS_DIR)/top.json" > /dev/null
+	python3 scripts/reset_reads.py --json $(RESET_READS_DIR)/top.json --top etdc_top \
+	    --waivers lint/reset_reads.txt --report $(RESET_READS_DIR)/report.txt
+
+# ------------------------------------------------------------------------------
 # Early sign-off
 # ------------------------------------------------------------------------------
 
@@ -219,7 +236,7 @@ base-digests: | $(BUILD)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := model-test lint reset-skew function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
+TEST_STEPS := model-test lint reset-reads reset-skew function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
               check-floorplan scan-part-placed
 
 # Every step runs, also after a failure, and the closing line counts them.

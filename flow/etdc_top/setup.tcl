@@ -115,6 +115,9 @@ set routed_setup_margin    0.6
 # A group spreads over about 40 um of its row, so the grid is 80 um for
 # every cell to lie within 100 um of all members (at 90 um one lay at 100.2).
 set spare_pitch         80.0
+# Groups are fixed on legal sites before the cells around them are
+# legalized, because the packed sampler rows spread a group over 110 um.
+set spare_firm          1
 set spare_cells         {sg13g2_dfrbpq_1 sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1
                          sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1}
 set spare_tie           sg13g2_tielo

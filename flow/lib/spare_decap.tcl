@@ -31,24 +31,81 @@ proc row_boxes {} {
 # within reach for a metal-only change. A point with no row within a pitch
 # (over a hardened block) gets none.
 set rows [row_boxes]
+set row_list [[ord::get_db_block] getRows]
+set firm_spans [dict create]
+
+# Rows within a pitch of a grid point, nearest first
+proc row_options {x y} {
+  global rows pitch
+  set options {}
+  set index 0
+  foreach box $rows {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {abs(min(max($x, $x0), $x1) - $x) + abs($y0 - $y)}]
+    if {$distance <= $pitch} {
+      lappend options [list $distance $index]
+    }
+    incr index
+  }
+  return $options
+}
+
+# The legal place in a row nearest to X for a group of WIDTH that meets no
+# group already fixed there, or nothing
+proc free_spot {row key x width} {
+  global firm_spans
+  set box  [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set spot [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+  set spot [expr {[$box xMin] + ($spot - [$box xMin]) / $site * $site}]
+  set taken {}
+  if {[dict exists $firm_spans $key]} {
+    set taken [dict get $firm_spans $key]
+  }
+  set candidates [list $spot]
+  foreach span $taken {
+    lassign $span left right
+    lappend candidates [expr {$left - $width}] $right
+  }
+  set chosen ""
+  foreach candidate $candidates {
+    if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+      continue
+    }
+    set free 1
+    foreach span $taken {
+      lassign $span left right
+      if {$candidate < $right && $candidate + $width > $left} {
+        set free 0
+      }
+    }
+    if {$free && ($chosen eq "" || abs($candidate - $spot) < abs($chosen - $spot))} {
+      set chosen $candidate
+    }
+  }
+  return $chosen
+}
 set pitch [dbu $spare_pitch]
 set group 0
 set spares {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
     set best ""
+    set index 0
     foreach box $rows {
       lassign $box x0 y0 x1 y1
       set px [expr {min(max($x, $x0), $x1 - [dbu 40.0])}]
       set distance [expr {abs($px - $x) + abs($y0 - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $px $y0]
+        set best [list $distance $px $y0 $index]
       }
+      incr index
     }
     if {$best eq "" || [lindex $best 0] > $pitch} {
       continue
     }
     lassign $best distance px py
+    set group_insts {}
 
     set inputs {}
     set offset 0
@@ -65,6 +122,7 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
         }
       }
       lappend spares $inst
+      lappend group_insts $inst
       incr index
     }
 
@@ -82,6 +140,38 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
         $iterm connect $net
       }
       lappend spares $tie
+      lappend group_insts $tie
+    }
+
+    # Legalizing a group into a packed row can spread it past the reach that
+    # the pitch allows. Where asked, the group is set side by side on legal
+    # sites of its row and fixed, and the cells around it are legalized.
+    if {[info exists spare_firm]} {
+      set width 0
+      foreach inst $group_insts {
+        incr width [[$inst getMaster] getWidth]
+      }
+      set chosen ""
+      foreach option [lsort -integer -index 0 [row_options $x $y]] {
+        lassign $option distance key
+        set chosen [free_spot [lindex $row_list $key] $key $x $width]
+        if {$chosen ne ""} {
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts "spares: no row near group $group has room for it"
+        exit 1
+      }
+      set row [lindex $row_list $key]
+      dict lappend firm_spans $key [list $chosen [expr {$chosen + $width}]]
+      set spot $chosen
+      foreach inst $group_insts {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $spot [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        incr spot [[$inst getMaster] getWidth]
+      }
     }
     incr group
   }
@@ -92,6 +182,11 @@ set_dont_touch [get_cells spare_*]
 connect_supplies
 adopt_into_fences
 detailed_placement
+if {[info exists spare_firm]} {
+  foreach inst $spares {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Decoupling cells

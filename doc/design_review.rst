@@ -15,8 +15,9 @@ only to confirm a case. A fourth review worked the top's 5:2 outline, and a
 fifth the change to frame counting, both after RTL freeze. A sixth review
 worked the full-frame count of release 1.2 from the requirements, the
 specification and the change order alone, before its design began. Every
-finding of those reviews held. Section 7 lists the faults found in release 1.2
-after it was signed off, and the fixes that the top's new layout carries. The
+finding of those reviews held. Sections 7 to 9 list the faults found in
+releases 1.2 to 1.4 after each was signed off, and the fixes that the top's
+next layout carries. The
 specification and the interface specification carry the fix of each. Runs of
 the testbench are named by their ``+test=NAME`` argument.
 
@@ -719,3 +720,39 @@ carries, are listed below.
      - ``make reset-skew`` makes each of those flops and the new register
        miss the request's edge, after a complete run with fail bits of its
        own
+
+
+============================
+9  Faults of Release 1.4
+============================
+
+The fault found in release 1.4, and the fix that the top's new layout
+carries, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Flops of the MBIST controller formed their next value from several
+       flops of the other reset. The run mark on the TAP reset cleared on
+       done and not start, both on the core reset. After a complete run, a
+       core reset that fell just before the edge at which a second run
+       started could clear start before that edge and done after it, so the
+       mark was lost and the poll read busy 0 with no flag. The start
+       register read the two stages of the request synchronizer, so a TAP
+       reset with no request could clear one stage first and start a run
+       that held the data path before it was aborted.
+     - medium
+     - Every flop of the controller reads at most one flop of the other
+       reset: the request is registered on the TAP reset before the core
+       reads it, and the mark reads the core through one register that is 1
+       in the cycle after done is set (specification, section 6.5).
+     - ``make reset-skew`` clears done or a synchronizer stage late at those
+       edges; ``make reset-reads`` finds any register that reads two flops
+       of another reset

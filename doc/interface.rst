@@ -620,7 +620,8 @@ start ignored   reached the core during a core reset, at its release edge or at
                 the edge after it, and was not run
 aborted         was aborted by a ``trst_n`` reset during its run
 reset ended     was ended by a core reset during its run, or reached the core
-                in the first two edges of a core reset and was not run
+                in the first two edges of a core reset or in the cycle before
+                one, and was not run
 ==============  ===============================================================
 
 A ``trst_n`` reset returns the TAP to Test-Logic-Reset, so after one the poll
@@ -629,6 +630,9 @@ reset, with no frame open, and the partitions hold 8 credits. A request that
 reaches the core while a run is in progress, or before the controllers of the
 previous run have dropped their done flags (up to edge S + 2,583 of that run),
 is ignored without a flag, and the poll then ends with the flags of that run.
+A core reset that falls within the three cycles that end at the edge after
+such a request reaches the core still sets reset ended, because the core has
+not yet turned the request away when the reset clears it.
 
 A ``trst_n`` reset during a run aborts it, unless the run has already reached
 its end. The top drops ``mbist_start``, the data paths are released as at the
@@ -657,9 +661,10 @@ it was.
 6.5  Run timing
 ===============
 
-The request passes a two-flop synchronizer into the core domain, so it reaches
-the core at the third rising edge of ``core_clk`` after the rising edge of
-``tck`` that enters Update-DR, where it is accepted or ignored. That edge is
+The request passes a two-flop synchronizer and one register into the core
+domain, so it reaches the core at the fourth rising edge of ``core_clk`` after
+the rising edge of ``tck`` that enters Update-DR, where it is accepted or
+ignored. That edge is
 called S - 1, and a run that is accepted starts at the next edge, S. From S
 on, a run takes the same number of core cycles whatever the traffic was. Its
 edges are listed below.

@@ -828,25 +828,42 @@ synchronizing each bit.
 
 The MBIST controller at the top has flops on the core reset and flops on the
 TAP reset, both in the ``core_clk`` domain. Each reset is asserted
-asynchronously and clears its flops at once, so a value that a flop of one
-reset takes from a flop of the other can change at any point of a cycle. Where
-several flops must act on such a value at one edge, a single register on their
-own reset reads it, and they read that register. The request leaves its
-synchronizer on the TAP reset, and the core reset's level leaves
-``u_core_level`` on the TAP reset too. The flops of a run (run, done, aborted,
-the fail bits) therefore take the request, with the level that decides it,
-from ``start_q``, and the TAP reset from ``u_tap_level``, both on the core
-reset. The flags that outlive a core reset (start ignored, reset ended, the
-MBIST-starts-ignored count) read the core reset through ``u_core_level``. All
-flops that act on an abort, on a core reset or on a start therefore see it at
-the same edge. A run starts one edge after its request reaches the core, a
-``trst_n`` fall before the end of a run either drops its request or aborts it,
-and aborted and reset ended are set at the third rising edge of ``core_clk``
-after ``trst_n`` or ``core_rst_n`` falls. The mark of an open run, on the TAP
-reset, also reads the run's done and start flops, which a core reset clears,
-so a core reset that falls close to an edge can move the border of reset ended
-by one edge. The interface specification, sections 6.4 and 6.5, gives the
-edges of a run that follow from this.
+asynchronously and clears its flops at once, so a flop of one reset that reads
+several flops of the other could take them at one edge with some cleared and
+some not. Every flop of the controller therefore reads at most one flop of the
+other reset, and where several flops must act on such a value at one edge, a
+single register on their own reset reads it and they read that register.
+
+=====================  ===========  ==========================================
+Register               Reset        Reads of the other reset
+=====================  ===========  ==========================================
+``request_q``          TAP          none (the request synchronizer's pulse)
+``start_q``            core         ``request_q``
+``close_q``            core         ``request_q``
+``run_open_q``         TAP          ``close_q``
+``reset_ended_q``      TAP          none
+``u_tap_level``        core         the TAP reset, as a level
+``u_core_level``       TAP          the core reset, as a level
+=====================  ===========  ==========================================
+
+The flops of a run (run, done, aborted, the fail bits) take the start from
+``start_q`` and the TAP reset from ``u_tap_level``, so every flop that acts on
+a start or an abort sees it at the same edge. ``start_q`` takes the request
+when the run's controllers have settled and the core has been out of reset
+for two edges, which ``core_free_q`` counts on the core reset exactly as
+``u_core_level`` sees the release on the TAP reset. The flags that outlive a
+core reset (start ignored, reset ended, the MBIST-starts-ignored count) read
+the core reset through ``u_core_level``. The mark of an open run
+(``run_open_q``) is set when a request reaches the core outside a core reset,
+and ``close_q`` clears it in the cycle after done is set and after a request
+that the core turns away between runs. A run starts one edge after its
+request reaches the core, a ``trst_n`` fall before the end of a run either
+drops its request or aborts it, and aborted and reset ended are set at the
+third rising edge of ``core_clk`` after ``trst_n`` or ``core_rst_n`` falls. A
+reset that falls close to an edge reaches each reading flop through one flop,
+so it can move a border of these flags by one edge and no more. The interface
+specification, sections 6.4 and 6.5, gives the edges of a run that follow
+from this.
 
 6.6  Clock trees
 ================

@@ -62,7 +62,7 @@ needs   = ["build/pnr/etdc_top/final.def"]
 
 [[fault]]
 name    = "spare_groups_lost"
-build   = "python3 tests/faults/spare_drop.py build/pnr/etdc_top/final.def 1000 0 1240 50"
+build   = "python3 tests/faults/spare_drop.py build/pnr/etdc_top/final.def 1040 0 1200 50"
 command = "make check-cells-top"
 says    = "cells beyond 100 um of a whole group"
 needs   = ["build/pnr/etdc_top/final.def"]

@@ -72,6 +72,13 @@ W3     top, 1.4, repeaters      routed        +0.623    0         +0.060   -    
 R11-P  partition, 1.4, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_4.rst
 R11-T  top, 1.4, clone          whole run     +0.313    0         +0.116   -        0     1,042,841   release_1_4.rst
 X5     top extra DRC rules, 1.4 DRC           -         -         -        -        0     -           release_1_4.rst
+W4     top, 1.5, first layout   routed        +0.712    0         +0.079   -        0     -           release_1_5.rst
+W5     top, 1.5, fixed spares   routed        +0.601    0         +0.083   -        0     1,043,761   release_1_5.rst
+R12-P  partition, 1.5, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_5.rst
+R12-T  top, 1.5, clone          faults        +0.426    0         +0.094   -        0     1,043,761   release_1_5.rst
+R13-P  partition, 1.5, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_5.rst
+R13-T  top, 1.5, clone          whole run     +0.426    0         +0.094   -        0     1,043,761   release_1_5.rst
+X6     top extra DRC rules, 1.5 DRC, stopped  -         -         -        -        -     -           release_1_5.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last
@@ -83,11 +90,13 @@ smaller. S1 is the synthesis of the partition at four edge slots, and its area
 includes the four SRAMs. The overflow of P1 is the global route estimate after
 placement.
 
-Rows R7-B, E1 to E7, W1, W2 and W3 give the flow's own timing on its nominal extraction
+Rows R7-B, E1 to E7 and W1 to W5 give the flow's own timing on its nominal extraction
 (slow corner for setup, fast for hold), as the change's record explains; the
 sign-off rows give the sign-off's. R10-T is the first layout of release
 1.4, whose record run was stopped in its DRC check; its WNS and TNS are the
-recovery miss of its slack check.
+recovery miss of its slack check. R12-T ran every check of the top and
+failed only a planted fault's box, and W4's layout was not kept, so its area
+is not given.
 
 The areas of runs before R6 were measured on layouts rebuilt from each run's
 commit, and each rebuild was held to a figure of its record (cell count,

@@ -12,44 +12,46 @@ specification, interface and integration notes are in `doc/`.
 
 <img src="doc/images/top_routed.png" alt="Top level, routed and filled" width="640">
 
-The picture shows the routed top of release 1.4: the west column of rows, the
+The picture shows the routed top of release 1.5: the west column of rows, the
 four partitions along the south edge, the keep-out for the TSV field between
 `u_part2` and `u_part3`, the north strip with the two FIFO SRAMs, and the
 supply band along the north edge. The routed partition is in
 `doc/images/part_routed.png`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit `9ee37f5`; the commits after it change documents and
-records only. It mends one fault of release 1.3's MBIST controller and lays
+Release 1.5 is commit `3ad87f4`; the commits after it change documents and
+records only. It mends one fault of release 1.4's MBIST controller and lays
 the top out again from its RTL.
 
-- The flops of a run (run, done, aborted and the fail bits) took the request
-  and the synchronized core-reset level straight from flops that the TAP
-  reset clears at once. A `trst_n` fall just before the edge at which a
-  request reached the core could reach them on either side of that edge, and
-  leave done and aborted both set, or clear done with no run and no flag.
-  One register on the core reset (`start_q`) now reads the request and the
-  level, and the run's flops take the start from it one edge later. A fall
-  then either drops the request or aborts the run. The run starts at the
-  fourth core edge after Update-DR, one later than before, and every edge
-  counted from the start is unchanged (interface specification, sections 6.4
-  and 6.5).
+- Flops of the controller formed their next value from several flops of the
+  other reset. The run mark, on the TAP reset, cleared on done and not
+  start, both on the core reset. After a complete run, a core reset that
+  fell just before the edge at which a second run started could clear start
+  before that edge and done after it, and the poll then read busy 0 with no
+  flag. The start register read the two stages of the request synchronizer,
+  so a TAP reset with no request could start a run that held the data path
+  and was then aborted. Every flop of the controller now reads at most one
+  flop of the other reset (specification, section 6.5). The run starts at
+  the fifth core edge after Update-DR, one later than before, and every edge
+  counted from the start is unchanged; a core reset in the cycle after a
+  request that the core turns away now also reads reset ended (interface
+  specification, sections 6.4 and 6.5).
 
-`make reset-skew` has a case for it that fails on release 1.3's controller (4
-of 100 runs, done and aborted both set, or no flag) and passes on 1.4's (106
-of 106). The design review lists the fault as H1, and the run record
-`runs/release_1_4.rst` gives the failing lines, the edges before and after,
-and the runs.
+`make reset-skew` has cases for both that fail on release 1.4's controller
+(12 of 144 runs) and pass on 1.5's (144 of 144). `make reset-reads`, new in
+`make test`, searches the flattened RTL for every register that reads two or
+more flops of a reset that does not clear it. It fails on release 1.4's
+controller (three registers) and finds none in 1.5's but the partition's
+deskew registers, which read the ring configuration's split and are waived
+with their reason in `lint/reset_reads.txt`. The design review lists the
+fault as I1, and the run record `runs/release_1_5.rst` gives the failing
+lines, the edges before and after, and the runs.
 
-The first layout of the fixed top missed recovery at the slow corner by
-0.077 ns on the data-path reset and left three 100 um squares of rows
-without decap (run R10). The sign-off's extraction gives the lower metals
-about three times the resistance of the flow's own, so the reset tree's
-branches across the die took about 1.1 ns each. The top's reset and
-scan-enable trees now take repeaters on every load farther than 400 um from
-its driver, and a square of rows that placement packed full gets one decap
-at its middle (specification, section 6.6).
+The first layout of the fixed top left five cells beyond 100 um of a whole
+spare group (105.9 um, run W4): legalization spread a group over 110 um in
+the packed sampler rows under a partition. Each group of the top is now
+fixed on legal sites of its row while the cells around it are legalized.
 
 The partition is release 1.1's: rebuilt from the same RTL and scripts, its
 instances, masters and places equal the committed digest of release 1.1's
@@ -59,53 +61,71 @@ release 1.2's metal-only change stay in the tree outside the build and CI
 `flow/etdc_top/eco.tcl`, `signoff/etdc_top-eco1.toml`) and run at commit
 `a362c56`.
 
-A clone of `9ee37f5` with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--record` and the release bars at both levels, each run in a
-folder of its own, on the same layouts (run R11):
+A clone of `3ad87f4` with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record`, and then the release bars at both levels, each run
+in a folder of its own, on the same layouts (run R13). An earlier clone of
+`7123a71` (run R12) built the same layouts and stopped at a planted fault of
+the top's sign-off whose box no longer fitted the spare groups, which
+`3ad87f4` moves.
 
 | Level | Record run | Release bars |
 |---|---|---|
-| `etdc_part` | SIGNOFF PASS, 30 checks (R11-P) | SIGNOFF PASS, 31 checks |
-| `etdc_top` | SIGNOFF PASS, 32 checks (R11-T) | SIGNOFF PASS, 33 checks |
+| `etdc_part` | SIGNOFF PASS, 30 checks (R13-P) | SIGNOFF PASS, 31 checks |
+| `etdc_top` | SIGNOFF PASS, 32 checks (R13-T) | SIGNOFF PASS, 33 checks |
 
-The top passed slack in every mode and corner (setup +0.313 ns, on the
-data-path reset's recovery, hold +0.116 ns), equivalence with its synthesized
-netlist and the RTL comparison, the bench and the simulation of the final
-netlist, mutants (27 of 30, 20 of 20 in control logic) and coverage, the
-`rebuilt` digest of release 1.1's partition and the pin tables, clocks,
-crossings, electrical limits, IR, power (358.8 mW), routing, antennas, LVS,
-DRC with the main rules, levels and its faults. The own checks on the same
-layouts passed 10 of 10: scan shift through all 20 chains, the reset X
-simulation, the bench's memory-test run on the final netlists, flat timing in
-every mode (setup +0.313 ns between registers, hold +0.099 ns, ports
-+0.054 ns), total IR 0.957 % VDD and 1.035 % VSS at 1.25 times the workload's
-power, both floorplan checks, the mouth tracks, decap and spare reach.
-`make handoff` built 89 files in the same clone. **Release 1.4 is
-signed off**: the partition and the top ended in SIGNOFF PASS at the release
-bars, from a clean checkout, with the own checks passing. The kit's extra DRC
-rules also passed on the top's GDS of 1.4 (862 rules and density, 0
-violations, the partition as a black box judged by its own run, 2,378 s in
-R11's clone, run X5).
+The top passed slack in every mode and corner (setup +0.426 ns, hold
++0.094 ns), equivalence with its synthesized netlist and the RTL comparison,
+the bench and the simulation of the final netlist, mutants (26 of 30, at the
+bar, and 20 of 20 in control logic) and coverage, the `rebuilt` digest of
+release 1.1's partition and the pin tables, clocks, crossings, electrical
+limits, IR, power (358.6 mW), routing, antennas, LVS, DRC with the main
+rules, levels and its faults. The own checks on the same layouts passed 10
+of 10: scan shift through all 20 chains, the reset X simulation, the bench's
+memory-test run on the final netlists, flat timing in every mode (setup
++0.426 ns between registers, hold +0.074 ns, ports +0.075 ns), total IR
+0.983 % VDD and 1.061 % VSS at 1.25 times the workload's power, both
+floorplan checks, the mouth tracks, decap and spare reach. `make handoff`
+built 89 files in the same clone. **Release 1.5 is signed off**: the
+partition and the top ended in SIGNOFF PASS at the release bars, from a
+clean checkout, with the own checks passing. The kit's extra DRC rules have
+not yet been run to their end on the top's GDS of 1.5: the first run (X6)
+was stopped when the machine ran out of memory under other runs.
 
 Open and weak points:
 
 - The sign-off's crossing check does not judge reset-domain crossings (its
-  help says so), so the MBIST fixes rest on `make reset-skew`, which makes one
-  flop miss one edge and models no metastable value.
+  help says so). The MBIST fixes rest on `make reset-skew`, which makes one
+  flop miss or take one edge and models no metastable value, and on `make
+  reset-reads`, a structural search of the RTL that follows bitwise cells and
+  muxes bit by bit and takes other cells whole.
+- A ring reset can reach the bits of a channel's 5-bit deskew split on either
+  side of one edge, so one window of that channel can be sampled with a split
+  that is neither the old one nor 0. `make reset-reads` finds it in the
+  partition's deskew registers and the waiver names it. Not mended: it lies
+  in the partition, which this release does not change.
+- A core reset that falls after edge S + 2,578 of a run and before the TAP
+  can have read done (up to about S + 2,590) clears done and sets no flag, so
+  the poll never ends. The same holds for a core reset 7 to 12 edges after a
+  request that the core turns away. A run ended by a core reset leaves reset
+  ended set, and a request that then reaches the core while it is still held
+  sets start ignored beside it, so the poll reads two flags. Both controllers
+  of 1.4 and 1.5 behave alike in these; found by the edge sweep of the 1.5
+  record, not mended.
 - A ring capture whose snapshot edge meets a `trst_n` fall can take some bits
   of the MBIST-starts-ignored count before the TAP reset clears it and others
   after, and the same holds for the status counts of both levels and a core
   reset. No flop of the run or the MBIST flags reads the snapshot.
-- Mutants 3, 11 and 16 survive, 27 of 30, at the bar. Mutant 3 acts only in
-  a BIST run stopped in its ENTER state, which no bench case makes, and
-  coverage lists those lines as missed. Mutant 16 leaves the count's first
-  frame-start register unreset, which reaches no output because the FIFO is
-  empty until the first start; mutant 11 is argued in the records of runs M1
-  and M2.
+- Mutants 3, 11, 16 and 29 survive, 26 of 30, exactly the bar. Mutant 3
+  acts only in a BIST run stopped in its ENTER state, which no bench case
+  makes, and coverage lists those lines as missed. Mutant 16 leaves the
+  count's first frame-start register unreset, which reaches no output
+  because the FIFO is empty until the first start. Mutant 29 holds a queue
+  entry flag at 0 in a case that a bank never makes, and release 1.4's draw
+  set it aside; mutant 11 is argued in the records of runs M1 and M2.
 - The kit's own Liberty folder holds a later revision of the cell views
   (0.1.4) than the platform's copies that the flow and the sign-off read
   (0.1.3). With those views the flat timing of 1.4, on R11's netlists and
-  parasitics, keeps setup (+0.221 ns) and hold between registers
+  parasitics (not repeated on 1.5, whose partition is the same), keeps setup (+0.221 ns) and hold between registers
   (+0.051 ns), and misses hold at the fast corner in shift mode by 0.004 ns
   from the port `scan_in[8]` into the first flop of a chain in `u_part1`.
   Release 1.3 missed by up to 0.035 ns there. These are the partition's
@@ -124,6 +144,14 @@ Open and weak points:
 - The count rises four edges after a full cycle; the partition's own
   constraints load its outputs with 10 fF where the top's wire is about ten
   times that (flat timing covers the real load).
+
+## Release 1.4
+
+Release 1.4 is commit `9ee37f5`: the MBIST run's flops take the start from
+one core-reset register, and the top's reset and scan-enable trees take
+repeaters, signed off at the release bars from a clean checkout (run R11,
+record `runs/release_1_4.rst`). Its run mark and request read are the fault
+that release 1.5 mends.
 
 ## Release 1.3
 
@@ -146,69 +174,69 @@ handling are the faults that release 1.3 mends.
 Release 1.1 is commit `e257de4`, run R6 in a clone with an empty build folder:
 the partition and the top ended in SIGNOFF PASS at their record runs (30 and
 32 checks) and at the release bars (31 and 33), and the own checks passed 9 of
-9. Its record is `runs/release_1_1.rst`. Release 1.4 keeps its partition.
+9. Its record is `runs/release_1_1.rst`. Releases 1.4 and 1.5 keep its partition.
 
 ## Targets
 
-Results come from run R11, a clone of commit `9ee37f5` with an empty build
-folder: `make signoff SIGNOFF_FLAGS=--record` (record runs `R11-P` and
-`R11-T` and the own checks), the release bars at both levels and `make
+Results come from run R13, a clone of commit `3ad87f4` with an empty build
+folder: `make signoff SIGNOFF_FLAGS=--record` (record runs `R13-P` and
+`R13-T` and the own checks), the release bars at both levels and `make
 cell-counts`, all on the same layouts. The partition is release 1.1's, which
-release 1.4 rebuilds unchanged. Timing is at the slow corner (1.08 V, 125 C)
+release 1.5 rebuilds unchanged. Timing is at the slow corner (1.08 V, 125 C)
 for setup and the fast corner (1.32 V, -40 C) for hold, with 5% OCV and
 extracted parasitics.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS at the release bars from a clean checkout, partition (31 checks) and top (33 checks) | R11 | met |
-| Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R11-T bench `workload` | met |
-| Throughput, one saturated partition | two events a cycle | 2.000 | R11-T bench `burst` | met |
-| A word in every ready cycle while the FIFO holds one | every ready cycle | no ready cycle without a word until the 912 words owed after an 860-cycle stall are read | R11-T bench `backpressure` | met |
-| Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R11 bench | met |
-| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20; lines and branches 98.9% and 97.4% (top), 98.6% and 97.3% (partition) | R11-T, R11-P | met |
-| Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R11-P | met |
-| Setup and hold, top | met in every mode, no exception on the count | +0.313 ns, +0.116 ns | R11-T | met |
-| Setup and hold, flat across levels | met in every mode | worst between registers +0.313 ns setup (func, slow) and +0.099 ns hold (fast); at the ports +0.054 ns hold (shift, fast); every net across a partition edge annotated in full | R11 flat timing | met |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.653% VDD and 0.757% VSS top | R11-P, R11-T | met |
-| Static IR drop at 1.25 times that power | 2% across both levels | 0.957% VDD, 1.035% VSS | R11 total IR | met |
-| Power, workload window | reported | 67.5 mW a partition, 358.8 mW the top with its partitions | R11-P, R11-T | - |
-| Antennas | none | none at either level | R11 | met |
-| DRC | clean, no waiver | clean at both levels with the kit's main rules; the partition also with the extra rules; the top's 1.4 GDS also clean with the extra rules (862 rules and density, 0 violations) | R11-P, R11-T, X5 | met |
-| LVS | clean | clean at both levels | R11-P, R11-T | met |
-| Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's) | R11 | met |
-| Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.05% top, every square | R11 | met |
-| Spare cells | a group within 100 um of every cell | 90.5 um partition, 87.1 um top, every group whole | R11 | met |
-| Port buffers | a buffer at each port | every port at both levels | R11 | met |
-| MBIST and TAP on final netlists | pass | pass on the final netlists (`tap_mbist`, run start at the fourth core edge after Update-DR, abort at the 13th core edge) | R11 | met |
-| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the top's 4 chains hold 2,199, 2,199, 2,199 and 2,200 flops, every flop of the top | R11 | met |
-| Partition size | about 16,000 cells | 16,371 synthesized, 15,818 logic cells placed | R11-P | met |
-| Top size | about 12,000 cells | 25,444 synthesized: the top holds the storage listed in the specification, section 10.1 (receive buffers, record FIFOs, photon counters and the output FIFO's wrappers) | R11-T | above the estimate, within the sign-off's 1.5 times the planned 24,000 |
-| Placed cells | about 76,000 | 158,181 placed, fill aside: 2.08 times the estimate. Logic, buffers and trees are 117,576 (1.55 times), for the top's storage of the specification, section 10.1, and the repair buffers; decap (28,964), spares (9,945) and antenna diodes (1,696) are the rest, which the estimate does not count | R11 cell counts | above the estimate |
-| Outlines | partition about 1.6:1, top about 5:2; die goals 1,222,000 and 7,960,000 um2 | 878.40 x 1,391.04 um (1.58, 1,221,890 um2); 4,461.12 x 1,784.16 um (2.50, 7,959,352 um2) | R11 | met |
-| Keep-out | about a tenth of the die, between the third and fourth partitions | 589.44 x 1,391.04 um, 10.3% | R11 | met |
-| Bank channel mouths | under 60% of Metal3 and Metal5 tracks | at most 52.7% of both together (channel 3) | R11 mouth tracks | met |
+| Sign-off verdict | SIGNOFF PASS at each level, release bars | PASS at the release bars from a clean checkout, partition (31 checks) and top (33 checks) | R13 | met |
+| Readout throughput, workload | at least 1.99 events a cycle | 2.000 | R13-T bench `workload` | met |
+| Throughput, one saturated partition | two events a cycle | 2.000 | R13-T bench `burst` | met |
+| A word in every ready cycle while the FIFO holds one | every ready cycle | no ready cycle without a word until the 912 words owed after an 860-cycle stall are read | R13-T bench `backpressure` | met |
+| Window latency | at most 9 cycles | 7, or 8 when staged (RTL assertion) | R13 bench | met |
+| Testbench, mutants, coverage | every run; 26 of 30 mutants, 14 of 20 in control logic; 90% of lines and branches | 12 of 12 runs at both levels; top 26 of 30 and 20 of 20; partition 29 of 30 and 18 of 20; lines and branches 98.9% and 97.4% (top), 98.6% and 97.3% (partition) | R13-T, R13-P | met |
+| Setup and hold, partition | met at slow with OCV, hold at fast | +0.524 ns, +0.099 ns | R13-P | met |
+| Setup and hold, top | met in every mode, no exception on the count | +0.426 ns, +0.094 ns | R13-T | met |
+| Setup and hold, flat across levels | met in every mode | worst between registers +0.426 ns setup (func, slow) and +0.074 ns hold (shift, fast); at the ports +0.075 ns hold (shift, fast); every net across a partition edge annotated in full | R13 flat timing | met |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | 0.113% partition (VDD), 0.673% VDD and 0.777% VSS top | R13-P, R13-T | met |
+| Static IR drop at 1.25 times that power | 2% across both levels | 0.983% VDD, 1.061% VSS | R13 total IR | met |
+| Power, workload window | reported | 67.5 mW a partition, 358.6 mW the top with its partitions | R13-P, R13-T | - |
+| Antennas | none | none at either level | R13 | met |
+| DRC | clean, no waiver | clean at both levels with the kit's main rules; the partition also with the extra rules; the top's 1.5 GDS not yet with the extra rules (run X6 ran out of memory) | R13-P, R13-T, X6 | met with the main rules; extra rules open |
+| LVS | clean | clean at both levels | R13-P, R13-T | met |
+| Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's) | R13 | met |
+| Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.08% top, every square | R13 | met |
+| Spare cells | a group within 100 um of every cell | 90.5 um partition, 74.3 um top, every group whole | R13 | met |
+| Port buffers | a buffer at each port | every port at both levels | R13 | met |
+| MBIST and TAP on final netlists | pass | pass on the final netlists (`tap_mbist`, run start at the fifth core edge after Update-DR, abort at the 13th core edge) | R13 | met |
+| Scan shift through all chains | every chain | 20 of 20 on the final netlists; the top's 4 chains hold 2,200, 2,200, 2,200 and 2,201 flops, every flop of the top | R13 | met |
+| Partition size | about 16,000 cells | 16,371 synthesized, 15,818 logic cells placed | R13-P | met |
+| Top size | about 12,000 cells | 25,791 synthesized: the top holds the storage listed in the specification, section 10.1 (receive buffers, record FIFOs, photon counters and the output FIFO's wrappers) | R13-T | above the estimate, within the sign-off's 1.5 times the planned 24,000 |
+| Placed cells | about 76,000 | 158,813 placed, fill aside: 2.09 times the estimate. Logic, buffers and trees are 118,174 (1.55 times), for the top's storage of the specification, section 10.1, and the repair buffers; decap (28,996), spares (9,945) and antenna diodes (1,698) are the rest, which the estimate does not count | R13 cell counts | above the estimate |
+| Outlines | partition about 1.6:1, top about 5:2; die goals 1,222,000 and 7,960,000 um2 | 878.40 x 1,391.04 um (1.58, 1,221,890 um2); 4,461.12 x 1,784.16 um (2.50, 7,959,352 um2) | R13 | met |
+| Keep-out | about a tenth of the die, between the third and fourth partitions | 589.44 x 1,391.04 um, 10.3% | R13 | met |
+| Bank channel mouths | under 60% of Metal3 and Metal5 tracks | at most 52.7% of both together (channel 3) | R13 mouth tracks | met |
 | Stall bound | frame numbers and trailers exact through long stalls | exact up to 16,646,145 frames (30.4 s at the shortest frame) | FW1, FW2 | met, bound stated |
 
 ## Size
 
 The placed standard cells of the release layouts are counted by kind below
-(`make cell-counts`, run R11). The requirements estimate about 76,000 placed
-cells. The four partitions and the top carry 117,576 cells of logic, buffers
+(`make cell-counts`, run R13). The requirements estimate about 76,000 placed
+cells. The four partitions and the top carry 118,174 cells of logic, buffers
 and trees, 1.55 times that, and the top alone about twice its estimate of
 12,000, for the storage that the specification lists in section 10.1.
 
 | Kind | Partition | 4 partitions | Top | All |
 |---|---|---|---|---|
-| logic | 16,460 | 65,840 | 24,018 | 89,858 |
-| buffers | 2,856 | 11,424 | 5,656 | 17,080 |
-| clock tree | 849 | 3,396 | 1,410 | 4,806 |
-| reset and scan-enable trees | 549 | 2,196 | 3,636 | 5,832 |
-| antenna diodes | 273 | 1,092 | 604 | 1,696 |
+| logic | 16,460 | 65,840 | 24,243 | 90,083 |
+| buffers | 2,856 | 11,424 | 6,054 | 17,478 |
+| clock tree | 849 | 3,396 | 1,396 | 4,792 |
+| reset and scan-enable trees | 549 | 2,196 | 3,625 | 5,821 |
+| antenna diodes | 273 | 1,092 | 606 | 1,698 |
 | spares | 1,683 | 6,732 | 3,213 | 9,945 |
-| decap | 5,125 | 20,500 | 8,464 | 28,964 |
-| fill | 39,056 | 156,224 | 45,705 | 201,929 |
+| decap | 5,125 | 20,500 | 8,496 | 28,996 |
+| fill | 39,056 | 156,224 | 45,841 | 202,065 |
 | taps | 0 | 0 | 0 | 0 |
-| all but fill | 27,795 | 111,180 | 47,001 | 158,181 |
+| all but fill | 27,795 | 111,180 | 47,633 | 158,813 |
 
 The kit's cells carry their own substrate and well ties, so the rows hold no
 tap cells.
@@ -241,8 +269,10 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's unit tests; the lint of the RTL; the MBIST controller's
-reset-skew unit bench; sign-off's lock, design, bench, mutant and coverage
+It runs the model's unit tests; the lint of the RTL; the search for
+registers that read two or more flops of another reset (`make reset-reads`,
+which needs Yosys with `read_slang`); the MBIST controller's reset-skew unit
+bench; sign-off's lock, design, bench, mutant and coverage
 checks at both levels; the four-state reset bench on the RTL; the
 partition flow through global placement with its constraint, macro and supply
 checks; the equivalence check of that netlist against the RTL; early sign-off
@@ -257,7 +287,7 @@ own checks on the final layouts; `SIGNOFF_FLAGS=--record` writes the record, and
 kit's extra DRC rules on the top. Other targets: `make synth`, `make pnr-part`,
 `make pnr-part-views`, `make pnr-top`, `make handoff`, `make doc-pins`,
 `make cell-counts`, `make cases` (regenerates `tests/cases/` from `model/`),
-`make lint`, `make reset-skew` and `make base-digests`.
+`make lint`, `make reset-reads`, `make reset-skew` and `make base-digests`.
 
 ## Contents
 

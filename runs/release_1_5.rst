@@ -285,11 +285,14 @@ Not run or not checked
   register whose cone reaches two flops.
 - The flat timing with the kit's 0.1.4 cell views was not repeated on 1.5;
   the partition, whose input paths it concerns, is unchanged.
-- The kit's extra DRC rules on the top's GDS of 1.5 (run X6, in the working
-  build on the same GDS) were stopped when the machine ran out of memory
-  with other runs beside them, after 6,676 s::
+- The kit's extra DRC rules on the top's GDS of 1.5 were first run in the
+  working build on the same GDS, beside other runs, and were stopped when
+  the machine ran out of memory, after 6,676 s::
 
       ERROR drc          2 of 3 items passed, 6676 s
               error run: klayout exited with -9: Warning: ... further warnings of this kind are not shown; see .../drc/extra0.log
 
-  The run was started again in R13's clone with nothing beside it.
+  Run again alone in R13's clone (run X6), they passed with the partition
+  as a black box judged by its own run::
+
+      PASS  drc          3 of 3 items passed, 2254 s

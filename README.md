@@ -87,9 +87,10 @@ memory-test run on the final netlists, flat timing in every mode (setup
 floorplan checks, the mouth tracks, decap and spare reach. `make handoff`
 built 89 files in the same clone. **Release 1.5 is signed off**: the
 partition and the top ended in SIGNOFF PASS at the release bars, from a
-clean checkout, with the own checks passing. The kit's extra DRC rules have
-not yet been run to their end on the top's GDS of 1.5: the first run (X6)
-was stopped when the machine ran out of memory under other runs.
+clean checkout, with the own checks passing. The kit's extra DRC rules also
+passed on the top's GDS of 1.5 (3 of 3 items, 0 violations, the partition as
+a black box judged by its own run, 2,254 s in R13's clone, run X6; a first
+attempt beside other runs ran out of memory).
 
 Open and weak points:
 
@@ -201,7 +202,7 @@ extracted parasitics.
 | Static IR drop at 1.25 times that power | 2% across both levels | 0.983% VDD, 1.061% VSS | R13 total IR | met |
 | Power, workload window | reported | 67.5 mW a partition, 358.6 mW the top with its partitions | R13-P, R13-T | - |
 | Antennas | none | none at either level | R13 | met |
-| DRC | clean, no waiver | clean at both levels with the kit's main rules; the partition also with the extra rules; the top's 1.5 GDS not yet with the extra rules (run X6 ran out of memory) | R13-P, R13-T, X6 | met with the main rules; extra rules open |
+| DRC | clean, no waiver | clean at both levels with the kit's main rules; the partition also with the extra rules; the top's 1.5 GDS also clean with the extra rules and density (0 violations) | R13-P, R13-T, X6 | met |
 | LVS | clean | clean at both levels | R13-P, R13-T | met |
 | Density after fill | every rule and window | passes at both levels (TopMetal2 is the top's) | R13 | met |
 | Decap | 5% of row area, some in every 100 um square | 6.90% partition, 7.08% top, every square | R13 | met |

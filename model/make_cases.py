@@ -72,6 +72,7 @@ NEED_OVERFLOW   = 0x08
 NEED_LONG       = 0x10
 NEED_SPLIT      = 0x20
 NEED_RUN_255    = 0x40
+NEED_HELD       = 0x80
 
 # Measurements
 MEASURE_WORKLOAD = 0
@@ -984,7 +985,7 @@ def run_backpressure():
             run.stall(step, length)
             step += length + 1
         step += 1
-    run.op(first, OP_REQUIRE, NEED_DROPS | NEED_MERGE | NEED_COVERED | NEED_LONG | NEED_SPLIT)
+    run.op(first, OP_REQUIRE, NEED_DROPS | NEED_MERGE | NEED_COVERED | NEED_LONG | NEED_SPLIT | NEED_HELD)
 
     # A stall of 545 frames: partition 1 fills its queue and merges nearly
     # all of them, the others about 510, and one intensity record covers most
@@ -1030,8 +1031,32 @@ def run_backpressure():
     for step in range(resume, resume + 1000):
         run.put(step, 0, pulses((8, 4)))
     run.gapless(resume)
-    run.op(begin + 2256 + 40, OP_END, 6000)
+
+    # A stall fills the output FIFO with words of partition 1 in one frame,
+    # and one word more waits in the merge, so every record of the frame
+    # passes behind a word that is still queued. The stall lasts past the
+    # frame's end, and the trailer must wait for that word.
+    end = held_trailer(run, begin + 2256 + 300)
+    run.op(end + 40, OP_END, 6000)
     return run
+
+
+# Words that a stalled readout holds: the output FIFO's 512 and its read-ahead
+# buffer of six
+HELD_WORDS = 518
+
+
+def held_trailer(run, first):
+    """A frame whose last record passes with HELD_WORDS + 1 of its words written since a stall began."""
+    run.start(first)
+    stall = first + 100
+    for step in range(stall, stall + HELD_WORDS + 1):
+        for channel in (8, 13):
+            run.put(step, channel, pulses((9, 3)))
+    closing = stall + HELD_WORDS + 100
+    run.stall(stall, closing + 200 - stall)
+    run.start(closing)
+    return closing + 600
 
 
 def reset_config(variant):

@@ -67,6 +67,7 @@ module etdc_tb;
   localparam int NEED_LONG       = 16;
   localparam int NEED_SPLIT      = 32;
   localparam int NEED_RUN_255    = 64;
+  localparam int NEED_HELD       = 128;
   localparam int SPLIT_FRAMES    = 510;
   localparam int RECORD_FRAMES   = 255;
 
@@ -223,6 +224,8 @@ module etdc_tb;
   bit          trl_active;
   int          trl_word;
   int          trl_frame;
+  int          held_words;
+  bit          held_same;
   int          rep_ovf  [4];
   int          rep_drop [4];
   bit          rep_merged [4];
@@ -347,6 +350,7 @@ module etdc_tb;
     int_active     = 1'b0;
     int_open       = 1'b0;
     trl_active     = 1'b0;
+    held_words     = -1;
     segment_live   = 1'b1;
     for (int k = 0; k < 4; k++) begin
       expected_events[k].delete();
@@ -481,6 +485,10 @@ module etdc_tb;
       error($sformatf("partition %0d sent a half-full word inside frame %0d", k, f0));
     single_open[k]  = single;
     single_frame[k] = f0;
+    if (held_words >= 0) begin
+      held_words++;
+      held_same &= f0 == next_trailer;
+    end
     for (int i = 0; i < 3; i++)
       if (measure_on[i])
         measure_events[i] += single ? 1 : 2;
@@ -564,6 +572,7 @@ module etdc_tb;
     if (!int_open)
       expect_counts(int_covered);
     check_count_half(half1, 0);
+    held_words = -1;
     int_active = 1'b1;
     int_word   = 1;
   endfunction
@@ -589,6 +598,8 @@ module etdc_tb;
       int_open   = 1'b0;
       int_active = 1'b0;
       next_intensity += int_covered;
+      held_words = 0;
+      held_same  = 1'b1;
     end
   endfunction
 
@@ -616,6 +627,11 @@ module etdc_tb;
       error($sformatf("trailer of frame %0d, which is not closed", next_trailer));
     if (next_intensity <= next_trailer)
       error($sformatf("trailer of frame %0d before its intensity record", next_trailer));
+    // The words of a frame that the merge still held when its last record passed come between its intensity
+    // record and its trailer
+    if (held_words >= 1 && held_words <= 2 && held_same)
+      seen_mask |= NEED_HELD;
+    held_words = -1;
     trl_frame  = next_trailer;
     trl_active = 1'b1;
     trl_word   = 1;
@@ -1428,7 +1444,7 @@ module etdc_tb;
         error($sformatf("partition %0d ends with %0d events received of %0d kept in merged frames",
                         k, carry_recv[k], carry_kept[k]));
     if ((require_mask & ~seen_mask) != 0)
-      error($sformatf("run did not reach its purpose: needed %0h, seen %0h (1 drops, 2 merged records, 4 merged intensity, 8 overflow, 16 over 127 frames covered, 32 a merged run of 510 frames, 64 a merged run of 255 frames before a frame of its own)",
+      error($sformatf("run did not reach its purpose: needed %0h, seen %0h (1 drops, 2 merged records, 4 merged intensity, 8 overflow, 16 over 127 frames covered, 32 a merged run of 510 frames, 64 a merged run of 255 frames before a frame of its own, 128 a trailer after one or two words of its frame that follow its intensity record)",
                       require_mask, seen_mask));
     if (fill_armed) begin
       if (first_drop_step < 0 || first_drop_step >= MAX_STEPS) begin

@@ -1563,6 +1563,14 @@ full-record write, so the run reaches the following:
 - A core reset that ends a second stall of 300 frames while each of the four
   partitions holds one full record and a pending record, and then six frames
   checked from frame 0.
+- A stall that fills the output FIFO and its read-ahead buffer (518 words)
+  with words of one frame from partition 1, and one word more, which waits in
+  the merge's output queue when every record of the frame has passed
+  (sections 4.2 and 4.5). The frame ends during the stall, and the trailer
+  must wait for that word after the intensity record. The testbench requires
+  a trailer that follows one or two words of its own frame right after the
+  frame's intensity record; with one word fewer or two more, the case misses
+  that aim and the run fails.
 
 A trace of the queue, outside the testbench, showed the split cycle and the
 full records waiting at the reset. The testbench sees both only through the

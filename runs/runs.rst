@@ -79,6 +79,9 @@ R12-T  top, 1.5, clone          faults        +0.426    0         +0.094   -    
 R13-P  partition, 1.5, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_5.rst
 R13-T  top, 1.5, clone          whole run     +0.426    0         +0.094   -        0     1,043,761   release_1_5.rst
 X6     top extra DRC rules, 1.5 DRC           -         -         -        -        0     -           release_1_5.rst
+M3     trailer behind a word    bench         -         -         -        -        -     -           held_trailer.rst
+R14-P  partition, new case      whole run     +0.524    0         +0.099   -        0     519,321     held_trailer.rst
+R14-T  top, new case, clone     whole run     +0.426    0         +0.094   -        0     1,043,761   held_trailer.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last

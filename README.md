@@ -20,8 +20,9 @@ supply band along the north edge. The routed partition is in
 
 ## Release 1.5
 
-Release 1.5 is commit `3ad87f4`; the commits after it change documents and
-records only. It mends one fault of release 1.4's MBIST controller and lays
+Release 1.5 is commit `3ad87f4`; the commits after it change documents,
+records and, at `5d54b6d`, the testbench (below), but no RTL and no layout
+script. It mends one fault of release 1.4's MBIST controller and lays
 the top out again from its RTL.
 
 - Flops of the controller formed their next value from several flops of the
@@ -142,9 +143,39 @@ Open and weak points:
 - The bench's full-frame check rests on a stall start traced from the RTL
   (512 steps before the next start), and the FIFO check stops about 25 cycles
   before the FIFO is empty.
+- The backpressure run's case of a trailer held behind a word in the merge
+  rests on the words that a stalled readout holds (518): with one word fewer
+  or two more it misses its aim, which the testbench then reports as a
+  failed purpose. In that run the drain ends with the trailer, so a word
+  written after its trailer is found by the trailer's counts rather than
+  read.
 - The count rises four edges after a full cycle; the partition's own
   constraints load its outputs with 10 fF where the top's wire is about ten
   times that (flat timing covers the real load).
+
+### Testbench after release 1.5
+
+A one-line fault of the merge passed all twelve testbench runs of
+`7f06959`: the count of words queued before the latest record
+(`rtl/etdc_merge.sv`, line 167) counting down in cycles with no take, which
+lets a trailer go ahead of a word of its own frame. The backpressure run now
+ends with a frame whose words fill the stalled output FIFO and its
+read-ahead buffer (518 words) with one word more, which waits in the merge
+while every record of the frame passes; the trailer must follow that word
+(specification, section 11). The RTL passes the twelve runs, and with the
+fault the backpressure run fails. The testbench requires the case's aim (a
+trailer that follows one or two words of its frame right after the frame's
+intensity record), and that check fails when the case holds a word fewer or
+two more. The sign-off's function checks at both levels keep R13's figures:
+mutants 26 of 30 and 20 of 20 (top), 29 of 30 and 18 of 20 (partition),
+coverage 98.9 % and 97.4 % (top). A clone of `5d54b6d` with an empty build
+folder (run R14) passed `make test` (13 of 13), the record runs (SIGNOFF
+PASS, 30 and 32 checks) and the release bars (SIGNOFF PASS, 31 and 33
+checks), with the new case in the bench, mutant, coverage and gate-level
+runs; it rebuilt R13's layouts (the top's GDS byte-identical), and every
+figure of the record and of the own checks (10 of 10) equals R13's, so the
+tables below hold for `5d54b6d` as well. Run record `runs/held_trailer.rst`
+(runs M3 and R14).
 
 ## Release 1.4
 
@@ -182,7 +213,9 @@ the partition and the top ended in SIGNOFF PASS at their record runs (30 and
 Results come from run R13, a clone of commit `3ad87f4` with an empty build
 folder: `make signoff SIGNOFF_FLAGS=--record` (record runs `R13-P` and
 `R13-T` and the own checks), the release bars at both levels and `make
-cell-counts`, all on the same layouts. The partition is release 1.1's, which
+cell-counts`, all on the same layouts. Run R14, a clone of `5d54b6d`,
+rebuilt the same layouts and gave the same sign-off and own-check figures
+with the testbench's new case. The partition is release 1.1's, which
 release 1.5 rebuilds unchanged. Timing is at the slow corner (1.08 V, 125 C)
 for setup and the fast corner (1.32 V, -40 C) for hold, with 5% OCV and
 extracted parasitics.

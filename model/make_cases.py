@@ -47,6 +47,8 @@ OP_MBIST_IGNORE = 0x24
 OP_RESUME       = 0x25
 OP_MBIST_RESET  = 0x26
 OP_MBIST_LATE   = 0x27
+OP_MBIST_POLL   = 0x28
+OP_MBIST_TURNED = 0x29
 
 # Ring pass flags
 PASS_CAPTURE    = 0x01
@@ -1281,6 +1283,33 @@ def run_tap_mbist():
     run.start(begin + frame)
     begin = reset_ended_run(begin + frame + 150, OP_MBIST_LATE, late=1)
     run.start(begin + frame)
+
+    # The host polls back to back while a core reset clears the result before it can have been
+    # read: a fall in each cycle that ends at S + 2,579 to S + 2,593, after done is set at
+    # S + 2,577, and, after a complete run, a fall in each cycle that ends at A + 2 to A + 13,
+    # where A = S + 2,582 is the edge at which a second request reaches the core and is turned away.
+    # The pause of the second kind ends at the release edge S + 2,581, the step at which it resumes.
+    # Each poll must end. The steps that a pause skips are left dark here, to keep the step stream
+    # short, and each run leaves the host time for the polls that the testbench allows after the
+    # reset, so that a poll that does not end fails its own run alone.
+    spacing = 1600
+    for late in range(2, 17):
+        request = begin + spacing
+        run.op(request, OP_MBIST_POLL, pause_quarter | (late << 16))
+        saturate(request - 10, request + 1)
+        resume = request + 600
+        run.op(resume, OP_RESUME)
+        begin = core_reset(run, resume, 40)
+        run.start(begin + frame)
+    for edge in range(2, 14):
+        request = begin + spacing
+        run.op(request, OP_MBIST_TURNED, pause_quarter | (edge << 16))
+        saturate(request - 10, request + 1)
+        resume = request + 600
+        run.op(resume, OP_RESUME)
+        run.breaks.append(resume)
+        begin = core_reset(run, resume + 1 + edge, 40)
+        run.start(begin + frame)
     run.clear_captures()
 
     # A full FIFO when a run starts: the count keeps its frame, and the first

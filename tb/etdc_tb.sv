@@ -50,6 +50,8 @@ module etdc_tb;
   localparam int OP_RESUME       = 8'h25;
   localparam int OP_MBIST_RESET  = 8'h26;
   localparam int OP_MBIST_LATE   = 8'h27;
+  localparam int OP_MBIST_POLL   = 8'h28;
+  localparam int OP_MBIST_TURNED = 8'h29;
 
   localparam int PASS_CAPTURE    = 8'h01;
   localparam int PASS_ECHO       = 8'h02;
@@ -80,6 +82,8 @@ module etdc_tb;
   localparam int END_TAP_RESET  = 1;
   localparam int END_CORE_RESET = 2;
   localparam int END_LATE_RESET = 3;
+  localparam int END_POLL_RESET = 4;
+  localparam int END_TURNED     = 5;
   localparam int RESET_ENDED    = 22;
   localparam int FIRST_FAIL     = 4;
 
@@ -88,6 +92,10 @@ module etdc_tb;
   localparam int MARCH_EDGE     = 8;
   localparam int DONE_EDGE      = 2577;
   localparam int RELEASE_EDGE   = 2581;
+  // A request that reaches the core here is turned away without a flag
+  localparam int TURNED_EDGE    = 2582;
+  // Polls that the host makes after a core reset has been released
+  localparam int POLLS_AFTER    = 6;
 
   // Core edges of an aborted run, counted from the last one before trst_n falls
   localparam int ABORT_RELEASE_EDGE = 13;
@@ -268,6 +276,7 @@ module etdc_tb;
   bit          mbist_finished;
   bit          mbist_aborting;
   bit          mbist_reset_ended;
+  bit          mbist_held;
   bit          verbose;
   bit          paused;
   longint      quiet_from;
@@ -283,6 +292,8 @@ module etdc_tb;
   int          fault_kind;
   int          fault_macro;
   int          late_edges;
+  real         tck_stretch = 0.0;
+  real         core_edge_ns = 0.0;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -320,11 +331,22 @@ module etdc_tb;
 
   // Rising core edges, numbered from 1
   initial
-    forever @(posedge core_clk) core_edges++;
+    forever @(posedge core_clk) begin
+      core_edges++;
+      core_edge_ns = $realtime;
+    end
 
+  // A positive tck_stretch lengthens the next low phase of tck once, to place a TAP edge in a
+  // chosen core cycle.
   initial begin
     #11.1;
-    forever #20.0 tck = ~tck;
+    forever begin
+      #20.0 tck = ~tck;
+      if (!tck && tck_stretch > 0.0) begin
+        #(tck_stretch);
+        tck_stretch = 0.0;
+      end
+    end
   end
 
   // The resets start high and fall at 0.5 ns, ahead of every clock edge, so the asynchronous
@@ -1123,19 +1145,26 @@ module etdc_tb;
     if (fault_kind != 0)
       expected[FIRST_FAIL + fault_macro] = 1'b1;
     mbist_request();
+    mbist_held = 1'b1;
 
     // A complete or aborted run hands back at the release edge, whose frame start must open frame 0.
     // A late reset falls in the cycle before done is set, or late_edges cycles after that one.
     start_edge = update_dr_edge + RUN_START_EDGE;
     fault_edge = start_edge + MARCH_EDGE;
-    resume_released = ending == END_DONE || ending == END_TAP_RESET;
-    if (ending == END_DONE)
+    resume_released = ending == END_DONE || ending == END_TAP_RESET || ending == END_TURNED;
+    if (ending == END_DONE || ending == END_TURNED)
       pause_until = start_edge + RELEASE_EDGE;
-    else if (ending == END_LATE_RESET)
+    else if (ending == END_LATE_RESET || ending == END_POLL_RESET)
       pause_until = start_edge + DONE_EDGE + late_edges;
     else
       pause_until = -1;
     mbist_requested = 1'b1;
+    if (ending == END_POLL_RESET || ending == END_TURNED) begin
+      mbist_poll_end(ending, start_edge, expected);
+      mbist_finished = 1'b1;
+      tap_busy = 1'b0;
+      return;
+    end
     ended = 1'b0;
     idle_polls = 0;
     for (int poll = 0; poll < 80 && !ended; poll++) begin
@@ -1180,6 +1209,108 @@ module etdc_tb;
     tap_busy = 1'b0;
   endtask
 
+  // The host polls back to back as the interface specification, section 6.4, step 5, says, while a
+  // core reset falls after the run's result is set and before the host can have read it. With
+  // END_POLL_RESET it falls in the cycle that ends at edge S + 2,577 + late_edges. With END_TURNED
+  // a second request reaches the core at edge A = S + 2,582, before the controllers have dropped
+  // their done flags, so it is turned away, and the reset falls in the cycle that ends at edge
+  // A + late_edges. The poll must end within POLLS_AFTER polls after the reset is released, with
+  // the run's done and fail bits or with reset ended alone.
+  function automatic string aim_text(input int ending, input int edges);
+    if (ending == END_TURNED)
+      return $sformatf("A + %0d", edges);
+    return $sformatf("S + %0d", DONE_EDGE + edges);
+  endfunction
+
+  task automatic mbist_poll_end(input int ending, input longint start_edge, input logic [23:0] expected);
+    logic [23:0] status;
+    logic [31:0] captured;
+    longint      fall_edge;
+    longint      aim_edge;
+    longint      target;
+    real         stretch;
+    bit          busy_seen;
+    bit          released;
+    bit          ended;
+    int          after;
+
+    busy_seen = 1'b0;
+    for (int poll = 0; poll < 3 && !busy_seen; poll++) begin
+      tap_read_status(status);
+      busy_seen = status[0];
+    end
+    if (!busy_seen) begin
+      error("memory test did not start");
+      return;
+    end
+    mbist_busy_seen   = 1'b1;
+    mbist_reset_ended = 1'b0;
+
+    // The core reset is seen at the falling edge of core_clk in whose cycle it falls
+    fall_edge = -1;
+    released  = 1'b0;
+    ended     = 1'b0;
+    after     = 0;
+    fork
+      begin
+        wait (in_reset);
+        fall_edge = core_edges + 1;
+        wait (!in_reset);
+        released = 1'b1;
+      end
+    join_none
+
+    if (ending == END_TURNED) begin
+      // The request's scan enters Update-DR at the rising edge of tck of its 28th step. The low
+      // phase after the next falling edge is stretched so that this edge falls in the middle of
+      // the core cycle after the edge four before A.
+      aim_edge = start_edge + TURNED_EDGE + late_edges;
+      target   = start_edge + TURNED_EDGE - RUN_START_EDGE + 1;
+      @(posedge tck);
+      stretch = core_edge_ns + real'(target - core_edges) * period_ns + period_ns / 2.0
+                - ($realtime + 28.0 * 40.0);
+      if (stretch < 0.0) begin
+        error($sformatf("second memory test request can't reach the core at edge S + %0d", TURNED_EDGE));
+        return;
+      end
+      tck_stretch = stretch;
+      tap_scan_dr(24, 32'h1, captured);
+      // One tck in Run-Test/Idle: the first capture after the request then reads the status as it
+      // stood about 13 core edges after A, and done of the first run once the reset falls later
+      tap_wait(1);
+      if (update_dr_edge + RUN_START_EDGE - 1 != start_edge + TURNED_EDGE)
+        error($sformatf("second memory test request reached the core at edge S + %0d, not S + %0d",
+                        update_dr_edge + RUN_START_EDGE - 1 - start_edge, TURNED_EDGE));
+    end else begin
+      aim_edge = start_edge + DONE_EDGE + late_edges;
+    end
+
+    for (int poll = 0; poll < 100 && !ended && after <= POLLS_AFTER; poll++) begin
+      if (released)
+        after++;
+      tap_read_status(status);
+      ended = !status[0] && (status[1] || status[2] || status[3] || status[RESET_ENDED]);
+    end
+    if (fall_edge != aim_edge)
+      error($sformatf("core reset fell in the cycle that ends at edge S + %0d, not S + %0d",
+                      fall_edge - start_edge, aim_edge - start_edge));
+    if (!ended) begin
+      error($sformatf("the poll did not end: status %06h %0d polls after a core reset in the cycle that ends at %s",
+                      status, POLLS_AFTER, aim_text(ending, late_edges)));
+    end else if (status[1] ? status != expected : status != (24'h1 << RESET_ENDED)) begin
+      error($sformatf("the poll ended with status %06h, expected %06h or %06h, core reset in the cycle that ends at %s",
+                      status, expected, 24'h1 << RESET_ENDED, aim_text(ending, late_edges)));
+    end else if (verbose) begin
+      $display("NOTE poll ended with status %06h, core reset in the cycle that ends at %s", status,
+               aim_text(ending, late_edges));
+    end
+    if (!released) begin
+      wait (!in_reset);
+      tap_wait(4);
+    end
+    mbist_reset_ended = 1'b1;
+  endtask
+
   // The run is left busy for 160 tck, about 900 core cycles. Ending the pause then hands the core
   // back to the step stream, which resumes in a core reset.
   task automatic mbist_reset_run();
@@ -1204,8 +1335,8 @@ module etdc_tb;
                       status, 24'h1 << RESET_ENDED));
   endtask
 
-  // The core reset clears every bit but start ignored and reset ended. Reset ended stays as the last
-  // run left it, so it must read 0 after a complete or aborted run.
+  // The core reset clears every bit but start ignored and reset ended. A request ignored in a core
+  // reset clears reset ended, so start ignored alone must tell how it ended.
   task automatic mbist_ignored();
     logic [23:0] status;
     logic [23:0] expected;
@@ -1213,9 +1344,10 @@ module etdc_tb;
     if (!in_reset)
       error("ignored memory test start issued outside a core reset");
     mbist_request();
+    mbist_reset_ended = 1'b0;
     tap_wait(8);
     tap_read_status(status);
-    expected = 24'h4 | (24'(mbist_reset_ended) << RESET_ENDED);
+    expected = 24'h4;
     if (status != expected)
       error($sformatf("memory test status %06h after a start in core reset, expected %06h", status, expected));
     mbist_ignored_tally++;
@@ -1292,7 +1424,8 @@ module etdc_tb;
         end
         #0;
       end
-      OP_TAP_CHECK, OP_TAP_RESET, OP_MBIST_RUN, OP_MBIST_ABORT, OP_MBIST_RESET, OP_MBIST_LATE, OP_MBIST_IGNORE: begin
+      OP_TAP_CHECK, OP_TAP_RESET, OP_MBIST_RUN, OP_MBIST_ABORT, OP_MBIST_RESET, OP_MBIST_LATE, OP_MBIST_IGNORE,
+      OP_MBIST_POLL, OP_MBIST_TURNED: begin
         if (tap_busy) begin
           error("TAP access while the previous one is still running");
         end else begin
@@ -1303,12 +1436,18 @@ module etdc_tb;
             OP_MBIST_IGNORE: fork mbist_ignored(); join_none
             default: begin
               // A run's argument: [15:0] pause quarter, [19:16] fault kind, [23:20] late reset
-              // cycles, [28:24] faulty macro
+              // cycles, [28:24] faulty macro. For OP_MBIST_POLL and OP_MBIST_TURNED, [23:16] is the
+              // edge of the core reset, after done or after the turned-away request.
               resume_step     = find_resume(op_index);
               pause_quarter   = int'(arg[15:0]);
               fault_kind      = int'(arg[19:16]);
               late_edges      = int'(arg[23:20]);
               fault_macro     = int'(arg[28:24]);
+              if (code == OP_MBIST_POLL || code == OP_MBIST_TURNED) begin
+                fault_kind  = 0;
+                late_edges  = int'(arg[23:16]);
+                fault_macro = 0;
+              end
               mbist_requested = 1'b0;
               mbist_busy_seen = 1'b0;
               mbist_finished  = 1'b0;
@@ -1318,6 +1457,8 @@ module etdc_tb;
                 OP_MBIST_RUN:   fork mbist_run(END_DONE); join_none
                 OP_MBIST_ABORT: fork mbist_run(END_TAP_RESET); join_none
                 OP_MBIST_LATE:  fork mbist_run(END_LATE_RESET); join_none
+                OP_MBIST_POLL:  fork mbist_run(END_POLL_RESET); join_none
+                OP_MBIST_TURNED: fork mbist_run(END_TURNED); join_none
                 default:        fork mbist_run(END_CORE_RESET); join_none
               endcase
             end
@@ -1393,8 +1534,13 @@ module etdc_tb;
     if (draining)
       return;
     reset_now  = line[13];
-    if (reset_now && !in_reset)
+    if (reset_now && !in_reset) begin
       segment_live = 1'b0;
+      // A core reset clears a memory test run or its result, and reset ended reads 1 in its place
+      if (mbist_held)
+        mbist_reset_ended = 1'b1;
+      mbist_held = 1'b0;
+    end
     if (!reset_now && in_reset) begin
       start_segment();
       release_edge = core_edges + 3;
@@ -1502,6 +1648,7 @@ module etdc_tb;
     mbist_finished      = 1'b0;
     mbist_aborting      = 1'b0;
     mbist_reset_ended   = 1'b0;
+    mbist_held          = 1'b0;
     release_edge        = -1;
     verbose             = $test$plusargs("verbose");
     if (!$value$plusargs("max_errors=%d", max_errors))
@@ -1549,6 +1696,11 @@ module etdc_tb;
     for (int i = 0; i < MAX_LINES; i++)
       cycle_limit += longint'(step_lines[i][10:0]);
     cycle_limit += 40000;
+    // A memory test pause lasts about 2,000 cycles longer than the steps that it skips
+    for (int i = 0; i < MAX_OPS; i++)
+      if (op_lines[i][31:24] inside {OP_MBIST_RUN, OP_MBIST_ABORT, OP_MBIST_RESET, OP_MBIST_LATE, OP_MBIST_POLL,
+                                     OP_MBIST_TURNED})
+        cycle_limit += 2500;
     $display("NOTE test %s, core clock %0.3f ns", test_name, period_ns);
 
     while (running) begin

@@ -127,7 +127,8 @@ module etdc_reset_skew_tb;
     FAIL,
     START,
     REQUEST_LAST,
-    REQUEST_MIDDLE
+    REQUEST_MIDDLE,
+    HELD
   } flop_t;
 
   // A late flop is forced to its own value from the reset's fall until just
@@ -157,6 +158,7 @@ module etdc_reset_skew_tb;
       START:         return "start_q";
       REQUEST_LAST:  return "u_request last stage";
       REQUEST_MIDDLE: return "u_request middle stage";
+      HELD:          return "held_q";
       default:       return "none";
     endcase
   endfunction
@@ -175,6 +177,11 @@ module etdc_reset_skew_tb;
       // NO_START_REG builds for a controller whose run flops read the request
 `ifndef NO_START_REG
       START:         begin held_bit   = dut.start_q;       force dut.start_q       = held_bit;   end
+`endif
+      // NO_HELD_REG builds for a controller whose mark does not read the
+      // core's result (release 1.5 and earlier)
+`ifndef NO_HELD_REG
+      HELD:          begin held_bit   = dut.held_q;        force dut.held_q        = held_bit;   end
 `endif
       // NO_LEVEL_SYNC builds for a controller without level synchronizers
 `ifndef NO_LEVEL_SYNC
@@ -203,6 +210,9 @@ module etdc_reset_skew_tb;
       FAIL:          release dut.fail_q;
 `ifndef NO_START_REG
       START:         release dut.start_q;
+`endif
+`ifndef NO_HELD_REG
+      HELD:          release dut.held_q;
 `endif
 `ifndef NO_LEVEL_SYNC
       TAP_LEVEL:     release dut.u_tap_level.stage_q;
@@ -669,9 +679,10 @@ module etdc_reset_skew_tb;
   // ---------------------------------------------------------------------------
 
   // The request is placed on the core side for exactly one edge, which stands
-  // in for the crossing. A request during a run must leave the run marked, and
-  // one between done and the controllers' release must leave no mark, so a
-  // later core reset reads reset ended only in the first case.
+  // in for the crossing. A request during a run must leave the run marked,
+  // and one between done and the controllers' release must leave done and
+  // the mark, so that a later core reset, which clears done, reads reset
+  // ended in both cases.
   task automatic core_request();
 `ifdef NO_REQUEST_REG
     force dut.request_core = 1'b1;
@@ -720,13 +731,110 @@ module etdc_reset_skew_tb;
     read_status();
 
     if (busy !== 1'b0) report_error(trial, {"busy stays set after the core reset, ", status_text()});
-    if (during_run && reset_ended !== 1'b1) begin
-      report_error(trial, {"reset ended reads 0 after a core reset during the run, ", status_text()});
-    end
-    if (!during_run && reset_ended !== 1'b0) begin
-      report_error(trial, {"reset ended is set with no run open, ", status_text()});
+    if (reset_ended !== 1'b1) begin
+      report_error(trial, {"reset ended reads 0 after a core reset, ", status_text()});
     end
     if (ignored !== 1'b0) report_error(trial, {"start ignored is set, ", status_text()});
+    check_poll_ends(trial);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case 8: core reset after the result of a run
+  // ---------------------------------------------------------------------------
+
+  // The core holds a result that a core reset clears: done after a complete
+  // run (AFTER_DONE), aborted after a TAP reset during a run (AFTER_ABORT), or
+  // done when a TAP reset follows a complete run (AFTER_TAP_RESET). The core
+  // reset falls LEAD of a cycle before the edge that follows CYCLES rising
+  // edges after done is set, or after the TAP reset has left the core domain,
+  // before or long after the TAP can have read the result. The result is then
+  // gone, and reset ended must read 1 in its place, so that the poll ends.
+  typedef enum int {AFTER_DONE, AFTER_ABORT, AFTER_TAP_RESET} result_t;
+
+  function automatic string result_name(result_t kind);
+    case (kind)
+      AFTER_DONE:  return "done";
+      AFTER_ABORT: return "an abort";
+      default:     return "a TAP reset after done";
+    endcase
+  endfunction
+
+  task automatic tap_reset_alone();
+    @(negedge clk);
+    tap_rst_n = 1'b0;
+    tck_rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    @(negedge tck);
+    tck_rst_n = 1'b1;
+    @(negedge clk);
+    tap_rst_n = 1'b1;
+  endtask
+
+  task automatic result_reset_case(result_t kind, int cycles, flop_t flop, real lead);
+    string trial;
+    bit    started;
+    bit    finished;
+
+    trial = $sformatf("core reset %0d edges after %s, late %s, fall %.2f ns before the edge", cycles,
+                      result_name(kind), flop_name(flop), lead * CORE_PERIOD);
+    reset_all();
+    if (kind == AFTER_TAP_RESET) begin
+      first_run(trial, finished);
+      if (!finished) return;
+      tap_reset_alone();
+    end else begin
+      start_run(trial, started);
+      if (!started) return;
+      if (kind == AFTER_ABORT) begin
+        tap_reset_alone();
+        if (dut.aborted_q !== 1'b1) report_error(trial, "the TAP reset did not abort the run");
+      end else begin
+        @(posedge dut.done_q);
+      end
+    end
+    repeat (cycles) @(posedge clk);
+
+    late_edge(1'b0, flop, lead);
+    release_resets();
+    read_status();
+
+    if (busy !== 1'b0) report_error(trial, {"busy stays set after the core reset, ", status_text()});
+    if (done !== 1'b0 || aborted !== 1'b0) report_error(trial, {"a result outlives the core reset, ", status_text()});
+    if (reset_ended !== 1'b1) begin
+      report_error(trial, {"reset ended reads 0 after a core reset cleared the result, ", status_text()});
+    end
+    if (ignored !== 1'b0) report_error(trial, {"start ignored is set, ", status_text()});
+    check_poll_ends(trial);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case 9: request during a core reset after reset ended
+  // ---------------------------------------------------------------------------
+
+  // A core reset ends a run and sets reset ended. A request then reaches the
+  // core while the reset is still held. It is ignored, and start ignored alone
+  // must tell how it ended.
+  task automatic ignored_after_reset_case();
+    string trial = "request ignored in a core reset that ended a run";
+    bit    started;
+
+    reset_all();
+    start_run(trial, started);
+    if (!started) return;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    repeat (4) @(negedge tck);
+    read_status();
+    if (reset_ended !== 1'b1) report_error(trial, {"reset ended reads 0 during the core reset, ", status_text()});
+    pulse_request();
+    @(posedge request_arrives);
+    release_resets();
+    read_status();
+
+    if (ignored !== 1'b1) report_error(trial, {"start ignored reads 0, ", status_text()});
+    if (reset_ended !== 1'b0) report_error(trial, {"reset ended stays set beside start ignored, ", status_text()});
+    check_poll_ends(trial);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -776,6 +884,10 @@ module etdc_reset_skew_tb;
   flop_t core_start_flops[$]  = '{NO_FLOP, DONE, FAIL};
   flop_t tap_idle_flops[$]    = '{NO_FLOP, REQUEST_LAST, REQUEST_MIDDLE};
   bit    turned_away[2]       = '{1'b1, 1'b0};
+  flop_t result_flops[$]      = '{NO_FLOP, RUN_OPEN, RESET_ENDED, DONE};
+  int    DONE_CYCLES[7]       = '{0, 1, 2, 3, 8, 16, 100};
+  int    ABORT_CYCLES[5]      = '{1, 2, 3, 8, 40};
+  int    TAP_RESET_CYCLES[3]  = '{1, 2, 8};
   int    failed_before;
   int    errors_before;
 
@@ -827,6 +939,32 @@ module etdc_reset_skew_tb;
     failed_runs += case_failed;
   endtask
 
+  task automatic result_case(result_t kind);
+    int case_runs = 0;
+    int case_failed = 0;
+    int errors_before;
+    int cycles[$];
+
+    case (kind)
+      AFTER_DONE:  cycles = DONE_CYCLES;
+      AFTER_ABORT: cycles = ABORT_CYCLES;
+      default:     cycles = TAP_RESET_CYCLES;
+    endcase
+    foreach (cycles[c]) begin
+      foreach (result_flops[f]) begin
+        foreach (LEADS[l]) begin
+          errors_before = errors;
+          result_reset_case(kind, cycles[c], result_flops[f], LEADS[l]);
+          case_runs++;
+          if (errors != errors_before) case_failed++;
+        end
+      end
+    end
+    $display("core reset after %s: %0d runs, %0d failed", result_name(kind), case_runs, case_failed);
+    runs        += case_runs;
+    failed_runs += case_failed;
+  endtask
+
   initial begin
     $timeformat(-9, 2, " ns", 0);
 `ifndef NO_LEVEL_SYNC
@@ -836,6 +974,12 @@ module etdc_reset_skew_tb;
 `endif
 `ifndef NO_START_REG
     tap_request_flops.push_back(START);
+`endif
+`ifndef NO_LEVEL_SYNC
+    result_flops.push_back(CORE_LEVEL);
+`endif
+`ifndef NO_HELD_REG
+    result_flops.push_back(HELD);
 `endif
 
     reset_all();
@@ -863,6 +1007,17 @@ module etdc_reset_skew_tb;
       if (errors != errors_before) failed_runs++;
     end
     $display("requests turned away: %0d runs, %0d failed", turned_away.size(), failed_runs - failed_before);
+
+    result_case(AFTER_DONE);
+    result_case(AFTER_ABORT);
+    result_case(AFTER_TAP_RESET);
+
+    failed_before = failed_runs;
+    errors_before = errors;
+    ignored_after_reset_case();
+    runs++;
+    if (errors != errors_before) failed_runs++;
+    $display("request ignored after reset ended: 1 run, %0d failed", failed_runs - failed_before);
 
     if (errors) begin
       $error("%0d errors in %0d of %0d runs", errors, failed_runs, runs);

@@ -246,28 +246,32 @@ module etdc_mbist_ctrl (
   end
 
   // ---------------------------------------------------------------------------
-  // Runs ended by a core reset
+  // Results cleared by a core reset
   // ---------------------------------------------------------------------------
 
-  // The mark below reads the core through this one flop. It is 1 for a cycle
-  // when a request is turned away with no run in progress, and in the cycle
-  // after done is set.
-  logic close_q;
+  // The mark below reads the core through this one flop. It is 1 while the
+  // core holds a run or the result of one (done or aborted), all of which a
+  // core reset clears.
+  logic held_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_q <= 1'b0;
+      held_q <= 1'b0;
     end else begin
-      close_q <= (request_q && core_free && !settled && !run_q) || (finished_q && !start_run);
+      held_q <= run_q || done_q || aborted_q;
     end
   end
 
   // A core reset clears the run and every flag above, so a flag on the TAP
-  // reset marks a run from the edge at which its request reaches the core
-  // until done is set. It outlives the core reset and marks the run as ended
-  // without a result, also when the reset clears the start before the run
-  // begins. Done, a TAP reset and a request that the core turns away between
-  // runs clear the mark.
+  // reset marks a request from the edge at which it reaches the core until
+  // the next request, and the core's run or result while it holds one. The
+  // mark outlives the core reset, which turns it into reset ended, so a host
+  // that has not yet read done, aborted or the fail bits finds reset ended in
+  // their place. That also holds when the reset clears the start before the
+  // run begins, or falls after a request that the core turns away between
+  // runs. A request that reaches the core during a core reset is ignored
+  // with start ignored alone, so it clears reset ended. Only a TAP reset, or
+  // a core reset itself, clears the mark.
   logic run_open_q;
   logic reset_ended_q;
 
@@ -277,14 +281,16 @@ module etdc_mbist_ctrl (
       reset_ended_q <= 1'b0;
     end else if (core_held) begin
       run_open_q <= 1'b0;
-      if (run_open_q) begin
+      if (request_q) begin
+        reset_ended_q <= 1'b0;
+      end else if (run_open_q) begin
         reset_ended_q <= 1'b1;
       end
     end else if (request_q) begin
       run_open_q    <= 1'b1;
       reset_ended_q <= 1'b0;
-    end else if (close_q) begin
-      run_open_q <= 1'b0;
+    end else if (held_q) begin
+      run_open_q <= 1'b1;
     end
   end
 

@@ -15,8 +15,8 @@ only to confirm a case. A fourth review worked the top's 5:2 outline, and a
 fifth the change to frame counting, both after RTL freeze. A sixth review
 worked the full-frame count of release 1.2 from the requirements, the
 specification and the change order alone, before its design began. Every
-finding of those reviews held. Sections 7 to 9 list the faults found in
-releases 1.2 to 1.4 after each was signed off, and the fixes that the top's
+finding of those reviews held. Sections 7 to 10 list the faults found in
+releases 1.2 to 1.5 after each was signed off, and the fixes that the top's
 next layout carries. The
 specification and the interface specification carry the fix of each. Runs of
 the testbench are named by their ``+test=NAME`` argument.
@@ -251,15 +251,15 @@ listed below.
        waited forever, and no flag told why.
      - medium
      - Fixed. Bit 22 of the MBIST data register, reset ended, is set when a
-       core reset arrives between the start of a run and the setting of done.
-       It is held on the TAP reset and cleared by the next run or a TAP
-       reset. Sections 6.3 and 6.4 of the interface specification give the
+       core reset arrives between the start of a run and the setting of done,
+       and since J1 also when one clears the run's result. It is held on the
+       TAP reset and cleared by the next request or a TAP reset. Sections 6.3 and 6.4 of the interface specification give the
        bit and a poll that ends when busy is 0 and done, aborted or reset
        ended is 1.
      - ``+test=tap_mbist``, with two runs ended by a core reset about 1,000
        cycles in, a TAP reset and a complete run that clear the bit, and
-       core resets after a complete and after an aborted run that leave it
-       at 0
+       core resets after a complete and after an aborted run, whose ignored
+       requests clear it (J1)
    * - C3
      - Section 4.2 of the specification said that a record word passes the
        merge only when its output queue is empty. The RTL passes a record
@@ -756,3 +756,42 @@ carries, are listed below.
      - ``make reset-skew`` clears done or a synchronizer stage late at those
        edges; ``make reset-reads`` finds any register that reads two flops
        of another reset
+
+
+============================
+10  Faults of Release 1.5
+============================
+
+The fault found in release 1.5, and the fix that the top's new layout
+carries, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The run mark of the MBIST controller closed one edge after done was
+       set, and one edge after a request that the core turned away between
+       runs, while done and the fail bits, on the core reset, had not yet
+       crossed to ``tck``. A core reset that fell after S + 2,578 and before
+       the host could have read done, or 2 to 13 edges after a turned-away
+       request, cleared the result and set no flag, so a host polling as
+       the interface specification, section 6.4, step 5, says never saw the
+       poll end. Release 1.5's edge sweep found it, and its README listed
+       it as open.
+     - medium
+     - The mark stays open until the next request or a TAP reset, and one
+       register on the core reset, 1 while the core holds a run, done or
+       aborted, opens it again after a TAP reset. A core reset that clears
+       a result turns the mark into reset ended, and a request ignored in a
+       core reset clears reset ended (interface specification, sections 6.3
+       to 6.5; specification, section 6.5).
+     - ``+test=tap_mbist`` with a host polling back to back and core resets
+       in each cycle that ends at S + 2,579 to S + 2,593 and at A + 2 to
+       A + 13; ``make reset-skew`` with core resets after done, after an
+       abort and after a TAP reset, single flops late

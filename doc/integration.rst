@@ -246,7 +246,8 @@ core_rst_n    Clears the data path of every level, the queues, the FIFO, the
               photon counters, the frame numbers and the status counts of the
               data path. Keeps the ring registers and their core copies, so a
               running system can be emptied without reprogramming the ring.
-              Ends a BIST run and sets reset ended in the MBIST register.
+              Ends a BIST run, or clears the result of the last one, and
+              sets reset ended in the MBIST register.
 ring_rst_n    Returns the ring to its defaults (split 0, every channel
               enabled) while traffic goes on.
 trst_n        Returns the TAP to Test-Logic-Reset and aborts a BIST run.
@@ -333,7 +334,7 @@ has one for the FIFO pair. A run is requested and read through the TAP:
 2. Shift a 24-bit value with bit 0 = 1 into the data register and pass
    Update-DR.
 3. Poll the data register until busy (bit 0) is 0 and one of done (bit 1),
-   aborted (bit 3) or reset ended (bit 22) is 1.
+   start ignored (bit 2), aborted (bit 3) or reset ended (bit 22) is 1.
 4. If done is 1, read the fail bits: bit 4 + 4k + b for bank b of partition k,
    bits 20 and 21 for the FIFO SRAMs.
 

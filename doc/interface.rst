@@ -575,16 +575,19 @@ Bits     Field           Meaning
 [19:4]   fail            bit 4+4k+b: bank b of partition k failed
 [20]     fail            FIFO SRAM 0 failed
 [21]     fail            FIFO SRAM 1 failed
-[22]     reset ended     the last run was ended by a core reset, or the last
-                         request reached the core in the first two edges of
-                         a core reset (section 6.4), cleared by the next run
-                         or a TAP reset
+[22]     reset ended     a core reset ended the last request's run or cleared
+                         its result, or the last request reached the core in
+                         the first two edges of a core reset (section 6.4),
+                         cleared by the next request that reaches the core
+                         or by a TAP reset
 [23]                     0
 =======  ==============  ======================================================
 
 The fail bits are valid while done is 1 and stay until the next run starts or
 a core reset. Reset ended is held on the TAP reset, so it outlives the core
-reset that it records. The status bits cross from the core clock to ``tck``
+reset that it records. A core reset that clears done, aborted or the fail bits
+sets reset ended in their place, so a poll that has not yet read them still
+ends (section 6.4). The status bits cross from the core clock to ``tck``
 through two-flop synchronizers, so a capture shows the state of about two
 ``tck`` cycles before.
 
@@ -619,7 +622,8 @@ done            ran to its end, and the fail bits hold its result
 start ignored   reached the core during a core reset, at its release edge or at
                 the edge after it, and was not run
 aborted         was aborted by a ``trst_n`` reset during its run
-reset ended     was ended by a core reset during its run, or reached the core
+reset ended     was ended by a core reset during its run, or ran or was aborted
+                and a core reset then cleared its result, or reached the core
                 in the first two edges of a core reset or in the cycle before
                 one, and was not run
 ==============  ===============================================================
@@ -630,9 +634,8 @@ reset, with no frame open, and the partitions hold 8 credits. A request that
 reaches the core while a run is in progress, or before the controllers of the
 previous run have dropped their done flags (up to edge S + 2,583 of that run),
 is ignored without a flag, and the poll then ends with the flags of that run.
-A core reset that falls within the three cycles that end at the edge after
-such a request reaches the core still sets reset ended, because the core has
-not yet turned the request away when the reset clears it.
+A core reset that falls after such a request clears that run or its result and
+sets reset ended, as below.
 
 A ``trst_n`` reset during a run aborts it, unless the run has already reached
 its end. The top drops ``mbist_start``, the data paths are released as at the
@@ -642,21 +645,27 @@ drops the request, so no run starts and no flag of that request is set, and
 the run must be requested again. Entering Test-Logic-Reset through ``tms`` alone does
 not abort a run.
 
-A core reset during a run also ends it, and reset ended reads 1. For this bit a
-run lasts from edge S - 3 to edge S + 2,578 of section 6.5, the edge after done
-is set, so a core reset that falls between those two edges sets it, at the
-third rising edge of ``core_clk`` after the fall. The controller reads the core
-reset through a synchronizer and sees it two edges after it falls
-(specification, section 6.5), so a request that reaches the core in those two
-edges is not run and reads as a run ended by the reset. This window also
-includes a reset in the cycles between the controllers' finish and done, and
-one in the cycle after done is set, which the TAP may never have seen. Busy,
-done, aborted and the fail bits are cleared with the core. Start ignored reads
-0 and the MBIST-starts-ignored count is unchanged, because the request reached
-the core before its flops saw the reset. The run gives no result and must be
-requested again once the core has left reset. A core reset that falls after
-edge S + 2,578, after an abort or with no run requested leaves reset ended as
-it was.
+A core reset during a run also ends it, and reset ended reads 1. A core reset
+after the run has ended, with done or aborted, clears that result, and reset
+ended reads 1 in its place, so a host that has not yet read the result still
+sees its poll end. For this bit a request lasts from edge S - 3 of section 6.5
+until the next request reaches the core or a ``trst_n`` reset falls, so a core
+reset that falls in that time sets it, at the third rising edge of
+``core_clk`` after the fall. After a ``trst_n`` reset, a run in progress or its
+result counts again from the third rising edge of ``core_clk`` after
+``trst_n`` rises. The controller reads the core reset through a synchronizer
+and sees it two edges after it falls (specification, section 6.5), so a
+request that reaches the core in those two edges is not run and reads as a run
+ended by the reset. Busy, done, aborted and the fail bits are cleared with the
+core. Start ignored reads 0 and the MBIST-starts-ignored count is unchanged,
+because the request reached the core before its flops saw the reset. The run
+gives no result and must be requested again once the core has left reset. A
+core reset with no request since the last ``trst_n`` reset and no run or result
+held leaves reset ended as it was. So does one that falls while ``trst_n`` is
+low or before the third rising edge of ``core_clk`` after it rises: it clears
+an aborted or finished run with the TAP reset, and no flag is left. A request
+that reaches the core while the core reset is seen is ignored with start
+ignored alone, and clears reset ended.
 
 6.5  Run timing
 ===============
@@ -680,8 +689,9 @@ S + 4        the top's data path is held in reset from here: a request sampled
              and not counted
 S + 8        every controller begins the march
 S + 2,572    every controller has finished
-S + 2,577    done is set, one edge after the fail bits
-S + 2,578    a core reset that falls before this edge sets reset ended
+S + 2,577    done is set, one edge after the fail bits; a core reset that
+             falls after S - 3 and before the next request reaches the core
+             sets reset ended (section 6.4)
 S + 2,581    release edge: the data paths of every level act again
 S + 2,584    first edge at which a new request that reaches the core is
              accepted, to start its run at the next edge
@@ -733,7 +743,8 @@ core_rst_n    ``rdo_valid`` = 0, ``frm_start``     a ``frm_start`` request opens
               MBIST requests ignored and counted   cycle or the next is ignored
               (except in the first two edges,      and counted, and one after
               section 6.4), a run in progress      them is run
-              ends with reset ended set
+              ends, and it or its result is
+              replaced by reset ended
 ring_rst_n    ring shift, update and capture       a shift, update or capture is
               ignored, ``ring_dout`` = 0, core     taken at the first ring edge
               uses the default configuration       after the synchronized release
@@ -813,7 +824,8 @@ below.
      - It is ignored, start ignored is set and the MBIST count rises by one.
        This holds up to the edge after the release edge. A request that
        reaches the core in the first two edges of the reset is not run, and
-       reset ended is set instead (section 6.4).
+       reset ended is set instead (section 6.4). An ignored request clears
+       reset ended.
    * - An MBIST request comes during a run.
      - It is ignored without a flag, up to edge S + 2,583 of that run.
    * - Two frame starts come closer than 256 windows.

@@ -764,9 +764,9 @@ core_rst_n    Clears the data path of every level, the queues, the per-frame
               (8 after release). No frame is
               open afterwards. Every frame whose trailer has not left is
               discarded (section 5). Keeps the ring registers and their core
-              copies. Ends a BIST run in progress and sets reset ended in
-              the MBIST data register (interface specification, section
-              6.4).
+              copies. Ends a BIST run in progress, or clears the result of
+              the last run, and sets reset ended in the MBIST data register
+              in its place (interface specification, section 6.4).
 ring_rst_n    Returns the ring shift registers, the ring registers and their
               core copies to their defaults. The core copies are reset by the
               ring reset synchronized into the core domain. Traffic goes on
@@ -784,7 +784,8 @@ reset ``rdo_valid`` is 0, ``frm_start`` is ignored and ``evt_credit`` is
 ignored. An MBIST request that reaches the core while it is in reset, or at
 the release edge or the edge after it, is ignored and flagged, except one
 that reaches it in the first two edges of the reset, which reads as a run
-ended by the reset (interface specification, section 6.4).
+ended by the reset (interface specification, section 6.4). An ignored request
+clears reset ended, so start ignored alone tells how it ended.
 
 The registers that keep frame counts over long stalls are cleared by a core
 reset and by a BIST run, as listed below. Full records that wait at the reset
@@ -839,8 +840,8 @@ Register               Reset        Reads of the other reset
 =====================  ===========  ==========================================
 ``request_q``          TAP          none (the request synchronizer's pulse)
 ``start_q``            core         ``request_q``
-``close_q``            core         ``request_q``
-``run_open_q``         TAP          ``close_q``
+``held_q``             core         none
+``run_open_q``         TAP          ``held_q``
 ``reset_ended_q``      TAP          none
 ``u_tap_level``        core         the TAP reset, as a level
 ``u_core_level``       TAP          the core reset, as a level
@@ -853,10 +854,13 @@ when the run's controllers have settled and the core has been out of reset
 for two edges, which ``core_free_q`` counts on the core reset exactly as
 ``u_core_level`` sees the release on the TAP reset. The flags that outlive a
 core reset (start ignored, reset ended, the MBIST-starts-ignored count) read
-the core reset through ``u_core_level``. The mark of an open run
+the core reset through ``u_core_level``. The mark of an open request
 (``run_open_q``) is set when a request reaches the core outside a core reset,
-and ``close_q`` clears it in the cycle after done is set and after a request
-that the core turns away between runs. A run starts one edge after its
+and in each cycle after one in which ``held_q`` shows that the core holds a
+run, done or aborted, so that it opens again after a TAP reset. Only a core
+reset, which turns it into reset ended, and a TAP reset clear it, so a core
+reset that clears a result before the host has read it leaves reset ended in
+its place. A run starts one edge after its
 request reaches the core, a ``trst_n`` fall before the end of a run either
 drops its request or aborts it, and aborted and reset ended are set at the
 third rising edge of ``core_clk`` after ``trst_n`` or ``core_rst_n`` falls. A
@@ -1612,3 +1616,9 @@ one at every decision at any spacing (section 4.8), and the MBIST controller
 reads each reset's asserted level through a synchronizer (interface
 specification, section 6.5). This change is at commit ``6267e6d``, and run R9
 signed off both levels with it.
+
+Later changes of the MBIST controller followed from failing tests of its
+resets; the run records of each release give them. The latest, at commit
+``d88a910`` (release 1.6), keeps the run mark open until the next request, so
+that a core reset that clears a run's result sets reset ended (design review
+case J1).

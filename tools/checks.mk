@@ -76,6 +76,18 @@ reset-skew: | $(BUILD)
 	@$(call simulate,$(CHECKS_DIR)/reset_skew,etdc_reset_skew_tb,$(RESET_SKEW_FLAGS) $(RESET_SKEW_RTL) \
 	    tb/reset_skew/etdc_skew_bist.sv tb/reset_skew/etdc_reset_skew_tb.sv,RESET SKEW PASS)
 
+# The MBIST controller beside release 1.5's copy (tb/reset_skew/
+# etdc_mbist_ctrl_1_5.sv, written by make reset-diff-copy), both taking the
+# same random requests and resets. RESET_DIFF_SEED picks the draw.
+RESET_DIFF_SEED ?= 1
+
+.PHONY: reset-diff
+
+reset-diff: | $(BUILD)
+	@$(call simulate,$(CHECKS_DIR)/reset_diff,etdc_mbist_diff_tb,$(RESET_SKEW_RTL) \
+	    tb/reset_skew/etdc_mbist_ctrl_1_5.sv tb/reset_skew/etdc_skew_bist.sv tb/reset_skew/etdc_mbist_diff_tb.sv \
+	    +seed=$(RESET_DIFF_SEED),RESET DIFF PASS)
+
 # ------------------------------------------------------------------------------
 # Memory test and TAP on the netlists
 # ------------------------------------------------------------------------------

@@ -9,7 +9,7 @@ THREADS     ?= 4
 SEED        ?= 1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test \
+.PHONY: all synth synth-part synth-top edge-slots layout cases model-test lint sim test reset-diff-copy \
         reset-reads signoff-function function-part function-top equiv-part early-part early-top \
         signoff signoff-part signoff-top scan-part-placed flat-timing ir-total mouth-tracks flat-timing-final \
         own-checks cell-counts flat-timing-built release FORCE
@@ -166,6 +166,21 @@ reset-reads: | $(BUILD)
 	python3 scripts/reset_reads.py --json $(RESET_READS_DIR)/top.json --top etdc_top \
 	    --waivers lint/reset_reads.txt --report $(RESET_READS_DIR)/report.txt
 
+# Release 1.5's MBIST controller, renamed, for the differential bench of
+# make reset-diff. The copy is committed; this rule writes it again.
+RESET_DIFF_COPY := tb/reset_skew/etdc_mbist_ctrl_1_5.sv
+
+reset-diff-copy:
+	@{ echo "// ============================================================================="; \
+	   echo "// etdc_mbist_ctrl_1_5.sv    Release 1.5's MBIST controller, for the differential bench"; \
+	   echo "// ============================================================================="; \
+	   echo "//"; \
+	   echo "// Generated: git show 3ad87f4:rtl/etdc_mbist_ctrl.sv with the module renamed to"; \
+	   echo "// etdc_mbist_ctrl_1_5 (Makefile, target reset-diff-copy). Do not edit."; \
+	   echo; \
+	   git show 3ad87f4:rtl/etdc_mbist_ctrl.sv | tail -n +4 | \
+	       sed 's/^module etdc_mbist_ctrl (/module etdc_mbist_ctrl_1_5 (/'; } > $(RESET_DIFF_COPY)
+
 # ------------------------------------------------------------------------------
 # Early sign-off
 # ------------------------------------------------------------------------------
@@ -236,7 +251,7 @@ base-digests: | $(BUILD)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := model-test lint reset-reads reset-skew function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
+TEST_STEPS := model-test lint reset-reads reset-skew reset-diff function-part function-top xprop-rtl pnr-part-gpl equiv-part early-part early-top \
               check-floorplan scan-part-placed
 
 # Every step runs, also after a failure, and the closing line counts them.

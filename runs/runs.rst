@@ -82,6 +82,10 @@ X6     top extra DRC rules, 1.5 DRC           -         -         -        -    
 M3     trailer behind a word    bench         -         -         -        -        -     -           held_trailer.rst
 R14-P  partition, new case      whole run     +0.524    0         +0.099   -        0     519,321     held_trailer.rst
 R14-T  top, new case, clone     whole run     +0.426    0         +0.094   -        0     1,043,761   held_trailer.rst
+M4     poll after a core reset  bench         -         -         -        -        -     -           release_1_6.rst
+R15-P  partition, 1.6, clone    whole run     +0.524    0         +0.099   -        0     519,321     release_1_6.rst
+R15-T  top, 1.6, clone          whole run     +0.252    0         +0.081   -        0     1,045,044   release_1_6.rst
+X7     top extra DRC rules, 1.6 DRC           -         -         -        -        0     -           release_1_6.rst
 ====== ======================== ============= ========= ========= ======== ======== ===== =========== ========================
 
 The area of a layout run is the standard-cell area of its level at the last

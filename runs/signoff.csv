@@ -24,19 +24,19 @@ etdc_top,bench_fill_start_ns,232.05
 etdc_top,bench_readout_events_per_cycle,2
 etdc_top,bench_single_partition_events_per_cycle,2
 etdc_top,bench_sparse_events_per_cycle,2
-etdc_top,cell_area_um2,945663
+etdc_top,cell_area_um2,946805
 etdc_top,core_area_um2,7.55407e+06
 etdc_top,die_area_um2,7.95935e+06
 etdc_top,excepted_endpoints,8110
 etdc_top,exceptions,52
-etdc_top,hold_slack_ns,0.093815
+etdc_top,hold_slack_ns,0.081334
 etdc_top,max_delays_ns,57
 etdc_top,period_ns,7.14
-etdc_top,power_mw,358.584
-etdc_top,setup_slack_ns,0.426366
-etdc_top,synth_cells,25791
+etdc_top,power_mw,358.827
+etdc_top,setup_slack_ns,0.251908
+etdc_top,synth_cells,25709
 etdc_top,timed_endpoints,83581
-etdc_top,wire_length_um,3.01729e+06
+etdc_top,wire_length_um,3.131e+06
 etdc_top-eco1,bench_cycles,12277
 etdc_top-eco1,bench_fill_end_ns,2895.27
 etdc_top-eco1,bench_fill_start_ns,232.05

@@ -42,7 +42,7 @@ request the host waits one ``tck`` in Run-Test/Idle, so that its first
 capture reads the status as it stood about 13 core edges after A.
 
 The testbench with release 1.5's controller (``3ad87f4``) in place of the
-current one, in poppy and in a Verilator build made as the sign-off builds
+current one, in the simulator and in a Verilator build made as the sign-off builds
 its bench, failed ``tap_mbist`` in all 27 runs and passed the other eleven::
 
     ERROR [tap_mbist] ... the poll did not end: status 000000 6 polls after a core reset in the cycle that ends at S + 2579
